@@ -1,0 +1,183 @@
+=======================
+Dolly-TL1 design review
+=======================
+
+Before any design work, the plan was reviewed by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets, and reported only faults that they
+could show with a failing case. Findings 1 to 12 are the result, and the plan
+was fixed as the table states. Cases 13 to 16 come from a later review of the
+revised plan, and the plan was fixed for them in the same way.
+
+The bench runs are named as in the plan, section Verification. The two models
+are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
+pipeline cycle by cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The power virus could not run. Every allocating miss took a write cycle
+       of the one-port tag macro, so hits plus twice the misses could not
+       exceed one a cycle. At 0.3 fills a cycle only 0.4 hits fitted and the
+       banks were busy 70% of cycles.
+     - high
+     - A read of the set being written compares against the bypass row
+       without a macro read, so a miss followed by a read of its own set
+       costs no bubble. The power virus is built on that pattern.
+     - ``power_virus``, which prints bank duty and fill rate and fails below
+       four banks every cycle or one beat per ``l2_clk`` cycle
+   * - 2
+     - Reverse-map steps capped the fill rate. Clear, lookup and insert each
+       took both macros, four cycles a miss, so misses issued at 0.25 a cycle
+       against the 0.3 that full-rate fills need.
+     - high
+     - Per-line link bits in flops replace the clear, a miss costs one lookup
+       and one write cycle, and the plan states the reverse-map cycle budget.
+     - ``fill_rate``, which must reach one fill beat per ``l2_clk`` cycle
+   * - 3
+     - Poison per line was cleared by a sector miss. A read of sector 0
+       missed, a read of sector 1 of the same line followed as a sector miss,
+       and a hit on sector 0 queued behind. The first miss lost its request
+       and set poison, the sector miss retired good and cleared it, and the
+       hit returned the previous line's sector 0 without an error.
+     - high
+     - Poison is kept per sector. An error retire sets it on the sectors it
+       was to fill, and only a fill of that sector clears it.
+     - ``faults`` (fault, then a mapped retry), ``l2_reset`` (lost request
+       with a sector miss behind it), ``model/pipeline.m`` with two-sector
+       masks and L2 loss
+   * - 4
+     - An L2 reset lost queued invalidations. An invalidation of a resident
+       line sat in the crossing when the L2 reset came, L2 did not send it
+       again, and later reads hit the stale line.
+     - high
+     - An L2 reset alone clears every valid bit in the core domain, and every
+       miss sent to L2 but not retired retires with an error.
+     - ``l2_reset``, with an invalidation of a resident line 0 to 3 ``l2_clk``
+       cycles before the reset and a read of that line after it,
+       ``model/link.m`` with link resets
+   * - 5
+     - A short reset let in-flight link traffic land. After a one-cycle core
+       reset, a credit that the MMU had sent before it saw the drop was
+       counted, so the slice held one credit too many. A partial fill line
+       could land in the same way.
+     - high
+     - Each link stays down for ``LINK_HOLD`` cycles after a reset, the slice
+       ignores all inbound traffic while its link is down, and the partner
+       must stop within the drop latency.
+     - ``core_reset`` and ``l2_reset`` with pulses of 1, 2, 3 and
+       ``LINK_HOLD`` cycles and a credit and a fill in flight, checking that
+       no credit count exceeds its reset value, ``model/link.m`` with a
+       nondeterministic partner drop delay
+   * - 6
+     - A per-ASID flush kept stale translations. After a page of an ASID was
+       remapped and the flush sent, the translation cache kept the old
+       mapping, and a refill in flight could restore it.
+     - high
+     - A per-ASID flush drains like a full flush, including outstanding MMU
+       requests, and clears that ASID's translation-cache entries.
+     - ``flush``, with a remap and a refill for the flushed ASID in flight
+   * - 7
+     - An invalidation fell inside a miss's reverse-map sequence. A sector
+       miss cleared its own line's entry and wrote it again, and an
+       invalidation of that line between the two found nothing.
+     - medium
+     - A sector miss on a linked line makes no reverse-map change, and nothing
+       else uses the reverse map between a miss's lookup and its write.
+     - ``inv_race``, with an invalidation at each cycle of a miss's sequence,
+       ``model/pipeline.m`` with invalidations as a concurrent rule
+   * - 8
+     - Cancellation was read as skipping the bank write. A hit queued behind
+       a cancelled fill then returned the previous line's data.
+     - medium
+     - A cancelled fill is still written into the banks and returned. Only
+       the valid bits stay as the invalidation left them.
+     - ``inv_race``, with an invalidation between the L2 request and the
+       retire and a hit queued behind
+   * - 9
+     - Counted from the ideal clock edge, a 275 ps tree left the L2 outputs
+       22 ps short, and the 350 ps cap left them 94 ps short.
+     - medium
+     - No design change. Port budgets are counted from the mean clock arrival
+       at the port registers, so insertion is shared with the neighbours. The
+       plan now states this and keeps port registers within 30 ps of the mean.
+     - sign-off timing after the clock tree, with port budgets and skew at
+       the port registers
+   * - 10
+     - Scan balance within 2% of the mean was infeasible. About 8,400 core
+       and 4,700 L2 flops on 16 single-domain chains leave chains 4.4% short
+       in one domain and 2.6% long in the other at the best split.
+     - medium
+     - Chains are split between the domains in proportion, balanced within
+       one flop inside each domain, and the longest is at most 1.10 times the
+       shortest.
+     - CI floorplan and scan check on the stitched placement, scan shift
+       simulation through every chain
+   * - 11
+     - The size control compared the wrong count. ``TLB_ENTRIES`` was set from
+       the synthesized count, while placement adds 5,000 instances or more,
+       and the cell area estimate was below the flops alone.
+     - low
+     - ``TLB_ENTRIES`` is set from a trial placement's count, and the area
+       estimate is 7,500 um2, which gives a core of about 171 x 239 um.
+     - synthesized and placed counts of the trial recorded in ``runs/``, CI
+       utilization check
+   * - 12
+     - Reverse-map clears hit younger lines. A miss for line Y took line X's
+       way but had not issued, and an invalidation of X found X's entry and
+       cleared Y, so Y was fetched twice. Synonym and eviction clears did the
+       same.
+     - low
+     - A replaced line's link is cleared at the probe, and a clear driven by
+       the reverse map acts only on a line whose link points at the entry. An
+       error retire can still clear a younger line in the same way. That is
+       safe and rare, so it is left.
+     - ``inv_race``, where Y must still hit and exactly one L2 request is sent
+       for Y, duplicate-request count in ``random`` seeds 1 and 2
+   * - 13
+     - A blind clear of a victim's entry could erase another line's entry.
+       Miss X took a way at an index where both entries were linked, and miss
+       B replaced line V at the same index. X issued first, found V's entry
+       unlinked and took it. B's blind clear then erased X's entry, and a
+       later invalidation of X found nothing.
+     - high
+     - No blind clear. The victim's entry is left stale, and the link holds
+       PA[14:13] so that it names exactly one entry.
+     - ``inv_race`` with this sequence, ``model/pipeline.m``
+   * - 14
+     - A late-issuing miss linked a way that another line had taken. With
+       issue stalled on a translation, a new line E replaced line A in its
+       way. A then issued and linked the way, so E looked like a sector miss
+       on a linked line and was never entered. A later invalidation of E
+       found nothing.
+     - high
+     - The miss FIFO word carries a ``new_line`` flag set at the probe. A miss
+       with the flag always inserts its entry and overwrites the link.
+     - ``inv_race`` with a translation stall and this sequence,
+       ``model/pipeline.m``
+   * - 15
+     - An L2 reset alone also dropped the MMU link. A miss waiting for its
+       translation never got it, was not counted as sent to L2, and held the
+       miss FIFO and every later response forever.
+     - high
+     - Only a core reset drops the MMU link. An L2 reset leaves the MMU link,
+       its credits and requests in flight as they are.
+     - ``l2_reset`` with a translation pending at the reset, ``model/link.m``,
+       ``model/pipeline.m``
+   * - 16
+     - One bypass row could not serve two consecutive new-line misses. Misses
+       to sets 5 and 6 followed each other, and a repeat of the first line
+       skipped its macro read on set 5's write. It then compared against set
+       6's row and hit the wrong way or missed falsely.
+     - high
+     - Two bypass rows with their set numbers, the row to be written next and
+       the row just written, chosen by set, newest first.
+     - ``random`` seeds 1 and 2, which open with this sequence,
+       ``model/pipeline.m``

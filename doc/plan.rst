@@ -1,0 +1,1236 @@
+==============
+Dolly-TL1 plan
+==============
+
+Design
+======
+
+Dolly-TL1 is the texture L1 cache slice of a desktop GPU. The GPU has 96 of
+them, one per shader multiprocessor. The slice is built as one flat block,
+``tl1_slice``, on ASAP7 with a 1.0 GHz core clock, about 48,000 placed
+instances and 12 SRAM macros.
+
+The slice holds 32 KB in 128-byte lines of four 32-byte sectors, organized as
+64 sets of 4 ways with virtual tags. Each cycle you can send it one coalesced
+line request, made of a 48-bit virtual address, an 8-bit ASID and a
+four-sector mask. The request is probed against the tags in one cycle. A hit
+is read from four data banks and returned through a 4x4 crossbar on a
+1,024-bit port. Because the tags are virtual, only misses are translated.
+Misses wait in order in a 128-entry miss FIFO, are translated by a 16-entry
+translation cache that refills over a credit link from the GPU MMU, are
+entered in a reverse map of physical lines, and are sent to L2. Fills return
+as 256-bit beats on the 1.2 GHz L2 clock, cross into the core clock through an
+asynchronous FIFO of whole lines, and are written into the banks when their
+miss retires. Responses leave in request order, so a miss holds every later
+response behind it.
+
+The reverse map gives the set and way of each physical line that the slice
+holds. It applies L2 invalidations, catches synonyms, and cancels a fill still
+in flight to an invalidated line. Configuration packets (allocation enable,
+flush of everything, flush of one ASID) arrive in order with the reads on the
+request port.
+
+The ports, packets and link protocols, and the outcome wherever two requests
+meet, are specified in the Dolly-TL1 interface. This plan gives the design
+behind them, with its floorplan and clocking.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Figure
+     - Value
+     - Basis
+   * - Hit bandwidth
+     - one line a cycle, 128 GB/s
+     - 128 bytes at 1.0 GHz
+   * - Hit latency
+     - 4 cycles, limit 6
+     - section Pipeline
+   * - Fill bandwidth
+     - one 256-bit beat per ``l2_clk`` cycle, 38.4 GB/s
+     - 32 bytes at 1.2 GHz
+   * - Fill line rate
+     - 0.3 lines per ns, 0.3 per core cycle
+     - four beats a line
+   * - Misses in flight
+     - up to 128
+     - miss FIFO and retire queue
+
+Misses can be sustained at the fill line rate, 0.3 a core cycle. The number of
+translation-cache entries does not change any of these figures.
+
+Units and memories
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Unit
+     - Job
+     - Storage
+   * - ``tl1_req_in``
+     - two-entry request skid buffer on the west edge, configuration decode
+     - flops
+   * - ``tl1_cfg``
+     - allocation enable, flush and per-ASID flush sequencing
+     - flops
+   * - ``tl1_tag_probe``
+     - tag read, bypass rows, four 44-bit compares, hit-way select, pseudo-LRU,
+       allocation, valid and link state of every line
+     - 1 x ``fakeram7_64x256``, 64 x 4 x 4 valid flops, 64 x 4 x 4 link flops,
+       64 x 3 LRU flops, two bypass rows
+   * - ``tl1_miss_fifo``
+     - 128-entry in-order miss FIFO
+     - 1 x ``fakeregfile_128x64`` (1R1W)
+   * - ``tl1_tlb``
+     - translation cache, MMU credit link
+     - ``TLB_ENTRIES`` x 65 flops
+   * - ``tl1_miss_issue``
+     - pops misses, translates them, runs reverse-map sequences, pushes L2
+       requests
+     - flops
+   * - ``tl1_rmap``
+     - reverse-map lookup and insert, invalidations, synonym and eviction
+       clears
+     - 2 x ``fakeram7_256x32``
+   * - ``tl1_retire``
+     - retire queue, poison, bank scheduling, fill install, error responses
+     - 128 x 14 queue flops, 128 issue-status flops, 64 x 4 x 4 poison flops
+   * - ``tl1_data_banks``
+     - four banks of two macros, read and write crossbar
+     - 8 x ``fakeram_256x128``
+   * - ``tl1_rsp_out``
+     - two-entry response skid buffer on the east edge
+     - 2 x 1,029 flops
+   * - ``tl1_l2_core``
+     - core halves of the three asynchronous FIFOs, request FIFO storage, core
+       view of the L2 link
+     - flops on ``core_clk``
+   * - ``tl1_l2_link``
+     - L2 halves of the three asynchronous FIFOs, fill and invalidation
+       storage, credits, L2 link state
+     - flops on ``l2_clk``
+
+Every SRAM sits behind a wrapper (``tl1_sram_tag``, ``tl1_sram_missq``,
+``tl1_sram_rmap``, ``tl1_sram_data``), and so does every clock gate
+(``tl1_clock_gate``), synchronizer (``tl1_sync``) and reset synchronizer
+(``tl1_reset_sync``). The kit ships no model for ``fakeram7_64x256`` and a
+wrong one for ``fakeregfile_128x64``, so the project has its own behavioural
+model of every macro it uses. A read updates the output at the clock edge, a
+write leaves the output unchanged, and the output holds while the macro is not
+enabled. Only the register file has a write mask, so a write to any other
+macro rewrites its whole word.
+
+Field layouts
+=============
+
+Addresses
+---------
+
+The virtual address has 48 bits and the physical address 40 bits, with 64 KB
+pages, so VA[15:0] equals PA[15:0]. The set and the reverse-map index lie
+inside the page offset and are the same in both addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15
+
+   * - Field
+     - Bits
+     - Width
+   * - line
+     - VA[47:7]
+     - 41
+   * - set
+     - VA[12:7]
+     - 6
+   * - tag
+     - VA[47:13]
+     - 35
+   * - virtual page (VPN)
+     - VA[47:16]
+     - 32
+   * - physical page (PPN)
+     - PA[39:16]
+     - 24
+   * - physical line
+     - PA[39:7]
+     - 33
+   * - reverse-map index
+     - PA[14:7], equal to {VA[14:13], set}
+     - 8
+   * - reverse-map tag
+     - PA[39:15]
+     - 25
+
+Tag row
+-------
+
+A tag row holds one set. Way *w* occupies bits [64w+63:64w] of the 256-bit
+row, and within that slot bits [42:8] hold VA[47:13], bits [7:0] hold the
+ASID and bits [63:43] are zero. A probe compares the tag, the ASID and the
+line-valid bit (any sector valid) of each way, 44 bits a way. Because the tag
+macro has no write mask, an allocation writes the whole row of its set.
+
+Per-line and per-set state
+--------------------------
+
+These are flops, so that a probe can read and update them in the cycle that it
+needs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - State
+     - Bits
+     - Meaning
+   * - valid
+     - 4 a line
+     - sector *k* of the line holds, or will hold at its fill, valid data
+   * - poison
+     - 4 a line
+     - sector *k* was to be filled by a miss that retired with an error
+   * - link
+     - 4 a line
+     - {linked, macro, PA[14:13]}, the one reverse-map entry that the line
+       owns, in macro *macro* at index {PA[14:13], set}
+   * - LRU
+     - 3 a set
+     - pseudo-LRU tree
+
+The pseudo-LRU tree has a root bit that points at ways 0 and 1 when it is 0
+and at ways 2 and 3 when it is 1, a bit that picks way 0 (0) or way 1 (1), and
+a bit that picks way 2 (0) or way 3 (1). Every hit and every allocating miss
+sets the bits on the path of its way to point away from it. The reset value
+is zero. A new line takes the lowest-numbered way that has no valid sector,
+and otherwise the way that the tree points at.
+
+Miss FIFO word
+--------------
+
+A miss FIFO word has 57 bits and is written into the low bits of a 64-bit
+register-file row. Bits 63:57 are written as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 40:0
+     - line
+     - VA[47:7]
+   * - 48:41
+     - asid
+     - ASID of the request
+   * - 50:49
+     - way
+     - way that the probe gave the line
+   * - 54:51
+     - mask
+     - sectors to request from L2 and to write at retire
+   * - 55
+     - alloc
+     - the miss allocated its line. It is clear for a no-allocate miss.
+   * - 56
+     - new_line
+     - the probe placed a new line in the way. It is clear for a sector
+       miss.
+
+Retire queue entry
+------------------
+
+Every read, hit or miss, gets a 14-bit retire queue entry at the probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - set
+     - set of the line
+   * - 7:6
+     - way
+     - way of the line
+   * - 11:8
+     - mask
+     - effective sector mask
+   * - 12
+     - miss
+     - the read takes the next fill or an error
+   * - 13
+     - alloc
+     - the fill is written into the banks
+
+A separate issue-status queue of the same depth holds one error bit for each
+issued miss, set when the translation faulted or the L2 request was lost.
+
+Reverse-map entry
+-----------------
+
+Each of the two reverse-map macros has 256 entries of 32 bits, indexed by
+PA[14:7]. Either macro can hold an entry for any way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - way
+     - way of the line in the set given by the index
+   * - 26:2
+     - tag
+     - PA[39:15]
+   * - 27
+     - valid
+     - the entry was written since reset
+   * - 31:28
+     -
+     - zero
+
+An entry is *stale* when no line's link points at it. A link points at entry
+(macro *m*, index *i*) when it is linked, its macro bit is *m* and {PA[14:13],
+set} of the link equals *i*. Stale entries are harmless, because every clear
+that the reverse map drives checks the link first.
+
+Data banks and the sector rotation
+----------------------------------
+
+Each bank holds one 256-bit sector a row and is built from two
+``fakeram_256x128`` macros, bits [127:0] in the low macro and [255:128] in the
+high one. The row is {set, way}, set in bits 7:2 and way in bits 1:0. Sector
+*k* of a line in set *s* lives in bank (*k* + *s*) mod 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - *s* mod 4
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - 0
+     - sector 0
+     - sector 1
+     - sector 2
+     - sector 3
+   * - 1
+     - sector 3
+     - sector 0
+     - sector 1
+     - sector 2
+   * - 2
+     - sector 2
+     - sector 3
+     - sector 0
+     - sector 1
+   * - 3
+     - sector 1
+     - sector 2
+     - sector 3
+     - sector 0
+
+The rotation sends single-sector reads of neighbouring sets to different
+banks, which spreads the current of partial-line traffic over the array. The
+read crossbar undoes the rotation and the write crossbar applies it.
+
+Pipeline
+========
+
+A read passes five registers. Only the skid buffer can hold a read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Stage
+     - Register
+     - Work
+   * - P0
+     - skid buffer head
+     - decides whether the head advances into the tag read
+   * - P1
+     - tag macro
+     - tag read or bypass row, compare, hit-way select, victim choice
+   * - P2
+     - probe register
+     - updates valid, link and LRU, pushes the retire queue and the miss FIFO
+   * - R
+     - bank macros
+     - one retire operation, bank read or write, crossbar
+   * - O
+     - response buffer
+     - drives the response port
+
+P1 and P2 never stall. The retire queue is bypassed when it is empty.
+
+Hit path
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 0
+     - The accepting edge writes the request into the skid buffer. The head
+       (P0) checks that the tag macro is free and that both queues have room.
+   * - 1
+     - The tag macro is clocked with the set. During the cycle the row is
+       read (218 ps), each way is compared against the line, the ASID and the
+       line-valid bit, and the hit way is selected.
+   * - 2
+     - The probe register takes the result. The LRU bits are updated, and the
+       retire stage takes the entry straight from P2 and sets up the bank rows.
+   * - 3
+     - The bank macros are clocked. The data pass the read crossbar.
+   * - 4
+     - The response buffer registers data, mask and error, and ``rsp_valid``
+       is high.
+
+A hit therefore takes 4 cycles from the accepting edge to ``rsp_valid``
+against the limit of 6. The other two cycles are kept as margin for the case
+where the retire queue is not bypassed and for a floorplan register on a long
+path.
+
+Tag writes and the bypass rows
+------------------------------
+
+The tag macro has one port. A new-line miss, found at P2 on edge *k*, writes
+its set's row on edge *k* + 1. A sector miss writes no row, because the tag
+does not change. A read at P0 that would read the macro on the edge of a
+write waits one cycle, unless the write is to its own set. In that case it
+advances without a macro read and compares against a bypass row. A miss
+followed by a read of its own set therefore costs no bubble, and any other
+read after a new-line miss waits one cycle.
+
+Two bypass rows are kept, each with its set number.
+
+* The newest row is the row to be written on the next edge. A new-line miss
+  loads it at P2.
+* The just-written row is the row written on the last edge. It is kept for one
+  more cycle for the read that skipped its macro read on that edge.
+
+A read that skipped its macro read compares against the newest row when its
+set matches, and otherwise against the just-written row. A read that did read
+the macro compares against the newest row when its set matches, and otherwise
+against the macro output. One row is not enough. If misses to sets 5 and 6
+follow each other and a read of set 5 skips its macro read on set 5's write,
+the newest row already belongs to set 6 when that read compares.
+
+Miss path
+---------
+
+Every miss is pushed into the miss FIFO at P2 and written on the next edge.
+The issue stage pops misses in order. It translates each one, runs the
+reverse-map sequence when the rules below need it, and pushes the physical
+line and mask into the L2 request FIFO. The translation cache is fully
+associative on VPN and ASID. A good MMU response is written into the
+lowest-numbered invalid entry, or else into the entry that a round-robin
+pointer chooses, and the pointer then advances. A fault is not cached, and a
+miss whose translation faults sends no L2 request. The fill crosses back as a
+whole line, and the retire stage takes it when its miss reaches the head of
+the retire queue.
+
+Reads behind a miss keep probing and queue in the retire queue. The probe
+stops when the retire queue or the miss FIFO has four or fewer free entries
+(room for P1, P2 and the write register). A fill that returns within about 120
+core cycles of its miss's probe therefore costs no request bandwidth.
+
+While the response buffer is full, the retire stage stops, and the bank
+outputs and the registers ahead of them hold their values.
+
+Ordering rules
+==============
+
+These rules hold the design together. The pipeline model checks them (see
+section Verification).
+
+1. **Tag state changes at the probe.** A read is a hit when its line (tag and
+   ASID) is present with every requested sector valid. A read whose line is
+   present with a requested sector invalid is a sector miss. It keeps the
+   line's way and link and marks its requested sectors valid at once. A read
+   whose line is absent is a new-line miss. It takes a way as section Field
+   layouts gives, writes the tag row on the next edge, sets the valid bits to
+   exactly its mask and clears the way's link. A later read of the same line
+   therefore hits and waits in order for the fill.
+
+2. **Fills are installed at retire, in order.** The retire stage performs one
+   operation a cycle, in request order: a hit reads the banks, a miss takes
+   the next complete fill line, or a miss retires with an error. An
+   allocating miss writes every sector of its mask into the banks and clears
+   poison on those sectors. The miss requests its whole mask from L2, so
+   sectors that were already valid are rewritten with the fill. Every older
+   hit on a replaced line has read it before the new fill is written.
+
+3. **Errors and poison.** A miss whose translation faulted, or whose L2
+   request was lost to an L2 link drop, retires with an error. If it
+   allocated, it clears all four valid bits of its (set, way) and sets poison
+   on its mask sectors. A hit that reads a poisoned requested sector gets an
+   error. Poison is per sector and changes only at retire. An error retire can
+   clear the valid bits of a younger line that has since taken the same way.
+   This is rare and only costs a refetch, so it is allowed.
+
+4. **Links and the reverse map.** A new-line probe clears the link of its way
+   and leaves the victim's entry in place as a stale entry. The miss FIFO word
+   carries ``new_line``. At issue, after translation, an allocating miss runs
+   the reverse-map sequence when ``new_line`` is set or when its line is not
+   linked. A sector miss on a linked line makes no reverse-map change. The
+   sequence is a lookup cycle, in which both macros are read at index
+   {PA[14:13], set}, followed at once by a write cycle. Nothing else uses the
+   reverse map between them.
+
+   * If an entry matches PA[39:15] in macro *m*, its way differs from the
+     miss's way, and the link of that way points at it, that line is a
+     synonym. Its valid bits and link are cleared. Macro *m* is written.
+   * If an entry matches in macro *m* otherwise, macro *m* is written.
+   * With no match, the lower macro whose entry is invalid is written,
+     otherwise the lower macro whose entry is stale, otherwise macro 0. In the
+     last case the line that macro 0's entry points at is evicted by clearing
+     its valid bits and link.
+   * The written entry holds the miss's way, and the miss's line gets the link
+     (macro, PA[14:13]).
+
+   A miss with ``new_line`` set always overwrites the link of its way, even
+   when an older miss has linked that way after the probe. No blind clear of a
+   victim's entry is ever made, because at issue that index may already hold
+   another line's entry.
+
+5. **Invalidations and cancellation.** An L2 invalidation costs one lookup
+   cycle. For each macro whose entry matches PA[39:15] and whose line's link
+   points at it, that line's valid bits and link are cleared. The entry is
+   left as it is. If the cleared line's fill is still in flight, the fill is
+   still written into the banks at retire and returned to its own requester,
+   and the line stays invalid. Reads that hit the line before the clear return
+   the fill's data.
+
+6. **Updates of one line in the same cycle.** The reverse map reads the link
+   bits and applies its clear on the same edge, so a line that a probe
+   replaces on that edge is never cleared. When a probe and a clear (from the
+   reverse map or from an error retire) update the same line on one edge, the
+   bits that the probe writes take the probe's value and the other bits take
+   the clear. A new-line probe writes all valid bits and the link, so it wins
+   whole. A sector miss writes only the valid bits of its mask, so the line
+   keeps exactly its mask sectors and loses its link, and its miss then
+   re-links it at issue. A hit writes neither, so the clear applies in full. A
+   link set is applied after any clear on the same edge.
+
+Configuration packets, resets and the link rules are ordered as sections
+Configuration and flushes and Resets give.
+
+Reverse-map cycle budget
+========================
+
+Each macro does one access a cycle. A miss that runs the sequence costs two
+reverse-map cycles, the lookup and the write. An invalidation costs one
+lookup. Misses arrive at most at the fill line rate, 0.3 a core cycle, so they
+take 0.3 x 2 = 0.6 reverse-map cycles a core cycle, and 0.4 remain for
+invalidations.
+
+When a miss sequence and an invalidation are both waiting, the arbiter
+alternates between them. A steady stream of invalidations then takes one cycle
+in three, and misses still get two cycles in three, 0.33 a core cycle, above
+the 0.3 that full-rate fills need. To reach that, the issue stage translates
+the next miss and reads the next miss FIFO word while the reverse map runs the
+current sequence, so that a sequence can start in the cycle after the previous
+one ends. Sector misses on linked lines need no reverse-map cycle.
+
+Clock crossings
+===============
+
+Three asynchronous FIFOs cross between ``core_clk`` and ``l2_clk``. Each has
+Gray-coded pointers that cross through three-flop synchronizers, and each
+side sees the other side's link state through a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 20 25
+
+   * - FIFO
+     - Direction
+     - Word
+     - Depth
+     - Storage
+   * - L2 request
+     - core to L2
+     - 37 bits
+     - ``REQ_DEPTH`` = 4
+     - core side
+   * - fill
+     - L2 to core
+     - 1,024 bits
+     - ``FILL_DEPTH`` = 4 lines
+     - L2 side, written a beat at a time
+   * - invalidation
+     - L2 to core
+     - 33 bits
+     - ``INV_DEPTH`` = 8
+     - L2 side
+
+The fill FIFO holds whole lines, so the retire stage takes a complete fill in
+one cycle. The core side reads a slot only after the synchronized write
+pointer shows it full. The slot of the line popped last stays readable for one
+more cycle, which the response needs, because the L2 side cannot refill it
+before the credit for it has crossed back.
+
+Crossing reset
+--------------
+
+When one side is reset, its pointers return to zero while the other side still
+holds old values. A pointer that jumps to zero changes several Gray bits at
+once, so for a while the other side can see any mixture. Each side therefore
+zeroes its pointers no earlier than the edge at which its link state falls,
+and the link state crosses in two flops while the pointers cross in three.
+The other side thus sees the link drop no later than the first bit of the
+pointer jump, and it gates every use of a synchronized pointer (the fill and
+invalidation valids, the request valid, the credits) with that link state in
+the same cycle. A pointer jump is never acted on. Each side also holds its
+own half of every crossing in reset while it sees the other side down. The
+link stays down for at least ``LINK_HOLD`` cycles, far longer than a pointer
+synchronizer, so both halves hold zero pointers when it returns.
+
+Every crossing path is bounded by a maximum delay of 800 ps, below the
+``l2_clk`` period, without clock latency and without a hold check, so the bits
+of a pointer arrive within one cycle of each other and slot data settle before
+their pointer.
+
+Fill FIFO depth
+---------------
+
+L2 can send one 256-bit beat per ``l2_clk`` cycle, 32 bytes at 1.2 GHz, which
+is 0.3 lines per ns. A line takes 3.33 ns. L2 spends one line credit before
+the first beat of a line, so ``FILL_DEPTH`` line credits keep L2 streaming
+while a credit returns within ``FILL_DEPTH`` x 3.33 ns of being spent. The
+round trip, counted at the worst phase of each synchronizer, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 12 16
+
+   * - Step
+     - Clock
+     - Cycles
+     - Time (ns)
+   * - L2 drives beats 0 to 3 of the line
+     - ``l2_clk``
+     - 3
+     - 2.50
+   * - input port register takes beat 3
+     - ``l2_clk``
+     - 1
+     - 0.83
+   * - slot write of beat 3 and write pointer update
+     - ``l2_clk``
+     - 1
+     - 0.83
+   * - write pointer synchronizer into the core domain
+     - ``core_clk``
+     - 3
+     - 3.00
+   * - retire takes the line and moves the read pointer
+     - ``core_clk``
+     - 1
+     - 1.00
+   * - read pointer synchronizer into the L2 domain
+     - ``l2_clk``
+     - 3
+     - 2.50
+   * - credit register, which is the output port register of ``l2_fill_credit``
+     - ``l2_clk``
+     - 1
+     - 0.83
+   * - L2 samples the credit and drives the first beat of the next line
+     - ``l2_clk``
+     - 2
+     - 1.67
+   * - **Round trip**
+     -
+     -
+     - **13.17**
+
+At 0.3 lines per ns the round trip holds 13.17 x 0.3 = 3.95 lines, so 4 line
+credits are needed. ``FILL_DEPTH`` = 4 covers 4 x 3.33 = 13.33 ns and leaves
+0.17 ns. That margin is less than one cycle of either clock, so full rate
+holds only while the retire stage takes each line in the cycle that it becomes
+visible, as in a miss-only stream, and while L2 answers a credit within the
+two cycles counted above. The fill storage is 4 x 1,024 flops on ``l2_clk``.
+
+Invalidation FIFO depth
+-----------------------
+
+An invalidation is one word. From the L2 launch it takes the input port
+register and the slot write (2 ``l2_clk`` cycles), the synchronizer and the
+reverse-map pop (4 ``core_clk`` cycles), and the same return path as a fill
+credit (6 ``l2_clk`` cycles), 10.67 ns in all. At the full fill rate,
+invalidations have 0.4 reverse-map cycles a core cycle (section Reverse-map
+cycle budget), and the power virus uses all of them, so they must reach 0.4
+per ns and need 0.4 x 10.67 = 4.3 entries. Four entries would carry only 4 /
+10.67 = 0.375 per ns. The Gray pointers need a power of two, so ``INV_DEPTH``
+= 8, which carries 0.75 per ns at a cost of 132 more flops.
+
+L2 request FIFO depth
+---------------------
+
+A request takes the slot write (1 ``core_clk`` cycle), the synchronizer and
+the load into the output port register (4 ``l2_clk`` cycles), and the read
+pointer's synchronizer (3 ``core_clk`` cycles) before its slot is free again,
+7.33 ns in all. At 0.3 requests per ns that is 2.2 entries. ``REQ_DEPTH`` = 4
+covers it and absorbs bursts of sector misses, which skip the reverse map and
+can issue faster.
+
+Links
+=====
+
+The MMU link (``core_clk``) and the L2 link (``l2_clk``) are credit links. The
+credit counts that each side starts with are given in the Dolly-TL1 interface,
+section Parameters.
+
+``L2_REQ_CREDITS`` = 4 keeps L2 requests at 0.3 per ns while a request credit
+returns within 4 x 3.33 ns, 16 ``l2_clk`` cycles, of the edge that sent the
+request. Four of those cycles go to L2 sampling the request, the credit's
+input port register, the counter update and the next load, which leaves L2 12
+cycles from sampling a request to driving its credit.
+
+``MMU_CREDITS`` = 2 is enough because a translation request is sent only on a
+translation-cache miss, which is rare next to the line rate, and the miss
+waits for its translation anyway.
+
+Link hold
+---------
+
+After a reset, each link stays down for ``LINK_HOLD`` = 16 cycles of its own
+clock, so that traffic that the partner sent before it saw the link drop is
+discarded and never lands after the link returns.
+
+Count the edges of the link's clock from the edge that drives ``link_up`` low
+at the pin (edge 0). The link-state register inside the slice fell one edge
+earlier, when the reset began. The partner must stop within *D* cycles, so its
+last transfer is driven on edge *D*, taken by the input port register on edge
+*D* + 1, and gated with the link state on edge *D* + 2. The inside link state
+rises no earlier than edge ``LINK_HOLD``, because the reset lasts at least one
+cycle and the hold adds ``LINK_HOLD`` cycles. Every late transfer is therefore
+discarded while *D* + 2 is at most ``LINK_HOLD``. With ``LINK_HOLD`` = 16 the
+partner could take 14 cycles. The interface requires 12, which keeps 2 cycles
+for the slice's own timing.
+
+While its link is down the slice ignores every inbound valid, credit,
+response, fill beat and invalidation on that link, and drives no valid or
+credit of its own. The slice restores its own request credits when the link
+comes up. A beat counter of a partly received fill line is cleared when the
+link drops.
+
+Resets
+======
+
+Each reset pin goes through its own two-flop reset synchronizer into its own
+domain, which then uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. The other domain learns of the reset through the
+synchronized link state and holds its half of every crossing in reset while it
+sees the link down.
+
+A core reset clears the whole core domain: the skid buffer, the tag pipeline
+and bypass rows, every valid, link, LRU and poison bit, the miss FIFO
+pointers, the retire queue, the translation cache, the credit counters and the
+response buffer. Allocation returns to enabled. The MMU link is held down
+during the reset and for ``LINK_HOLD`` core cycles after it. The L2 side sees
+the core link drop, resets its halves of the crossings, and holds the L2 link
+down until ``LINK_HOLD`` L2 cycles after it sees the core side back. Old
+reverse-map contents need no clearing, because no link points at them.
+
+An L2 reset clears the L2 domain and holds the L2 link down during the reset
+and for ``LINK_HOLD`` L2 cycles after it. When the core side sees the L2 link
+drop, it does three things on one edge. It resets its halves of the three
+crossings, so requests that have not crossed and fills and invalidations that
+have not been taken are lost. It clears every valid bit, because the lost
+invalidations cannot be sent again. It sets the issue-status bit of every miss
+issued to L2 and not yet retired, so that each retires with an error. A miss
+issued on that same edge gets the error too. Misses not yet issued wait until
+the L2 link is up again. The MMU link, its credits and any translation request
+in flight are untouched, so a miss that is waiting for its translation goes on
+when the translation arrives.
+
+Configuration and flushes
+=========================
+
+Configuration packets are taken from the head of the request skid buffer in
+order with reads, and reads behind a packet wait until it is done.
+
+``SET_ENABLE`` takes one cycle. Each read uses the enable value of the last
+``SET_ENABLE`` ahead of it in request order, so the value travels with the
+read from P0. With allocation disabled, every read is a no-allocate miss. It
+does not read or change tags, valid bits, LRU bits or links. It is translated
+and sent to L2 and returns the fill's sectors, and its fill is not written
+into the banks and changes no poison bit.
+
+``FLUSH_ALL`` waits until every earlier read has passed the probe, the tag
+pipeline is empty, the miss FIFO is empty, the issue stage is idle and no MMU
+request is outstanding. Then, in one cycle, it clears every valid bit, every
+link and every translation-cache entry. Earlier misses still retire with
+their fills, and their lines stay invalid.
+
+``FLUSH_ASID`` drains in the same way and clears the translation-cache entries
+of its ASID. It then walks the 64 tag sets, one tag read a set, and clears the
+valid bits and link of every way whose stored ASID matches. Waiting for the
+MMU to go idle keeps a translation refill in flight from restoring a mapping
+that the flush removes.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 30 35
+
+   * - Clock
+     - Period
+     - Modes
+     - Pin
+   * - ``core_clk``
+     - 1.000 ns
+     - ``func``, ``shift`` at 10 ns
+     - middle of the south edge
+   * - ``l2_clk``
+     - 0.833 ns
+     - ``func``, ``shift`` at 10 ns
+     - middle of the north edge
+
+The two clocks are asynchronous. Each functional clock has its own tree, with
+targets of 250 ps insertion and 50 ps skew against caps of 350 ps and 80 ps.
+The caps balance the slice with the address unit and the filter, which share
+the core clock. The SRAM clock pins hang on the register tree, not on a
+separate macro tree, so each macro is balanced with the registers that launch
+its inputs and capture its outputs. Clock buffers tend to pile up around the
+macro clusters, and the insertion cap limits how far they can spread, so the
+bank pin channels (section Floorplan) leave room for them.
+
+Port budgets are counted from the mean clock arrival at the port registers, so
+insertion delay is shared with the neighbouring blocks and does not eat into
+the port budgets. Every port register is clocked within 30 ps of that mean.
+
+Clock gates are ``ICG`` cells behind ``tl1_clock_gate``. They gate wide
+registers that do not load every cycle, such as the fill slots, the response
+buffer entries, the retire queue entries, the translation-cache entries and
+the bypass rows.
+
+Timing budgets
+==============
+
+Both functional clocks are closed at the slow corner (SS, 0.63 V, 100 C), and
+hold is also met at the fast corner. Cells and nets carry 5% on-chip variation
+early and late. The SRAM models are typical only, so their timing carries 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - ``core_clk`` setup
+     - 970 ps, a nominal path of 924 ps
+     - 1,000 ps less 30 ps uncertainty, then 970 / 1.05
+   * - ``l2_clk`` setup
+     - 808 ps, a nominal path of 770 ps
+     - 833 ps less 25 ps uncertainty, then 808 / 1.05
+   * - hold
+     - 10 ps uncertainty
+     - both clocks, both corners
+   * - tag path
+     - at most 700 ps at placement
+     - tag SRAM 218 ps, 240 ps with its 10%, then bypass select, 44-bit
+       compare and way select
+   * - crossings
+     - 800 ps maximum delay
+     - section Clock crossings
+   * - ``shift``
+     - 10 ns on both clocks
+     - 100 MHz scan shift
+
+The tag read, the compare and the hit-way select are fixed to one cycle. The
+700 ps limit at placement leaves 460 ps of logic after the SRAM and keeps 270
+ps of the 970 ps for clock skew and routing after the tree.
+
+Port budgets are the period less the uncertainty, the external delay and the
+30 ps that a port register may sit off the mean clock arrival. The 5% variation
+applies to what remains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - Interface
+     - Edge
+     - Clock
+     - External delay
+     - Inside the block
+   * - requests and configuration (``req_``)
+     - west
+     - ``core_clk``
+     - 400 ps
+     - 540 ps
+   * - responses (``rsp_``)
+     - east
+     - ``core_clk``
+     - 450 ps
+     - 490 ps
+   * - MMU link (``mmu_``)
+     - north
+     - ``core_clk``
+     - 550 ps
+     - 390 ps
+   * - L2 link (``l2_``)
+     - north
+     - ``l2_clk``
+     - 420 ps
+     - 358 ps
+
+Every port is registered next to its pin, so each budget covers one buffer
+chain and one wire.
+
+SLVT cells are held to at most 35% of the cells, measured by the project's
+own script. LVT is not restricted.
+
+Scan
+====
+
+After the floorplan, scan replaces every flop with an ``SDFH`` cell, and after
+global placement it stitches 16 chains by location. No chain mixes clock
+domains. The chains are split between the domains in proportion to their
+flops, each chain is balanced to within one flop of the others in its domain,
+and the longest chain is at most 1.10 times the shortest.
+
+The estimate is about 8,400 flops on ``core_clk`` and 4,700 on ``l2_clk``,
+which gives 10 core chains of about 840 flops and 6 L2 chains of about 783, a
+ratio of 1.07. The flop counts of the first synthesis fix the split.
+
+Every clock gate is an ``ICG`` cell whose ``SE`` pin is driven by ``scan_en``,
+so every gated clock runs during shift. The scan ports stand in the RTL with
+outputs tied low and are connected by scan insertion. In ``shift`` mode both
+clocks run at 10 ns and ``scan_en`` is held high.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.4 times as tall as it is wide, with the long edges
+east and west. Utilization counts standard cells and macros over the core
+area, and starts at 52%. The first estimate is 21,300 um2, made of 13,775 um2
+of macros and about 7,500 um2 of synthesized cells with scan.
+
+The core area is 21,300 / 0.52 = 40,960 um2. With height 1.4 times the width
+*w*, 1.4 *w*\ :sup:`2` = 40,960 um2, so *w* is about 171 um and the height about
+239 um. The first synthesis replaces this estimate. The outline is fixed at
+RTL freeze.
+
+*Outline at RTL freeze: to be entered from the first synthesis and trial
+placement.*
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 17 53
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Placement
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - data array east of centre, one column per bank, low halves in the
+       south row and high halves in the north row
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - west of centre, at the height of the request pins, flipped so that its
+       pins face east toward the probe logic
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - north-west, beside the reverse-map macros
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - north-west, near the ``mmu_`` pins
+
+The macros have their pins on one long edge, on M4, and block M1 to M4 only,
+so signals cross them on M5 to M7. The bank columns are mirrored in pairs
+(banks 0 and 1, banks 2 and 3), so that two banks face one pin channel of
+about 8 um. Each channel holds the address and write-data registers of its two
+banks and their hold buffers. Every macro has a 2 um halo.
+
+.. code-block:: text
+
+            north: mmu_ pins     l2_clk, l2_rst_n            l2_ pins
+   +--------------------------------+---------------------------------+
+   | rmap  rmap  missq  translation |  L2 strip: fill, invalidation   |
+   |                    cache,issue |  and request FIFO halves        |
+   +------+-----------+--------+----+-+---+-----+-----+---+-----+-----+
+   |      |           |        | b0H  |ch | b1H | b2H |ch | b3H | rsp |
+   | req_ | tag macro | retire |      |   |     |     |   |     |strip|
+   | pins,|  (pins    |        +------+   +-----+-----+   +-----+     |
+   | skid |   east),  |        | b0L  |ch | b1L | b2L |ch | b3L | xbar|
+   |buffer|  probe    |        |      |   |     |     |   |     | rsp_|
+   +------+-----------+--------+------+---+-----+-----+---+-----+-----+
+            south: core_clk, core_rst_n (middle), scan ports
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - request strip
+     - 0 to 15
+     - 0 to 180
+     - request pins, skid buffer, configuration
+   * - tag and probe
+     - 15 to 50
+     - 0 to 180
+     - tag macro, probe logic, valid, link and LRU flops
+   * - retire
+     - 50 to 68
+     - 0 to 180
+     - retire queue, poison, bank scheduling
+   * - miss path
+     - 0 to 68
+     - 180 to 239
+     - miss FIFO, reverse map, translation cache, issue, MMU port registers
+   * - data array
+     - 68 to 155
+     - 8 to 180
+     - eight data macros and two pin channels
+   * - L2 strip
+     - 68 to 171
+     - 184 to 239
+     - fill, invalidation and request FIFO halves on ``l2_clk``, L2 port
+       registers
+   * - response strip
+     - 155 to 171
+     - 0 to 184
+     - read and write crossbar, response buffer, ``rsp_`` pins
+
+These regions are the starting point. The floorplan script finds the macros
+and pins by query and places them from these figures. Fill lines come down
+from the L2 strip into the banks and the response strip.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 15 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - west
+     - ``req_``
+     - 64
+     - about 1 um, grouped at mid-height beside the tag macro
+   * - east
+     - ``rsp_``, ``rsp_data`` in sector order from the south end
+     - 1,031
+     - 0.23 um over 239 um
+   * - north
+     - ``mmu_`` over the west part, ``l2_`` over the east part,
+       ``l2_clk`` and ``l2_rst_n`` in the middle
+     - 404
+     - 0.42 um over 171 um
+   * - south
+     - ``core_clk`` and ``core_rst_n`` in the middle, scan ports
+     - 35
+     -
+
+East and west pins use the horizontal layers M4 and M6, north and south pins
+the vertical layers M5 and M7. Signals route on M1 to M7. M8 and M9 carry
+power only.
+
+Power grid and IR drop
+======================
+
+Power bumps sit at a 50 um pitch over the block and land on M9, with VDD and
+VSS bumps alternating in a checkerboard. Under each bump column a VDD strap
+and a VSS strap run side by side on M9, and each bump lands on the strap of its
+own net. Wide M8 straps at right angles tie the M9 straps together. M5 and M6
+straps start at a 5.4 um pitch and carry the current down to the M1 and M2
+rails on every cell row. Each macro's M4 supply pins are strapped by M5 over
+the macro.
+
+The eight data macros and the crossbar draw the most current in the least area,
+exactly where the 1,024-bit hit bus converges toward the east edge. Straps and
+vias added there take tracks that the crossbar needs on M4 to M7. The grid
+over the response strip therefore relies on M8 and M9 and keeps its M5 and M6
+straps at the pitch that the IR limit requires, with no additions.
+
+Static IR drop must stay within 3% per rail, VDD and VSS, at 1.25 times
+power-virus power. Static drop scales linearly with current, so the limit at
+the workload's own power is 3% / 1.25 = 2.4%. The slice is one flat level
+whose bumps land on its own M9, so the whole limit belongs to it. The analysis
+uses the activity of the ``power_virus`` run and 5 mW for each
+``fakeram_256x128`` and 3 mW for each other macro, 52 mW of macros in all.
+
+Size
+====
+
+The slice is planned at about 48,000 placed instances. ``TLB_ENTRIES`` moves
+the count most, at about 145 instances an entry. It is planned at 16 and may
+be set from 8 to 24, and throughput does not depend on it. Placement adds
+5,000 instances or more to the synthesized count, in hold cells on the SRAM
+inputs, clock buffers and repeaters on the three 1,024-bit buses, so
+``TLB_ENTRIES`` is chosen from a trial placement's count, not from the
+synthesized one.
+
+*Synthesized cell count: to be entered from the first synthesis.*
+
+*Placed instance count: to be entered from the first trial placement.*
+
+*TLB_ENTRIES: to be set from the trial placement's count to bring the placed
+count nearest 48,000.*
+
+Verification
+============
+
+The specification and a Python reference model in ``model/`` come before the
+RTL. The self-checking SystemVerilog testbench is written from the
+specification by an engineer who did not write the RTL. It has its own
+scoreboard and its own L2, MMU and texture-filter models, runs in Verilator
+with a watchdog, and finishes every run together within 40 seconds. You select
+a run with ``+test=NAME`` and, for random traffic, ``+seed=N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Run
+     - Traffic
+     - Passes when
+   * - ``workload``
+     - sustained full-mask hits with ``rsp_ready`` high
+     - scoreboard clean, ``FIGURE hit_gbps`` at least 128 and
+       ``FIGURE hit_latency_cycles`` at most 6
+   * - ``power_virus``
+     - every miss followed by a read of its own set, full masks, data that
+       alternates between ones and zeros, fills at the full L2 rate,
+       invalidations of lines that are not resident in the spare reverse-map
+       cycles
+     - it prints bank duty and fill rate, with all four banks busy every cycle
+       and one fill beat per ``l2_clk`` cycle
+   * - ``fill_rate``
+     - miss-only stream within a few pages
+     - it prints L2 requests per ns and fill beats per ``l2_clk`` cycle, which
+       must reach one
+   * - ``random`` seeds 1 and 2
+     - mixed reads, packets, invalidations, faults and back-pressure, opening
+       with back-to-back new-line misses to two sets followed by a repeat of
+       the first line
+     - scoreboard clean, no duplicate L2 request for a line already resident
+   * - ``core_reset``
+     - core reset alone in mid-traffic, pulses of 1, 2, 3 and ``LINK_HOLD``
+       cycles with a credit and a fill in flight, a read in the first cycle
+       after the reset ends
+     - scoreboard clean, no credit counter above its reset value
+   * - ``l2_reset``
+     - the same for an L2 reset, an invalidation of a resident line 0 to 3
+       ``l2_clk`` cycles before the reset followed by a read of it, a lost
+       request with a sector miss behind it, a translation pending at the
+       reset
+     - scoreboard clean, no credit counter above its reset value, the pending
+       miss completes
+   * - ``flush``
+     - ``FLUSH_ALL``, ``FLUSH_ASID`` and ``SET_ENABLE`` in mid-traffic, a page
+       remapped by the MMU model with a refill for its ASID in flight
+     - scoreboard clean, no read after a flush uses the old mapping
+   * - ``inv_race``
+     - invalidations against fills and at each cycle of a miss's reverse-map
+       sequence, synonyms, reverse-map evictions, a replaced way re-linked by a
+       late miss, a cancelled fill with a hit queued behind it
+     - scoreboard clean, one L2 request for each line that must stay resident
+   * - ``faults``
+     - translation faults, a fault followed by a mapped retry, poisoned
+       sectors read by later hits
+     - scoreboard clean
+   * - ``backpressure``
+     - ``rsp_ready`` low and credits withheld on every link
+     - scoreboard clean, nothing lost or duplicated
+
+The ``power_virus`` run also writes the activity for power and IR analysis.
+
+Models
+------
+
+The in-order pipeline, with tag updates at the probe and fills installed at
+retire, is the protocol of this block. Two small Murphi models check it before
+the miss-path RTL is written. You run them with ``make model``, outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Model
+     - Checks
+     - Leaves out
+   * - ``model/link.m``
+     - L2 request, fill and invalidation with their credits, and the MMU
+       request and response with theirs, against partners that drop traffic
+       after a nondeterministic delay up to the drop latency, with either
+       reset at any time. A message that a state does not expect is an error.
+       It checks that no credit count exceeds its reset value, that fills match
+       requests in order, and that every miss retires without deadlock.
+     - data values, the cache state, and synchronizer timing beyond the order
+       of events
+   * - ``model/pipeline.m``
+     - probe, miss and retire queues, issue, reverse map and retire, cycle by
+       cycle, with their tables, the two bypass rows and the one-cycle
+       tag-write wait as the only stall and bypass. Two-sector masks, L2 loss,
+       faults and invalidations are concurrent rules. It checks that a line
+       sits in at most one way of its set, that at most one settled valid way
+       holds each physical line and owns its reverse-map entry, that no read
+       gets data from before an invalidation that preceded its probe, that no
+       unfilled or poisoned sector is returned without an error, that every
+       fill belongs to a miss sent to L2, and that requests drain.
+     - the translation cache and the MMU link (a translation is a
+       nondeterministic good or faulting result), the crossing delays (the
+       core sees an L2 reset some cycles after it), configuration packets,
+       and pseudo-LRU beyond two ways
+
+Each model runs at the smallest size at which requests collide. The pipeline
+model has two sets of two ways, three virtual lines in one set (two of them
+synonyms of one physical line) and two in the other, one reverse-map index a
+set with both macros, queues of three entries and two fill slots. Variants of
+it put back one rule of the first plan each (blind victim clear, no new-line
+flag, MMU link dropped by an L2 reset, one bypass row), or let a probe's
+update override every clear of its line, and each variant must fail. A model
+that runs past five minutes is cut down, and this section then says what it
+leaves out. Each counterexample becomes a bench case.
+
+Other checks
+------------
+
+Short project scripts simulate scan shift through every chain and run a short
+four-state simulation in which no control output is unknown after reset. A CI
+script holds the placed design and the flow settings to the floorplan and scan
+targets in this plan: utilization, keep-outs, pin sides, macro orientation,
+chains and routing layers.
