@@ -1,0 +1,13 @@
+# Dolly-TL1 build
+
+BUILD   ?= build
+THREADS ?= 4
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "targets: sim, model, synth, floorplan, place, cts, route, final, views, signoff, ci"
+
+include tools/tools.mk
+include flow/flow.mk
