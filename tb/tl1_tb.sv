@@ -1,0 +1,1358 @@
+// Texture L1 slice testbench
+`timescale 1ns/1fs
+
+module tl1_tb;
+  import tl1_tb_pkg::*;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic l2_clk = 0;
+  logic core_rst_n = 0;
+  logic l2_rst_n = 0;
+
+  // request port
+  logic        req_valid = 0;
+  logic        req_ready;
+  logic [1:0]  req_op = 0;
+  logic [47:0] req_addr = 0;
+  logic [7:0]  req_asid = 0;
+  logic [3:0]  req_mask = 0;
+
+  // response port
+  logic          rsp_valid;
+  logic          rsp_ready;
+  logic [1023:0] rsp_data;
+  logic [3:0]    rsp_mask;
+  logic          rsp_error;
+
+  // MMU link
+  logic        mmu_link_up;
+  logic        mmu_req_valid;
+  logic [31:0] mmu_req_vpn;
+  logic [7:0]  mmu_req_asid;
+  logic        mmu_req_credit;
+  logic        mmu_rsp_valid;
+  logic [23:0] mmu_rsp_ppn;
+  logic        mmu_rsp_fault;
+
+  // L2 link
+  logic         l2_link_up;
+  logic         l2_req_valid;
+  logic [32:0]  l2_req_line;
+  logic [3:0]   l2_req_mask;
+  logic         l2_req_credit;
+  logic         l2_fill_valid;
+  logic [255:0] l2_fill_data;
+  logic         l2_fill_credit;
+  logic         l2_inv_valid;
+  logic [32:0]  l2_inv_line;
+  logic         l2_inv_credit;
+
+  // scan
+  logic        scan_en = 0;
+  logic [15:0] scan_in = 0;
+  logic [15:0] scan_out;
+
+  tl1_slice dut (
+    .core_clk       (core_clk),
+    .l2_clk         (l2_clk),
+    .core_rst_n     (core_rst_n),
+    .l2_rst_n       (l2_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_op         (req_op),
+    .req_addr       (req_addr),
+    .req_asid       (req_asid),
+    .req_mask       (req_mask),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_mask       (rsp_mask),
+    .rsp_error      (rsp_error),
+    .mmu_link_up    (mmu_link_up),
+    .mmu_req_valid  (mmu_req_valid),
+    .mmu_req_vpn    (mmu_req_vpn),
+    .mmu_req_asid   (mmu_req_asid),
+    .mmu_req_credit (mmu_req_credit),
+    .mmu_rsp_valid  (mmu_rsp_valid),
+    .mmu_rsp_ppn    (mmu_rsp_ppn),
+    .mmu_rsp_fault  (mmu_rsp_fault),
+    .l2_link_up     (l2_link_up),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_line    (l2_req_line),
+    .l2_req_mask    (l2_req_mask),
+    .l2_req_credit  (l2_req_credit),
+    .l2_fill_valid  (l2_fill_valid),
+    .l2_fill_data   (l2_fill_data),
+    .l2_fill_credit (l2_fill_credit),
+    .l2_inv_valid   (l2_inv_valid),
+    .l2_inv_line    (l2_inv_line),
+    .l2_inv_credit  (l2_inv_credit)
+  );
+
+  tl1_tb_mmu mmu (
+    .core_clk       (core_clk),
+    .mmu_link_up    (mmu_link_up),
+    .mmu_req_valid  (mmu_req_valid),
+    .mmu_req_vpn    (mmu_req_vpn),
+    .mmu_req_asid   (mmu_req_asid),
+    .mmu_req_credit (mmu_req_credit),
+    .mmu_rsp_valid  (mmu_rsp_valid),
+    .mmu_rsp_ppn    (mmu_rsp_ppn),
+    .mmu_rsp_fault  (mmu_rsp_fault)
+  );
+
+  tl1_tb_l2 l2 (
+    .l2_clk         (l2_clk),
+    .l2_link_up     (l2_link_up),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_line    (l2_req_line),
+    .l2_req_mask    (l2_req_mask),
+    .l2_req_credit  (l2_req_credit),
+    .l2_fill_valid  (l2_fill_valid),
+    .l2_fill_data   (l2_fill_data),
+    .l2_fill_credit (l2_fill_credit),
+    .l2_inv_valid   (l2_inv_valid),
+    .l2_inv_line    (l2_inv_line),
+    .l2_inv_credit  (l2_inv_credit)
+  );
+
+  tl1_tb_sink sink (
+    .core_clk  (core_clk),
+    .rsp_ready (rsp_ready)
+  );
+
+  tl1_tb_scoreboard scoreboard (
+    .core_clk      (core_clk),
+    .l2_clk        (l2_clk),
+    .core_rst_n    (core_rst_n),
+    .l2_rst_n      (l2_rst_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_op        (req_op),
+    .req_addr      (req_addr),
+    .req_asid      (req_asid),
+    .req_mask      (req_mask),
+    .rsp_valid     (rsp_valid),
+    .rsp_ready     (rsp_ready),
+    .rsp_data      (rsp_data),
+    .rsp_mask      (rsp_mask),
+    .rsp_error     (rsp_error),
+    .mmu_link_up   (mmu_link_up),
+    .mmu_req_valid (mmu_req_valid),
+    .l2_link_up    (l2_link_up),
+    .l2_req_valid  (l2_req_valid)
+  );
+
+  // request driver
+  op_t req_q[$];
+  bit  presenting;
+  int  gap_left = -1;
+
+  always @(posedge core_clk) begin
+    if (req_valid === 1'b1 && req_ready === 1'b1) begin
+      void'(req_q.pop_front());
+      presenting = 0;
+    end
+    if (!presenting && req_q.size() > 0) begin
+      if (gap_left < 0) gap_left = req_q[0].gap;
+      if (gap_left == 0) begin
+        presenting = 1;
+        gap_left   = -1;
+        drv_meta  <= req_q[0];
+        req_valid <= 1;
+        req_op    <= req_q[0].op;
+        req_addr  <= req_q[0].addr;
+        req_asid  <= req_q[0].asid;
+        req_mask  <= req_q[0].mask;
+      end else begin
+        gap_left--;
+      end
+    end
+    if (!presenting) begin
+      req_valid <= 0;
+      req_op    <= 2'(noise());
+      req_addr  <= {noise(), noise()};
+      req_asid  <= 8'(noise());
+      req_mask  <= 4'(noise());
+    end
+  end
+
+  // run control
+  string test_name;
+  int    seed = 1;
+  real   watchdog_ns = 200000.0;
+
+  task automatic push(op_t o);
+    req_q.push_back(o);
+  endtask
+
+  function automatic op_t read_op(logic [7:0] asid, logic [47:0] va, logic [3:0] mask, int gap = 0);
+    op_t o;
+    o.op            = OP_READ;
+    o.addr          = va;
+    o.asid          = asid;
+    o.mask          = mask;
+    o.gap           = gap;
+    o.id            = 0;
+    o.must_error    = 0;
+    o.must_good     = 0;
+    o.exact_version = -1;
+    o.same_as       = 0;
+    return o;
+  endfunction
+
+  task automatic rd(logic [7:0] asid, logic [47:0] va, logic [3:0] mask = 4'hf, int gap = 0);
+    push(read_op(asid, va, mask, gap));
+  endtask
+
+  task automatic rd_expect(int id, logic [7:0] asid, logic [47:0] va, logic [3:0] mask,
+                           bit must_error = 0, bit must_good = 0, int exact_version = -1, int same_as = 0);
+    op_t o = read_op(asid, va, mask);
+    o.id            = id;
+    o.must_error    = must_error;
+    o.must_good     = must_good;
+    o.exact_version = exact_version;
+    o.same_as       = same_as;
+    push(o);
+  endtask
+
+  // fields a packet ignores carry noise
+  task automatic cfg(logic [1:0] op, logic [47:0] addr = 0, logic [7:0] asid = 0, int gap = 0);
+    op_t o = read_op(asid, addr, 4'(noise()), gap);
+    o.op = op;
+    if (op == OP_ENABLE) o.addr = {noise(), 15'(noise()), addr[0]};
+    if (op == OP_FLUSH || op == OP_ENABLE) o.asid = 8'(noise());
+    if (op == OP_FLUSH || op == OP_FLUSH_ASID) o.addr = {noise(), 16'(noise())};
+    push(o);
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // Wait until every request was accepted and answered. The loops poll at the falling
+  // edge, after every process of the rising edge has run.
+  task automatic drain(string what, int limit = 100000);
+    int n = 0;
+    @(negedge core_clk);
+    while (req_q.size() > 0 || presenting || pend.size() > 0) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit)
+        fail($sformatf("%s: no progress (%0d requests queued, %0d READs outstanding)", what, req_q.size(), pend.size()));
+    end
+  endtask
+
+  // drain, then wait for every invalidation to be acknowledged
+  task automatic settle(string what);
+    int n = 0;
+    drain(what);
+    while (inv_queue.size() > 0 || inv_sent_total != inv_ack_total + inv_dropped_total || l2_link_up !== 1'b1 || mmu_link_up !== 1'b1) begin
+      @(negedge core_clk);
+      n++;
+      if (n > 20000) fail($sformatf("%s: invalidations or links did not settle", what));
+    end
+    cycles(4);
+  endtask
+
+  task automatic wait_links(string what);
+    int n = 0;
+    while (l2_link_up !== 1'b1 || mmu_link_up !== 1'b1) begin
+      @(negedge core_clk);
+      n++;
+      if (n > 2000) fail($sformatf("%s: links did not come up", what));
+    end
+  endtask
+
+  function automatic int req_count(pline_t p);
+    return l2_req_count.exists(p) ? l2_req_count[p] : 0;
+  endfunction
+
+  task automatic wait_req(pline_t p, int n, string what);
+    int k = 0;
+    while (req_count(p) < n) begin
+      @(negedge core_clk);
+      k++;
+      if (k > 20000) fail($sformatf("%s: no L2 request for line %h", what, p));
+    end
+  endtask
+
+  task automatic wait_lookup(logic [7:0] asid, logic [31:0] vpn, int n, string what);
+    int k = 0;
+    while (!mmu_log.exists(page_key(asid, vpn)) || mmu_log[page_key(asid, vpn)].size() < n) begin
+      @(negedge core_clk);
+      k++;
+      if (k > 20000) fail($sformatf("%s: no MMU request for asid %0d vpn %h", what, asid, vpn));
+    end
+  endtask
+
+  // send an invalidation and wait for its credit
+  task automatic invalidate(pline_t p, string what);
+    int target = inv_ack_total + inv_queue.size() + (inv_sent_total - inv_ack_total - inv_dropped_total) + 1;
+    int k = 0;
+    void'(l2_change(p));
+    while (inv_ack_total < target) begin
+      @(negedge core_clk);
+      k++;
+      if (k > 20000) fail($sformatf("%s: invalidation of %h not acknowledged", what, p));
+    end
+  endtask
+
+  task automatic expect_requests(pline_t p, int prior, int n, string what);
+    if (req_count(p) - prior != n)
+      fail($sformatf("%s: %0d L2 requests for line %h, expected %0d", what, req_count(p) - prior, p, n));
+  endtask
+
+  task automatic core_reset_pulse(int n);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    repeat (n) @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic l2_reset_pulse(int n);
+    @(negedge l2_clk);
+    l2_rst_n = 0;
+    repeat (n) @(negedge l2_clk);
+    l2_rst_n = 1;
+  endtask
+
+  task automatic check_no_dups(string what);
+    note($sformatf("%s: %0d duplicate L2 requests", what, dup_count));
+    if (dup_count != 0) fail($sformatf("%s: %0d L2 requests for lines that should have hit", what, dup_count));
+  endtask
+
+  function automatic void set_defaults();
+    sink_mode       = 0;
+    sink_pct        = 100;
+    mmu_lat_min     = 4;
+    mmu_lat_max     = 12;
+    mmu_credit_min  = 1;
+    mmu_credit_max  = 3;
+    mmu_react       = -1;
+    mmu_hold        = 0;
+    l2_gap_pct      = 0;
+    l2_credit_delay = 1;
+    l2_credit_extra = 0;
+    l2_react        = -1;
+    l2_hold         = 0;
+    l2_inv_flood    = 0;
+  endfunction
+
+  // sustained hits and hit latency
+  task automatic test_workload();
+    logic [47:0] lines[$];
+    int          base;
+    int          lat_max = 0;
+    int          a;
+    int          b;
+    real         gbps;
+
+    watchdog_ns = 40000.0;
+    note("workload: warming 128 lines");
+    mmu_map(1, 32'h100, 'h2100);
+    for (int set = 0; set < 64; set++)
+      for (int sub = 0; sub < 2; sub++) lines.push_back(make_va(32'h100, sub, set));
+    foreach (lines[i]) rd(1, lines[i]);
+    settle("workload warm-up");
+
+    // measure single hits on an idle pipeline
+    for (int i = 0; i < 8; i++) begin
+      cycles(12);
+      rd(1, lines[i * 13]);
+      drain("workload latency");
+      if (last_latency > lat_max) lat_max = last_latency;
+    end
+
+    note("workload: 2000 back-to-back hits");
+    base = l2_reqs_total;
+    rsp_times.delete();
+    keep_rsp_times = 1;
+    for (int i = 0; i < 2000; i++) rd(1, lines[(i * 5) % lines.size()]);
+    drain("workload hits");
+    keep_rsp_times = 0;
+    if (l2_reqs_total != base) fail($sformatf("workload: %0d L2 requests during the hit stream", l2_reqs_total - base));
+
+    a = 200;
+    b = 1800;
+    gbps = (b - a) * 128.0 / (rsp_times[b] - rsp_times[a]);
+    $display("FIGURE hit_gbps %0.2f", gbps);
+    $display("FIGURE hit_latency_cycles %0d", lat_max);
+    if (gbps < 128.0 - 1.0e-6) fail($sformatf("hit bandwidth %0.2f bytes/ns is below 128", gbps));
+    if (lat_max > 6) fail($sformatf("hit latency %0d cycles is above 6", lat_max));
+    check_no_dups("workload");
+  endtask
+
+  // every bank every cycle, fills at the full L2 rate
+  task automatic test_power_virus();
+    int          visit[64];
+    int          ops;
+    int          groups;
+    int          n;
+    int          set;
+    int          u;
+    bit          last_pattern;
+    bit          want;
+    logic [47:0] seq[4];
+    real         acc;
+    real         ratio = 1.0 / 0.296;
+    int          base_rsp;
+    int          total;
+    int          a;
+    int          b;
+    longint      beats_a;
+    longint      beats_b;
+    longint      edge_a;
+    longint      edge_b;
+    real         t_a;
+    real         t_b;
+    real         duty;
+    real         fill;
+
+    watchdog_ns = 40000.0;
+    pattern_mode = 1;
+    for (int k = 0; k < 4; k++) mmu_map(1, 32'h200 + k, 'h3200 + k);
+
+    // warm one line in every set
+    note("power_virus: warming one line in every set");
+    for (int s = 0; s < 64; s++) begin
+      rd(1, make_va(32'h200, 0, s));
+      visit[s] = 1;
+    end
+    settle("power_virus warm-up");
+    l2_inv_flood = 1;
+
+    // Each group misses one new line of a set and reads that set's newest two lines, so
+    // every miss is followed by its own set and the bank data alternate every cycle.
+    acc = 0.0;
+    ops = 0;
+    groups = 0;
+    last_pattern = 0;
+    while (ops < 3600) begin
+      set = groups % 64;
+      u   = visit[set];
+      n   = int'($floor(acc + ratio)) - int'($floor(acc));
+      acc = acc + ratio;
+      want = !last_pattern;
+      if (u[0] == want) begin
+        seq[0] = make_va(32'h200 + u / 8, u % 8, set);
+        seq[1] = make_va(32'h200 + (u - 1) / 8, (u - 1) % 8, set);
+      end else begin
+        seq[0] = make_va(32'h200 + (u - 1) / 8, (u - 1) % 8, set);
+        seq[1] = make_va(32'h200 + u / 8, u % 8, set);
+      end
+      seq[2] = seq[0];
+      seq[3] = seq[1];
+      for (int i = 0; i < n; i++) rd(1, seq[i]);
+      last_pattern = (n % 2 == 1) ? seq[0][13] : seq[1][13];
+      visit[set]++;
+      ops += n;
+      groups++;
+    end
+    total    = ops;
+    base_rsp = rsp_total;
+    a = base_rsp + 500;
+    b = base_rsp + total - 500;
+    note($sformatf("power_virus: %0d requests in %0d groups", total, groups));
+
+    // measure between two responses, away from the ramps
+    while (rsp_total < a) @(negedge core_clk);
+    beats_a = l2_beats;
+    edge_a  = l2_edge;
+    t_a     = $realtime;
+    while (rsp_total < b) @(negedge core_clk);
+    beats_b = l2_beats;
+    edge_b  = l2_edge;
+    t_b     = $realtime;
+    drain("power_virus");
+    l2_inv_flood = 0;
+
+    duty = (b - a) / ((t_b - t_a) / core_period);
+    fill = real'(beats_b - beats_a) / real'(edge_b - edge_a);
+    $display("FIGURE bank_duty %0.3f", duty);
+    $display("FIGURE fill_beats_per_l2_cycle %0.3f", fill);
+    note($sformatf("power_virus: window %0.0f core cycles, %0d responses, %0d fill beats, %0d invalidations",
+                   (t_b - t_a) / core_period, b - a, beats_b - beats_a, inv_ack_total));
+    if ((t_b - t_a) / core_period < 2000.0) fail("power_virus: steady window shorter than 2000 cycles");
+    if (rsp_full != rsp_total) fail("power_virus: a response without all four sectors");
+    if (duty < 0.95) fail($sformatf("bank duty %0.3f is below 0.95", duty));
+    if (fill < 0.95) fail($sformatf("fill rate %0.3f beats per l2 cycle is below 0.95", fill));
+    settle("power_virus end");
+    check_no_dups("power_virus");
+  endtask
+
+  // misses only, measured at the L2 port
+  task automatic test_fill_rate();
+    int     base_rsp;
+    int     a;
+    int     b;
+    longint beats_a;
+    longint beats_b;
+    longint edge_a;
+    longint edge_b;
+    int     reqs_a;
+    int     reqs_b;
+    real    t_a;
+    real    t_b;
+    real    fill;
+    real    req_rate;
+
+    watchdog_ns = 40000.0;
+    for (int k = 0; k < 8; k++) mmu_map(1, 32'h300 + k, 'h4300 + k);
+    for (int k = 0; k < 8; k++) rd(1, make_va(32'h300 + k, 7, 63));
+    settle("fill_rate warm-up");
+
+    note("fill_rate: 1200 misses back to back");
+    base_rsp = rsp_total;
+    for (int i = 0; i < 1200; i++) rd(1, make_va(32'h300 + i / 448, (i / 64) % 7, i % 64));
+    a = base_rsp + 100;
+    b = base_rsp + 1100;
+    while (rsp_total < a) @(negedge core_clk);
+    beats_a = l2_beats;
+    edge_a  = l2_edge;
+    reqs_a  = l2_reqs_total;
+    t_a     = $realtime;
+    while (rsp_total < b) @(negedge core_clk);
+    beats_b = l2_beats;
+    edge_b  = l2_edge;
+    reqs_b  = l2_reqs_total;
+    t_b     = $realtime;
+    drain("fill_rate");
+
+    fill     = real'(beats_b - beats_a) / real'(edge_b - edge_a);
+    req_rate = (reqs_b - reqs_a) / (t_b - t_a);
+    $display("FIGURE l2_requests_per_ns %0.3f", req_rate);
+    $display("FIGURE fill_beats_per_l2_cycle %0.3f", fill);
+    if (fill < 0.95) fail($sformatf("fill rate %0.3f beats per l2 cycle is below 0.95", fill));
+    check_no_dups("fill_rate");
+  endtask
+
+  // mixed traffic over a small pool
+  typedef struct {
+    logic [7:0]  asid;
+    logic [31:0] vpn;
+  } page_t;
+
+  page_t       rand_pages[$];
+  int          rand_ppns[$];
+  int          rand_sets[$];
+  int          rand_subs[$];
+  bit          background_on;
+
+  function automatic pline_t random_pool_line();
+    return make_pline(rand_ppns[rnd() % rand_ppns.size()], rand_subs[rnd() % rand_subs.size()],
+                      rand_sets[rnd() % rand_sets.size()]);
+  endfunction
+
+  task automatic random_background();
+    page_t pg;
+    int    r;
+    while (background_on) begin
+      cycles(rnd_range(10, 60));
+      r = rnd_range(0, 99);
+      pg = rand_pages[rnd() % rand_pages.size()];
+      if (r < 70) begin
+        void'(l2_change(random_pool_line()));
+      end else if (r < 80) begin
+        mmu_map(pg.asid, pg.vpn, rand_ppns[rnd() % rand_ppns.size()]);
+      end else if (r < 84) begin
+        mmu_unmap(pg.asid, pg.vpn);
+      end else if (r < 88) begin
+        mmu_unmap(pg.asid, pg.vpn);
+        map_after_fault[page_key(pg.asid, pg.vpn)] = rand_ppns[rnd() % rand_ppns.size()];
+      end else if (r < 92) begin
+        sink_mode = rnd_range(0, 2);
+        sink_pct  = rnd_range(30, 100);
+      end else if (r < 96) begin
+        mmu_lat_min     = rnd_range(1, 10);
+        mmu_lat_max     = mmu_lat_min + rnd_range(0, 40);
+        mmu_credit_min  = rnd_range(1, 4);
+        mmu_credit_max  = mmu_credit_min + rnd_range(0, 20);
+      end else begin
+        l2_gap_pct      = rnd_range(0, 60);
+        l2_credit_extra = rnd_range(0, 20);
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    op_t         ops[$];
+    page_t       pg;
+    page_t       hot_pg[$];
+    int          hot_sub[$];
+    int          hot_set[$];
+    int          enable_off_left;
+    int          r;
+    int          k;
+    int          sub;
+    int          set;
+    logic [3:0]  mask;
+
+    watchdog_ns = 150000.0;
+    for (int a = 1; a <= 3; a++)
+      for (int v = 0; v < 2; v++) begin
+        pg.asid = a;
+        pg.vpn  = 32'h40 + v;
+        rand_pages.push_back(pg);
+      end
+    for (int i = 0; i < 5; i++) rand_ppns.push_back('h5000 + i * 3);
+    rand_sets = '{9, 10, 41};
+    rand_subs = '{0, 1, 2, 5};
+    foreach (rand_pages[i]) mmu_map(rand_pages[i].asid, rand_pages[i].vpn, rand_ppns[rnd() % rand_ppns.size()]);
+    mmu_unmap(rand_pages[3].asid, rand_pages[3].vpn);
+    mmu_lat_max = 30;
+    l2_gap_pct  = 20;
+    sink_mode   = 1;
+    sink_pct    = 70;
+
+    // Calm segments read lines of their own set and pages, which nothing else touches,
+    // so a repeated L2 request there is counted as a duplicate.
+    mmu_map(1, 32'h48, 'h5100);
+    mmu_map(2, 32'h49, 'h5103);
+
+    // the whole stream is drawn before the run starts
+    enable_off_left = -1;
+    for (int i = 0; i < 3000; i++) begin
+      if ((i / 250) % 4 == 3 && enable_off_left < 0) begin
+        pg.asid = chance(50) ? 1 : 2;
+        pg.vpn  = (pg.asid == 1) ? 32'h48 : 32'h49;
+        sub     = rnd_range(0, 3);
+        for (int j = 0; j < 6; j++)
+          ops.push_back(read_op(pg.asid, make_va(pg.vpn, sub, 12), 4'(rnd()),
+                                (j == 0) ? 40 : (chance(70) ? 0 : rnd_range(1, 3))));
+        i += 5;
+        continue;
+      end
+      r = rnd_range(0, 999);
+      if (enable_off_left == 0) begin
+        ops.push_back(read_op(8'(noise()), {noise(), 16'(noise() | 1)}, 4'(noise())));
+        ops[$].op = OP_ENABLE;
+        enable_off_left = -1;
+        continue;
+      end
+      if (enable_off_left > 0) enable_off_left--;
+      if (r < 6 && enable_off_left < 0) begin
+        ops.push_back(read_op(8'(noise()), {noise(), 16'(noise() & ~1)}, 4'(noise())));
+        ops[$].op = OP_ENABLE;
+        enable_off_left = rnd_range(5, 30);
+      end else if (r < 12) begin
+        ops.push_back(read_op(8'(noise()), {noise(), 16'(noise())}, 4'(noise())));
+        ops[$].op = OP_FLUSH;
+      end else if (r < 20) begin
+        ops.push_back(read_op(rnd_range(1, 3), {noise(), 16'(noise())}, 4'(noise())));
+        ops[$].op = OP_FLUSH_ASID;
+      end else if (r < 60 && hot_pg.size() > 0) begin
+        // a run on one line, most of it hits
+        k = rnd() % hot_pg.size();
+        for (int j = 0; j < 6; j++)
+          ops.push_back(read_op(hot_pg[k].asid, make_va(hot_pg[k].vpn, hot_sub[k], hot_set[k]),
+                                (j == 0) ? 4'hf : 4'(rnd()), chance(70) ? 0 : rnd_range(1, 3)));
+      end else begin
+        if (hot_pg.size() > 0 && chance(55)) begin
+          k   = rnd() % hot_pg.size();
+          pg  = hot_pg[k];
+          sub = hot_sub[k];
+          set = hot_set[k];
+        end else begin
+          pg  = rand_pages[rnd() % rand_pages.size()];
+          sub = rand_subs[rnd() % rand_subs.size()];
+          set = rand_sets[rnd() % rand_sets.size()];
+          hot_pg.push_back(pg);
+          hot_sub.push_back(sub);
+          hot_set.push_back(set);
+          if (hot_pg.size() > 6) begin
+            void'(hot_pg.pop_front());
+            void'(hot_sub.pop_front());
+            void'(hot_set.pop_front());
+          end
+        end
+        mask = 4'(rnd());
+        ops.push_back(read_op(pg.asid, {make_va(pg.vpn, sub, set)} | 48'(rnd() % 128), mask,
+                              chance(60) ? 0 : rnd_range(1, 6)));
+      end
+    end
+    if (enable_off_left >= 0) begin
+      ops.push_back(read_op(0, 48'h1, 0));
+      ops[$].op = OP_ENABLE;
+    end
+
+    note($sformatf("random: seed %0d, %0d packets", seed, ops.size()));
+    background_on = 1;
+    fork
+      random_background();
+    join_none
+    foreach (ops[i]) begin
+      push(ops[i]);
+      if (i % 500 == 499) begin
+        while (req_q.size() > 50) @(posedge core_clk);
+        note($sformatf("random: %0d packets queued, %0d responses", i + 1, rsp_total));
+      end
+    end
+    drain("random", 400000);
+    background_on = 0;
+    sink_mode = 0;
+    cycles(100);
+    note($sformatf("random: %0d faults, %0d invalidations acknowledged", mmu_faults, inv_ack_total));
+    check_no_dups("random");
+  endtask
+
+  // wait until credits and a partly sent fill are in flight
+  task automatic wait_in_flight(bit need_mmu, string what);
+    int k = 0;
+    while (!(l2_fill_active && l2_credit_pending > 0 && (!need_mmu || mmu_credit_pending > 0))) begin
+      @(posedge core_clk);
+      k++;
+      if (k > 5000) fail($sformatf("%s: never had a fill and a credit in flight", what));
+    end
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int pulses[6] = '{1, 2, 3, LINK_HOLD, 1, 2};
+    int prior;
+
+    watchdog_ns = 60000.0;
+    for (int k = 0; k < 128; k++) mmu_map(1, 32'h100 + k, 'h6000 + k * 5);
+    mmu_lat_min     = 6;
+    mmu_lat_max     = 20;
+    mmu_credit_min  = 60;
+    mmu_credit_max  = 120;
+    mmu_react       = REACT_MAX;
+    l2_gap_pct      = 30;
+    l2_credit_delay = 6;
+    l2_react        = REACT_MAX;
+
+    foreach (pulses[p]) begin
+      note($sformatf("core_reset: pulse of %0d core cycles", pulses[p]));
+      for (int i = 0; i < 40; i++) begin
+        rd(1, make_va(32'h100 + p * 16 + (i % 8), (i / 8) % 4, (i * 7 + p) % 64), 4'(i + 1), rnd_range(0, 2));
+      end
+      wait_in_flight(1, "core_reset");
+
+      // requests stay presented across the reset, so the first cycle after it has one
+      for (int i = 0; i < 12; i++) rd(1, make_va(32'h108 + p * 16 + (i % 6), 1, (i * 5 + p) % 64), 4'hf);
+      foreach (req_q[i]) req_q[i].gap = 0;
+      if (!presenting) gap_left = 0;
+      @(posedge core_clk);
+      prior = scoreboard.ready_low_in_reset;
+      core_reset_pulse(pulses[p]);
+      if (!presenting || req_valid !== 1'b1) fail("core_reset: no request presented when the reset ended");
+      wait_links("core_reset");
+      settle("core_reset");
+      if (scoreboard.ready_low_in_reset == prior) fail("core_reset: no request was presented during the reset");
+    end
+
+    // miss every page in the translation cache with credits returned late
+    mmu_credit_min = 30;
+    mmu_credit_max = 40;
+    for (int i = 0; i < 10; i++) rd(1, make_va(32'h170 + i, 3, i), 4'hf);
+    settle("core_reset credits");
+    check_no_dups("core_reset");
+  endtask
+
+  // L2 reset alone in mid-traffic
+  task automatic test_l2_reset();
+    int          pulses[6] = '{1, 2, 3, LINK_HOLD, 1, 3};
+    logic [47:0] resident[$];
+    pline_t      res_pa[$];
+    int          prior[$];
+    logic [47:0] va;
+    pline_t      x;
+    pline_t      y;
+    int          base;
+    int unsigned v;
+    int          n;
+
+    watchdog_ns = 120000.0;
+    for (int k = 0; k < 8; k++) mmu_map(2, 32'h20 + k, 'h7000 + k * 3);
+    for (int k = 0; k < 8; k++) mmu_map(2, 32'h30 + k, 'h7100 + k * 3);
+    for (int i = 0; i < 16; i++) begin
+      resident.push_back(make_va(32'h20 + (i % 4), i % 3, 20 + i));
+      res_pa.push_back(make_pline('h7000 + (i % 4) * 3, i % 3, 20 + i));
+    end
+    l2_gap_pct      = 30;
+    l2_credit_delay = 6;
+    l2_react        = REACT_MAX;
+
+    foreach (pulses[p]) begin
+      note($sformatf("l2_reset: pulse of %0d l2 cycles", pulses[p]));
+      foreach (resident[i]) rd(2, resident[i]);
+      settle("l2_reset warm-up");
+
+      // fills in flight, then a translation that stays pending across the reset
+      for (int i = 0; i < 30; i++) rd(2, make_va(32'h24 + (i % 4), 3 + (i % 5), i + 2 * p), 4'(i + 1));
+      slow_lat[page_key(2, 32'h30 + p)] = 400;
+      rd_expect(100 + p, 2, make_va(32'h30 + p, 2, 50), 4'hf, 0, 1);
+      for (int i = 0; i < 6; i++) rd(2, make_va(32'h20 + (i % 4), 5, 40 + i + p), 4'(i + 1));
+      wait_lookup(2, 32'h30 + p, 1, "l2_reset");
+      wait_in_flight(0, "l2_reset");
+      fork
+        l2_reset_pulse(pulses[p]);
+        begin
+          // an access in the first core cycle after the reset ends
+          @(posedge l2_rst_n);
+          if (req_q.size() != 0 || presenting) fail("l2_reset: requests still queued when the reset ended");
+          rd(2, resident[p]);
+        end
+      join
+      wait_links("l2_reset");
+      settle("l2_reset");
+
+      // re-read the lines: each must miss
+      prior.delete();
+      foreach (res_pa[i]) prior.push_back(req_count(res_pa[i]));
+      foreach (resident[i]) if (i != p) rd(2, resident[i]);
+      settle("l2_reset re-read");
+      foreach (res_pa[i])
+        if (i != p) expect_requests(res_pa[i], prior[i], 1, "l2_reset: line read after the reset");
+    end
+
+    // hold fills: misses sent and not filled return rsp_error, and so does a hit behind them
+    note("l2_reset: misses held in the L2 across a reset");
+    l2_hold = 1;
+    x = make_pline('h7000 + 9, 6, 12);
+    rd_expect(200, 2, make_va(32'h23, 6, 12), 4'b0001, 1);
+    rd_expect(201, 2, make_va(32'h23, 6, 12), 4'b0001, 1);
+    rd_expect(202, 2, make_va(32'h22, 6, 13), 4'hf, 1);
+    rd_expect(203, 2, make_va(32'h21, 6, 14), 4'hf, 1);
+    wait_req(x, req_count(x) + 1, "l2_reset hold");
+    wait_req(make_pline('h7000 + 3, 6, 14), 1, "l2_reset hold");
+    cycles(20);
+    l2_reset_pulse(3);
+    l2_hold = 0;
+    wait_links("l2_reset hold");
+    settle("l2_reset hold");
+    rd_expect(204, 2, make_va(32'h23, 6, 12), 4'b0001, 0, 1);
+    settle("l2_reset hold re-read");
+
+    // invalidate a resident line shortly before the reset
+    for (int off = 0; off < 4; off++) begin
+      note($sformatf("l2_reset: invalidation %0d l2 cycles before the reset", off));
+      va = make_va(32'h21, 7, 40 + off);
+      y  = make_pline('h7000 + 3, 7, 40 + off);
+      rd(2, va);
+      settle("l2_reset inv warm-up");
+      n = inv_sent_total;
+      @(posedge l2_clk);
+      v = l2_change(y);
+      while (inv_sent_total == n) @(posedge l2_clk);
+      repeat (off) @(posedge l2_clk);
+      l2_reset_pulse(2);
+      wait_links("l2_reset inv");
+      base = req_count(y);
+      rd_expect(300 + off, 2, va, 4'hf, 0, 1, v);
+      settle("l2_reset inv read");
+      expect_requests(y, base, 1, "l2_reset: line invalidated before the reset");
+    end
+    check_no_dups("l2_reset");
+  endtask
+
+  // flushes and allocation enable in mid-traffic
+  task automatic test_flush();
+    logic [47:0] a_lines[$];
+    logic [47:0] b_lines[$];
+    pline_t      a_pa[$];
+    pline_t      b_pa[$];
+    int          prior_a[$];
+    int          prior_b[$];
+    logic [47:0] fresh[$];
+    pline_t      fresh_pa[$];
+    int          prior_f[$];
+    logic [47:0] w;
+    pline_t      w_pa;
+    pline_t      n_pa;
+    int          base;
+    int unsigned v_old;
+    int unsigned v_new;
+    pline_t      x_pa;
+    pline_t      y_pa;
+
+    watchdog_ns = 80000.0;
+    mmu_map(3, 32'h30, 'h8000);
+    mmu_map(3, 32'h31, 'h8010);
+    mmu_map(4, 32'h30, 'h8020);
+    mmu_map(5, 32'h50, 'h8030);
+    for (int i = 0; i < 12; i++) begin
+      a_lines.push_back(make_va(32'h30 + (i % 2), i % 2, 8 + i));
+      a_pa.push_back(make_pline((i % 2) ? 'h8010 : 'h8000, i % 2, 8 + i));
+      b_lines.push_back(make_va(32'h30, 2 + (i % 2), 8 + i));
+      b_pa.push_back(make_pline('h8020, 2 + (i % 2), 8 + i));
+    end
+
+    // flush all behind misses in flight
+    note("flush: flush all behind misses in flight");
+    foreach (a_lines[i]) rd(3, a_lines[i]);
+    foreach (b_lines[i]) rd(4, b_lines[i]);
+    settle("flush warm-up");
+    for (int i = 0; i < 6; i++) begin
+      fresh.push_back(make_va(32'h31, 4, 30 + i));
+      fresh_pa.push_back(make_pline('h8010, 4, 30 + i));
+    end
+    foreach (fresh_pa[i]) prior_f.push_back(req_count(fresh_pa[i]));
+    foreach (a_pa[i]) prior_a.push_back(req_count(a_pa[i]));
+    foreach (b_pa[i]) prior_b.push_back(req_count(b_pa[i]));
+    foreach (fresh[i]) rd(3, fresh[i]);
+    rd(3, a_lines[0]);
+    rd(4, b_lines[0]);
+    cfg(OP_FLUSH);
+    foreach (a_lines[i]) rd(3, a_lines[i]);
+    foreach (b_lines[i]) rd(4, b_lines[i]);
+    foreach (fresh[i]) rd(3, fresh[i]);
+    settle("flush all");
+    foreach (a_pa[i]) expect_requests(a_pa[i], prior_a[i], 1, "flush: line read after flush all");
+    foreach (b_pa[i]) expect_requests(b_pa[i], prior_b[i], 1, "flush: line read after flush all");
+    foreach (fresh_pa[i]) expect_requests(fresh_pa[i], prior_f[i], 2, "flush: line missed prior and after flush all");
+
+    // per-ASID flush: ASID 3 misses afterwards, ASID 4 still hits
+    note("flush: per-ASID flush");
+    prior_a.delete();
+    prior_b.delete();
+    foreach (a_pa[i]) prior_a.push_back(req_count(a_pa[i]));
+    foreach (b_pa[i]) prior_b.push_back(req_count(b_pa[i]));
+    for (int i = 0; i < 6; i++) begin
+      rd(4, b_lines[i]);
+      rd(3, a_lines[i]);
+    end
+    cfg(OP_FLUSH_ASID, 0, 3);
+    for (int i = 0; i < 12; i++) begin
+      rd(3, a_lines[i]);
+      rd(4, b_lines[i]);
+    end
+    settle("flush asid");
+    foreach (a_pa[i]) expect_requests(a_pa[i], prior_a[i], 1, "flush: ASID 3 line after its flush");
+    foreach (b_pa[i]) expect_requests(b_pa[i], prior_b[i], 0, "flush: ASID 4 line after another ASID's flush");
+
+    // allocation disabled: every read goes to L2 and nothing is installed
+    note("flush: allocation enable changes");
+    w    = make_va(32'h50, 5, 60);
+    w_pa = make_pline('h8030, 5, 60);
+    n_pa = make_pline('h8030, 6, 61);
+    rd(5, w);
+    settle("enable warm-up");
+    v_old = version_now(w_pa);
+    base  = req_count(w_pa);
+    v_new = l2_change(w_pa, 0);
+    cfg(OP_ENABLE, 48'h0);
+    rd_expect(400, 5, w, 4'hf, 0, 1, v_new);
+    rd_expect(401, 5, make_va(32'h50, 6, 61), 4'b0110, 0, 1, version_now(n_pa));
+    rd(4, b_lines[3]);
+    rd_expect(402, 5, w, 4'b0011, 0, 1, v_new);
+    cfg(OP_ENABLE, 48'h1);
+    rd_expect(403, 5, w, 4'hf, 0, 1, v_old);
+    rd(5, make_va(32'h50, 6, 61), 4'b0110);
+    settle("enable");
+    expect_requests(w_pa, base, 2, "flush: resident line with allocation disabled");
+    expect_requests(n_pa, 0, 2, "flush: line first read with allocation disabled");
+
+    // send the held invalidation
+    l2_send_inv(w_pa);
+    settle("enable invalidation");
+    rd_expect(404, 5, w, 4'hf, 0, 1, v_new);
+    settle("enable re-read");
+    expect_requests(w_pa, base, 3, "flush: line read after its invalidation");
+
+    // a refill in flight across a per-ASID flush must not survive it
+    note("flush: per-ASID flush with a refill in flight after a remap");
+    mmu_map(5, 32'h51, 'h8040);
+    x_pa = make_pline('h8040, 1, 3);
+    y_pa = make_pline('h8050, 2, 4);
+    mmu_lat_next = 60;
+    rd(5, make_va(32'h51, 1, 3));
+    wait_lookup(5, 32'h51, 1, "flush refill");
+    mmu_map(5, 32'h51, 'h8050);
+    rd(4, b_lines[5]);
+    cfg(OP_FLUSH_ASID, 0, 5);
+    rd(5, make_va(32'h51, 2, 4));
+    rd(4, b_lines[6]);
+    rd(5, make_va(32'h51, 1, 3));
+    settle("flush refill");
+    expect_requests(y_pa, 0, 1, "flush: next miss after the per-ASID flush");
+    expect_requests(make_pline('h8050, 1, 3), 0, 1, "flush: re-read after the per-ASID flush");
+    check_no_dups("flush");
+  endtask
+
+  // invalidations racing fills, reverse-map sequences and synonyms
+  task automatic test_inv_race();
+    pline_t      p;
+    pline_t      q;
+    logic [47:0] va;
+    int          base;
+    int          n;
+    int          acc;
+    int          id;
+    logic [47:0] v_line;
+    logic [47:0] u_line;
+    logic [47:0] f_line;
+    logic [47:0] w_line;
+    logic [47:0] x_line;
+    logic [47:0] b_line;
+    pline_t      x_pa;
+    pline_t      y_pa;
+    pline_t      e_pa;
+
+    watchdog_ns = 120000.0;
+    for (int k = 0; k < 4; k++) mmu_map(6, 32'h60 + k, 'h9000 + k * 16);
+    mmu_map(7, 32'h70, 'h9000);
+    mmu_map(6, 32'h64, 'h9000);
+
+    // cancellation: the fill of an invalidated line still reaches its requester and the
+    // hit queued behind it, and the line stays invalid
+    for (int d = 0; d < 10; d++) begin
+      note($sformatf("inv_race: invalidation against a fill, case %0d", d));
+      va = make_va(32'h60, d % 8, 21);
+      p  = make_pline('h9000, d % 8, 21);
+      rd(6, make_va(32'h61, d % 8, 21));
+      settle("inv_race cancel warm-up");
+      base = req_count(p);
+      id   = 500 + d * 4;
+      l2_hold = 1;
+      rd_expect(id, 6, va, 4'hf);
+      rd_expect(id + 1, 6, va, 4'hf, 0, 1, -1, id);
+      rd_expect(id + 2, 6, va, 4'b0101, 0, 1);
+      wait_req(p, base + 1, "inv_race cancel");
+      if (d < 2) begin
+        invalidate(p, "inv_race cancel");
+        l2_hold = 0;
+      end else begin
+        l2_hold = 0;
+        n = l2_serves;
+        while (l2_serves == n) @(posedge l2_clk);
+        repeat (d - 2) @(posedge l2_clk);
+        invalidate(p, "inv_race cancel");
+      end
+      drain("inv_race cancel");
+      rd_expect(id + 3, 6, va, 4'hf, 0, 1, version_now(p));
+      settle("inv_race cancel re-read");
+      expect_requests(p, base, 2, "inv_race: line read after a cancelled fill");
+    end
+
+    // an invalidation at every cycle of a sector miss and of a new-line miss
+    for (int off = 0; off < 24; off++) begin
+      va = make_va(32'h62, off % 8, 33 + off / 8);
+      p  = make_pline('h9000 + 32, off % 8, 33 + off / 8);
+      rd(6, va, 4'b0001);
+      settle("inv_race sequence warm-up");
+      if (off == 0) note("inv_race: invalidation at every cycle of a miss's reverse-map sequence");
+      acc = accepted_total;
+      rd(6, va, 4'b0010);
+      while (accepted_total == acc) @(posedge core_clk);
+      cycles(off);
+      void'(l2_change(p));
+      settle("inv_race sequence");
+      rd(6, va, 4'b0001);
+      rd(6, va, 4'b0011);
+      settle("inv_race sequence re-read");
+
+      q = make_pline('h9000 + 48, off % 8, 50 + off / 8);
+      acc = accepted_total;
+      rd(6, make_va(32'h63, off % 8, 50 + off / 8), 4'b1100);
+      while (accepted_total == acc) @(posedge core_clk);
+      cycles(off);
+      void'(l2_change(q));
+      settle("inv_race new line");
+      rd(6, make_va(32'h63, off % 8, 50 + off / 8), 4'b1100);
+      settle("inv_race new line re-read");
+    end
+
+    // read one physical line under three virtual names
+    note("inv_race: synonyms");
+    p = make_pline('h9000, 3, 44);
+    rd(6, make_va(32'h60, 3, 44));
+    settle("inv_race synonym");
+    base = req_count(p);
+    rd(7, make_va(32'h70, 3, 44));
+    settle("inv_race synonym");
+    rd(6, make_va(32'h64, 3, 44), 4'b0011);
+    settle("inv_race synonym");
+    rd(6, make_va(32'h60, 3, 44));
+    settle("inv_race synonym");
+    expect_requests(p, base, 3, "inv_race: synonyms of one line");
+    invalidate(p, "inv_race synonym");
+    rd(6, make_va(32'h60, 3, 44));
+    rd(7, make_va(32'h70, 3, 44));
+    rd(6, make_va(32'h64, 3, 44));
+    settle("inv_race synonym re-read");
+
+    // a younger line in the way of an invalidated one keeps its valid bits
+    note("inv_race: invalidation of a replaced line while the new line waits");
+    cfg(OP_FLUSH);
+    for (int i = 0; i < 4; i++) rd(6, make_va(32'h60, i, 12));
+    settle("inv_race younger");
+    rd(6, make_va(32'h60, 0, 12));
+    rd(6, make_va(32'h60, 2, 12));
+    rd(6, make_va(32'h60, 1, 12));
+    settle("inv_race younger");
+    mmu_map(6, 32'h65, 'h9100);
+    y_pa = make_pline('h9100, 3, 12);
+    mmu_lat_next = 120;
+    rd(6, make_va(32'h65, 3, 12));
+    wait_lookup(6, 32'h65, 1, "inv_race younger");
+    invalidate(make_pline('h9000, 3, 12), "inv_race younger");
+    settle("inv_race younger");
+    rd(6, make_va(32'h65, 3, 12));
+    rd(6, make_va(32'h60, 3, 12));
+    settle("inv_race younger re-read");
+    expect_requests(y_pa, 0, 1, "inv_race: younger line after the old line's invalidation");
+
+    // a victim's stale entry is reused, never cleared blindly
+    note("inv_race: stale reverse-map entry of a victim");
+    cfg(OP_FLUSH);
+    mmu_map(6, 32'h66, 'h9200);
+    v_line = make_va(32'h60, 0, 5);
+    u_line = make_va(32'h60, 4, 5);
+    f_line = make_va(32'h60, 1, 5);
+    w_line = make_va(32'h60, 2, 5);
+    x_line = make_va(32'h66, 0, 5);
+    b_line = make_va(32'h60, 3, 5);
+    x_pa   = make_pline('h9200, 0, 5);
+    rd(6, v_line);
+    rd(6, u_line);
+    rd(6, f_line);
+    rd(6, w_line);
+    settle("inv_race stale entry");
+    invalidate(make_pline('h9000, 1, 5), "inv_race stale entry");
+    settle("inv_race stale entry");
+    mmu_lat_next = 100;
+    rd(6, x_line);
+    rd(6, b_line);
+    settle("inv_race stale entry");
+    base = req_count(x_pa);
+    invalidate(x_pa, "inv_race stale entry");
+    rd(6, x_line);
+    settle("inv_race stale entry re-read");
+    expect_requests(x_pa, base, 1, "inv_race: line read after its invalidation");
+
+    // a late miss leaves the new line of its way linked
+    note("inv_race: late miss and the new line of its way");
+    cfg(OP_FLUSH);
+    mmu_map(6, 32'h67, 'h9300);
+    mmu_lat_next = 100;
+    rd(6, make_va(32'h67, 0, 7));
+    rd(6, make_va(32'h60, 1, 7));
+    rd(6, make_va(32'h60, 2, 7));
+    rd(6, make_va(32'h60, 3, 7));
+    rd(6, make_va(32'h61, 4, 7));
+    settle("inv_race late miss");
+    e_pa = make_pline('h9010, 4, 7);
+    base = req_count(e_pa);
+    invalidate(e_pa, "inv_race late miss");
+    rd(6, make_va(32'h61, 4, 7));
+    settle("inv_race late miss re-read");
+    expect_requests(e_pa, base, 1, "inv_race: new line read after its invalidation");
+    invalidate(make_pline('h9300, 0, 7), "inv_race late miss");
+    rd(6, make_va(32'h67, 0, 7));
+    settle("inv_race late miss re-read");
+    check_no_dups("inv_race");
+  endtask
+
+  // translation faults and lost requests
+  task automatic test_faults();
+    pline_t x_pa;
+    int     base;
+
+    watchdog_ns = 80000.0;
+    mmu_map(8, 32'h81, 'ha100);
+    mmu_map(8, 32'h82, 'ha200);
+    for (int k = 0; k < 8; k++) mmu_map(8, 32'h90 + k, 'ha300 + k * 2);
+
+    // read an unmapped page between good reads
+    note("faults: reads of an unmapped page");
+    rd(8, make_va(32'h81, 0, 1));
+    rd_expect(600, 8, make_va(32'h80, 0, 1), 4'hf, 1);
+    rd(8, make_va(32'h82, 0, 1));
+    rd_expect(601, 8, make_va(32'h80, 1, 2), 4'b0001, 1);
+    rd_expect(602, 8, make_va(32'h80, 1, 2), 4'b0001, 1);
+    rd(8, make_va(32'h81, 0, 1));
+    settle("faults unmapped");
+
+    // map the page after its faults
+    note("faults: fault then mapping");
+    mmu_map(8, 32'h80, 'ha000);
+    rd_expect(603, 8, make_va(32'h80, 1, 2), 4'b0011, 0, 1);
+    settle("faults mapped");
+
+    // poison stays on sector 0 after a good sector-1 fill (fault)
+    note("faults: poison per sector after a fault");
+    mmu_unmap(8, 32'h83);
+    map_after_fault[page_key(8, 32'h83)] = 'ha400;
+    x_pa = make_pline('ha400, 2, 9);
+    rd_expect(610, 8, make_va(32'h83, 2, 9), 4'b0001, 1);
+    rd_expect(611, 8, make_va(32'h83, 2, 9), 4'b0010, 0, 1);
+    rd_expect(612, 8, make_va(32'h83, 2, 9), 4'b0001, 1);
+    settle("faults poison");
+    base = req_count(x_pa);
+    rd_expect(613, 8, make_va(32'h83, 2, 9), 4'b0001, 0, 1);
+    rd_expect(614, 8, make_va(32'h83, 2, 9), 4'b0011, 0, 1);
+    settle("faults poison re-read");
+    expect_requests(x_pa, base, 2, "faults: line after an error retire");
+
+    // poison stays on sector 0 after a good sector-1 fill (request lost to an L2 reset)
+    note("faults: poison per sector after a lost request");
+    x_pa = make_pline('ha300, 5, 17);
+    rd(8, make_va(32'h90, 0, 0));
+    settle("faults lost warm-up");
+    l2_hold = 1;
+    l2_credit_extra = 100000;
+    rd_expect(620, 8, make_va(32'h90, 5, 17), 4'b0001, 1);
+    for (int i = 0; i < 7; i++) rd(8, make_va(32'h91 + i % 3, 6, 40 + i));
+    rd_expect(621, 8, make_va(32'h90, 5, 17), 4'b0010);
+    rd_expect(622, 8, make_va(32'h90, 5, 17), 4'b0001, 1);
+    wait_req(x_pa, 1, "faults lost");
+    while (l2_outstanding < L2_REQ_CREDITS) @(posedge core_clk);
+    cycles(30);
+    l2_reset_pulse(3);
+    l2_hold = 0;
+    l2_credit_extra = 0;
+    wait_links("faults lost");
+    settle("faults lost");
+    rd_expect(623, 8, make_va(32'h90, 5, 17), 4'b0011, 0, 1);
+    settle("faults lost re-read");
+
+    // a fault in the middle of hits and misses keeps the order
+    note("faults: faults among hits and misses");
+    mmu_unmap(8, 32'h84);
+    for (int i = 0; i < 40; i++) begin
+      if (i % 5 == 2) rd_expect(700 + i, 8, make_va(32'h84, i % 8, i), 4'(i), 1);
+      else rd(8, make_va(32'h90 + i % 4, i % 3, i % 16), 4'(i));
+    end
+    settle("faults mixed");
+    check_no_dups("faults");
+  endtask
+
+  // back-pressure on every port
+  task automatic test_backpressure();
+    int     max_q;
+    bit     ready_dropped;
+    pline_t a_pa;
+    int     base;
+
+    watchdog_ns = 120000.0;
+    for (int k = 0; k < 8; k++) mmu_map(9, 32'h90 + k, 'hb000 + k * 4);
+
+    // hold the response port low far longer than the queues
+    note("backpressure: response port held low");
+    sink_mode = 3;
+    for (int i = 0; i < 300; i++) rd(9, make_va(32'h90 + i % 4, i % 4, i % 32), 4'(i));
+    ready_dropped = 0;
+    for (int i = 0; i < 1500; i++) begin
+      @(posedge core_clk);
+      if (req_valid === 1'b1 && req_ready === 1'b0) ready_dropped = 1;
+    end
+    if (!ready_dropped) fail("backpressure: req_ready never fell while responses were held");
+    sink_mode = 2;
+    sink_pct  = 60;
+    drain("backpressure response stall", 200000);
+    sink_mode = 0;
+
+    // return MMU credits late
+    note("backpressure: MMU credit starvation");
+    cfg(OP_FLUSH);
+    mmu_credit_min = 80;
+    mmu_credit_max = 160;
+    for (int i = 0; i < 24; i++) rd(9, make_va(32'h90 + i % 8, 7, i), 4'hf, i % 3);
+    settle("backpressure MMU credits");
+    mmu_credit_min = 1;
+    mmu_credit_max = 3;
+
+    // return L2 request credits late, with gaps between fill beats
+    note("backpressure: L2 credit starvation");
+    l2_credit_extra = 150;
+    l2_gap_pct      = 50;
+    sink_mode       = 1;
+    sink_pct        = 50;
+    for (int i = 0; i < 60; i++) rd(9, make_va(32'h94 + i % 4, 5, i), 4'(i));
+    settle("backpressure L2 credits");
+    l2_credit_extra = 0;
+    l2_gap_pct      = 0;
+
+    // send bursts into a random sink
+    note("backpressure: request bursts");
+    for (int b = 0; b < 6; b++) begin
+      for (int i = 0; i < 60; i++) rd(9, make_va(32'h90 + (i + b) % 6, (i / 16) % 4, (i * 3) % 16), 4'(i + b));
+      cycles(rnd_range(50, 300));
+    end
+    settle("backpressure bursts");
+    sink_mode = 0;
+
+    // two misses in a row, then the first line again
+    note("backpressure: miss, miss, repeat of the first");
+    cfg(OP_FLUSH);
+    for (int i = 0; i < 3; i++) rd(9, make_va(32'h95, i, 5));
+    rd(9, make_va(32'h95, 0, 6));
+    rd(9, make_va(32'h95, 1, 6));
+    settle("backpressure bypass warm-up");
+    invalidate(make_pline('hb000 + 20, 0, 5), "backpressure bypass");
+    settle("backpressure bypass warm-up");
+    a_pa = make_pline('hb000 + 24, 4, 5);
+    base = req_count(a_pa);
+    rd_expect(800, 9, make_va(32'h96, 4, 5), 4'hf, 0, 1);
+    rd(9, make_va(32'h96, 4, 6));
+    rd_expect(801, 9, make_va(32'h96, 4, 5), 4'hf, 0, 1, -1, 800);
+    settle("backpressure bypass");
+    expect_requests(a_pa, base, 1, "backpressure: repeat of a line behind two misses");
+    check_no_dups("backpressure");
+  endtask
+
+  // clocks, power-on reset and the selected run
+  initial begin
+    real l2_phase;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    verbose = $test$plusargs("verbose");
+    l2_period = 0.8333;
+    rng_seed(seed);
+    l2_phase = (rnd() % 8333) * 1.0e-4;
+    set_defaults();
+    $display("tl1_tb: test %s seed %0d core period %0.4f ns l2 period %0.4f ns phase %0.4f ns",
+             test_name, seed, core_period, l2_period, l2_phase);
+
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(l2_phase);
+        forever #(l2_period / 2.0) l2_clk = ~l2_clk;
+      end
+    join_none
+
+    repeat (6) @(negedge l2_clk);
+    l2_rst_n = 1;
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1;
+    wait_links("power-on");
+
+    case (test_name)
+      "workload":     test_workload();
+      "power_virus":  test_power_virus();
+      "fill_rate":    test_fill_rate();
+      "random":       test_random();
+      "core_reset":   test_core_reset();
+      "l2_reset":     test_l2_reset();
+      "flush":        test_flush();
+      "inv_race":     test_inv_race();
+      "faults":       test_faults();
+      "backpressure": test_backpressure();
+      default:        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    settle("end of run");
+    if (pend.size() != 0) fail($sformatf("%0d READs never answered", pend.size()));
+    note($sformatf("%0d requests accepted, %0d responses (%0d with rsp_error), %0d L2 requests, %0d MMU requests, %0d invalidations",
+                   accepted_total, rsp_total, rsp_errors, l2_reqs_total, mmu_requests, inv_ack_total));
+    if (fail_count == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+    end
+  end
+
+endmodule
