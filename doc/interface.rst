@@ -530,8 +530,9 @@ Where requests meet
    * - Case
      - Outcome
    * - same set, one read after another
-     - Results do not change. After a new-line miss, the next read of the same
-       set follows with no bubble and a read of another set waits one cycle.
+     - Results do not change. The second read behind a new-line miss meets its tag
+       write. It follows with no bubble if it reads the miss's set, and
+       otherwise waits one cycle.
    * - same line, read behind a miss
      - A read whose sectors the miss has marked valid is a hit. It waits in
        order and returns the miss's fill data.

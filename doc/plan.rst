@@ -415,9 +415,11 @@ The tag macro has one port. A new-line miss, found at P2 on edge *k*, writes
 its set's row on edge *k* + 1. A sector miss writes no row, because the tag
 does not change. A read at P0 that would read the macro on the edge of a
 write waits one cycle, unless the write is to its own set. In that case it
-advances without a macro read and compares against a bypass row. A miss
-followed by a read of its own set therefore costs no bubble, and any other
-read after a new-line miss waits one cycle.
+advances without a macro read and compares against a bypass row. The read
+that meets the write is the second read behind the miss, because the first
+has already read the macro on edge *k*. A new-line miss whose second follower
+reads its own set therefore costs no bubble, and any other second follower
+waits one cycle.
 
 Two bypass rows are kept, each with its set number.
 
@@ -1132,7 +1134,7 @@ a run with ``+test=NAME`` and, for random traffic, ``+seed=N``.
      - scoreboard clean, ``FIGURE hit_gbps`` at least 128 and
        ``FIGURE hit_latency_cycles`` at most 6
    * - ``power_virus``
-     - every miss followed by a read of its own set, full masks, data that
+     - every miss followed by two reads of its own set, full masks, data that
        alternates between ones and zeros, fills at the full L2 rate,
        invalidations of lines that are not resident in the spare reverse-map
        cycles

@@ -396,7 +396,7 @@ module tl1_tb;
     int          set;
     int          u;
     bit          last_pattern;
-    bit          want;
+    int          next_set;
     logic [47:0] seq[4];
     real         acc;
     real         ratio = 1.0 / 0.296;
@@ -426,29 +426,28 @@ module tl1_tb;
     settle("power_virus warm-up");
     l2_inv_flood = 1;
 
-    // Each group misses one new line of a set and reads that set's newest two lines, so
-    // every miss is followed by its own set and the bank data alternate every cycle.
+    // Each group misses one new line of a set and then reads that set's newest two lines in turn.
+    // The miss leads its group, so the read two places behind it, which meets its tag write, is of
+    // its own set. The next set is the first whose new line has the other data pattern than the
+    // last bank operation, so the bank data alternate every cycle.
     acc = 0.0;
     ops = 0;
     groups = 0;
     last_pattern = 0;
+    next_set = 0;
     while (ops < 3600) begin
-      set = groups % 64;
+      set = next_set;
+      for (int k = 0; k < 64 && visit[set][0] == last_pattern; k++) set = (set + 1) % 64;
+      next_set = (set + 1) % 64;
       u   = visit[set];
       n   = int'($floor(acc + ratio)) - int'($floor(acc));
       acc = acc + ratio;
-      want = !last_pattern;
-      if (u[0] == want) begin
-        seq[0] = make_va(32'h200 + u / 8, u % 8, set);
-        seq[1] = make_va(32'h200 + (u - 1) / 8, (u - 1) % 8, set);
-      end else begin
-        seq[0] = make_va(32'h200 + (u - 1) / 8, (u - 1) % 8, set);
-        seq[1] = make_va(32'h200 + u / 8, u % 8, set);
-      end
+      seq[0] = make_va(32'h200 + u / 8, u % 8, set);
+      seq[1] = make_va(32'h200 + (u - 1) / 8, (u - 1) % 8, set);
       seq[2] = seq[0];
       seq[3] = seq[1];
       for (int i = 0; i < n; i++) rd(1, seq[i]);
-      last_pattern = (n % 2 == 1) ? seq[0][13] : seq[1][13];
+      last_pattern = (n % 2 == 1) ? u[0] : !u[0];
       visit[set]++;
       ops += n;
       groups++;
