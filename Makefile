@@ -11,3 +11,5 @@ help:
 
 include tools/tools.mk
 include flow/flow.mk
+include ci/ci.mk
+include model/model.mk
