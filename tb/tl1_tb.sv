@@ -1322,6 +1322,7 @@ module tl1_tb;
     l2_rst_n = 1;
     repeat (8) @(negedge core_clk);
     core_rst_n = 1;
+    reset_applied = 1;
     wait_links("power-on");
 
     case (test_name)

@@ -67,7 +67,7 @@ module tl1_tb_l2
     tv_t     sv;
     bit      up_pin;
     l2_edge++;
-    up_pin = (l2_link_up === 1'b1);
+    up_pin = reset_applied && (l2_link_up === 1'b1);
 
     // follow the link
     if (up_pin) begin

@@ -43,7 +43,7 @@ module tl1_tb_mmu
     edge_n++;
 
     // follow the link, dropping everything some cycles after it falls
-    if (mmu_link_up === 1'b1) begin
+    if (reset_applied && mmu_link_up === 1'b1) begin
       react_left = -1;
       seen_up    = 1;
     end else if (seen_up) begin

@@ -163,6 +163,9 @@ package tl1_tb_pkg;
   endfunction
 
   // line content
+  // Set once both resets have been applied at power-on; the models ignore the links before that,
+  // because a netlist from a random start shows random link flops until its reset has acted
+  bit reset_applied;
   bit pattern_mode;
 
   function automatic logic [31:0] mix32(logic [31:0] x);
