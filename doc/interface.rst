@@ -656,7 +656,11 @@ touched. When the core side sees the link drop, on one edge:
 * every miss that was sent to L2 and has not retired will retire with
   ``rsp_error``.
 
-Reads that hit before the drop return their data. Misses that had not been
+The core side sees the drop a few cycles after ``l2_link_up`` falls at the
+pin (a two-flop synchronizer, then one edge for the clear). A read accepted
+before that edge is ordered before the reset: it may hit a line whose
+invalidation was lost, and it returns that line's data. Reads that hit before
+the drop return their data. Misses that had not been
 sent to L2, and every read after the drop, wait until the L2 link is up again
 and then complete normally. A miss that waits for its translation during the
 reset completes when the translation arrives.

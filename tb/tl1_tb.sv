@@ -268,6 +268,17 @@ module tl1_tb;
     end
   endtask
 
+  // A read that the core accepts before it has seen the L2 link fall is ordered before the reset,
+  // so a case that needs the reset's valid-bit clear waits for the fall first
+  task automatic wait_link_drop(string what);
+    int n = 0;
+    while (l2_link_up === 1'b1) begin
+      @(negedge l2_clk);
+      n++;
+      if (n > 16) fail($sformatf("%s: l2_link_up did not fall after an L2 reset", what));
+    end
+  endtask
+
   function automatic int req_count(pline_t p);
     return l2_req_count.exists(p) ? l2_req_count[p] : 0;
   endfunction
@@ -841,6 +852,7 @@ module tl1_tb;
       while (inv_sent_total == n) @(posedge l2_clk);
       repeat (off) @(posedge l2_clk);
       l2_reset_pulse(2);
+      wait_link_drop("l2_reset inv");
       wait_links("l2_reset inv");
       base = req_count(y);
       rd_expect(300 + off, 2, va, 4'hf, 0, 1, v);
