@@ -1110,9 +1110,15 @@ standard cells, 14,371 flops: 9,606 on ``core_clk`` and 4,765 on ``l2_clk``),
 and the trial placement 66,389 placed instances without taps. About 13,000
 of the synthesized cells are inverters behind flops, because every ASAP7 flop
 with a scan twin has only an inverted output. Even the smallest legal
-translation cache leaves the count far above 48,000, so ``TLB_ENTRIES`` is set
-to 8, which brings it nearest. The miss against the planned size is kept
-open in the sign-off list with its figure.
+translation cache leaves the count far above 48,000. The scan plan bounds the
+choice from below. The ``l2_clk`` domain has 4,765 flops in 5 chains of 953,
+so the 11 ``core_clk`` chains must hold at least 953 / 1.10 = 866.4 flops
+each, or 9,531 in all. At 8 entries the core domain has 9,112 flops and the
+best split misses the 1.10 bound (1.147 with 10 and 6 chains, 1.150 with 11
+and 5). Each entry adds 65 flops, so 15 entries (9,568 core flops, chains of
+869 and 870, a ratio of 1.097) is the smallest legal size that meets the
+scan plan, and ``TLB_ENTRIES`` is set to 15. The miss against the planned
+size is kept open in the sign-off list with its figure.
 
 Verification
 ============

@@ -3,7 +3,7 @@
 module tl1_slice
   import tl1_pkg::*;
 #(
-  parameter int TLB_ENTRIES = 8
+  parameter int TLB_ENTRIES = 15
 ) (
   input  logic          core_clk,
   input  logic          l2_clk,
