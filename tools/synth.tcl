@@ -35,7 +35,7 @@ read_sdc -read_dir [file dirname $::env(SIGNOFF_HELPER)] $sdc
 # Keep every instantiated clock gate, the always-enabled ones too
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+synthesize -stages $reports/stages
 write_netlist $netlist
 
 # Reports

@@ -53,3 +53,6 @@ export THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MA
 tool-versions:
 	@$(SYNTHESIS) --version
 	@$(ROUTER) --version
+
+# Equivalence check
+include tools/eqcheck.mk
