@@ -73,13 +73,20 @@ set_output_delay {*}$l2 -min 0 $outputs
 # In functional operation scan_in reaches only scan inputs that scan_en shuts off, and scan_out
 # shows the last flop of each chain, which no receiver samples. Both are bounded to one core cycle
 # in place of a port budget, and the shift mode times them against their own.
+# Delays of zero give the ports a clock, so that their endpoints are not left unconstrained.
+set_input_delay 0 -clock core_clk [get_ports scan_in*]
+set_output_delay 0 -clock core_clk [get_ports scan_out*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Resets
 # Both reset pins are asynchronous and go straight to their reset synchronizers. The bound keeps
 # the pin-to-synchronizer wire within half a core cycle, and hold means nothing for them.
+# The input delays of zero give each pin a launch clock, so that no endpoint is left unconstrained;
+# the maximum delay then takes the place of the setup check.
 set resets [get_ports {core_rst_n l2_rst_n}]
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock l2_clk [get_ports l2_rst_n]
 set_max_delay 500 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

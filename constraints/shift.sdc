@@ -80,7 +80,11 @@ dict for {chain clock} $chain_clocks {
 # Resets
 # Both reset pins are asynchronous and go straight to their reset synchronizers. The bound keeps
 # the pin-to-synchronizer wire within half a core cycle, and hold means nothing for them.
+# The input delays of zero give each pin a launch clock, so that no endpoint is left unconstrained;
+# the maximum delay then takes the place of the setup check.
 set resets [get_ports {core_rst_n l2_rst_n}]
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock l2_clk [get_ports l2_rst_n]
 set_max_delay 500 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
