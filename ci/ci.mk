@@ -1,0 +1,116 @@
+# Continuous integration
+
+CI_DIR          = $(BUILD)/ci
+CI_FLOW_DIR     = $(CI_DIR)/flow
+CI_LOG_DIR      = $(CI_DIR)/logs
+CI_VERDICT_DIR  = $(CI_DIR)/verdicts
+CI_PLACED       = $(CI_DIR)/placed
+
+# Sign-off groups of the bench step
+CI_SIGNOFF_ONLY = lock,design,bench
+
+# Threads of each step, and how many steps run side by side
+# The bench runs beside the flow, and the three checks of the placed design beside each other once
+# the flow is done, so that no more than 13 of the machine's 15 cores are asked for at once. The
+# early sign-off is the longest step.
+CI_FLOW_THREADS  ?= 8
+CI_BENCH_THREADS ?= 4
+CI_EQ_THREADS    ?= 4
+CI_EARLY_THREADS ?= 6
+CI_JOBS          ?= 4
+CI_EQ_BUDGET     ?= 600
+
+CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check
+CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
+
+# Gates on the placed design: constraints of both modes, macros and supplies
+# The netlist for the equivalence check is written beside the database on the way.
+.PHONY: gates
+gates: SHELL := /bin/bash
+gates: .SHELLFLAGS := -o pipefail -c
+gates:
+	@test -f $(PLACE_ODB) || { echo "gates: no $(PLACE_ODB), run make place first"; exit 1; }
+	@rm -f $(PLACE_ODB:.odb=.v)
+	@echo "gates: router log in $(LOG_DIR)/3_gates.log"
+	@PLACE_ODB=$(PLACE_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) MACRO_HALO=$(MACRO_HALO) \
+	    GATE_NETLIST=$(PLACE_ODB:.odb=.v) \
+	    $(call route,flow/check_gates.tcl,$(LOG_DIR)/3_gates.log)
+
+# Commands of the steps
+# A step that finds nothing to test exits with 77 and counts as skipped.
+ci-model-tests: CI_COMMAND = \
+    if [ -z "$$(find model -name 'test_*.py' -o -name '*_test.py' 2> /dev/null)" ]; then \
+        echo "no tests in model/"; exit 77; \
+    fi; \
+    python3 -m pytest -q -p no:cacheprovider model; status=$$?; \
+    [ $$status -eq 5 ] && exit 77; exit $$status
+
+ci-signoff-bench: CI_COMMAND = \
+    signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/signoff_bench -j $(CI_BENCH_THREADS)
+
+ci-place-gates: CI_COMMAND = \
+    $(MAKE) --no-print-directory place FLOW_DIR=$(CI_FLOW_DIR) THREADS=$(CI_FLOW_THREADS) \
+    && touch $(CI_PLACED) \
+    && $(MAKE) --no-print-directory gates FLOW_DIR=$(CI_FLOW_DIR) THREADS=$(CI_FLOW_THREADS)
+
+ci-equivalence: CI_COMMAND = \
+    $(ci_need_placement) \
+    $(MAKE) --no-print-directory equivalence FLOW_DIR=$(CI_FLOW_DIR) EQ_DIR=$(CI_DIR)/equivalence \
+        EQ_THREADS=$(CI_EQ_THREADS) EQ_BUDGET=$(CI_EQ_BUDGET)
+
+ci-signoff-early: CI_COMMAND = \
+    $(ci_need_placement) \
+    signoff run signoff/$(TOP).toml --early $(CI_FLOW_DIR)/3_place.def --out $(CI_DIR)/signoff_early \
+        -j $(CI_EARLY_THREADS)
+
+ci-floorplan-check: CI_COMMAND = \
+    $(ci_need_placement) \
+    $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
+
+ci_need_placement = \
+    [ -f $(CI_PLACED) ] || { echo "no placed design, because the flow failed"; exit 1; };
+
+# Order of the steps
+ci-equivalence ci-signoff-early ci-floorplan-check: ci-place-gates
+
+# Run one step
+# Its output goes into its log and to the screen behind its name. The verdict goes into a file, and
+# the recipe always succeeds, so that every step runs and the summary counts them all.
+.PHONY: ci $(CI_TARGETS)
+ci $(CI_TARGETS): SHELL := /bin/bash
+$(CI_TARGETS): .SHELLFLAGS := -o pipefail -c
+$(CI_TARGETS):
+	@mkdir -p $(CI_LOG_DIR) $(CI_VERDICT_DIR)
+	@step=$(@:ci-%=%); \
+	    echo "ci: $$step started"; \
+	    start=$$(date +%s); \
+	    status=0; \
+	    ( $(CI_COMMAND) ) 2>&1 | tee $(CI_LOG_DIR)/$$step.log | sed -u "s/^/[$$step] /" || status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    case $$status in \
+	        0) verdict=passed ;; \
+	        77) verdict=skipped ;; \
+	        *) verdict=failed ;; \
+	    esac; \
+	    echo "$$verdict $$seconds" > $(CI_VERDICT_DIR)/$$step; \
+	    echo "ci: $$step $$verdict in $$seconds s$$([ $$verdict = failed ] && echo ", log in $(CI_LOG_DIR)/$$step.log")"
+
+# Run every step, then count the verdicts
+ci:
+	@rm -rf $(CI_VERDICT_DIR) $(CI_PLACED)
+	@echo "ci: $(words $(CI_STEPS)) steps, up to $(CI_JOBS) side by side"
+	@start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_TARGETS); \
+	    passed=0; failed=0; skipped=0; \
+	    echo "ci: verdicts after $$(( $$(date +%s) - start )) s"; \
+	    for step in $(CI_STEPS); do \
+	        read -r verdict seconds < $(CI_VERDICT_DIR)/$$step 2> /dev/null || { verdict=failed; seconds=-; }; \
+	        printf "ci:   %-16s %-8s %6s s\n" $$step $$verdict $$seconds; \
+	        case $$verdict in \
+	            passed) passed=$$((passed + 1)) ;; \
+	            skipped) skipped=$$((skipped + 1)) ;; \
+	            *) failed=$$((failed + 1)) ;; \
+	        esac; \
+	    done; \
+	    echo "$$passed passed, $$failed failed$$([ $$skipped -gt 0 ] && echo ", $$skipped skipped")"; \
+	    [ $$failed -eq 0 ]
