@@ -140,6 +140,11 @@ module tl1_tag_probe
   logic [5:0] walk_clear_set;
   logic [3:0] walk_clear_ways;
 
+  // Read ports
+  logic [3:0][3:0] link_rd_a_row;
+  logic [3:0][3:0] link_rd_b_row;
+  logic [3:0][3:0] line_rd_row;
+
   logic unused_scan;
 
   // Scan enable is only needed once clock gates are added
@@ -523,23 +528,29 @@ module tl1_tag_probe
   end
 
   // Serve the reverse-map read ports
-  // A new line in P2 has already lost its link, so the read shows zero.
+  // Each port selects the set first and the way last, because the way
+  // usually comes from a reverse-map macro output late in the cycle. A new
+  // line in P2 has already lost its link, so the read shows zero.
+  assign link_rd_a_row = line_link[link_rd_a_set];
+  assign link_rd_b_row = line_link[link_rd_b_set];
+  assign line_rd_row = line_link[line_rd_set];
+
   always_comb begin
-    link_rd_a = line_link[link_rd_a_set][link_rd_a_way];
+    link_rd_a = link_rd_a_row[link_rd_a_way];
     if (newest_valid && p2_set == link_rd_a_set && p2_way == link_rd_a_way) begin
       link_rd_a = 4'b0000;
     end
   end
 
   always_comb begin
-    link_rd_b = line_link[link_rd_b_set][link_rd_b_way];
+    link_rd_b = link_rd_b_row[link_rd_b_way];
     if (newest_valid && p2_set == link_rd_b_set && p2_way == link_rd_b_way) begin
       link_rd_b = 4'b0000;
     end
   end
 
   always_comb begin
-    line_rd_link = line_link[line_rd_set][line_rd_way];
+    line_rd_link = line_rd_row[line_rd_way];
     if (newest_valid && p2_set == line_rd_set && p2_way == line_rd_way) begin
       line_rd_link = 4'b0000;
     end
