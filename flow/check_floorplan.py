@@ -358,7 +358,7 @@ def check_scan(check, design, masters):
         while stack:
             current = stack.pop()
             for inst, pin in loads[current]:
-                if master(inst).startswith(("BUF", "INV")) and pin == "A":
+                if master(inst).startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A":
                     stack.append(pins_of[inst].get("Y"))
                 else:
                     found.append((inst, pin))
