@@ -89,8 +89,9 @@ pipeline cycle by cycle).
        miss cleared its own line's entry and wrote it again, and an
        invalidation of that line between the two found nothing.
      - medium
-     - A sector miss on a linked line makes no reverse-map change, and nothing
-       else uses the reverse map between a miss's lookup and its write.
+     - Nothing else uses the reverse map between a miss's lookup and its
+       write, so a sector miss that rewrites its own entry is never seen
+       half done.
      - ``inv_race``, with an invalidation at each cycle of a miss's sequence,
        ``model/pipeline.m`` with invalidations as a concurrent rule
    * - 8
@@ -158,8 +159,11 @@ pipeline cycle by cycle).
        on a linked line and was never entered. A later invalidation of E
        found nothing.
      - high
-     - The miss FIFO word carries a ``new_line`` flag set at the probe. A miss
-       with the flag always inserts its entry and overwrites the link.
+     - Every allocating miss runs the reverse-map sequence, a sector miss too,
+       and always writes its entry and overwrites the link of its way. A
+       later model run found that a ``new_line`` flag alone was not enough:
+       a sector miss on a way that a late sequence had linked to another
+       line's entry still skipped its own.
      - ``inv_race`` with a translation stall and this sequence,
        ``model/pipeline.m``
    * - 15

@@ -242,7 +242,9 @@ register-file row. Bits 63:57 are written as zero.
    * - 56
      - new_line
      - the probe placed a new line in the way. It is clear for a sector
-       miss.
+       miss. The issue stage does not need it, since every allocating miss
+       runs the reverse-map sequence, and it is kept in the word for
+       debugging.
 
 Retire queue entry
 ------------------
@@ -490,9 +492,11 @@ section Verification).
 
 4. **Links and the reverse map.** A new-line probe clears the link of its way
    and leaves the victim's entry in place as a stale entry. The miss FIFO word
-   carries ``new_line``. At issue, after translation, an allocating miss runs
-   the reverse-map sequence when ``new_line`` is set or when its line is not
-   linked. A sector miss on a linked line makes no reverse-map change. The
+   carries ``new_line``. At issue, after translation, every allocating miss
+   runs the reverse-map sequence, a sector miss too. A sector miss on a line
+   that looks linked cannot skip it, because a late sequence of an older miss
+   can link a way to an entry of a line that has left it. For a sector miss
+   whose line owns its entry the sequence rewrites the same entry. The
    sequence is a lookup cycle, in which both macros are read at index
    {PA[14:13], set}, followed at once by a write cycle. Nothing else uses the
    reverse map between them.
@@ -508,8 +512,8 @@ section Verification).
    * The written entry holds the miss's way, and the miss's line gets the link
      (macro, PA[14:13]).
 
-   A miss with ``new_line`` set always overwrites the link of its way, even
-   when an older miss has linked that way after the probe. No blind clear of a
+   A miss always overwrites the link of its way, even when an older miss has
+   linked that way after the probe. No blind clear of a
    victim's entry is ever made, because at issue that index may already hold
    another line's entry.
 
@@ -550,7 +554,7 @@ in three, and misses still get two cycles in three, 0.33 a core cycle, above
 the 0.3 that full-rate fills need. To reach that, the issue stage translates
 the next miss and reads the next miss FIFO word while the reverse map runs the
 current sequence, so that a sequence can start in the cycle after the previous
-one ends. Sector misses on linked lines need no reverse-map cycle.
+one ends.
 
 Clock crossings
 ===============

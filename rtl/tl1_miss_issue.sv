@@ -12,9 +12,6 @@ module tl1_miss_issue (
   input  logic        tr_done,
   input  logic        tr_fault,
   input  logic [23:0] tr_ppn,
-  output logic [5:0]  line_rd_set,
-  output logic [1:0]  line_rd_way,
-  input  logic [3:0]  line_rd_link,
   output logic        rm_valid,
   output logic [5:0]  rm_set,
   output logic [1:0]  rm_way,
@@ -33,7 +30,6 @@ module tl1_miss_issue (
 
   typedef enum logic [1:0] {
     EMPTY,
-    CHECK,
     RMAP,
     PUSH
   } stage_t;
@@ -44,13 +40,11 @@ module tl1_miss_issue (
   logic [1:0]  head_way;
   logic [3:0]  head_mask;
   logic        head_alloc;
-  logic        head_new_line;
 
   // Translated miss waiting for the issue stage
   logic        wait_valid;
   logic        wait_fault;
   logic        wait_alloc;
-  logic        wait_new_line;
   logic [3:0]  wait_mask;
   logic [1:0]  wait_way;
   logic [32:0] wait_line;
@@ -68,7 +62,6 @@ module tl1_miss_issue (
   logic        load_from_head;
   logic        load_fault;
   logic        load_alloc;
-  logic        load_new_line;
   logic [3:0]  load_mask;
   logic [1:0]  load_way;
   logic [32:0] load_line;
@@ -79,7 +72,6 @@ module tl1_miss_issue (
   assign head_way = mq_head_word[50:49];
   assign head_mask = mq_head_word[54:51];
   assign head_alloc = mq_head_word[55];
-  assign head_new_line = mq_head_word[56];
 
   // Translate the head while the waiting slot is free
   assign tr_valid = mq_head_valid && !wait_valid;
@@ -101,8 +93,6 @@ module tl1_miss_issue (
   assign rm_index_hi = issue_line[7:6];
   assign rm_pa_tag = issue_line[32:8];
   assign rm_way = issue_way;
-  assign line_rd_set = issue_line[5:0];
-  assign line_rd_way = issue_way;
 
   assign issue_idle = !wait_valid && stage == EMPTY;
 
@@ -115,28 +105,27 @@ module tl1_miss_issue (
     if (wait_valid) begin
       load_fault = wait_fault;
       load_alloc = wait_alloc;
-      load_new_line = wait_new_line;
       load_mask = wait_mask;
       load_way = wait_way;
       load_line = wait_line;
     end else begin
       load_fault = tr_fault;
       load_alloc = head_alloc;
-      load_new_line = head_new_line;
       load_mask = head_mask;
       load_way = head_way;
       load_line = {tr_ppn, head_line[8:0]};
     end
   end
 
-  // Only an allocating sector miss reads the link before its sequence
+  // Run the reverse-map sequence for every allocating miss
+  // A sector miss runs it too, although its line usually owns an entry already. Its link bits
+  // alone cannot show that: a late sequence of an older miss can link the way to an entry of a
+  // line that no longer holds it, and skipping would leave the line valid with no entry.
   always_comb begin
     if (load_fault || !load_alloc) begin
       load_stage = PUSH;
-    end else if (load_new_line) begin
-      load_stage = RMAP;
     end else begin
-      load_stage = CHECK;
+      load_stage = RMAP;
     end
   end
 
@@ -155,7 +144,6 @@ module tl1_miss_issue (
     if (tr_done && !issue_free) begin
       wait_fault <= tr_fault;
       wait_alloc <= head_alloc;
-      wait_new_line <= head_new_line;
       wait_mask <= head_mask;
       wait_way <= head_way;
       wait_line <= {tr_ppn, head_line[8:0]};
@@ -168,13 +156,6 @@ module tl1_miss_issue (
       stage <= EMPTY;
     end else begin
       case (stage)
-        CHECK: begin
-          if (line_rd_link[3]) begin
-            stage <= PUSH;
-          end else begin
-            stage <= RMAP;
-          end
-        end
         RMAP: begin
           if (rm_done) begin
             stage <= PUSH;

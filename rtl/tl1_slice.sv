@@ -150,9 +150,6 @@ module tl1_slice
   logic [5:0]   link_rd_b_set;
   logic [1:0]   link_rd_b_way;
   logic [3:0]   link_rd_b;
-  logic [5:0]   line_rd_set;
-  logic [1:0]   line_rd_way;
-  logic [3:0]   line_rd_link;
   logic         l2_drop;
 
   tl1_tag_probe u_tag_probe (
@@ -190,9 +187,6 @@ module tl1_slice
     .link_rd_b_set  (link_rd_b_set),
     .link_rd_b_way  (link_rd_b_way),
     .link_rd_b      (link_rd_b),
-    .line_rd_set    (line_rd_set),
-    .line_rd_way    (line_rd_way),
-    .line_rd_link   (line_rd_link),
     .flush_all      (flush_all),
     .asid_flush     (asid_flush),
     .flush_asid     (flush_asid),
@@ -281,9 +275,6 @@ module tl1_slice
     .tr_done      (tr_done),
     .tr_fault     (tr_fault),
     .tr_ppn       (tr_ppn),
-    .line_rd_set  (line_rd_set),
-    .line_rd_way  (line_rd_way),
-    .line_rd_link (line_rd_link),
     .rm_valid     (rm_valid),
     .rm_set       (rm_set),
     .rm_way       (rm_way),

@@ -37,9 +37,6 @@ module tl1_tag_probe
   input  logic [5:0]  link_rd_b_set,
   input  logic [1:0]  link_rd_b_way,
   output logic [3:0]  link_rd_b,
-  input  logic [5:0]  line_rd_set,
-  input  logic [1:0]  line_rd_way,
-  output logic [3:0]  line_rd_link,
   input  logic        flush_all,
   input  logic        asid_flush,
   input  logic [7:0]  flush_asid,
@@ -143,7 +140,6 @@ module tl1_tag_probe
   // Read ports
   logic [3:0][3:0] link_rd_a_row;
   logic [3:0][3:0] link_rd_b_row;
-  logic [3:0][3:0] line_rd_row;
 
   logic unused_scan;
 
@@ -533,7 +529,6 @@ module tl1_tag_probe
   // line in P2 has already lost its link, so the read shows zero.
   assign link_rd_a_row = line_link[link_rd_a_set];
   assign link_rd_b_row = line_link[link_rd_b_set];
-  assign line_rd_row = line_link[line_rd_set];
 
   always_comb begin
     link_rd_a = link_rd_a_row[link_rd_a_way];
@@ -546,13 +541,6 @@ module tl1_tag_probe
     link_rd_b = link_rd_b_row[link_rd_b_way];
     if (newest_valid && p2_set == link_rd_b_set && p2_way == link_rd_b_way) begin
       link_rd_b = 4'b0000;
-    end
-  end
-
-  always_comb begin
-    line_rd_link = line_rd_row[line_rd_way];
-    if (newest_valid && p2_set == line_rd_set && p2_way == line_rd_way) begin
-      line_rd_link = 4'b0000;
     end
   end
 
