@@ -7,7 +7,7 @@ CI_VERDICT_DIR  = $(CI_DIR)/verdicts
 CI_PLACED       = $(CI_DIR)/placed
 
 # Sign-off groups of the bench step
-CI_SIGNOFF_ONLY = lock,design,bench
+CI_SIGNOFF_ONLY = lock,design,bench,coverage
 
 # Threads of each step, and how many steps run side by side
 # The bench runs beside the flow, and the three checks of the placed design beside each other once
