@@ -7,7 +7,8 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets, and reported only faults that they
 could show with a failing case. Findings 1 to 12 are the result, and the plan
 was fixed as the table states. Cases 13 to 16 come from a later review of the
-revised plan, and the plan was fixed for them in the same way.
+revised plan, and the plan was fixed for them in the same way. Findings 17
+to 19 come from the protocol models, run before the miss-path RTL was final.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -185,3 +186,34 @@ pipeline cycle by cycle).
        the row just written, chosen by set, newest first.
      - ``random`` seeds 1 and 2, which open with this sequence,
        ``model/pipeline.m``
+   * - 17
+     - A sector miss skipped its reverse-map sequence because its way looked
+       linked. After an L2 reset, an older miss's late sequence had linked the
+       way to that miss's entry, another line had taken the way and faulted,
+       and a sector miss on the new line found the link set. The line stayed
+       valid with no entry of its own.
+     - high
+     - Every allocating miss with a good translation runs the sequence, at
+       the stated cost of two reverse-map cycles a miss.
+     - ``model/pipeline.m`` (its variant with the skip fails), ``inv_race``,
+       ``random`` seeds 1 and 2
+   * - 18
+     - A probe's update that overrode every clear of its line in the same
+       cycle dropped a link set to a sector-miss line, and kept sectors valid
+       that an invalidation of the same cycle should have cleared.
+     - high
+     - A new-line probe overrides every same-cycle update of its line. A
+       sector-miss probe sets only its mask bits on top of the clears, and a
+       link set of the same cycle is kept.
+     - ``model/pipeline.m`` (its variant with the override fails),
+       ``inv_race``
+   * - 19
+     - The core's view of the L2 link, taken ungated or through one more
+       register, let a miss be sent on a link that a core reset had just
+       dropped, or let the core take a fill across a pointer jump.
+     - high
+     - The core's view is the synchronized L2 link state ANDed with the
+       core's own link flop, used straight from the synchronizer, which is
+       never slower than the pointer synchronizers.
+     - ``model/link.m`` (its ungated and late-gated variants fail),
+       ``core_reset``, ``l2_reset``

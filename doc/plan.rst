@@ -1230,15 +1230,70 @@ the miss-path RTL is written. You run them with ``make model``, outside CI.
        core sees an L2 reset some cycles after it), configuration packets,
        and pseudo-LRU beyond two ways
 
-Each model runs at the smallest size at which requests collide. The pipeline
-model has two sets of two ways, three virtual lines in one set (two of them
-synonyms of one physical line) and two in the other, one reverse-map index a
-set with both macros, queues of three entries and two fill slots. Variants of
-it put back one rule of the first plan each (blind victim clear, no new-line
-flag, MMU link dropped by an L2 reset, one bypass row), or let a probe's
-update override every clear of its line, and each variant must fail. A model
-that runs past five minutes is cut down, and this section then says what it
-leaves out. Each counterexample becomes a bench case.
+Each model runs at the smallest size at which requests collide, and each
+variant that puts back a rejected rule must fail on a named property, so
+every check is seen to fail once. The runs below were made with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 14 16
+
+   * - Run
+     - Settings
+     - States
+     - Result
+   * - link, MMU
+     - MMU link alone, hold 16, partner drop within 12, liveness
+     - 2,886
+     - pass
+   * - link, L2
+     - L2 link alone, hold 16, drop within 12
+     - 3,400,034
+     - pass
+   * - link, L2 drain
+     - L2 link with liveness, no invalidations
+     - 1,361,838
+     - pass
+   * - pipeline
+     - 1 set of 2 ways, 2 sectors, 3 tags of which 2 are synonyms, 2 misses
+       in flight, invalidations, L2 loss and faults
+     - 5,228,690
+     - pass
+   * - pipeline, bypass
+     - 2 sets, 3 requests in flight, masks {0} and {0,1}, no invalidations,
+       resets or faults
+     - 750,257
+     - pass
+   * - pipeline, drain
+     - masks {0,1}, liveness
+     - 340,050
+     - pass
+   * - nine variants
+     - blind victim clear, no new-line flag, MMU link dropped by an L2 reset,
+       one bypass row, probe update winning every clear, sector miss skipping
+       its sequence on a linked way, short link holds (two), an ungated and a
+       late-gated view of the L2 link
+     - up to 943,657
+     - each fails
+
+The whole set takes about ten minutes. The models found four rules that the
+plan states above: every allocating miss runs the reverse-map sequence (a
+sector miss on a way that a late sequence had linked to an older line's entry
+otherwise stayed valid with no entry); a sector-miss probe sets only its mask
+bits on top of any clear of the same cycle, and a new-line probe overrides
+them all; the core's view of the L2 link is gated by the core's own link flop
+and taken straight from the link synchronizer, never from a later register;
+and ``LINK_HOLD`` must exceed both the partner's drop latency and the
+crossing's round trip, which 16 cycles does with margin.
+
+The models leave out metastability skew between synchronizers (only the order
+of clock edges varies), run the MMU and L2 links apart with one-slot crossings,
+2-beat fills and one credit of each kind, and check L2 liveness without
+invalidations. The pipeline model leaves out configuration packets,
+no-allocate misses, the skid buffer, response back-pressure and the ``va1413``
+link bits (one reverse-map index a set), abstracts the translation cache to a
+result of one or more cycles that may fault, and starts the reverse map
+invalid.
 
 Other checks
 ------------
