@@ -75,3 +75,32 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8
+
+# Request address bits below the line
+[[allow]]
+what = "unread_input"
+names = ["req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "req_addr[6]"]
+reason = "a read names a 128-byte line, so VA[6:0] carries nothing; bit 0 is read only as the allocation enable of a SET_ENABLE packet"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "l2_rst_n"]
+reason = "outside pins, each sampled by its own two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_l2_core.core_link_up", "u_l2_link.l2_link_up", "u_l2_core.req_wptr_gray", "u_l2_core.fill_rptr_gray", "u_l2_core.inv_rptr_gray", "u_l2_link.req_rptr_gray", "u_l2_link.fill_wptr_gray", "u_l2_link.inv_wptr_gray"]
+reason = "link state through two flops, Gray-coded FIFO pointers through three"
+
+[[crossing]]
+scheme = "other"
+from = ["u_l2_link.g_beat[*].beat_data"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "in functional mode scan_out only shows the last flop of each L2 chain, which no receiver samples; the shift mode times each chain on its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_l2_core.req_store", "u_l2_link.inv_store", "u_l2_link.g_beat[*].beat_data"]
+reason = "FIFO words written before their Gray write pointer moves and read only at slots that the synchronized pointer shows full"
