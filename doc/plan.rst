@@ -945,8 +945,21 @@ The core area is 21,300 / 0.52 = 40,960 um2. With height 1.4 times the width
 239 um. The first synthesis replaces this estimate. The outline is fixed at
 RTL freeze.
 
-*Outline at RTL freeze: to be entered from the first synthesis and trial
-placement.*
+The first synthesis gave 8,585 um2 of standard cells and 1,048 um2 more once
+its 14,371 flops become scan flops. With the 13,775 um2 of macros that is
+23,408 um2, so 52% needs 45,015 um2 of core. On the placement grid (rows of
+0.27 um, sites of 0.054 um) at 1.4:1 the core is 179.712 x 252.72 um
+(45,416.8 um2, 1.406:1, 51.5% at the start). With a margin of 2.16 um on
+every side for the rings, the die is 184.032 x 257.04 um (47,303.6 um2).
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that ran every allocating miss through the
+reverse-map sequence, with ``TLB_ENTRIES`` at 15, and the outline with it:
+die 184.032 x 257.04 um, core 179.712 x 252.72 um at an offset of 2.16 um.
+A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded with it.
 
 Macros
 ------
