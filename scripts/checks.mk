@@ -68,3 +68,12 @@ check-xprop:
 # Rows for the pending list under the project's own keys
 check-pending:
 	@$(PYTHON) scripts/pending_check.py $(CHECK_DIR) $(if $(wildcard signoff/pending),--pending signoff/pending)
+
+# Mutants of the RTL against the bench
+# Every mutant builds with two threads, so the six that run side by side use twelve.
+MUTANT_SEED ?= 1
+MUTANT_JOBS ?= 6
+
+.PHONY: mutants
+mutants:
+	@$(PYTHON) scripts/mutants.py --seed $(MUTANT_SEED) --jobs $(MUTANT_JOBS) --work $(BUILD)/mutants
