@@ -722,8 +722,11 @@ module tl1_tb;
 
   // core reset alone in mid-traffic
   task automatic test_core_reset();
-    int pulses[6] = '{1, 2, 3, LINK_HOLD, 1, 2};
-    int prior;
+    int          pulses[6] = '{1, 2, 3, LINK_HOLD, 1, 2};
+    int          prior;
+    logic [47:0] last_va;
+    pline_t      last_pa;
+    int          base;
 
     watchdog_ns = 60000.0;
     for (int k = 0; k < 128; k++) mmu_map(1, 32'h100 + k, 'h6000 + k * 5);
@@ -755,6 +758,19 @@ module tl1_tb;
       settle("core_reset");
       if (scoreboard.ready_low_in_reset == prior) fail("core_reset: no request was presented during the reset");
     end
+
+    // the line probed last before a reset misses after it, with one new L2 request
+    note("core_reset: the last line probed before the reset misses after it");
+    last_va = make_va(32'h160, 2, 33);
+    last_pa = make_pline('h6000 + 'h60 * 5, 2, 33);
+    rd(1, last_va);
+    settle("core_reset last line");
+    core_reset_pulse(2);
+    wait_links("core_reset last line");
+    base = req_count(last_pa);
+    rd(1, last_va);
+    settle("core_reset last line again");
+    expect_requests(last_pa, base, 1, "core_reset: last line probed before the reset");
 
     // miss every page in the translation cache with credits returned late
     mmu_credit_min = 30;
