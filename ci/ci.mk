@@ -19,8 +19,9 @@ CI_EQ_THREADS    ?= 4
 CI_EARLY_THREADS ?= 6
 CI_JOBS          ?= 4
 CI_EQ_BUDGET     ?= 600
+CI_MUTANT_JOBS   ?= 3
 
-CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check
+CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check mutants
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 
 # Gates on the placed design: constraints of both modes, macros and supplies
@@ -67,11 +68,17 @@ ci-floorplan-check: CI_COMMAND = \
     $(ci_need_placement) \
     $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
 
+# The sign-off command's own mutant check cannot be compiled at this size (signoff/pending), so the
+# project's check stands in. It starts once the bench step has passed, with three builds side by side.
+ci-mutants: CI_COMMAND = \
+    $(MAKE) --no-print-directory mutants MUTANT_JOBS=$(CI_MUTANT_JOBS) BUILD=$(CI_DIR)
+
 ci_need_placement = \
     [ -f $(CI_PLACED) ] || { echo "no placed design, because the flow failed"; exit 1; };
 
 # Order of the steps
 ci-equivalence ci-signoff-early ci-floorplan-check: ci-place-gates
+ci-mutants: ci-signoff-bench
 
 # Run one step
 # Its output goes into its log and to the screen behind its name. The verdict goes into a file, and
