@@ -195,8 +195,10 @@ pipeline cycle by cycle).
      - high
      - Every allocating miss with a good translation runs the sequence, at
        the stated cost of two reverse-map cycles a miss.
-     - ``model/pipeline.m`` (its variant with the skip fails), ``inv_race``,
-       ``random`` seeds 1 and 2
+     - ``model/pipeline.m`` (its variant with the skip fails). No bench case
+       yet: the failing sequence needs a sector-miss probe in the same cycle
+       as an error retire after an L2 reset, which no run places, so this is
+       a listed gap of the bench
    * - 18
      - A probe's update that overrode every clear of its line in the same
        cycle dropped a link set to a sector-miss line, and kept sectors valid
