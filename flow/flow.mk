@@ -1,4 +1,4 @@
-# Layout flow of tl1_slice through placement
+# Layout flow of tl1_slice
 
 TOP      = tl1_slice
 FLOW_DIR = $(BUILD)/flow
@@ -41,12 +41,43 @@ SIGNAL_LAYERS   = M2-M7
 CLOCK_LAYERS    = M4-M7
 LAYOUT_DONT_USE = DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
 
+# Clock trees: cells, aims in ps, and the layer that estimates clock wires
+CLOCK_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CLOCK_WIRE_LAYER  = M5
+CLOCK_MAX_SKEW    = 40
+CLOCK_MAX_SLEW    = 60
+
+# Timing repair margins in ps
+SETUP_MARGIN = 0
+HOLD_MARGIN  = 15
+
+# Routing: capacity taken off layers as {layers share} pairs, and the slack in ps beyond which
+# detailed routing is not started
+ROUTE_LAYER_ADJUSTMENT =
+ROUTE_SLACK_LIMIT      = 20
+
+# Finishing: decap cells, with fill cells for the odd gaps, extraction rules, and the GDS merge in KLayout
+DECAP_CELLS  = $(foreach vt,$(VT_FLAVOURS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(call vt_tag,$(vt))))
+FILL_CELLS   = $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+BLACK_BOXES  = $(MACROS)
+GDS_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 export SIGNOFF_HELPER SYNTH_LIBS
 
 # Stage databases, with their logs, reports, stamps and generated scripts beside them
 SYNTH_NETLIST = $(FLOW_DIR)/1_synth.v
 FLOORPLAN_ODB = $(FLOW_DIR)/2_floorplan.odb
 PLACE_ODB     = $(FLOW_DIR)/3_place.odb
+CTS_ODB       = $(FLOW_DIR)/4_cts.odb
+GRT_ODB       = $(FLOW_DIR)/5_1_grt.odb
+ROUTE_ODB     = $(FLOW_DIR)/5_2_route.odb
+FINAL_ODB     = $(FLOW_DIR)/6_final.odb
+FINAL_GDS     = $(FLOW_DIR)/6_final.gds
+VIEW_DIR      = $(BUILD)/views
 LOG_DIR       = $(FLOW_DIR)/logs
 REPORT_DIR    = $(FLOW_DIR)/reports
 STAMP_DIR     = $(FLOW_DIR)/stamps
@@ -55,11 +86,14 @@ WORK_DIR      = $(FLOW_DIR)/work
 DIE_SIZE   = $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{ printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$3 }')
 STRAP_PAIR = $(shell echo "$(UPPER_STRAP_WIDTH) $(UPPER_STRAP_SPACING)" | awk '{ print $$1 + $$2 }')
 
-.PHONY: synth floorplan place bumps floorplan-check FORCE
+.PHONY: synth floorplan place cts route final views signoff bumps floorplan-check FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
+cts: $(CTS_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_GDS)
 
 # Stamp a stage with the content of its inputs
 # $(call stamp,FILE,INPUT FILES,SETTINGS) rewrites FILE only when the sum of the inputs' content and
@@ -71,8 +105,9 @@ define stamp
 endef
 
 # The layout stages pipe the router's output, so a failure must not be lost in the pipe
-$(FLOORPLAN_ODB) $(PLACE_ODB): SHELL := /bin/bash
-$(FLOORPLAN_ODB) $(PLACE_ODB): .SHELLFLAGS := -o pipefail -c
+LAYOUT_STAGES = $(FLOORPLAN_ODB) $(PLACE_ODB) $(CTS_ODB) $(ROUTE_ODB) $(FINAL_ODB) $(VIEW_DIR)/%.lib
+$(LAYOUT_STAGES): SHELL := /bin/bash
+$(LAYOUT_STAGES): .SHELLFLAGS := -o pipefail -c
 
 # Synthesis
 $(STAMP_DIR)/synth.sha: FORCE
@@ -131,6 +166,103 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	    $(call route,flow/place.tcl,$(LOG_DIR)/3_place.log) \
 	    || { tail -n 20 $(LOG_DIR)/3_place.log; exit 1; }
 
+# Clock trees, setup and hold repair at both corners, and legalization
+CTS_SETTINGS = $(PLACE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(CLOCK_MAX_SKEW) \
+    $(CLOCK_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS)
+
+$(STAMP_DIR)/cts.sha: FORCE | $(PLACE_ODB)
+	$(call stamp,$@,$(STAMP_DIR)/place.sha flow/cts.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
+
+$(CTS_ODB): $(STAMP_DIR)/cts.sha
+	@echo "cts: router log in $(LOG_DIR)/4_cts.log"
+	@PLACE_ODB=$(PLACE_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CLOCK_REPORT_TCL=flow/clock_report.tcl \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
+	    CLOCK_BUFFERS='$(CLOCK_BUFFERS)' CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
+	    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    STAGE_REPORTS=$(REPORT_DIR)/cts STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
+	    $(call route,flow/cts.tcl,$(LOG_DIR)/4_cts.log) \
+	    || { tail -n 20 $(LOG_DIR)/4_cts.log; exit 1; }
+
+# Global routing, repair on its wires, and detailed routing
+ROUTE_SETTINGS = $(CTS_SETTINGS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SLACK_LIMIT) $(DECAP_CELLS) $(FILL_CELLS)
+
+$(STAMP_DIR)/route.sha: FORCE | $(CTS_ODB)
+	$(call stamp,$@,$(STAMP_DIR)/cts.sha flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_SETTINGS))
+
+$(ROUTE_ODB): $(STAMP_DIR)/route.sha
+	@echo "route: router log in $(LOG_DIR)/5_route.log"
+	@CTS_ODB=$(CTS_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' ROUTE_LAYER_ADJUSTMENT='$(ROUTE_LAYER_ADJUSTMENT)' \
+	    ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    DECAP_CELLS='$(DECAP_CELLS)' FILL_CELLS='$(FILL_CELLS)' STAGE_REPORTS=$(REPORT_DIR)/route GRT_ODB=$(GRT_ODB) \
+	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
+	    $(call route,flow/route.tcl,$(LOG_DIR)/5_route.log) \
+	    || { tail -n 20 $(LOG_DIR)/5_route.log; exit 1; }
+
+# Fill, the final database, netlist, parasitics, constraints and picture
+FINAL_SETTINGS = $(ROUTE_SETTINGS) $(RCX_RULES)
+
+$(STAMP_DIR)/final.sha: FORCE | $(ROUTE_ODB)
+	$(call stamp,$@,$(STAMP_DIR)/route.sha flow/finish.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_SETTINGS))
+
+$(FINAL_ODB): $(STAMP_DIR)/final.sha
+	@echo "finish: router log in $(LOG_DIR)/6_finish.log"
+	@ROUTE_ODB=$(ROUTE_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CLOCK_REPORT_TCL=flow/clock_report.tcl \
+	    DECAP_CELLS='$(DECAP_CELLS)' FILL_CELLS='$(FILL_CELLS)' \
+	    RCX_RULES=$(RCX_RULES) STAGE_REPORTS=$(REPORT_DIR)/final STAGE_WORK=$(WORK_DIR) \
+	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) STAGE_SPEF=$(@:.odb=.spef) \
+	    STAGE_SDC=$(@:.odb=.sdc) STAGE_PICTURE=$(@:.odb=.png) \
+	    $(call route,flow/finish.tcl,$(LOG_DIR)/6_finish.log) \
+	    || { tail -n 20 $(LOG_DIR)/6_finish.log; exit 1; }
+
+# Merge the cell layouts into the routed design; the SRAMs have none and stay black boxes
+$(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
+	$(GDS_PYTHON) flow/merge_gds.py $(FINAL_ODB:.odb=.def) $@ --top $(TOP) --technology $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(BLACK_BOXES) \
+	    > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; }
+	@grep "^merge:" $(LOG_DIR)/6_gds.log
+
+# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
+# Each timing model is written in a session of its own, from constraints without the driving cells,
+# which would otherwise count the clock port's driver into every arc.
+VIEW_CORNERS = slow typical fast
+view_libs    = $(call cell_libs,$(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1)))),$(VT_FLAVOURS)) $(MACRO_LIBS)
+VIEW_FILES   = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v .spef .sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP).sdc: $(VIEW_DIR)/$(TOP).%: $(FINAL_ODB)
+	@mkdir -p $(VIEW_DIR)
+	cp $(FINAL_ODB:.odb=.$*) $@
+
+$(VIEW_DIR)/work/func.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_slow.lib
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(VIEW_DIR)/work/func.sdc flow/views.tcl
+	@echo "views: $* corner, router log in $(VIEW_DIR)/work/$*.log"
+	@VIEW_LIBS='$(call view_libs,$*)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_ODB:.odb=.spef) \
+	    VIEW_SDC=$(VIEW_DIR)/work/func.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	    VIEW_LEF=$(if $(filter slow,$*),$(VIEW_DIR)/$(TOP).lef) \
+	    $(call route,flow/views.tcl,$(VIEW_DIR)/work/$*.log) \
+	    || { tail -n 20 $(VIEW_DIR)/work/$*.log; exit 1; }
+
+# Sign-off from a clean build
+# The layout is rebuilt up to the GDS. The sign-off command then judges it whole, and the project's
+# own checks run even where it fails, so that one call gives every open item.
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
+	exit $$status
+
 # Floorplan and scan targets of the placed design
 floorplan-check: $(PLACE_ODB)
 	$(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN_ODB:.odb=.def) --placed $(PLACE_ODB:.odb=.def) \
@@ -138,3 +270,14 @@ floorplan-check: $(PLACE_ODB)
 	    --signal-layers $(SIGNAL_LAYERS) --clock-layers $(CLOCK_LAYERS)
 
 FORCE:
+
+# Small layout picture for the README, drawn from the final DEF
+PICTURE_PNG   = runs/tl1_slice_layout.png
+PICTURE_WIDTH = 420
+
+.PHONY: picture
+picture: $(FINAL_GDS)
+	@PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(WORK_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(WORK_DIR)/picture.log; exit 1; }
+	@echo "picture: $(PICTURE_PNG)"

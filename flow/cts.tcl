@@ -1,0 +1,201 @@
+# Clock trees of tl1_slice
+
+# Read the placement at the slow and fast corners
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(PLACE_ODB)
+read_sdc $::env(FUNC_SDC)
+source $::env(CLOCK_REPORT_TCL)
+
+# Free the scan enable, as in placement
+unset_case_analysis [get_ports scan_en]
+
+# Wires and layers
+# The platform estimates clock wires at the mean of all layers. The tree runs on M5, whose
+# resistance is less than half of that.
+source $::env(RC_TCL)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(LAYOUT_DONT_USE)
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off their nets
+# Left on, the SRAMs would get a macro tree of their own that is clocked well before the flops.
+# They are hung on the register tree once it is built.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_nets {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"] {
+        lappend clock_nets [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    }
+
+    # Take the write clock of a two-port macro along, which its view does not mark
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] in $clock_nets} {
+            lappend sram_pins [list $iterm [$iterm getNet]]
+        }
+    }
+}
+foreach entry $sram_pins {
+    [lindex $entry 0] disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock nets"
+
+# Build the trees
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
+puts "cts: trees built"
+
+# Find the cells of a tree that drive register clock pins
+proc tree_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    set child [$output getNet]
+                    lappend next $child
+                    foreach load [$child getITerms] {
+                        if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
+                            lappend leaves $inst
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [lsort -unique $leaves]
+}
+
+# Hang each SRAM on a leaf of the register tree
+# Each SRAM gets a cell of its own beside the nearest leaf of its old net: the same cell, driven
+# from the same net. The SRAM then sees the leaves' arrival, and its 25 fF load stays off them.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach entry $sram_pins {
+    lassign $entry iterm root
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach leaf [tree_leaves $root] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $leaf]
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no leaf of [$root getName] for [$inst getName]"
+    }
+    set leaf [lindex $nearest 1]
+
+    # Share one cell between the pins of a macro
+    set key [$inst getName]
+    if {[info exists sram_net($key)]} {
+        $iterm connect $sram_net($key)
+        continue
+    }
+    set cell [odb::dbInst_create $block [$leaf getMaster] "sram_clock_leaf_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    foreach pin [$leaf getITerms] {
+        if {[$pin isInputSignal]} {
+            [$cell findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        } elseif {[$pin isOutputSignal]} {
+            [$cell findITerm [[$pin getMTerm] getName]] connect $net
+        }
+    }
+    $iterm connect $net
+    set sram_net($key) $net
+
+    # Put the cell outside the keep-out, on the side of the pin
+    set box [$inst getBBox]
+    set offset [expr {round(3.0 * $dbu)}]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - $offset}]
+    } else {
+        set x [expr {[$box xMax] + $offset}]
+    }
+    $cell setLocation $x $pin_y
+    $cell setPlacementStatus PLACED
+    puts "cts: [$inst getName] hung on [$leaf getName]'s net [[[$leaf findITerm A] getNet] getName]"
+    incr index
+}
+
+# Time the built trees in both modes
+# The port budgets now count from the mean arrival at the registers, so the constraints are read
+# again. The shift mode is timed beside the functional one, because only it holds the scan inputs
+# to their budgets.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+set_mode func
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set reports $::env(STAGE_REPORTS)
+set clocks {core_clk l2_clk}
+write_clock_report $reports/clock_tree_built.txt $clocks {slow fast}
+puts "cts: arrivals of the built trees in clock_tree_built.txt"
+
+# Repair setup and hold at both corners, and legalize
+repair_clock_nets
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: repaired and legalized"
+
+# Report the trees and timing
+set summary [write_clock_report $reports/clock_tree.txt $clocks {slow fast}]
+dict for {clock scenes} $summary {
+    dict for {scene figures} $scenes {
+        lassign $figures mean skew port
+        puts [format "cts: %s at %s, insertion %.1f ps, skew %.1f ps, port registers within %.1f ps" \
+            $clock $scene $mean $skew [expr {abs($port)}]]
+    }
+}
+report_cts -out_file $reports/cts.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+with_output_to_variable area {
+    report_design_area
+}
+puts "cts: [string trim $area]"
+foreach side {max min} word {setup hold} {
+    with_output_to_variable wns {
+        report_wns -$side
+    }
+    with_output_to_variable tns {
+        report_tns -$side
+    }
+    puts "cts: $word WNS [lindex $wns end] ps, TNS [lindex $tns end] ps"
+}
+
+# Save the stage
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+puts "cts: written [file tail $::env(STAGE_ODB)] and [file tail $::env(STAGE_DEF)]"
