@@ -1311,6 +1311,9 @@ invalid.
 Other checks
 ------------
 
+The slice is built as one flat level, so there is no hierarchy whose flat
+timing would need a check of its own.
+
 Short project scripts simulate scan shift through every chain and run a short
 four-state simulation in which no control output is unknown after reset. A CI
 script holds the placed design and the flow settings to the floorplan and scan

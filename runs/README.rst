@@ -33,7 +33,7 @@ named in the first column.
      - +8 (func), -37 (shift)
      - 0
      - 0 router, 64 deck (M6.W.2)
-     - 24,716, 54.9%
+     - 24,681, 54.9%
    * - ``03_tlb_entries``
      - 7ebaaf4
      - scan stitching
@@ -42,3 +42,19 @@ named in the first column.
      - not reached
      - not reached
      - not reached
+   * - ``04_mutants``
+     - fc8ff22
+     - own mutant check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``05_second_signoff``
+     - c44fef7
+     - whole sign-off, FAIL
+     - +81 / 0 (func), +163 / 0 (shift)
+     - +8 (func and shift)
+     - 0
+     - 0 router, 64 deck (M6.W.2)
+     - 24,483, 54.4%
