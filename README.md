@@ -44,7 +44,8 @@ Measured in run 05 (commit c44fef7) unless the row says otherwise.
 | hit bandwidth | at least 128 GB/s | 128 GB/s (bench `workload`) |
 | hit latency | at most 6 cycles | 4 cycles (bench `workload`) |
 | power-virus bank duty, fill rate | every bank every cycle, one beat per L2 cycle | 0.994, 0.981 beats per L2 cycle (bench `power_virus`) |
-| setup slack, func and shift, SS | at least 0 | +81 ps, +163 ps |
+| setup slack, func and shift, SS | at least 0 | +81 ps, +163 ps, TNS 0 |
+| setup at placement (ideal clocks), core_clk / l2_clk | within 5% of the period | +14.4 / +163.6 ps, TNS 0 (run 01) |
 | hold slack, func and shift, SS and FF | at least 0 | +8 ps |
 | clock insertion, core_clk / l2_clk | target 250 ps, cap 350 ps | 205 / 217 ps mean, 222 / 234 ps max (`make checks`) |
 | clock skew, core_clk / l2_clk | target 50 ps, cap 80 ps | 26 / 38 ps (`make checks`) |
@@ -56,6 +57,8 @@ Measured in run 05 (commit c44fef7) unless the row says otherwise.
 | utilization | 52% at the start | 51.5% at the start, 54.4% routed |
 | routing layers | signals on M1 to M7 | M2 to M7 used, M8 and M9 power only |
 | scan | 16 chains, longest at most 1.10 times the shortest | 11 x 869 or 870 and 5 x 953, 1.097 (`make floorplan-check`) |
+| scan shift simulation | every chain shifts its pattern | 16 of 16 chains, lengths and polarity right, 18 clock gates open (`make checks`) |
+| four-state simulation | no control output unknown after reset | 0 unknown outputs in 124 core and 148 L2 cycles (`make checks`) |
 | mutants (own check) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (`make mutants`, commit fc8ff22) |
 | coverage | 90% of lines and branches | passed |
 
