@@ -7,7 +7,7 @@ THREADS ?= 4
 all: place
 
 help:
-	@echo "targets: sim, model, synth, floorplan, place, cts, route, final, views, signoff, ci"
+	@echo "targets: synth, floorplan, place, cts, route, final, views, picture, checks, mutants, model, model-test, signoff, ci"
 
 include tools/tools.mk
 include tools/checks.mk
