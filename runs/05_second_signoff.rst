@@ -60,15 +60,14 @@ passes, and detailed routing with no violation.
 
 Open items and their causes:
 
-* ``ir``: the drop is 26% at the workload's own power, ten times the limit.
-  At 124.8 mW over 0.045 mm2 (2.75 W/mm2) the grid below M8 is far too thin:
-  the M5 straps are 0.12 um wide at a 5.4 um pitch, M8 and M9 carry straps
-  only under the bump columns, and each bump feeds one 1.6 um point. The
-  voltage map rises from 0.518 V far from the bumps to 0.59 V on M1 next to
-  them, so most of the drop lies between M8 and the rails. The next grid
-  needs wider and denser M5 and M6 straps outside the crossbar strip, M8 and
-  M9 filled at a fine pitch (they carry no signals), and every strap under a
-  bump's pad as a feed point.
+* ``ir``: the drop is 26% at the workload's own power, ten times the limit,
+  at 124.8 mW over 0.045 mm2 (2.75 W/mm2). Each rail has one 1.6 um M9
+  strap a bump column, fed at one point a bump, with the rail's bumps 100 um
+  apart along the strap. Read from the voltage and current files of the run,
+  80 to 130 mV of the drop lies along that strap between two bumps, M8 adds
+  up to 20 mV and M5 about 10. The next grid needs much more M9 and M8 metal
+  a rail (they carry no signals) and every strap under a bump's pad as a
+  feed point.
 * ``drc``: 64 M6.W.2 markers at the M5-to-M8 via stacks under the 1.6 um M8
   straps. Their M6 landing pads join the M6 straps into shapes taller than
   640 nm. The stacks need fewer cut rows or the M6 straps need to avoid the

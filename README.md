@@ -18,8 +18,9 @@ ended in SIGNOFF FAIL with these items open, each listed in
 `signoff/pending`:
 
 - **IR drop**: 26.0% on VDD and 24.5% on VSS at the power-virus power,
-  against 2.4%. The grid below M8 is far too thin for 2.75 W/mm2; the run
-  record gives the cause and the next grid.
+  against 2.4%. At 2.75 W/mm2 most of the drop lies along the single M9
+  strap of each rail between two bumps; the run record gives the cause and
+  the next grid.
 - **DRC**: 64 markers of M6.W.2 at the M5-to-M8 via stacks of the grid.
 - **Mutants**: the command's mutant bench cannot be compiled on this machine
   (a pending row with a `tool:` reason); the project's own check stands in and
