@@ -88,8 +88,11 @@ The test command is
 which runs the reference-model tests, the sign-off command's lock, design and
 bench checks, the flow through placement with its gates, the equivalence of
 the placed netlist with the RTL, the early sign-off on the placed design and
-the floorplan and scan check. It ends with a line `N passed, N failed`.
-`.ci/run` installs what it needs and calls it.
+the floorplan and scan check, and the project's mutant check. It ends with a
+line `N passed, N failed`. `.ci/run` installs what it needs and calls it. A
+run from an empty build folder passed all seven steps in 26 minutes on 15
+cores, 24 of them in the mutant step, which runs beside the others; the rest
+takes about 7 minutes.
 
 | command | what it builds |
 |---|---|
