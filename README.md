@@ -92,7 +92,7 @@ the floorplan and scan check, and the project's mutant check. It ends with a
 line `N passed, N failed`. `.ci/run` installs what it needs and calls it. A
 run from an empty build folder passed all seven steps in 26 minutes on 15
 cores, 24 of them in the mutant step, which runs beside the others; the rest
-takes about 7 minutes.
+takes about 8 minutes.
 
 | command | what it builds |
 |---|---|
