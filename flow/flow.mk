@@ -42,11 +42,13 @@ CLOCK_LAYERS    = M4-M7
 LAYOUT_DONT_USE = DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
 
 # Clock trees: cells, aims in ps, and the layer that estimates clock wires
+# The slew aim is 10 ps under the 60 ps that sign-off allows at the typical corner, because the routed
+# leaf wires came out slower than their estimate (59.6 ps against an aim of 60).
 CLOCK_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CLOCK_WIRE_LAYER  = M5
 CLOCK_MAX_SKEW    = 40
-CLOCK_MAX_SLEW    = 60
+CLOCK_MAX_SLEW    = 50
 
 # Timing repair margins in ps
 SETUP_MARGIN = 0
