@@ -15,7 +15,9 @@ SRAM macros hold the tags, the miss FIFO, the reverse map and the data.
 The slice is **not signed off**. The last whole `signoff run` (run 05 in
 `runs/`, on the sources of commit c44fef7 with the flow scripts of 8d8f5bc)
 ended in SIGNOFF FAIL with these items open, each listed in
-`signoff/pending`:
+`signoff/pending`. A later commit lowered the clock trees' slew aim from 60
+to 50 ps for margin on the clock-slew limit; that flow has not been judged
+by a whole run yet.
 
 - **IR drop**: 26.0% on VDD and 24.5% on VSS at the power-virus power,
   against 2.4%. At 2.75 W/mm2 most of the drop lies along the single M9
