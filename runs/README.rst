@@ -58,3 +58,11 @@ named in the first column.
      - 0
      - 0 router, 64 deck (M6.W.2)
      - 24,483, 54.4%
+   * - ``06_slew_aim`` (partial: clocks, slack, electrical, routing, placement)
+     - 777f681
+     - routed, five checks, all pass
+     - +87.8 / 0 (worst over modes)
+     - +7.2
+     - 0
+     - 0 router; deck not run
+     - 24,784, 55%

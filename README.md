@@ -16,8 +16,10 @@ The slice is **not signed off**. The last whole `signoff run` (run 05 in
 `runs/`, on the sources of commit c44fef7 with the flow scripts of 8d8f5bc)
 ended in SIGNOFF FAIL with these items open, each listed in
 `signoff/pending`. A later commit lowered the clock trees' slew aim from 60
-to 50 ps for margin on the clock-slew limit; that flow has not been judged
-by a whole run yet.
+to 50 ps for margin on the clock-slew limit. On that flow a partial run of
+the clocks, slack, electrical, routing and placement checks passed, with
+38 ps of clock slew, setup +87.8 ps and hold +7.2 ps (run 06); the other
+checks stand from run 05.
 
 - **IR drop**: 26.0% on VDD and 24.5% on VSS at the power-virus power,
   against 2.4%. At 2.75 W/mm2 most of the drop lies along the single M9
