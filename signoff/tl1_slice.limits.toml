@@ -122,3 +122,8 @@ min = 128.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 184.032 x 257.04 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 47303.6
