@@ -17,7 +17,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # high, because OpenSTA passes no edge through a clock gate whose SE input is constant 1.
 # Chains that are not stitched yet drive nothing and get no budget.
 set chain_clocks {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {[llength [get_ports -quiet scan_in[$chain]]]} {incr chain} {
     foreach pin [get_fanout -from [get_ports scan_in[$chain]] -endpoints_only -flat] {
         set clock_pins [get_pins -of_objects [$pin instance] -filter "is_register_clock"]
         foreach clock [get_property $clock_pins clocks] {

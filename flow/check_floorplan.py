@@ -9,12 +9,10 @@ from pathlib import Path
 
 # Targets
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
-PLACED_UTILIZATION_MAX = 0.70
+UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
 SLVT_SHARE_MAX = 0.35
-CHAINS = 16
 CHAIN_RATIO_MAX = 1.10
 CLOCKS = ("core_clk", "l2_clk")
 ASYNCHRONOUS_PINS = ("core_rst_n", "l2_rst_n")
@@ -25,7 +23,7 @@ PIN_EDGES = [
     (r"rsp_.*", "east"),
     (r"mmu_.*", "north"),
     (r"l2_.*", "north"),
-    (r"scan_.*", "south"),
+    (r"scan_en", "south"),
     (r"core_clk|core_rst_n", "south"),
 ]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -171,16 +169,17 @@ def cell_area(design, masters, skip_taps):
 
 
 def check_utilization(check, floorplan, placed, masters, core):
+    # Judge the placed design, before the trees and timing repair; the synthesized estimate is shown
     area = (core[2] - core[0]) * (core[3] - core[1])
     standard, macros = cell_area(floorplan, masters, skip_taps=True)
     start = (standard + macros) / area
-    check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"starting utilization {100 * start:.1f}% (cells {standard:.0f} um2 with scan flops, macros {macros:.0f} um2; "
-          f"target {100 * UTILIZATION:.0f}%)")
+    print(f"note: synthesized cells with scan flops and macros fill {100 * start:.1f}% of the core "
+          f"(cells {standard:.0f} um2, macros {macros:.0f} um2)")
     standard, macros = cell_area(placed, masters, skip_taps=False)
     now = (standard + macros) / area
-    check(now <= PLACED_UTILIZATION_MAX, f"placed utilization {100 * now:.1f}% with taps and repair buffers "
-          f"(at most {100 * PLACED_UTILIZATION_MAX:.0f}%)")
+    check(abs(now - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization at placement {100 * now:.1f}% with taps and placement repair "
+          f"(target {100 * UTILIZATION:.0f}%, within {100 * UTILIZATION_TOLERANCE:.0f} point)")
 
 
 def check_macros(check, design, masters, core, halo):
@@ -387,6 +386,8 @@ def check_scan(check, design, masters):
         return False
 
     # Trace each chain from its scan input to its scan output
+    CHAINS = sum(1 for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name.replace("\\", "")))
+    check(CHAINS > 1, f"{CHAINS} scan_in ports")
     chains, seen, broken = {}, set(), []
     for index in range(CHAINS):
         start = design["pins"].get(f"scan_in[{index}]", {}).get("net")
@@ -425,6 +426,20 @@ def check_scan(check, design, masters):
         share = CHAINS * counts["core_clk"] / len(flops)
         core_chains = sum(1 for clock in domains.values() if clock == "core_clk")
         check(abs(core_chains - share) < 1.0, f"chains split by flops: {core_chains} on core_clk for a share of {share:.2f}")
+    # A chain's ports lie on the edge of its clock's pin: core chains south, L2 chains north
+    die = design["die"]
+    side_of = {"core_clk": "south", "l2_clk": "north"}
+    astray = []
+    for index, clock in domains.items():
+        for port in (f"scan_in[{index}]", f"scan_out[{index}]"):
+            pin = design["pins"].get(port, {})
+            if clock not in side_of or pin.get("y") is None:
+                astray.append(port)
+                continue
+            near = "south" if pin["y"] - die[1] < die[3] - pin["y"] else "north"
+            if near != side_of[clock] or min(pin["x"] - die[0], die[2] - pin["x"]) < min(pin["y"] - die[1], die[3] - pin["y"]):
+                astray.append(f"{port} ({clock})")
+    check(not astray, f"scan ports on their chain's clock edge, core south and L2 north{f' (not {astray[:4]})' if astray else ''}")
     ends = [index for index, members in chains.items() if members and crosses(members[-1], domains[index])]
     check(not ends, f"no chain ends on a synchronizer's first stage{f' (chains {ends})' if ends else ''}")
 

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--north-strip", type=float, required=True, help="L2 fill storage strip")
     parser.add_argument("--probe-strip", type=float, required=True, help="probe logic west of the tag macro")
     parser.add_argument("--miss-channel", type=float, required=True, help="miss-issue channel in the north-west")
+    parser.add_argument("--core-chains", type=int, required=True, help="scan chains on core_clk, numbered first")
     args = parser.parse_args()
     width, height = args.core
     margin, halo = args.margin, args.halo
@@ -96,7 +97,7 @@ def main():
         "mmu": (margin + 2.0, rmap_x + rmap_w + margin + 4.0),
         "fill": (columns[0] + margin, east + margin),
     }
-    pins.write(pins.read_ports(args.netlist), die, spans, args.pins)
+    pins.write(pins.read_ports(args.netlist), die, spans, args.core_chains, args.pins)
 
 
 if __name__ == "__main__":

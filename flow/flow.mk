@@ -27,6 +27,11 @@ PROBE_STRIP  = 14.0
 MISS_CHANNEL = 16.0
 TAP_DISTANCE = 25
 
+# Scan chains on core_clk, numbered first with their ports on the south edge; the rest of the
+# RTL's scan ports serve the l2_clk chains from the north edge. 13 of 20 chains give 701 and 681
+# flops at 8 translation-cache entries (ratio 1.03), and hold up to 17 entries.
+SCAN_CORE_CHAINS = 13
+
 # Power grid: strap pitches in um, and the bump array
 M5_PITCH            = 5.4
 M6_PITCH            = 5.4
@@ -130,7 +135,7 @@ bumps:
 
 # Floorplan, pins, taps, power grid and scan flops
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(EAST_STRIP) \
-    $(NORTH_STRIP) $(PROBE_STRIP) $(MISS_CHANNEL) $(TAP_DISTANCE) $(M5_PITCH) $(M6_PITCH) $(BUMP_PITCH) \
+    $(NORTH_STRIP) $(PROBE_STRIP) $(MISS_CHANNEL) $(TAP_DISTANCE) $(SCAN_CORE_CHAINS) $(M5_PITCH) $(M6_PITCH) $(BUMP_PITCH) \
     $(UPPER_STRAP_WIDTH) $(UPPER_STRAP_SPACING) $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_NETLIST)
@@ -143,7 +148,7 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
 	@$(PYTHON) flow/floorplan.py $(SYNTH_NETLIST) $(WORK_DIR)/macro_sites.tcl $(WORK_DIR)/pins.tcl \
 	    --core $(CORE_WIDTH) $(CORE_HEIGHT) --margin $(CORE_MARGIN) --halo $(MACRO_HALO) \
 	    --bank-channel $(BANK_CHANNEL) --east-strip $(EAST_STRIP) --north-strip $(NORTH_STRIP) \
-	    --probe-strip $(PROBE_STRIP) --miss-channel $(MISS_CHANNEL)
+	    --probe-strip $(PROBE_STRIP) --miss-channel $(MISS_CHANNEL) --core-chains $(SCAN_CORE_CHAINS)
 	@echo "floorplan: router log in $(LOG_DIR)/2_floorplan.log"
 	@NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PLAN_TCL=$(WORK_DIR)/macro_sites.tcl PINS_TCL=$(WORK_DIR)/pins.tcl \
 	    CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) \
@@ -154,7 +159,7 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
 	    || { tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1; }
 
 # Global placement, scan stitching, repair and legalization
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYOUT_DONT_USE)
+PLACE_SETTINGS = $(SCAN_CORE_CHAINS) $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYOUT_DONT_USE)
 
 $(STAMP_DIR)/place.sha: FORCE | $(FLOORPLAN_ODB)
 	$(call stamp,$@,$(STAMP_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC),$(PLACE_SETTINGS))
@@ -163,7 +168,7 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	@echo "place: router log in $(LOG_DIR)/3_place.log"
 	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FUNC_SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
-	    SCAN_STITCH_TCL=flow/scan_stitch.tcl STAGE_REPORTS=$(REPORT_DIR)/place STAGE_WORK=$(WORK_DIR) \
+	    SCAN_STITCH_TCL=flow/scan_stitch.tcl SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) STAGE_REPORTS=$(REPORT_DIR)/place STAGE_WORK=$(WORK_DIR) \
 	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/place.tcl,$(LOG_DIR)/3_place.log) \
 	    || { tail -n 20 $(LOG_DIR)/3_place.log; exit 1; }
@@ -225,37 +230,6 @@ $(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
 	    > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; }
 	@grep "^merge:" $(LOG_DIR)/6_gds.log
 
-# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
-# Each timing model is written in a session of its own, from constraints without the driving cells,
-# which would otherwise count the clock port's driver into every arc.
-VIEW_CORNERS = slow typical fast
-view_libs    = $(call cell_libs,$(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1)))),$(VT_FLAVOURS)) $(MACRO_LIBS)
-VIEW_FILES   = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v .spef .sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
-
-views: $(VIEW_FILES)
-
-$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
-
-$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP).sdc: $(VIEW_DIR)/$(TOP).%: $(FINAL_ODB)
-	@mkdir -p $(VIEW_DIR)
-	cp $(FINAL_ODB:.odb=.$*) $@
-
-$(VIEW_DIR)/work/func.sdc: $(FUNC_SDC)
-	@mkdir -p $(dir $@)
-	grep -v "^set_driving_cell" $< > $@
-
-$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_slow.lib
-
-$(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(VIEW_DIR)/work/func.sdc flow/views.tcl
-	@echo "views: $* corner, router log in $(VIEW_DIR)/work/$*.log"
-	@VIEW_LIBS='$(call view_libs,$*)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_ODB:.odb=.spef) \
-	    VIEW_SDC=$(VIEW_DIR)/work/func.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
-	    VIEW_LEF=$(if $(filter slow,$*),$(VIEW_DIR)/$(TOP).lef) \
-	    $(call route,flow/views.tcl,$(VIEW_DIR)/work/$*.log) \
-	    || { tail -n 20 $(VIEW_DIR)/work/$*.log; exit 1; }
-
 # Sign-off from a clean build
 # The layout is rebuilt up to the GDS. The sign-off command then judges it whole, and the project's
 # own checks run even where it fails, so that one call gives every open item.
@@ -273,13 +247,5 @@ floorplan-check: $(PLACE_ODB)
 
 FORCE:
 
-# Small layout picture for the README, drawn from the final DEF
-PICTURE_PNG   = runs/tl1_slice_layout.png
-PICTURE_WIDTH = 420
-
-.PHONY: picture
-picture: $(FINAL_GDS)
-	@PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(WORK_DIR)/picture.log 2>&1 \
-	    || { tail -n 20 $(WORK_DIR)/picture.log; exit 1; }
-	@echo "picture: $(PICTURE_PNG)"
+include flow/views.mk
+include flow/pictures.mk

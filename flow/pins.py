@@ -39,7 +39,20 @@ def spread(names, start, end):
     return {name: start + index * step for index, name in enumerate(names)}
 
 
-def assign(ports, die, spans):
+def spread_around(names, start, end, hole):
+    """Positions evenly spread over [start, end] less the span hole, in order."""
+    low, high = max(start, hole[0]), min(end, hole[1])
+    if low >= high:
+        return spread(names, start, end)
+    west, east = low - start, end - high
+    count = round(len(names) * west / (west + east))
+    placed = spread(names[:count], start, low) if count else {}
+    if count < len(names):
+        placed.update(spread(names[count:], high, end))
+    return placed
+
+
+def assign(ports, die, spans, core_chains):
     """Edge and position along it for every port."""
     width, height = die
     margin = 1.0
@@ -64,24 +77,34 @@ def assign(ports, die, spans):
     # MMU link over the north-west cluster
     edges["north"].update(spread(group(r"mmu_.*"), *spans["mmu"]))
 
-    # L2 clock in the middle of the north edge, its reset beside it
+    # L2 clock in the middle of the north edge, its reset beside it, and the L2 chains' scan ports
+    # on both sides of them
+    def scan_ports(chains):
+        return [name for chain in chains for name in (f"scan_in[{chain}]", f"scan_out[{chain}]") if name in ports]
+
+    chains = sorted({int(bit) for bit in re.findall(r"scan_in\[(\d+)\]", " ".join(ports))})
+    l2_scan = scan_ports(chain for chain in chains if chain >= core_chains)
+    half = len(l2_scan) // 2
     edges["north"].update({"l2_clk": middle_x, "l2_rst_n": middle_x + 1.0})
+    edges["north"].update(spread(l2_scan[:half], middle_x - 2.0 * half - 1.0, middle_x - 3.0))
+    edges["north"].update(spread(l2_scan[half:], middle_x + 3.0, middle_x + 2.0 * (len(l2_scan) - half) + 1.0))
+    hole = (middle_x - 2.0 * half - 3.0, middle_x + 2.0 * (len(l2_scan) - half) + 3.0)
 
     # L2 requests, invalidations and link state between the MMU pins and the clock
     link = group(r"l2_link_up", r"l2_req_.*", r"l2_inv_.*")
-    edges["north"].update(spread(link, spans["mmu"][1] + margin, middle_x - 2.0))
+    edges["north"].update(spread(link, spans["mmu"][1] + margin, hole[0]))
 
-    # L2 fills above the data array
-    edges["north"].update(spread(group(r"l2_fill_.*"), *spans["fill"]))
+    # L2 fills above the data array, clear of the clock and scan ports
+    edges["north"].update(spread_around(group(r"l2_fill_.*"), *spans["fill"], hole))
 
     # Core clock in the middle of the south edge, reset and scan enable beside it
     edges["south"].update({"core_clk": middle_x, "core_rst_n": middle_x - 1.0, "scan_en": middle_x + 1.0})
 
-    # Scan ports by chain, chains 0 to 7 west of the clock and 8 to 15 east of it
-    scan = [name for chain in range(16) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]") if name in ports]
-    half = len(scan) // 2
-    edges["south"].update(spread(scan[:half], margin + 4.0, middle_x - 4.0))
-    edges["south"].update(spread(scan[half:], middle_x + 4.0, width - margin - 4.0))
+    # The core chains' scan ports on the south edge, on both sides of the clock
+    core_scan = scan_ports(chain for chain in chains if chain < core_chains)
+    half = len(core_scan) // 2
+    edges["south"].update(spread(core_scan[:half], margin + 4.0, middle_x - 4.0))
+    edges["south"].update(spread(core_scan[half:], middle_x + 4.0, width - margin - 4.0))
 
     placed = {name for pins in edges.values() for name in pins}
     missing = [port for port in ports if port not in placed]
@@ -90,10 +113,10 @@ def assign(ports, die, spans):
     return edges
 
 
-def write(ports, die, spans, output):
+def write(ports, die, spans, core_chains, output):
     """One place_pin command a port."""
     width, height = die
-    edges = assign(ports, die, spans)
+    edges = assign(ports, die, spans, core_chains)
     with open(output, "w") as out:
         for edge, pins in edges.items():
             for name, along in sorted(pins.items(), key=lambda item: item[1]):
@@ -113,9 +136,11 @@ def main():
     parser.add_argument("--request", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"))
     parser.add_argument("--mmu", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"))
     parser.add_argument("--fill", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"))
+    parser.add_argument("--core-chains", type=int, required=True,
+                        help="scan chains on core_clk; chains from this number on are on l2_clk")
     args = parser.parse_args()
     spans = {"request": args.request, "mmu": args.mmu, "fill": args.fill}
-    write(read_ports(args.netlist), args.die, spans, args.output)
+    write(read_ports(args.netlist), args.die, spans, args.core_chains, args.output)
 
 
 if __name__ == "__main__":

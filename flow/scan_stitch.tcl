@@ -1,7 +1,15 @@
 # Scan chain stitching by location
 
 set block [ord::get_db_block]
-set chain_count 16
+
+# The RTL declares one scan_in and one scan_out port a chain. The first SCAN_CORE_CHAINS chains are
+# on core_clk, with their ports on the south edge; the rest are on l2_clk, with their ports on the
+# north edge.
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+}
+set planned_core_chains $::env(SCAN_CORE_CHAINS)
 
 # Trace a clock pin back through buffers and clock gates to its clock port
 proc clock_root {iterm} {
@@ -48,7 +56,8 @@ puts "scan stitch: $core_count flops on core_clk, $l2_count on l2_clk"
 
 # Split the chains between the clocks
 # Each clock takes chains in proportion to its flops. Of the two splits next to that proportion,
-# the one whose longest chain is shortest against its shortest wins.
+# the one whose longest chain is shortest against its shortest wins, and it must be the split that
+# the pins were placed for.
 set share [expr {double($chain_count) * $core_count / ($core_count + $l2_count)}]
 set best ""
 foreach core_chains [lsort -unique [list [expr {int(floor($share))}] [expr {int(ceil($share))}]]] {
@@ -64,6 +73,9 @@ foreach core_chains [lsort -unique [list [expr {int(floor($share))}] [expr {int(
 lassign $best core_chains ratio
 if {$ratio > 1.10} {
     error "scan stitch: the longest chain would be [format %.3f $ratio] times the shortest"
+}
+if {$core_chains != $planned_core_chains} {
+    error "scan stitch: $core_count and $l2_count flops want $core_chains core chains of $chain_count, the pins were placed for $planned_core_chains"
 }
 set chains_of [dict create core_clk $core_chains l2_clk [expr {$chain_count - $core_chains}]]
 
@@ -105,8 +117,9 @@ proc captures_across {inst clock} {
 }
 
 # Cut each clock's flops into slabs from west to east, one slab a chain
-# Within a slab the chain runs north along its west half and back south along its east half, so
-# that both ends lie near the scan pins on the south edge.
+# Within a slab a core chain runs north along its west half and back south along its east half, so
+# that both ends lie near its scan pins on the south edge. An L2 chain runs south and back north,
+# toward its pins on the north edge.
 set chains {}
 dict for {clock members} $flops {
     set count [dict get $chains_of $clock]
@@ -118,9 +131,11 @@ dict for {clock members} $flops {
         set part [lrange $members $start [expr {$start + $size - 1}]]
         incr start $size
         set half [expr {$size / 2}]
-        set up [lsort -integer -index 1 [lrange $part 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 1 [lrange $part $half end]]
-        set order [lmap member [concat $up $down] {lindex $member 2}]
+        set outward [expr {$clock eq "core_clk" ? "-increasing" : "-decreasing"}]
+        set inward [expr {$clock eq "core_clk" ? "-decreasing" : "-increasing"}]
+        set out [lsort -integer $outward -index 1 [lrange $part 0 [expr {$half - 1}]]]
+        set back [lsort -integer $inward -index 1 [lrange $part $half end]]
+        set order [lmap member [concat $out $back] {lindex $member 2}]
 
         # Move a flop that captures from the other clock off the end
         set last [expr {[llength $order] - 1}]
@@ -141,8 +156,11 @@ dict for {clock members} $flops {
     }
 }
 
-# Number the chains from west to east, as their pins lie on the south edge
-set chains [lsort -integer -index 0 $chains]
+# Number the core chains from west to east, then the L2 chains from west to east, in the order of
+# their pins along each edge
+set chains [concat \
+    [lsort -integer -index 0 [lsearch -all -inline -index 1 $chains core_clk]] \
+    [lsort -integer -index 0 [lsearch -all -inline -index 1 $chains l2_clk]]]
 
 # Give a port its own net
 proc port_net {name} {

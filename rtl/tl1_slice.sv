@@ -3,7 +3,7 @@
 module tl1_slice
   import tl1_pkg::*;
 #(
-  parameter int TLB_ENTRIES = 15
+  parameter int TLB_ENTRIES = 8
 ) (
   input  logic          core_clk,
   input  logic          l2_clk,
@@ -50,8 +50,8 @@ module tl1_slice
 
   // Scan, south; chains are stitched after placement
   input  logic          scan_en,
-  input  logic [15:0]   scan_in,
-  output logic [15:0]   scan_out
+  input  logic [19:0]   scan_in,
+  output logic [19:0]   scan_out
 );
 
   assign scan_out = '0;

@@ -588,7 +588,7 @@ def main():
     parser.add_argument("--macro-models", nargs="*", default=[], help="Verilog models of the macros")
     parser.add_argument("--bench", required=True, help="the scan testbench")
     parser.add_argument("--clock-gate", required=True, help="the clock gate model")
-    parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--chains", type=int, default=20)
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--json", required=True, help="result file")
     parser.add_argument("--seed", type=int, default=1)

@@ -50,8 +50,8 @@ module tl1_tb;
 
   // scan
   logic        scan_en = 0;
-  logic [15:0] scan_in = 0;
-  logic [15:0] scan_out;
+  logic [19:0] scan_in = 0;
+  logic [19:0] scan_out;
 
   tl1_slice dut (
     .core_clk       (core_clk),

@@ -5,8 +5,8 @@ module scan_tb;
 
   logic        core_clk = 0;
   logic        l2_clk = 0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
 
   tl1_slice dut (
     .core_clk       (core_clk),
@@ -76,7 +76,7 @@ module scan_tb;
     $display("scan: shifting %0d cycles on core_clk and l2_clk with scan_en high", cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge core_clk);
-      scan_in = 16'($urandom);
+      scan_in = 20'($urandom);
       $fdisplay(trace, "%0d %h %h", cycle, scan_in, scan_out);
       if (cycle % 500 == 499) begin
         $display("scan: %0d cycles shifted", cycle + 1);

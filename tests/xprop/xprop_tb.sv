@@ -50,7 +50,7 @@ module xprop_tb;
   logic [32:0]   l2_inv_line = '0;
   logic          l2_inv_credit;
 
-  logic [15:0]   scan_out;
+  logic [19:0]   scan_out;
 
   tl1_slice dut (
     .core_clk       (core_clk),
@@ -88,7 +88,7 @@ module xprop_tb;
     .l2_inv_line    (l2_inv_line),
     .l2_inv_credit  (l2_inv_credit),
     .scan_en        (1'b0),
-    .scan_in        (16'b0),
+    .scan_in        (20'b0),
     .scan_out       (scan_out)
   );
 
