@@ -11,10 +11,14 @@ from pathlib import Path
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLVT_SHARE_MAX = 35.0
 UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 2.0
-PLACED_TARGET = 48000
-# TLB_ENTRIES can move the placed count by 8 entries of about 145 instances either way
-PLACED_TOLERANCE = 8 * 145
+UTILIZATION_TOLERANCE = 1.0
+# The planned count is that of the routed design at 8 translation-cache entries. The first estimate of
+# 48,000 left out the inverters behind QN-only flops and the cells that placement adds, and nothing is
+# added or removed to meet it. It stays unset until the routed run at 8 entries gives it, and the
+# count fails until then.
+PLACED_TARGET = None
+# Two routed runs of the same RTL, with different clock slew aims, differed by 1,400 instances
+PLACED_TOLERANCE = 1500
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 
 
@@ -92,7 +96,14 @@ def read_def(path, sites):
         components.append((match.group(1), match.group(2), placed))
     if len(components) != int(section.group(1)):
         raise Unreadable(f"{path}: {len(components)} components read of {section.group(1)}")
-    return components, (right - left) * (top - bottom)
+
+    # Call the design routed when a signal net has wires
+    # The power nets are left out, because they have wires from the floorplan on.
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.S | re.M)
+    if not nets:
+        raise Unreadable(f"{path}: no NETS")
+    routed = re.search(r"\+\s*ROUTED\b", nets.group(1)) is not None
+    return components, (right - left) * (top - bottom), routed
 
 
 def read_netlist(path):
@@ -106,40 +117,10 @@ def read_netlist(path):
     return instances
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="DEF or Verilog netlist")
-    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs (the technology LEF for sites)")
-    parser.add_argument("--json", required=True, help="result file")
-    args = parser.parse_args()
-
-    result = {"check": "slvt_share", "status": "error", "source": args.design, "message": "the check did not finish",
-              "figures": {}, "items": []}
-    write_result(args.json, result)
-    try:
-        print(f"slvt share: reading {len(args.lef)} LEFs")
-        masters, sites = read_lefs(args.lef)
-        print(f"slvt share: reading {args.design}")
-        is_def = Path(args.design).suffix.lower() == ".def"
-        if is_def:
-            components, core_area = read_def(args.design, sites)
-        else:
-            components, core_area = read_netlist(args.design), None
-        unknown = sorted({master for _, master, _ in components if master not in masters})
-        if unknown:
-            raise Unreadable(f"no LEF for {len(unknown)} masters, such as {', '.join(unknown[:5])}")
-    except (OSError, Unreadable) as error:
-        result["message"] = f"cannot read the design: {error}"
-        print(f"slvt share: ERROR: {result['message']}")
-        write_result(args.json, result)
-        return 1
-
-    # Sort the instances into logic, physical-only cells and macros
-    kinds = Counter()
-    area = Counter()
-    unplaced = 0
-    placed_count = 0
-    slvt = 0
+def sort_instances(components, masters):
+    """Count and area of logic, physical-only cells and macros."""
+    kinds, area = Counter(), Counter()
+    unplaced = placed_count = slvt = 0
     for _, master, placed in components:
         entry = masters[master]
         if entry["class"].startswith("BLOCK"):
@@ -155,6 +136,56 @@ def main():
         area[kind] += entry["area"]
         unplaced += not placed
         placed_count += placed and kind in ("cells", "macros")
+    return kinds, area, slvt, unplaced, placed_count
+
+
+def utilization_of(area, core_area):
+    """Standard cells and macros over the core, fill and decap left out."""
+    return 100.0 * (area["cells"] + area["taps"] + area["macros"]) / core_area
+
+
+def read_design(path, masters, sites):
+    is_def = Path(path).suffix.lower() == ".def"
+    if is_def:
+        components, core_area, routed = read_def(path, sites)
+    else:
+        components, core_area, routed = read_netlist(path), None, False
+    unknown = sorted({master for _, master, _ in components if master not in masters})
+    if unknown:
+        raise Unreadable(f"{path}: no LEF for {len(unknown)} masters, such as {', '.join(unknown[:5])}")
+    return components, core_area, routed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="routed DEF, or another DEF or Verilog netlist")
+    parser.add_argument("--placement", help="DEF of the placement stage, whose utilization is judged")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs (the technology LEF for sites)")
+    parser.add_argument("--json", required=True, help="result file")
+    args = parser.parse_args()
+
+    result = {"check": "slvt_share", "status": "error", "source": args.design, "message": "the check did not finish",
+              "figures": {}, "items": []}
+    write_result(args.json, result)
+    try:
+        print(f"slvt share: reading {len(args.lef)} LEFs")
+        masters, sites = read_lefs(args.lef)
+        print(f"slvt share: reading {args.design}")
+        components, core_area, routed = read_design(args.design, masters, sites)
+        placement = None
+        if args.placement:
+            print(f"slvt share: reading the placement {args.placement}")
+            placement = read_design(args.placement, masters, sites)
+            if placement[1] is None:
+                raise Unreadable(f"{args.placement}: a placement must be a DEF")
+    except (OSError, Unreadable) as error:
+        result["message"] = f"cannot read the design: {error}"
+        print(f"slvt share: ERROR: {result['message']}")
+        write_result(args.json, result)
+        return 1
+
+    # Sort the instances into logic, physical-only cells and macros
+    kinds, area, slvt, unplaced, placed_count = sort_instances(components, masters)
     if not kinds["cells"]:
         result["message"] = "no standard cell found"
         print(f"slvt share: ERROR: {result['message']}")
@@ -165,7 +196,8 @@ def main():
     share = 100.0 * slvt / kinds["cells"]
     figures = {"cells": kinds["cells"], "slvt_cells": slvt, "slvt_share_pct": round(share, 2), "taps": kinds["taps"],
                "fill_and_decap": kinds["fill"], "macros": kinds["macros"], "placed_instances": placed_count,
-               "cell_area_um2": round(area["cells"] + area["taps"], 1), "macro_area_um2": round(area["macros"], 1)}
+               "routed": routed, "cell_area_um2": round(area["cells"] + area["taps"], 1),
+               "macro_area_um2": round(area["macros"], 1)}
     items = [{"key": "slvt_share", "value": round(share, 1), "unit": "%", "cap": SLVT_SHARE_MAX,
               "met": share <= SLVT_SHARE_MAX,
               "text": f"{share:.1f}% of {kinds['cells']:,} cells against a cap of {SLVT_SHARE_MAX:.0f}%"}]
@@ -176,35 +208,68 @@ def main():
     print(f"{'taps':<22} {kinds['taps']:>12}")
     print(f"{'fill and decap':<22} {kinds['fill']:>12}")
     print(f"{'macros':<22} {kinds['macros']:>12}")
-    print(f"{'placed instances':<22} {placed_count:>12}  about {PLACED_TARGET}")
-    missed = abs(placed_count - PLACED_TARGET) > PLACED_TOLERANCE
-    items.append({"key": "placed_instances", "value": placed_count, "target": PLACED_TARGET, "met": not missed,
-                  "text": f"{placed_count:,} placed cells and macros against about {PLACED_TARGET:,}"})
     if unplaced:
         print(f"slvt share: {unplaced} instances are not placed")
         figures["unplaced"] = unplaced
 
-    # Utilization counts standard cells and macros over the core, fill and decap left out
-    if core_area:
-        utilization = 100.0 * (area["cells"] + area["taps"] + area["macros"]) / core_area
-        figures["core_area_um2"] = round(core_area, 1)
-        figures["utilization_pct"] = round(utilization, 2)
-        print(f"{'core area':<22} {core_area:>9.0f} um2")
-        print(f"{'utilization':<22} {utilization:>11.1f}%  {UTILIZATION_TARGET:.0f}%")
-        missed = abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE
-        items.append({"key": "utilization", "value": round(utilization, 1), "unit": "%", "target": UTILIZATION_TARGET,
-                      "met": not missed,
-                      "text": f"{utilization:.1f}% of the core against the planned {UTILIZATION_TARGET:.0f}%"})
+    # Hold the routed count to the planned one
+    if PLACED_TARGET is None:
+        print(f"{'placed instances':<22} {placed_count:>12}  no planned count yet")
+        items.append({"key": "placed_instances", "value": placed_count, "met": False,
+                      "text": f"{placed_count:,} placed cells and macros, and no planned count of the routed design "
+                              f"is set to judge them by"})
+    elif not routed:
+        print(f"{'placed instances':<22} {placed_count:>12}  not judged, the design is not routed")
+        items.append({"key": "placed_instances", "value": placed_count, "target": PLACED_TARGET, "met": False,
+                      "text": f"{placed_count:,} placed cells and macros in a design that is not routed, while the "
+                              f"planned {PLACED_TARGET:,} is the routed count"})
     else:
-        print("slvt share: a netlist has no core, so utilization is not measured")
+        print(f"{'placed instances':<22} {placed_count:>12}  {PLACED_TARGET} within {PLACED_TOLERANCE}")
+        met = abs(placed_count - PLACED_TARGET) <= PLACED_TOLERANCE
+        items.append({"key": "placed_instances", "value": placed_count, "target": PLACED_TARGET, "met": met,
+                      "text": f"{placed_count:,} placed cells and macros against the planned {PLACED_TARGET:,} "
+                              f"within {PLACED_TOLERANCE:,}"})
 
-    # Judge the share alone, the other figures are recorded
+    # Judge utilization at placement, before the clock trees and repair
+    if placement is None:
+        print(f"{'utilization, placed':<22} {'none':>12}  no placement given")
+        items.append({"key": "utilization", "met": False,
+                      "text": f"no placement given, so utilization against {UTILIZATION_TARGET:.0f}% is not judged"})
+    else:
+        placed_components, placed_core, placed_routed = placement
+        _, placed_area, _, _, _ = sort_instances(placed_components, masters)
+        utilization = utilization_of(placed_area, placed_core)
+        figures["placement"] = args.placement
+        figures["core_area_um2"] = round(placed_core, 1)
+        figures["utilization_pct"] = round(utilization, 2)
+        print(f"{'core area':<22} {placed_core:>9.0f} um2")
+        print(f"{'utilization, placed':<22} {utilization:>11.1f}%  {UTILIZATION_TARGET:.0f}% within "
+              f"{UTILIZATION_TOLERANCE:.0f}")
+        met = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE and not placed_routed
+        text = f"{utilization:.1f}% of the core at placement against {UTILIZATION_TARGET:.0f}% within " \
+               f"{UTILIZATION_TOLERANCE:.0f} point"
+        if placed_routed:
+            text = f"the placement given is routed, so it is not the stage that utilization is judged at ({text})"
+        items.append({"key": "utilization", "value": round(utilization, 1), "unit": "%",
+                      "target": UTILIZATION_TARGET, "met": met, "text": text})
+
+    # Report the design's own utilization beside it, not judged
+    if core_area:
+        design_utilization = utilization_of(area, core_area)
+        figures["design_utilization_pct"] = round(design_utilization, 2)
+        stage = "routed" if routed else "design"
+        print(f"{'utilization, ' + stage:<22} {design_utilization:>11.1f}%  reported only")
+    else:
+        print("slvt share: a netlist has no core, so its utilization is not measured")
+
+    # Pass only when every judged item is met
     result["figures"] = figures
     result["items"] = items
-    result["status"] = "pass" if share <= SLVT_SHARE_MAX else "fail"
-    result["message"] = f"SLVT {share:.1f}% of {kinds['cells']} cells"
+    missed = [item["key"] for item in items if not item["met"]]
+    result["status"] = "fail" if missed else "pass"
+    result["message"] = f"SLVT {share:.1f}% of {kinds['cells']} cells" + (f", missed: {', '.join(missed)}" if missed else "")
     write_result(args.json, result)
-    print(f"slvt share: {result['status'].upper()} ({result['message']}, at most {SLVT_SHARE_MAX:.0f}%)")
+    print(f"slvt share: {result['status'].upper()} ({result['message']})")
     return 0 if result["status"] == "pass" else 1
 
 
