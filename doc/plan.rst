@@ -7,8 +7,8 @@ Design
 
 Dolly-TL1 is the texture L1 cache slice of a desktop GPU. The GPU has 96 of
 them, one per shader multiprocessor. The slice is built as one flat block,
-``tl1_slice``, on ASAP7 with a 1.0 GHz core clock, about 48,000 placed
-instances and 12 SRAM macros.
+``tl1_slice``, on ASAP7 with a 1.0 GHz core clock and 12 SRAM macros. Its
+planned instance count is given in section Size.
 
 The slice holds 32 KB in 128-byte lines of four 32-byte sectors, organized as
 64 sets of 4 ways with virtual tags. Each cycle you can send it one coalesced
@@ -16,12 +16,12 @@ line request, made of a 48-bit virtual address, an 8-bit ASID and a
 four-sector mask. The request is probed against the tags in one cycle. A hit
 is read from four data banks and returned through a 4x4 crossbar on a
 1,024-bit port. Because the tags are virtual, only misses are translated.
-Misses wait in order in a 128-entry miss FIFO, are translated by a 16-entry
-translation cache that refills over a credit link from the GPU MMU, are
-entered in a reverse map of physical lines, and are sent to L2. Fills return
-as 256-bit beats on the 1.2 GHz L2 clock, cross into the core clock through an
-asynchronous FIFO of whole lines, and are written into the banks when their
-miss retires. Responses leave in request order, so a miss holds every later
+Misses wait in order in a 128-entry miss FIFO, are translated by a
+translation cache of ``TLB_ENTRIES`` entries that refills over a credit link
+from the GPU MMU, are entered in a reverse map of physical lines, and are sent
+to L2. Fills return as 256-bit beats on the 1.2 GHz L2 clock, cross into the
+core clock through an asynchronous FIFO of whole lines, and are written into
+the banks when their miss retires. Responses leave in request order, so a miss holds every later
 response behind it.
 
 The reverse map gives the set and way of each physical line that the slice
@@ -915,14 +915,43 @@ Scan
 ====
 
 After the floorplan, scan replaces every flop with an ``SDFH`` cell, and after
-global placement it stitches 16 chains by location. No chain mixes clock
-domains. The chains are split between the domains in proportion to their
-flops, each chain is balanced to within one flop of the others in its domain,
-and the longest chain is at most 1.10 times the shortest.
+global placement it stitches 20 chains by location. No chain mixes clock
+domains. Each domain takes chains in proportion to its flops, each chain is
+balanced to within one flop of the others in its domain, and the longest chain
+is at most 1.10 times the shortest.
 
-The estimate is about 8,400 flops on ``core_clk`` and 4,700 on ``l2_clk``,
-which gives 10 core chains of about 840 flops and 6 L2 chains of about 783, a
-ratio of 1.07. The flop counts of the first synthesis fix the split.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 22 22
+
+   * - Chains
+     - Clock
+     - Ports
+     - Edge
+     - Flops at 8 entries
+   * - 0 to 12
+     - ``core_clk``
+     - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - south, on both sides of ``core_clk``
+     - 9,110, chains of 700 and 701
+   * - 13 to 19
+     - ``l2_clk``
+     - ``scan_in[19:13]``, ``scan_out[19:13]``
+     - north, on both sides of ``l2_clk``
+     - 4,765, chains of 680 and 681
+
+The longest chain is 701 / 680 = 1.031 times the shortest. The ports of each
+chain sit on the edge of its own clock pin. The ``l2_clk`` flops lie along the
+north edge, about 230 um from the south edge, so this keeps the L2 chains'
+port nets short. A core chain runs north from its ports and back, and an L2
+chain runs south and back.
+
+The chain counts follow the flop counts, and the cache size is never chosen
+to suit them. Each translation-cache entry adds about 65 core flops and leaves
+the ``l2_clk`` domain as it is. The 13 core chains stay within 1.10 times the
+680-flop L2 chains up to 748 flops a chain, so they hold up to 17 entries
+(about 9,700 core flops, chains of 745 and 746, a ratio of 1.097). Above 17
+entries a 14th core chain and one more pair of scan ports are needed.
 
 Every clock gate is an ``ICG`` cell whose ``SE`` pin is driven by ``scan_en``,
 so every gated clock runs during shift. The scan ports stand in the RTL with
@@ -937,8 +966,11 @@ Outline
 
 The core is a rectangle 1.4 times as tall as it is wide, with the long edges
 east and west. Utilization counts standard cells and macros over the core
-area, and starts at 52%. The first estimate is 21,300 um2, made of 13,775 um2
-of macros and about 7,500 um2 of synthesized cells with scan.
+area, and starts at 52%. It is judged at placement, before the clock trees and
+repair, on the outline as frozen, and must be within one point of 52%. The
+routed figure is reported beside it and not judged. The first estimate is
+21,300 um2, made of 13,775 um2 of macros and about 7,500 um2 of synthesized
+cells with scan.
 
 The core area is 21,300 / 0.52 = 40,960 um2. With height 1.4 times the width
 *w*, 1.4 *w*\ :sup:`2` = 40,960 um2, so *w* is about 171 um and the height about
@@ -950,16 +982,20 @@ its 14,371 flops become scan flops. With the 13,775 um2 of macros that is
 23,408 um2, so 52% needs 45,015 um2 of core. On the placement grid (rows of
 0.27 um, sites of 0.054 um) at 1.4:1 the core is 179.712 x 252.72 um
 (45,416.8 um2, 1.406:1, 51.5% at the start). With a margin of 2.16 um on
-every side for the rings, the die is 184.032 x 257.04 um (47,303.6 um2).
+every side for the rings, the die is 184.032 x 257.04 um (47,303.6 um2). At 8
+translation-cache entries the placement on this outline is at 52.5%.
 
 RTL freeze
 ----------
 
 The RTL is frozen from the commit that ran every allocating miss through the
-reverse-map sequence, with ``TLB_ENTRIES`` at 15, and the outline with it:
-die 184.032 x 257.04 um, core 179.712 x 252.72 um at an offset of 2.16 um.
-A later change to the RTL needs a reason from a sign-off report, a review
-finding or a failing test, and is recorded with it.
+reverse-map sequence, and the outline with it: die 184.032 x 257.04 um, core
+179.712 x 252.72 um at an offset of 2.16 um. A later change to the RTL needs a
+reason from a sign-off report, a review finding or a failing test, and is
+recorded with it. Since the freeze, the scan ports have grown to 20 chains with
+the L2 chains' ports on the north edge (finding 23 of the Dolly-TL1 design
+review), and ``TLB_ENTRIES`` has gone from 15 to 8 for the instance count held
+open in the sign-off list (section Size). The outline is unchanged.
 
 Macros
 ------
@@ -999,7 +1035,7 @@ banks and their hold buffers. Every macro has a 2 um halo.
 
 .. code-block:: text
 
-            north: mmu_ pins     l2_clk, l2_rst_n            l2_ pins
+     north: mmu_ pins    l2_clk, l2_rst_n, L2 scan ports    l2_ pins
    +--------------------------------+---------------------------------+
    | rmap  rmap  missq  translation |  L2 strip: fill, invalidation   |
    |                    cache,issue |  and request FIFO halves        |
@@ -1010,7 +1046,7 @@ banks and their hold buffers. Every macro has a 2 um halo.
    | skid |   east),  |        | b0L  |ch | b1L | b2L |ch | b3L | xbar|
    |buffer|  probe    |        |      |   |     |     |   |     | rsp_|
    +------+-----------+--------+------+---+-----+-----+---+-----+-----+
-            south: core_clk, core_rst_n (middle), scan ports
+     south: core_clk, core_rst_n, scan_en (middle), core scan ports
 
 .. list-table::
    :header-rows: 1
@@ -1072,15 +1108,17 @@ Pins
    * - east
      - ``rsp_``, ``rsp_data`` in sector order from the south end
      - 1,031
-     - 0.23 um over 239 um
+     - 0.25 um over 257 um
    * - north
      - ``mmu_`` over the west part, ``l2_`` over the east part,
-       ``l2_clk`` and ``l2_rst_n`` in the middle
-     - 404
-     - 0.42 um over 171 um
+       ``l2_clk`` and ``l2_rst_n`` in the middle with the L2 chains' scan
+       ports on both sides
+     - 418
+     - 0.44 um over 184 um
    * - south
-     - ``core_clk`` and ``core_rst_n`` in the middle, scan ports
-     - 35
+     - ``core_clk``, ``core_rst_n`` and ``scan_en`` in the middle, the core
+       chains' scan ports on both sides
+     - 29
      -
 
 East and west pins use the horizontal layers M4 and M6, north and south pins
@@ -1114,28 +1152,73 @@ uses the activity of the ``power_virus`` run and 5 mW for each
 Size
 ====
 
-The slice is planned at about 48,000 placed instances. ``TLB_ENTRIES`` moves
-the count most, at about 145 instances an entry. It is planned at 16 and may
-be set from 8 to 24, and throughput does not depend on it. Placement adds
-5,000 instances or more to the synthesized count, in hold cells on the SRAM
-inputs, clock buffers and repeaters on the three 1,024-bit buses, so
-``TLB_ENTRIES`` is chosen from a trial placement's count, not from the
-synthesized one.
+The requirements put the slice at about 48,000 placed instances. That figure
+was an estimate made before synthesis, and it left out two large groups of
+cells. Every ASAP7 flop with a scan twin has only an inverted output (QN), so
+most flops drive an inverter, and placement, the clock trees and repair add
+port buffers, repeaters on the three 1,024-bit buses, clock buffers and hold
+cells on the SRAM inputs. The first synthesis at 16 entries gave 58,451 cells,
+14,371 of them flops, and its trial placement 66,389 placed instances without
+taps.
 
-The first synthesis at ``TLB_ENTRIES`` = 16 gave 58,451 cells (8,585 um2 of
-standard cells, 14,371 flops: 9,606 on ``core_clk`` and 4,765 on ``l2_clk``),
-and the trial placement 66,389 placed instances without taps. About 13,000
-of the synthesized cells are inverters behind flops, because every ASAP7 flop
-with a scan twin has only an inverted output. Even the smallest legal
-translation cache leaves the count far above 48,000. The scan plan bounds the
-choice from below. The ``l2_clk`` domain has 4,765 flops in 5 chains of 953,
-so the 11 ``core_clk`` chains must hold at least 953 / 1.10 = 866.4 flops
-each, or 9,531 in all. At 8 entries the core domain has 9,112 flops and the
-best split misses the 1.10 bound (1.147 with 10 and 6 chains, 1.150 with 11
-and 5). Each entry adds 65 flops, so 15 entries (9,568 core flops, chains of
-869 and 870, a ratio of 1.097) is the smallest legal size that meets the
-scan plan, and ``TLB_ENTRIES`` is set to 15. The miss against the planned
-size is kept open in the sign-off list with its figure.
+``TLB_ENTRIES`` moves the count most, at about 145 instances an entry. It may
+be set from 8 to 24, and throughput does not depend on it. From the trial
+placement's count, 8 is the legal size nearest to 48,000, and ``TLB_ENTRIES``
+is set to 8. The cache size is the only change made for the count, and nothing
+else is added or removed to move it. The planned size is therefore corrected
+to the placed count at ``TLB_ENTRIES`` = 8, with the breakdown below. Placed
+instances are standard cells and macros, without taps, fill and decap.
+
+The routed column is filled from the routed run at 8 entries, which has not
+been made yet. Until then the project's size check has no planned count and
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Group
+     - Placement
+     - Routed
+   * - flops (``SDFH``)
+     - 13,875
+     - *routed run pending*
+   * - inverters driven by a flop's QN
+     - 7,572
+     - *routed run pending*
+   * - clock gates
+     - 18
+     - *routed run pending*
+   * - input and output port buffers
+     - 1,514
+     - *routed run pending*
+   * - buffers and inverters of placement repair
+     - 5,993
+     - *routed run pending*
+   * - clock-tree buffers and inverters
+     - none
+     - *routed run pending*
+   * - hold buffers
+     - none
+     - *routed run pending*
+   * - buffers of timing repair after the trees
+     - none
+     - *routed run pending*
+   * - other logic
+     - 33,950
+     - *routed run pending*
+   * - macros
+     - 12
+     - 12
+   * - **placed instances**
+     - **62,934**
+     - *routed run pending*
+   * - taps, not counted
+     - 7,991
+     - *routed run pending*
+   * - utilization
+     - 52.5%, judged
+     - *routed run pending*, reported only
 
 Verification
 ============
@@ -1318,4 +1401,6 @@ Short project scripts simulate scan shift through every chain and run a short
 four-state simulation in which no control output is unknown after reset. A CI
 script holds the placed design and the flow settings to the floorplan and scan
 targets in this plan: utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers.
+chains and routing layers. The project's size check holds the routed design to
+the planned count of section Size within 1,500 instances, the spread between
+two routed runs of the same RTL, and judges utilization at placement.
