@@ -1129,18 +1129,30 @@ Power grid and IR drop
 ======================
 
 Power bumps sit at a 50 um pitch over the block and land on M9, with VDD and
-VSS bumps alternating in a checkerboard. Under each bump column a VDD strap
-and a VSS strap run side by side on M9, and each bump lands on the strap of its
-own net. Wide M8 straps at right angles tie the M9 straps together. M5 and M6
-straps start at a 5.4 um pitch and carry the current down to the M1 and M2
-rails on every cell row. Each macro's M4 supply pins are strapped by M5 over
-the macro.
+VSS bumps alternating in a checkerboard. VDD and VSS straps interleave on M9
+and, at right angles, on M8 at a 6 um pair pitch over the whole core. The rule
+deck asks for 1 um between M8 or M9 shapes with an edge of 1 um or longer, and
+a strap is at most 2 um wide, so each rail gets a third of each layer.
+Narrower straps gain nothing, because the spacing applies to any shape with a
+1 um edge. Each bump contacts only the straps of its own rail, and every strap
+under a bump is fed at points a few um apart, not at one point a bump.
+
+M5 and M6 straps start at a 5.4 um pitch and carry the current down to the M1
+and M2 rails on every cell row. The rails sit on the row pitch, so their drop
+is set by the spacing of the M5 straps that tap them. Each macro's M4 supply
+pins are strapped by M5 over the macro.
 
 The eight data macros and the crossbar draw the most current in the least area,
-exactly where the 1,024-bit hit bus converges toward the east edge. Straps and
-vias added there take tracks that the crossbar needs on M4 to M7. The grid
-over the response strip therefore relies on M8 and M9 and keeps its M5 and M6
-straps at the pitch that the IR limit requires, with no additions.
+exactly where the 1,024-bit hit bus converges toward the east edge. Over the
+macros M6 is the only east-west signal layer, and it carries the read data of
+four banks (512 wires in each 84 um macro row) and the fill writes. An M5-to-M8
+stack on every M8 strap of its own rail would put a 0.54 um M6 landing every
+3 um along each M5 strap and take about a quarter of those tracks. Over the
+data array and the response strip, stacks therefore stand on every second M8
+strap of their own rail and have narrow landings, and M6 straps lie only under
+M8 straps of the same rail. The route of the fill writes is settled before the
+grid is sized, because fill writes that cross the array from the response
+strip would add 1,024 east-west wires.
 
 Static IR drop must stay within 3% per rail, VDD and VSS, at 1.25 times
 power-virus power. Static drop scales linearly with current, so the limit at
