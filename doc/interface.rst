@@ -25,8 +25,10 @@ Parameters
      - Value
      - Meaning
    * - ``TLB_ENTRIES``
-     - 16, legal 8 to 24
-     - translation-cache entries, a parameter of ``tl1_slice``
+     - 8, legal 8 to 24
+     - translation-cache entries, a parameter of ``tl1_slice``. The 20 scan
+       chains hold up to 17 entries. Above that a 14th core chain and its
+       pair of scan ports are needed (the plan, section Scan).
    * - ``MMU_CREDITS``
      - 2
      - MMU request credits that the slice holds when its MMU link comes up
@@ -505,20 +507,32 @@ Scan
      - 1
      - static in ``func``
      - shift enable. Hold it low in functional operation.
-   * - ``scan_in``
+   * - ``scan_in[12:0]``
      - in
-     - 16
-     - chain's own clock
-     - bit *k* is the input of chain *k*
-   * - ``scan_out``
+     - 13
+     - ``core_clk``
+     - bit *k* is the input of chain *k*, on the south edge
+   * - ``scan_out[12:0]``
      - out
-     - 16
-     - chain's own clock
-     - bit *k* is the output of chain *k*
+     - 13
+     - ``core_clk``
+     - bit *k* is the output of chain *k*, on the south edge
+   * - ``scan_in[19:13]``
+     - in
+     - 7
+     - ``l2_clk``
+     - bit *k* is the input of chain *k*, on the north edge beside
+       ``l2_clk``
+   * - ``scan_out[19:13]``
+     - out
+     - 7
+     - ``l2_clk``
+     - bit *k* is the output of chain *k*, on the north edge beside
+       ``l2_clk``
 
 Each chain holds flops of one clock only and shifts at 100 MHz on that clock.
-The split of chains between the clocks is given in the plan, section Scan.
-Until scan is inserted, ``scan_out`` is tied low.
+``scan_en`` sits on the south edge beside ``core_clk``. The plan, section Scan,
+gives the chain lengths. Until scan is inserted, ``scan_out`` is tied low.
 
 Where requests meet
 ===================
