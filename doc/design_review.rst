@@ -9,6 +9,10 @@ could show with a failing case. Findings 1 to 12 are the result, and the plan
 was fixed as the table states. Cases 13 to 16 come from a later review of the
 revised plan, and the plan was fixed for them in the same way. Findings 17
 to 19 come from the protocol models, run before the miss-path RTL was final.
+Findings 20 to 23 come from a review of the plan's power grid, routing over
+the data array, size and scan. The power grid that findings 20 and 21 ask for
+is not yet in the layout, and its layer-by-layer budget is not yet in the
+plan, so the runs that cover them are still to be made.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -219,3 +223,65 @@ pipeline cycle by cycle).
        never slower than the pointer synchronizers.
      - ``model/link.m`` (its ungated and late-gated variants fail),
        ``core_reset``, ``l2_reset``
+   * - 20
+     - The top straps could not give each rail half of M8 and M9. The rule
+       deck asks for 1 um between M8 or M9 shapes with an edge of 1 um or
+       longer, and straps are at most 2 um wide, so a VDD and a VSS strap
+       repeat every 6 um and each rail gets a third of each layer. The straps
+       grouped under one rail's bumps were fed only every 100 um, and 80 to
+       130 mV of drop lay along them. At the data array's 7.9 uA/um2, even
+       one feed point a strap leaves about 13 mV in M8 and M9 alone.
+     - high
+     - VDD and VSS straps interleave at a 6 um pair pitch over the whole core,
+       and each pad contacts only the straps of its own rail. Every strap
+       under a pad is fed at points a few um apart, which leaves about 4 mV
+       over the array, and the drop is budgeted layer by layer with figures.
+       Narrower straps do not help, because the 1 um spacing applies to any
+       shape with a 1 um edge.
+     - sign-off IR drop on the routed design, with the drop of each rail and
+       a table of hot spots before and after the change, and the sign-off
+       rule deck on the new grid
+   * - 21
+     - Via-stack landings decided how many tracks the crossbar lost. With M8
+       filled, an M5-to-M8 stack on every M8 strap of its own rail put a
+       0.54 um M6 landing every 3 um along each M5 strap column, which took
+       about 24% of the east-west M6 tracks across a strap pair. Over the
+       macros M6 is the only east-west signal layer, and the read data of
+       four banks (512 wires in each 84 um macro row) and the fill writes
+       needed more tracks than were left. Fill writes that crossed the array
+       from the response strip would add 1,024 east-west wires.
+     - high
+     - Over the data array and the response strip, stacks stand on every
+       second M8 strap of their own rail and have narrow landings, and M6
+       straps lie only under M8 straps of the same rail. The route of the
+       fill writes is settled before the grid is sized. The M5 drop over a
+       macro rises to about 1 mV.
+     - global-route overflow and the congestion map over the data array and
+       the response strip, and crossbar setup timing, before and after the
+       grid change
+   * - 22
+     - Statements about the translation cache had gone stale. The scan
+       paragraph gave flop counts for 8 entries that came from a synthesis at
+       16, the opening still gave 16 entries, and the size section said that
+       nothing was removed just after entries had been removed to meet the
+       count. The plan did not say that the split of 13 core and 7 L2 chains
+       fails above 17 entries, gave the best 16-chain split as 1.147 where it
+       is 1.149, and missed that the cell rails sit on the row pitch, so that
+       their drop is set by the spacing of the M5 taps.
+     - low
+     - The plan refers to ``TLB_ENTRIES`` rather than to a count, and says
+       that the cache size is the only change made for the instance count.
+       It states that 13 core and 7 L2 chains hold up to 17 entries and that
+       above that a 14th core chain and scan port are needed, and that the
+       rail drop is set by the M5 tap spacing.
+     - CI floorplan and scan check on the stitched placement at the chosen
+       size
+   * - 23
+     - The L2 chains' scan ports lay on the far edge. Every scan port was on
+       the south edge, while the ``l2_clk`` flops sit along the north edge
+       about 230 um away, which gave 14 port nets of about 3.2 mm in all.
+     - medium
+     - The ports of the L2 chains are placed on the north edge beside
+       ``l2_clk``, and those of the core chains on the south edge.
+     - CI floorplan and scan check (pin sides and chain ends), shift-mode
+       timing of the scan ports
