@@ -11,6 +11,7 @@ XPROP_SEED ?= 1
 # variable to judge another file.
 CLOCK_TREE_DEF ?=
 SLVT_DESIGN    ?=
+SLVT_PLACEMENT ?=
 SCAN_NETLIST   ?=
 check_latest = $$(ls -1t $(1) 2>/dev/null | head -n 1)
 
@@ -48,7 +49,7 @@ check-slvt:
 	@mkdir -p $(CHECK_DIR)
 	@design="$(or $(SLVT_DESIGN),$(call check_latest,$(FLOW_DIR)/6_final.def $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/3_place.def))"; \
 	$(PYTHON) scripts/slvt_share.py $${design:-$(FLOW_DIR)/6_final.def} --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    --json $(CHECK_DIR)/slvt_share.json
+	    --placement $(or $(SLVT_PLACEMENT),$(FLOW_DIR)/3_place.def) --json $(CHECK_DIR)/slvt_share.json
 
 # Scan shift through every chain of the routed netlist, or of a netlist written from placement
 check-scan:
