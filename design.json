@@ -72,7 +72,8 @@
       "+test=flush",
       "+test=inv_race",
       "+test=faults",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=stalled_drop"
     ],
     "timescale": "1ns/1ps"
   },

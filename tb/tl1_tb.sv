@@ -1324,6 +1324,63 @@ module tl1_tb;
     check_no_dups("backpressure");
   endtask
 
+  // fill waiting behind held responses when the L2 link drops
+  task automatic test_stalled_drop();
+    logic [47:0] ahead[4];
+    logic [47:0] va;
+    pline_t      p;
+    int          base;
+    int          id;
+    int          n;
+    bit          held;
+
+    watchdog_ns = 40000.0;
+    for (int k = 0; k < 4; k++) mmu_map(10, 32'ha0 + k, 'hc000 + k * 4);
+    for (int k = 0; k < 4; k++) ahead[k] = make_va(32'ha0, 1, 20 + k);
+
+    // The response buffer holds two responses, so with two or more hits ahead the miss finds it
+    // full. Its fill then waits until the drop loses it, the miss retires with an error and the
+    // hits on its sectors behind it read poison.
+    for (int k = 0; k < 4; k++) begin
+      held = k >= 2;
+      note($sformatf("stalled_drop: %0d held responses ahead of a miss", k));
+      va = make_va(32'ha1 + k % 3, k, 30 + k);
+      p  = make_pline('hc004 + (k % 3) * 4, k, 30 + k);
+      id = 900 + k * 8;
+      for (int i = 0; i < k; i++) rd(10, ahead[i]);
+      settle("stalled_drop warm-up");
+
+      // hold the response port, then queue the hits, the miss and the hits behind it
+      sink_mode = 3;
+      cycles(2);
+      base = req_count(p);
+      n    = l2_serves;
+      for (int i = 0; i < k; i++) rd_expect(id + 4 + i, 10, ahead[i], 4'hf, 0, 1);
+      rd_expect(id, 10, va, 4'b0111, held, !held);
+      rd_expect(id + 1, 10, va, 4'b0111, held, !held, -1, held ? 0 : id);
+      rd_expect(id + 2, 10, va, 4'b0010, held, !held);
+      rd_expect(id + 3, 10, ahead[0], 4'hf, 0, k > 0);
+
+      // let the fill cross, then drop the link under it
+      wait_req(p, base + 1, "stalled_drop");
+      while (l2_serves == n || l2_fill_active) @(posedge l2_clk);
+      cycles(30);
+      if (rsp_valid !== 1'b1 || rsp_ready !== 1'b0) fail("stalled_drop: the response port was not held");
+      l2_reset_pulse(2);
+      wait_link_drop("stalled_drop");
+      wait_links("stalled_drop");
+      cycles(10);
+      sink_mode = 0;
+      drain("stalled_drop");
+
+      // the line left the cache with the drop
+      rd_expect(id + 7, 10, va, 4'b0111, 0, 1);
+      settle("stalled_drop re-read");
+      expect_requests(p, base, 2, "stalled_drop: line read after the drop");
+    end
+    check_no_dups("stalled_drop");
+  endtask
+
   // clocks, power-on reset and the selected run
   initial begin
     real l2_phase;
@@ -1364,6 +1421,7 @@ module tl1_tb;
       "inv_race":     test_inv_race();
       "faults":       test_faults();
       "backpressure": test_backpressure();
+      "stalled_drop": test_stalled_drop();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
 
