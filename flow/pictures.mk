@@ -1,12 +1,34 @@
 # Layout pictures of tl1_slice
 
-# Small layout picture for the README, drawn from the final DEF
-PICTURE_PNG   = runs/tl1_slice_layout.png
-PICTURE_WIDTH = 420
+# The pictures draw the layout that is already built and never start a flow stage. Set PICTURE_DEF
+# or DENSITY_DEF to draw another one.
+PICTURE_DEF         ?= $(FLOW_DIR)/6_final.def
+PICTURE_PNG          = runs/tl1_slice_layout.png
+PICTURE_WIDTH        = 700
+PICTURE_SMALL_PNG    = runs/tl1_slice_layout_small.png
+PICTURE_SMALL_WIDTH  = 420
+DENSITY_DEF         ?= $(FLOW_DIR)/3_place.def
+DENSITY_PNG          = runs/tl1_slice_density.png
+DENSITY_BIN          = 4
+MAP_PYTHON          ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: picture
-picture: $(FINAL_GDS)
-	@PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(WORK_DIR)/picture.log 2>&1 \
+.PHONY: pictures picture density-picture
+pictures: picture density-picture
+
+# Macros by role, supply straps and pin markers, drawn in the GUI offscreen
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: $(PICTURE_DEF) is missing, run make final"; exit 1; }
+	@mkdir -p $(WORK_DIR)
+	@rm -f $(PICTURE_PNG) $(PICTURE_SMALL_PNG)
+	@PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    PICTURE_SMALL_PNG=$(abspath $(PICTURE_SMALL_PNG)) PICTURE_SMALL_WIDTH=$(PICTURE_SMALL_WIDTH) \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_splash flow/picture.tcl > $(WORK_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(WORK_DIR)/picture.log; exit 1; }
-	@echo "picture: $(PICTURE_PNG)"
+	@grep "^picture:" $(WORK_DIR)/picture.log
+	@test -s $(PICTURE_PNG) && test -s $(PICTURE_SMALL_PNG) || { echo "picture: no image written"; exit 1; }
+
+# Standard-cell area per bin, with the macros by role
+density-picture:
+	@test -f $(DENSITY_DEF) || { echo "density: $(DENSITY_DEF) is missing, run make place"; exit 1; }
+	@$(MAP_PYTHON) scripts/layout_maps.py density $(DENSITY_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --bin $(DENSITY_BIN) --halo $(MACRO_HALO) --png $(DENSITY_PNG)
