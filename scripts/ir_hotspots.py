@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 import tomllib
@@ -67,8 +68,18 @@ def read_voltages(path):
     return nodes
 
 
+def run_folder(path):
+    """The sign-off run of a folder, given as the run or as its ir folder"""
+    path = Path(path)
+    if (path / "ir").is_dir():
+        return path
+    if path.name == "ir" and path.is_dir():
+        return path.parent
+    raise Unreadable(f"{path}: no ir folder of a sign-off run")
+
+
 def read_rail(run, net):
-    folder = Path(run) / "ir"
+    folder = run_folder(run) / "ir"
     for name in (f"{net}.voltage.csv", f"{net}.log"):
         if not (folder / name).is_file():
             raise Unreadable(f"{folder / name} is missing")
@@ -115,17 +126,23 @@ def place_of(layout, instances, node):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="folder of a sign-off run with the power and ir checks")
+    parser.add_argument("run", help="folder of a sign-off run with the power and ir checks, or its ir folder")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--def", dest="def_file", help="routed DEF; default: the run's own copy")
-    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF")
-    parser.add_argument("--limits", required=True, help="limits file with ir_drop_pct")
+    parser.add_argument("--lef", nargs="+", help="cell and macro LEF; default: $CELL_LEFS and $MACRO_LEFS")
+    parser.add_argument("--limits", help="limits file with ir_drop_pct; default: the one signoff/*.limits.toml")
     parser.add_argument("--supply", type=float, help="nominal supply in V; default: the highest rail's")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--spacing", type=float, default=10.0, help="least distance between hot spots in um")
-    parser.add_argument("--rst", required=True)
-    parser.add_argument("--csv", required=True)
+    parser.add_argument("--rst", help="reStructuredText tables")
+    parser.add_argument("--csv", help="hot spots as CSV")
+    parser.add_argument("--out", help="reStructuredText tables, with the CSV beside them")
     arguments = parser.parse_args()
+    if arguments.out:
+        arguments.rst = arguments.rst or arguments.out
+        arguments.csv = arguments.csv or str(Path(arguments.out).with_suffix(".csv"))
+    if not arguments.rst or not arguments.csv:
+        parser.error("give --out, or --rst and --csv")
 
     try:
         run(arguments)
@@ -135,6 +152,11 @@ def main():
 
 
 def run(arguments):
+    if not arguments.limits:
+        found = sorted(Path("signoff").glob("*.limits.toml"))
+        if len(found) != 1:
+            raise Unreadable(f"{len(found)} files signoff/*.limits.toml; give --limits")
+        arguments.limits = found[0]
     try:
         limits = tomllib.loads(Path(arguments.limits).read_text())
     except tomllib.TOMLDecodeError as error:
@@ -149,13 +171,16 @@ def run(arguments):
         raise Unreadable("no rail has a positive supply; give --supply")
 
     # Look the hot spots up in the layout of the run
-    def_file = arguments.def_file or Path(arguments.run) / "layout" / "final.def"
+    def_file = arguments.def_file or run_folder(arguments.run) / "layout" / "final.def"
     say(f"reading {def_file}")
-    masters, sites = read_lef_sizes(arguments.lef)
+    lefs = arguments.lef or (os.environ.get("CELL_LEFS", "") + " " + os.environ.get("MACRO_LEFS", "")).split()
+    if not lefs:
+        raise Unreadable("no LEF: give --lef, or set CELL_LEFS and MACRO_LEFS")
+    masters, sites = read_lef_sizes(lefs)
     layout = read_def(def_file, masters, sites, progress=say)
     instances = {instance.name: instance for instance in layout.instances}
 
-    name = Path(arguments.run).resolve().name
+    name = run_folder(arguments.run).resolve().name
     summary, rows = [], []
     for rail in rails:
         spots = hot_spots(rail, arguments.count, arguments.spacing)

@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_places import Unreadable, macro_role, read_def, read_lef_sizes  # noqa: E402
-from ir_hotspots import hot_spots, read_rail  # noqa: E402
+from ir_hotspots import hot_spots, read_rail, run_folder  # noqa: E402
 
 try:
     import matplotlib
@@ -124,11 +124,11 @@ def density(arguments):
 def drop(arguments):
     rails = [read_rail(arguments.run, net) for net in arguments.nets]
     supply = arguments.supply or max(rail.supply for rail in rails)
-    layout = read_layout(arguments.def_file or Path(arguments.run) / "layout" / "final.def", arguments.lef)
+    layout = read_layout(arguments.def_file or run_folder(arguments.run) / "layout" / "final.def", arguments.lef)
     left, bottom, right, top = layout.die
     x_edges = bin_edges(left, right, arguments.bin)
     y_edges = bin_edges(bottom, top, arguments.bin)
-    run_name = Path(arguments.run).resolve().name
+    run_name = run_folder(arguments.run).resolve().name
     macros = {macro.name for macro in layout.macros}
 
     for rail in rails:
@@ -177,7 +177,7 @@ def main():
     command.set_defaults(action=density)
 
     command = commands.add_parser("drop", help="static drop of each rail of a sign-off run")
-    command.add_argument("run", help="folder of a sign-off run with the power and ir checks")
+    command.add_argument("run", help="folder of a sign-off run with the power and ir checks, or its ir folder")
     command.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     command.add_argument("--def", dest="def_file", help="routed DEF; default: the run's own copy")
     command.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF")
