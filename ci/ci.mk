@@ -10,16 +10,17 @@ CI_PLACED       = $(CI_DIR)/placed
 CI_SIGNOFF_ONLY = lock,design,bench,coverage
 
 # Threads of each step, and how many steps run side by side
-# The bench runs beside the flow, and the three checks of the placed design beside each other once
-# the flow is done, so that no more than 13 of the machine's 15 cores are asked for at once. The
-# early sign-off is the longest step.
-CI_FLOW_THREADS  ?= 8
-CI_BENCH_THREADS ?= 4
-CI_EQ_THREADS    ?= 4
-CI_EARLY_THREADS ?= 6
-CI_JOBS          ?= 4
-CI_EQ_BUDGET     ?= 600
-CI_MUTANT_JOBS   ?= 3
+# The bench and then the mutant check run beside the flow, and the three checks of the placed design
+# beside each other once the flow is done, so that no more than 13 of the machine's 15 cores are
+# asked for at once. The early sign-off is the longest step.
+CI_FLOW_THREADS   ?= 8
+CI_BENCH_THREADS  ?= 4
+CI_MUTANT_THREADS ?= 4
+CI_MUTANT_JOBS    ?= 4
+CI_EQ_THREADS     ?= 4
+CI_EARLY_THREADS  ?= 6
+CI_JOBS           ?= 4
+CI_EQ_BUDGET      ?= 600
 
 CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check mutants
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
@@ -69,9 +70,11 @@ ci-floorplan-check: CI_COMMAND = \
     $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
 
 # The sign-off command's own mutant check cannot be compiled at this size (signoff/pending), so the
-# project's check stands in. It starts once the bench step has passed, with three builds side by side.
+# project's check stands in. It starts once the bench step has passed, builds one bench that holds
+# every mutant, and then runs four mutants side by side.
 ci-mutants: CI_COMMAND = \
-    $(MAKE) --no-print-directory mutants MUTANT_JOBS=$(CI_MUTANT_JOBS) BUILD=$(CI_DIR)
+    $(MAKE) --no-print-directory mutants MUTANT_JOBS=$(CI_MUTANT_JOBS) MUTANT_THREADS=$(CI_MUTANT_THREADS) \
+        BUILD=$(CI_DIR)
 
 ci_need_placement = \
     [ -f $(CI_PLACED) ] || { echo "no placed design, because the flow failed"; exit 1; };

@@ -9,7 +9,9 @@ import re
 import shutil
 import subprocess
 import sys
-from concurrent.futures import FIRST_COMPLETED, ThreadPoolExecutor, wait
+import threading
+import time
+from concurrent.futures import FIRST_COMPLETED, ThreadPoolExecutor, as_completed, wait
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -17,7 +19,9 @@ ROOT = Path(__file__).resolve().parent.parent
 ALL_COUNT, ALL_BAR = 30, 26
 CONTROL_COUNT, CONTROL_BAR = 20, 14
 RUN_SECONDS = 60
+LINT_SECONDS = 300
 BUILD_SECONDS = 1200
+SELECT = "mutant_selected"
 
 DECLARATION = re.compile(r"^\s*(?:(?:input|output|inout)\s+)?(?:logic|wire|reg|bit|(\w+_t))\s+((?:\[[^\]]*\]\s*)*)(.*)$")
 SKIPPED_LINE = re.compile(r"^\s*(?:parameter|localparam|typedef|function|module|import|package|for|case|assert)\b|\bassert\b")
@@ -45,10 +49,21 @@ class Place:
     key: str = ""
     number: int = 0
     replacement: str = ""
+    region: tuple = ()
+
+
+PRINTING = threading.Lock()
+STARTED = time.monotonic()
 
 
 def progress(text):
-    print(f"mutants: {text}", flush=True)
+    with PRINTING:
+        sys.stdout.write(f"mutants: {text}\n")
+        sys.stdout.flush()
+
+
+def elapsed():
+    return f"{time.monotonic() - STARTED:.0f} s"
 
 
 def digest(*parts):
@@ -222,12 +237,15 @@ def module_places(path, relative, modules):
 
     places = []
 
-    def add(number, start, end, kind, changes, is_control):
+    def add(number, start, end, kind, changes, is_control, region=()):
         original = code[number][start:end]
         if original.strip():
-            places.append(Place(module, relative, number + 1, start, end, kind, original.strip(), changes, is_control))
+            places.append(Place(module, relative, number + 1, start, end, kind, original.strip(), changes, is_control,
+                                region=region))
 
-    lhs, child = None, None
+    # Every place also keeps the whole expression around it, as (first line, column, last line, column),
+    # which the bench build wraps in a run-time choice
+    lhs, child, statement, opened = None, None, [], 0
     for number, line in enumerate(code):
         if not line.strip() or DECLARATION.match(line) or SKIPPED_LINE.search(line):
             continue
@@ -248,39 +266,46 @@ def module_places(path, relative, modules):
             if not body:
                 continue
             is_control = any(control(target) for target in body)
+            whole = (number, opening + 1, number, closing)
             if RESET_NAME.match(region.strip()):
-                add(number, opening + 1, closing, "reset removed", ["1'b0"], True)
+                add(number, opening + 1, closing, "reset removed", ["1'b0"], True, whole)
                 continue
-            add(number, opening + 1, closing, "condition stuck", ["1'b0", "1'b1"], is_control)
+            add(number, opening + 1, closing, "condition stuck", ["1'b0", "1'b1"], is_control, whole)
             for start, end, kind, changes in expression_places(region, opening + 1):
-                add(number, start, end, kind, changes, is_control)
+                add(number, start, end, kind, changes, is_control, whole)
 
         # Right-hand sides of assignments, continued lines included
         elif assigned or lhs:
             start = assigned.end() if assigned else len(line) - len(line.lstrip())
             if assigned:
                 lhs = assigned.group(2)
+                statement, opened = [], (number, start)
             base = re.match(r"\w+", lhs).group(0)
             if words.count(base) <= 1 and base not in ports:
                 lhs = None if ";" in line else lhs
                 continue
             region = line[start:line.rindex(";")] if ";" in line else line[start:]
             is_control = control(lhs)
+            count = len(places)
             if assigned and ";" in line and one_bit(lhs, names) and not re.fullmatch(r"\s*(\d+'[bBdDhH]\w+|'[01])\s*", region):
                 add(number, start, start + len(region.rstrip()), "signal stuck", ["1'b0", "1'b1"], is_control)
             for place in expression_places(region, start, continued=not assigned):
                 add(number, *place, is_control)
+            statement += places[count:]
+            if ";" in line:
+                for place in statement:
+                    place.region = (*opened, number, line.rindex(";"))
             lhs = None if ";" in line else lhs
 
         # Expressions on ports and parameters of instances
         elif port and child and re.search(r"[^\w\s.]", port.group(2)):
             is_control = one_bit(port.group(1), modules.get(child, {}))
             for place in expression_places(port.group(2), port.start(2)):
-                add(number, *place, is_control)
+                add(number, *place, is_control, (number, port.start(2), number, port.end(2)))
 
         elif returned:
             for place in expression_places(returned.group(1), returned.start(1)):
-                add(number, *place, False)
+                add(number, *place, False, (number, returned.start(1), number, returned.end(1)))
     return places
 
 
@@ -345,47 +370,137 @@ def judge(output, status):
     return None
 
 
-def evaluate(place, design, bench, args):
-    """Build one mutant, or the design itself when place is None, and run the bench until a run fails."""
-    folder = args.work / str(place.number if place else 0)
-    shutil.rmtree(folder, ignore_errors=True)
-    (folder / "runs").mkdir(parents=True)
-    rtl = ROOT
-    if place:
-        shutil.copytree(ROOT / "rtl", folder / "rtl")
-        rtl = folder
-        target = folder / place.file
-        lines = target.read_text().splitlines(keepends=True)
-        line = lines[place.line - 1]
-        if line[place.start:place.end].strip() != place.original:
-            return {"verdict": "error", "run": "", "detail": "the place no longer holds its text"}
-        lines[place.line - 1] = line[:place.start] + place.replacement + line[place.end:]
-        target.write_text("".join(lines))
+def mutated_text(path, places):
+    """The text of one RTL file with each place changed only while the run's +mutant=NUMBER names it.
 
-    # Build the bench
-    models = sorted(str(model) for model in (ROOT / "tb/models").glob("*.v"))
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps", "-j", "2",
+    A place is written as a choice around the whole expression that holds it, so that places in one
+    expression, or one inside another, become alternatives of a single choice.
+    """
+    text = path.read_text()
+    lines = text.splitlines()
+    code = [line.split("//")[0] for line in lines]
+    code_starts, text_starts, code_at, text_at = [], [], 0, 0
+    for line, stripped in zip(lines, code):
+        code_starts.append(code_at)
+        text_starts.append(text_at)
+        code_at += len(stripped) + 1
+        text_at += len(line) + 1
+    flat = "\n".join(code)
+
+    # Group the places by expression
+    groups = {}
+    for place in places:
+        if len(place.region) != 4:
+            raise ValueError(f"{place.file}:{place.line}: no whole expression found around the place")
+        if code[place.line - 1][place.start:place.end].strip() != place.original:
+            raise ValueError(f"{place.file}:{place.line}: the place no longer holds its text")
+        groups.setdefault(place.region, []).append(place)
+
+    # Write each expression as a choice between its mutants and itself
+    edits = []
+    for (first, first_column, last, last_column), members in groups.items():
+        low, high = code_starts[first] + first_column, code_starts[last] + last_column
+        choice = "("
+        for place in sorted(members, key=lambda place: place.number):
+            at = code_starts[place.line - 1]
+            changed = flat[low:at + place.start] + place.replacement + flat[at + place.end:high]
+            choice += f"({SELECT} == {place.number}) ? ({changed}) : "
+        choice += f"({flat[low:high]}))"
+        edits.append((text_starts[first] + first_column, text_starts[last] + last_column, choice))
+
+    # Declare the choice after the module header, on the header's last line
+    module = re.search(r"^\s*module\s+\w+", flat, re.M)
+    depth, segment, header_end = 0, module.end(), None
+    for index in range(module.end(), len(flat)):
+        depth += (flat[index] in "([{") - (flat[index] in ")]}")
+        if flat[index] == ";" and depth == 0:
+            if not flat[segment:index].strip().startswith("import"):
+                header_end = index
+                break
+            segment = index + 1
+    if header_end is None or re.search(rf"\b{SELECT}\b", flat):
+        raise ValueError(f"{path.name}: no module header found, or {SELECT} is taken")
+    row = flat.count("\n", 0, header_end)
+    at = text_starts[row] + header_end - code_starts[row] + 1
+    edits.append((at, at, f" int unsigned {SELECT} = 0; initial void'($value$plusargs(\"mutant=%d\", {SELECT}));"))
+
+    # Apply the edits from the end, none inside another
+    edits.sort(reverse=True)
+    for (low, high, _), (next_low, next_high, _) in zip(edits[1:], edits):
+        if high > next_low:
+            raise ValueError(f"{path.name}: two expressions overlap at offset {next_low}")
+    for low, high, replacement in edits:
+        text = text[:low] + replacement + text[high:]
+    return text
+
+
+def sources(design, folder=None, changed=()):
+    """The RTL files and macro models, taking each file in changed from folder."""
+    files = [str((folder if relative in changed else ROOT) / relative) for relative in design["files"]]
+    return files + sorted(str(model) for model in (ROOT / "tb/models").glob("*.v"))
+
+
+def elaborates(place, design, args):
+    """Whether the design elaborates with this one mutant, as a build of it would."""
+    folder = args.work / str(place.number)
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / Path(place.file).parent).mkdir(parents=True)
+    try:
+        (folder / place.file).write_text(mutated_text(ROOT / place.file, [place]))
+    except ValueError as error:
+        return {"verdict": "error", "run": "", "detail": str(error)}
+    command = ["verilator", "--lint-only", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps",
+               "--top-module", design["top"]] + sources(design, folder, {place.file})
+    try:
+        with open(folder / "lint.log", "w") as log:
+            status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=LINT_SECONDS).returncode
+    except (subprocess.TimeoutExpired, OSError) as error:
+        return {"verdict": "error", "run": "", "detail": f"cannot elaborate: {error}"}
+    if status != 0:
+        return {"verdict": "invalid", "run": "", "detail": f"does not elaborate, see {folder / 'lint.log'}"}
+    return {"verdict": "valid", "run": "", "detail": ""}
+
+
+def build(places, design, bench, args):
+    """One bench build that holds every mutant, chosen at run time; None when it builds."""
+    folder = args.work / "bench"
+    shutil.rmtree(folder, ignore_errors=True)
+    by_file = {}
+    for place in places:
+        by_file.setdefault(place.file, []).append(place)
+    for relative, members in by_file.items():
+        (folder / relative).parent.mkdir(parents=True, exist_ok=True)
+        try:
+            (folder / relative).write_text(mutated_text(ROOT / relative, members))
+        except ValueError as error:
+            return str(error)
+
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps", "-j", str(args.threads),
                "--top-module", bench["top"], "--Mdir", str(folder / "obj"), "-o", "bench"]
     if args.cxx_opt:
         command += ["-MAKEFLAGS", f"OPT_FAST={args.cxx_opt} OPT_SLOW={args.cxx_opt} OPT_GLOBAL={args.cxx_opt}"]
-    command += [str(rtl / relative) for relative in design["files"]] + models + [str(ROOT / relative) for relative in bench["files"]]
+    command += sources(design, folder, set(by_file)) + [str(ROOT / relative) for relative in bench["files"]]
     (folder / "build.cmd").write_text(" ".join(command) + "\n")
     try:
         with open(folder / "build.log", "w") as log:
             status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS).returncode
     except subprocess.TimeoutExpired:
-        return {"verdict": "error", "run": "", "detail": f"build took over {BUILD_SECONDS} s"}
+        return f"the bench build took over {BUILD_SECONDS} s"
     except OSError as error:
-        return {"verdict": "error", "run": "", "detail": f"cannot build: {error}"}
-    if status != 0:
-        return {"verdict": "invalid", "run": "", "detail": f"build failed, see {folder / 'build.log'}"}
+        return f"cannot build the bench: {error}"
+    return None if status == 0 else f"the bench does not build, see {folder / 'build.log'}"
 
-    # Run the bench's runs in turn
+
+def evaluate(number, design, bench, args):
+    """Run the bench's runs in turn with one mutant chosen, or none for 0, until a run fails."""
+    folder = args.work / str(number)
+    shutil.rmtree(folder / "runs", ignore_errors=True)
+    (folder / "runs").mkdir(parents=True)
     period = design["clocks"][0]["period_ns"]
     result = {"verdict": "survived", "run": "", "detail": "every run passed"}
     for plusargs in bench["plusargs"]:
         name = run_name(plusargs)
-        command = [str(folder / "obj/bench")] + plusargs.split() + [f"+period_ns={period}"]
+        command = [str(args.work / "bench/obj/bench"), f"+mutant={number}"] + plusargs.split() + [f"+period_ns={period}"]
         (folder / "runs" / f"{name}.cmd").write_text(f"cd {ROOT} && " + " ".join(command) + "\n")
         try:
             finished = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -400,8 +515,6 @@ def evaluate(place, design, bench, args):
         if reason:
             result = {"verdict": "caught", "run": name, "detail": reason}
             break
-    if place and result["verdict"] == "caught":
-        shutil.rmtree(folder / "obj", ignore_errors=True)
     return result
 
 
@@ -427,10 +540,11 @@ def report(rows, args, status, message, figures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=6, help="mutants built side by side, two threads each")
+    parser.add_argument("--jobs", type=int, default=4, help="mutants checked and run side by side, one thread each")
+    parser.add_argument("--threads", type=int, default=4, help="threads of the one bench build")
     parser.add_argument("--work", type=Path, default=ROOT / "build/mutants")
     parser.add_argument("--bench-override", nargs="+", metavar="FILE", help="bench files in place of design.json's")
-    parser.add_argument("--cxx-opt", help="optimisation of the C++ builds, for example -O0")
+    parser.add_argument("--cxx-opt", help="optimisation of the C++ build, for example -O0")
     parser.add_argument("--list", action="store_true", help="print the draw and stop")
     args = parser.parse_args()
     args.work = args.work.resolve()
@@ -458,23 +572,15 @@ def main():
     if len(order_all) < ALL_COUNT + CONTROL_COUNT:
         return report([], args, "error", "too few places to draw from", figures)
 
-    # Run the design without a mutant
-    progress("building and running the design without a mutant")
-    base = evaluate(None, design, bench, args)
-    if base["verdict"] != "survived":
-        return report([], args, "error", f"the design without a mutant does not pass: {base['run'] or 'build'}: "
-                      f"{base['detail']}", figures)
-    progress(f"every one of the {len(bench['plusargs'])} runs passes without a mutant")
-
-    # Build and run the mutants, replacing those that do not build
+    # Find the drawn mutants that elaborate, replacing those that do not
+    progress(f"checking that each drawn mutant elaborates, {args.jobs} side by side")
     results, running = {}, {}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         while True:
             chosen_all, chosen_control, _ = selection(order_all, order_control, results)
             waiting = [place for place in chosen_all + chosen_control if place.number not in results and place.number not in running]
             for place in waiting[:args.jobs - len(running)]:
-                progress(f"mutant {place.number}: {place.file}:{place.line} {place.kind}: {place.original} -> {place.replacement}")
-                running[place.number] = (place, pool.submit(evaluate, place, design, bench, args))
+                running[place.number] = (place, pool.submit(elaborates, place, design, args))
             if not running:
                 break
             done, _ = wait([future for _, future in running.values()], return_when=FIRST_COMPLETED)
@@ -485,9 +591,46 @@ def main():
                     except Exception as error:
                         results[number] = {"verdict": "error", "run": "", "detail": str(error)}
                     del running[number]
-                    outcome = results[number]
-                    caught_by = f" by {outcome['run']}" if outcome["run"] else ""
-                    progress(f"mutant {number}: {outcome['verdict']}{caught_by} ({outcome['detail']}), {len(results)} done")
+                    if results[number]["verdict"] != "valid":
+                        progress(f"mutant {number}: {results[number]['verdict']} ({results[number]['detail']})")
+    chosen_all, chosen_control, skipped = selection(order_all, order_control, results)
+    chosen = chosen_all + chosen_control
+    errors = [place for place in chosen if results[place.number]["verdict"] == "error"]
+    if errors:
+        return report([], args, "error", f"mutant {errors[0].number}: {results[errors[0].number]['detail']}", figures)
+
+    # Build one bench that holds every mutant
+    progress(f"{len(chosen)} mutants elaborate after {elapsed()}; building one bench that holds them all, "
+             f"on {args.threads} threads")
+    failure = build(chosen, design, bench, args)
+    if failure:
+        return report([], args, "error", failure, figures)
+
+    # Run the design with no mutant chosen
+    progress(f"bench built after {elapsed()}; running the design with no mutant chosen")
+    base = evaluate(0, design, bench, args)
+    if base["verdict"] != "survived":
+        return report([], args, "error", f"the design without a mutant does not pass: {base['run']}: "
+                      f"{base['detail']}", figures)
+    progress(f"every one of the {len(bench['plusargs'])} runs passes without a mutant; running the mutants, "
+             f"{args.jobs} side by side")
+
+    # Run the mutants
+    def attempt(place):
+        progress(f"mutant {place.number}: {place.file}:{place.line} {place.kind}: {place.original} -> {place.replacement}")
+        return evaluate(place.number, design, bench, args)
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(attempt, place): place for place in chosen}
+        for count, future in enumerate(as_completed(futures), 1):
+            number = futures[future].number
+            try:
+                results[number] = future.result()
+            except Exception as error:
+                results[number] = {"verdict": "error", "run": "", "detail": str(error)}
+            outcome = results[number]
+            caught_by = f" by {outcome['run']}" if outcome["run"] else ""
+            progress(f"mutant {number}: {outcome['verdict']}{caught_by} ({outcome['detail']}), {count} done")
 
     # Tabulate
     chosen_all, chosen_control, skipped = selection(order_all, order_control, results)
@@ -503,7 +646,8 @@ def main():
         change = change if len(change) <= 52 else change[:49] + "..."
         print(f"{row['number']:>4}  {row['set']:8} {row['module']:16} {row['file'] + ':' + str(row['line']):26} "
               f"{change:52} {row['verdict']:9} {row['run']}")
-    print()
+    print(flush=True)
+    progress(f"every mutant run after {elapsed()}")
 
     figures = {"all_drawn": len(chosen_all), "control_drawn": len(chosen_control), "invalid": len(skipped),
                "all_caught": sum(results[place.number]["verdict"] == "caught" for place in chosen_all),
