@@ -70,3 +70,7 @@ Seed 1, on commit fc8ff22, in 20 minutes at 6 builds side by side:
 
 Each survivor is a listed weakness of the bench. 592 also shows an unused
 port, which the frozen RTL keeps.
+
+Run 07 has since caught 566 with a new run, shown that no input reaches 516,
+and traced the compiler's memory to the retire stage's poison update rather
+than to the tag probe.
