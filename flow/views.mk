@@ -1,32 +1,167 @@
 # Hand-off views of tl1_slice
 
-# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
-# Each timing model is written in a session of its own, from constraints without the driving cells,
-# which would otherwise count the clock port's driver into every arc.
+include tools/activity.mk
+
 VIEW_CORNERS = slow typical fast
-view_libs    = $(call cell_libs,$(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1)))),$(VT_FLAVOURS)) $(MACRO_LIBS)
-VIEW_FILES   = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v .spef .sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_MODES   = func shift
+VIEW_WORK   ?= $(VIEW_DIR)/work
+VIEW_RECORD  = $(PYTHON) scripts/view_record.py
+VIEW_LAYOUT  = $(FINAL_ODB) $(FINAL_ODB:.odb=.v) $(FINAL_ODB:.odb=.spef) $(FINAL_GDS)
+view_tag     = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+view_libs    = $(call cell_libs,$(call view_tag,$(1)),$(VT_FLAVOURS)) $(MACRO_LIBS)
 
-views: $(VIEW_FILES)
+# Ports left out of the model check, and the clock of every other port by name
+# The resets and scan ports are bounded by maximum delays in the functional constraints, which the
+# model turns into plain setup and hold arcs, and scan_en is held by case analysis.
+VIEW_UNCOMPARED_PORTS = core_rst_n l2_rst_n scan_en scan_in* scan_out*
+VIEW_PORT_CLOCKS      = l2_ l2_clk req_ core_clk rsp_ core_clk mmu_ core_clk
+VIEW_OUTPUT_LOAD      = 8
 
-$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+# Power-virus activity on the routed netlist
+ACTIVITY_TEST      = power_virus
+ACTIVITY_SEED     ?= 1
+ACTIVITY_MEMORY_GB = 12
+ACTIVITY_CELLS     = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_*.v))
+ACTIVITY_MACROS    = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
-$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP).sdc: $(VIEW_DIR)/$(TOP).%: $(FINAL_ODB)
-	@mkdir -p $(VIEW_DIR)
-	cp $(FINAL_ODB:.odb=.$*) $@
+# IR report: hot spots and drop maps of a sign-off run with the power and ir checks
+# It joins the views once that run exists, and the run must be newer than the layout, or its drop
+# would belong to another grid.
+VIEW_IR_RUN ?= $(BUILD)/signoff/$(TOP)
+VIEW_IR      = $(if $(wildcard $(VIEW_IR_RUN)/ir),$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png))
 
-$(VIEW_DIR)/work/func.sdc: $(FUNC_SDC)
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef _pins.csv .v) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
+    $(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif $(VIEW_DIR)/$(TOP)_power.rpt $(VIEW_IR)
+
+.PHONY: views
+views: $(VIEW_DIR)/$(TOP).manifest
+
+# Keep each corner's model and each mode's constraints once the view is made from them
+.PRECIOUS: $(VIEW_WORK)/%/model.lib $(VIEW_WORK)/%.sdc
+
+# The router's sessions pipe their output, so a failure must not be lost in the pipe
+$(VIEW_WORK)/%/model.lib $(VIEW_WORK)/%.sdc: SHELL := /bin/bash
+$(VIEW_WORK)/%/model.lib $(VIEW_WORK)/%.sdc: .SHELLFLAGS := -o pipefail -c
+$(VIEW_WORK)/abstract.lef $(VIEW_WORK)/power.rpt: SHELL := /bin/bash
+$(VIEW_WORK)/abstract.lef $(VIEW_WORK)/power.rpt: .SHELLFLAGS := -o pipefail -c
+
+# Fingerprint the final layout
+# The views are redone when its content changes. VIEW_KEEP_LAYOUT=1 takes the layout as it stands,
+# without bringing the flow up to date first.
+$(VIEW_WORK)/layout.sha: FORCE | $(if $(filter 1,$(VIEW_KEEP_LAYOUT)),,$(FINAL_GDS))
+	@mkdir -p $(dir $@) $(VIEW_DIR)
+	@for file in $(VIEW_LAYOUT); do test -f $$file || { echo "views: no $$file, build the layout first"; exit 1; }; done
+	@sha256sum $(VIEW_LAYOUT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: layout $$(head -c 12 $@) taken"; fi
+
+# GDS and routed netlist
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_WORK)/layout.sha
+	cp $(FINAL_GDS) $@
+
+$(VIEW_DIR)/$(TOP).v: $(VIEW_WORK)/layout.sha scripts/view_record.py
+	@$(VIEW_RECORD) stamp $(FINAL_ODB:.odb=.v) $@ --layout $< --note "Routed netlist of $(TOP), fill and decap cells left out"
+
+# Abstract: size, pins on their edges, obstructions up to M8 and the M9 supply straps as pins
+$(VIEW_WORK)/abstract.lef: $(VIEW_WORK)/layout.sha flow/views.tcl
+	@echo "views: abstract, router log in $(VIEW_WORK)/abstract.log"
+	@VIEW_JOB=abstract VIEW_LIBS='$(call view_libs,slow)' FINAL_ODB=$(FINAL_ODB) VIEW_OUT=$@ \
+	    $(call route,flow/views.tcl,$(VIEW_WORK)/abstract.log) \
+	    || { tail -n 20 $(VIEW_WORK)/abstract.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv &: $(VIEW_WORK)/abstract.lef scripts/abstract_lef.py scripts/view_record.py
+	@$(PYTHON) scripts/abstract_lef.py $< $(VIEW_WORK)/abstract_top.lef --obstruct M1 M2 M3 M4 M5 M6 M7 M8 \
+	    --supply-layer M9 --edge-layers north=M5,M7 south=M5,M7 east=M4,M6 west=M4,M6 --pins $(VIEW_DIR)/$(TOP)_pins.csv
+	@$(VIEW_RECORD) stamp $(VIEW_WORK)/abstract_top.lef $(VIEW_DIR)/$(TOP).lef --layout $(VIEW_WORK)/layout.sha \
+	    --note "Abstract of $(TOP): M1 to M8 blocked, VDD and VSS pins on the M9 straps"
+
+# Timing model of each corner, in a session with that corner alone
+# The model comes from constraints without driving cells, which would otherwise count the clock
+# port's driver into every arc.
+$(VIEW_WORK)/func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_slow.lib
+$(VIEW_WORK)/%/model.lib: $(VIEW_WORK)/layout.sha $(VIEW_WORK)/func_views.sdc flow/views.tcl
+	@mkdir -p $(dir $@)
+	@echo "views: $* corner, router log in $(dir $@)model.log"
+	@VIEW_JOB=model VIEW_LIBS='$(call view_libs,$*)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_ODB:.odb=.spef) \
+	    VIEW_SDC=$(VIEW_WORK)/func_views.sdc VIEW_CORNER=$* VIEW_OUT=$@ VIEW_PORTS=$(dir $@)ports.tsv \
+	    VIEW_UNCOMPARED_PORTS='$(VIEW_UNCOMPARED_PORTS)' VIEW_PORT_CLOCKS='$(VIEW_PORT_CLOCKS)' \
+	    $(call route,flow/views.tcl,$(dir $@)model.log) \
+	    || { tail -n 20 $(dir $@)model.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(VIEW_DIR)/work/func.sdc flow/views.tcl
-	@echo "views: $* corner, router log in $(VIEW_DIR)/work/$*.log"
-	@VIEW_LIBS='$(call view_libs,$*)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_ODB:.odb=.spef) \
-	    VIEW_SDC=$(VIEW_DIR)/work/func.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
-	    VIEW_LEF=$(if $(filter slow,$*),$(VIEW_DIR)/$(TOP).lef) \
-	    $(call route,flow/views.tcl,$(VIEW_DIR)/work/$*.log) \
-	    || { tail -n 20 $(VIEW_DIR)/work/$*.log; exit 1; }
+# Check each model against the flat design's port paths at its own corner before it is handed off
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_WORK)/%/model.lib scripts/check_timing_model.py scripts/view_record.py
+	@$(PYTHON) scripts/check_timing_model.py $< $(VIEW_WORK)/$*/ports.tsv --load $(VIEW_OUTPUT_LOAD) \
+	    --report $(VIEW_WORK)/$*/model_check.txt | tee $(VIEW_WORK)/$*/model_check.log
+	@grep -q "^timing model: pass" $(VIEW_WORK)/$*/model_check.log
+	@$(VIEW_RECORD) stamp $< $@ --layout $(VIEW_WORK)/layout.sha \
+	    --note "Timing model of $(TOP) at the $* corner ($(call view_tag,$*)), func mode" \
+	    --note "Setup and hold include the slice's 5% derates; clock-to-output leaves them to the top" \
+	    --note "$$(sed -n 's/.*, \([0-9]*\) with a macro as their register/\1/p' $(VIEW_WORK)/$*/model_check.log) of the checked port paths start or end at an SRAM macro." \
+	    --note "The macros have typical views only, so any figure through them at this corner is an estimate."
+
+# See the model check fail: the slow model against the fast corner's paths
+$(VIEW_WORK)/model_check_fault.log: $(VIEW_WORK)/slow/model.lib $(VIEW_WORK)/fast/model.lib scripts/check_timing_model.py
+	@echo "views: the model check must fail on the slow model against the fast corner's paths"
+	@if $(PYTHON) scripts/check_timing_model.py $< $(VIEW_WORK)/fast/ports.tsv --load $(VIEW_OUTPUT_LOAD) > $@; then \
+	    echo "views: the model check passed a wrong corner"; exit 1; fi
+	@grep "FAIL" $@
+
+# Parasitics of each corner
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_WORK)/layout.sha scripts/view_record.py
+	@$(VIEW_RECORD) stamp $(FINAL_ODB:.odb=.spef) $@ --layout $< \
+	    --note "Parasitics of $(TOP) for the $* corner" \
+	    --note "The kit has one set of extraction rules, so every corner carries this same extraction"
+
+# Constraints of each mode, resolved against the layout's clock arrivals at the slow corner
+$(VIEW_WORK)/%.sdc: $(VIEW_WORK)/layout.sha constraints/%.sdc flow/views.tcl
+	@echo "views: $* constraints, router log in $(VIEW_WORK)/$*_sdc.log"
+	@VIEW_JOB=constraints VIEW_LIBS='$(call view_libs,slow)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_ODB:.odb=.spef) \
+	    VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ \
+	    $(call route,flow/views.tcl,$(VIEW_WORK)/$*_sdc.log) \
+	    || { tail -n 20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_WORK)/%.sdc scripts/view_record.py
+	@$(VIEW_RECORD) stamp $< $@ --layout $(VIEW_WORK)/layout.sha \
+	    --note "Constraints of the $* mode (constraints/$*.sdc), with the port budgets counted from this layout's mean clock arrival"
+
+# Switching activity of the power-virus run on the routed netlist
+$(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif: $(VIEW_WORK)/layout.sha scripts/activity.py tools/activity.mk design.json \
+    $(wildcard tb/*.sv) $(ACTIVITY_MACROS)
+	@$(PYTHON) scripts/activity.py $(FINAL_ODB:.odb=.v) --design design.json --cell-models $(ACTIVITY_CELLS) \
+	    --macro-models $(ACTIVITY_MACROS) --test $(ACTIVITY_TEST) --seed $(ACTIVITY_SEED) --threads $(THREADS) \
+	    --memory-gb $(ACTIVITY_MEMORY_GB) --saif $(VIEW_WORK)/activity/$(ACTIVITY_TEST).saif \
+	    --work $(VIEW_WORK)/activity --json $(VIEW_WORK)/activity/activity.json
+	@$(VIEW_RECORD) stamp $(VIEW_WORK)/activity/$(ACTIVITY_TEST).saif $@ --layout $< \
+	    --note "Activity of +test=$(ACTIVITY_TEST) +seed=$(ACTIVITY_SEED) on the routed netlist of $(TOP), scope tl1_tb/dut"
+
+# Power at the typical corner with that activity, read through the views themselves
+$(VIEW_WORK)/power.rpt: $(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif $(VIEW_DIR)/$(TOP)_typical.spef flow/views.tcl
+	@echo "views: power, router log in $(VIEW_WORK)/power.log"
+	@VIEW_JOB=power VIEW_LIBS='$(call view_libs,typical)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(VIEW_DIR)/$(TOP)_typical.spef \
+	    VIEW_SDC=$(FUNC_SDC) VIEW_SAIF=$< VIEW_SAIF_SCOPE=tl1_tb/dut VIEW_OUT=$@ \
+	    $(call route,flow/views.tcl,$(VIEW_WORK)/power.log) \
+	    || { tail -n 20 $(VIEW_WORK)/power.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_power.rpt: $(VIEW_WORK)/power.rpt scripts/view_record.py
+	@$(VIEW_RECORD) stamp $< $@ --layout $(VIEW_WORK)/layout.sha \
+	    --note "Power of $(TOP) at the typical corner with the $(ACTIVITY_TEST) activity" \
+	    --note "Estimate: the SRAM macros' power comes from their typical-only abstract views" \
+	    --note "$$(tail -n 3 $(VIEW_WORK)/power.rpt.annotation | tr -s ' \n' ' ')"
+
+# IR report
+$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png) &: $(VIEW_WORK)/layout.sha \
+    scripts/ir_hotspots.py scripts/layout_maps.py
+	@test $(VIEW_IR_RUN)/ir -nt $(FINAL_ODB) || { echo "views: $(VIEW_IR_RUN) is older than the layout"; exit 1; }
+	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --out $(VIEW_DIR)/$(TOP)_ir.rst
+	@$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_maps.py drop $(VIEW_IR_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --png '$(VIEW_DIR)/$(TOP)_drop_{net}.png'
+
+# List every view with its hash, once the layout is seen unchanged
+$(VIEW_DIR)/$(TOP).manifest: $(VIEW_FILES) $(VIEW_WORK)/model_check_fault.log scripts/view_record.py
+	@$(VIEW_RECORD) manifest $@ $(VIEW_FILES) --layout $(VIEW_WORK)/layout.sha \
+	    $(if $(VIEW_IR),--note "IR report from $(VIEW_IR_RUN)",--note "IR report not built: no sign-off run in $(VIEW_IR_RUN)")
+	@$(if $(VIEW_IR),,echo "views: IR report left out, no sign-off run in $(VIEW_IR_RUN)")
