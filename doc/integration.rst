@@ -1,0 +1,530 @@
+=====================
+Dolly-TL1 integration
+=====================
+
+``tl1_slice`` is the texture L1 cache slice of the GPU, one per shader
+multiprocessor, so you place 96 copies. Each is a hardened flat block on
+ASAP7 with its own clock trees, scan chains and power grid up to M9. The GPU's
+power bumps land directly on the slice's M9 straps. This guide gives what you
+need to place, connect, clock, test and power the slice. The ports and their
+protocols are specified in the Dolly-TL1 interface, and the design behind
+them in the Dolly-TL1 plan.
+
+The slice is not yet signed off. Figures in this guide name the run they come
+from. *Views* is the set of hand-off views built from layout ``ccfeeb1b``
+(``TLB_ENTRIES`` = 8, 20 scan chains, the grid before the redesign below),
+which is not a recorded sign-off run. Cells marked *final run* are to be
+filled from the final sign-off run, and every figure is refreshed from that
+run before tape-out.
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/views/``. Each text view starts
+with a header that names the commit it was built from and the fingerprint of
+the layout, and ``tl1_slice.manifest`` lists every view with its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``tl1_slice.gds``
+     - merged layout. The SRAM macros are empty cells, because the kit's
+       memories have abstracts only.
+   * - ``tl1_slice.lef``
+     - abstract: size, signal pins on their edges, M1 to M8 blocked over the
+       whole block, and the M9 straps as ``VDD`` and ``VSS`` pins
+   * - ``tl1_slice_pins.csv``
+     - every pin with its edge, layer and position
+   * - ``tl1_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of each corner (SS, TT and FF), written with that corner
+       alone and from constraints without driving cells
+   * - ``tl1_slice.v``
+     - routed netlist, fill and decap cells left out
+   * - ``tl1_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed netlist. The kit has one set of extraction
+       rules, so the three files carry the same extraction.
+   * - ``tl1_slice_func.sdc``, ``tl1_slice_shift.sdc``
+     - constraints of each mode, with the port budgets resolved against the
+       layout's mean clock arrival
+   * - ``tl1_slice_power_virus.saif``
+     - switching activity of the bench run ``+test=power_virus`` on the
+       routed netlist, under the scope ``tl1_tb/dut``
+   * - ``tl1_slice_power.rpt``
+     - power at the typical corner with that activity (an estimate, section
+       Power and IR drop)
+   * - ``tl1_slice_ir.rst``, ``tl1_slice_ir.csv``,
+       ``tl1_slice_drop_vdd.png``, ``tl1_slice_drop_vss.png``
+     - IR hot spots of each rail and the drop maps, from a sign-off run of the
+       power and IR checks that is newer than the layout. While there is no
+       such run, they are left out and the manifest says so.
+
+Before a timing model is handed off, it is compared with the routed design's
+own port paths at the same corner. In *views* every one of the 5,964 setup,
+hold and clock-to-output figures of 1,491 ports agreed within 0.62 ps, and the
+check fails, as it must, when the slow model is compared with the fast
+corner's paths.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - die (the abstract's size)
+     - 184.032 x 257.04 um
+   * - core
+     - 179.712 x 252.72 um at an offset of 2.16 um
+   * - signal layers inside the slice
+     - M1 to M7
+   * - power layers
+     - M8 (east-west straps) and M9 (north-south straps)
+   * - pins
+     - 1,542 signal pins, 0.024 um wide and 0.084 um deep, on M4 (east and
+       west edges) and M5 (north and south edges)
+
+Route nothing of your own over the slice. The abstract blocks M1 to M8, and
+M9 carries the slice's supply straps, which the bumps contact.
+
+.. list-table:: Pin map in *views* (positions along the edge, from the south-west corner)
+   :header-rows: 1
+   :widths: 24 12 10 10 44
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``req_``
+     - west
+     - M4
+     - 64
+     - y 88.5 to 168.5, beside the tag macro
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_mask``, ``rsp_error``
+     - east
+     - M4
+     - 7
+     - y 127.5 to 129.5
+   * - ``rsp_data``
+     - east
+     - M4
+     - 1,024
+     - y 1.0 to 256.0, in sector order from the south end
+   * - ``mmu_``
+     - north
+     - M5
+     - 69
+     - x 4.1 to 40.9
+   * - ``l2_``
+     - north
+     - M5
+     - 333
+     - x 41.9 to 165.9, ``l2_fill_data`` over x 59.3 to 165.6
+   * - ``l2_clk``, ``l2_rst_n``
+     - north
+     - M5
+     - 2
+     - x 92.0 and 93.0
+   * - ``scan_in[19:13]``, ``scan_out[19:13]``
+     - north
+     - M5
+     - 14
+     - x 77.0 to 107.0, on both sides of ``l2_clk``
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - south
+     - M5
+     - 3
+     - x 92.0, 91.0 and 93.0
+   * - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - south
+     - M5
+     - 26
+     - x 5.0 to 179.1, on both sides of ``core_clk``
+
+``tl1_slice_pins.csv`` gives each pin's exact place. A mirrored copy moves
+every pin and every bump landing with it, so check its bump phase as section
+Power bumps and the M9 grid describes.
+
+Power bumps and the M9 grid
+===========================
+
+The GPU's bumps sit on a 50 um checkerboard over the slice. Each column
+alternates VDD and VSS, and so does each row. The slice's grid is being
+redesigned. In the new grid, VDD and VSS straps 2 um wide interleave at a 6 um
+pair pitch on M9 (north-south) and on M8 (east-west) over the whole core. Each bump's pad
+contacts only the M9 straps of its own rail that lie under it, at points a few
+um apart, so the current enters each strap under the pad and not at one
+point. Because straps of both rails lie everywhere, a bump finds straps of its
+own rail under its pad wherever it falls. In the abstract every M9 strap is a
+``VDD`` or ``VSS`` pin, and your bump connection lands on those pins under
+each pad.
+
+.. list-table:: Bump centres in slice coordinates (um)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - y \\ x
+     - 17.016
+     - 67.016
+     - 117.016
+     - 167.016
+   * - 228.52
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 178.52
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 128.52
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 78.52
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 28.52
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+.. list-table:: Grid figures
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - strap width and pair pitch, M8 and M9
+     - 2 um, 6 um
+   * - number of M9 straps of each rail
+     - *final run*
+   * - bump pad size, and contact points on each strap under a pad
+     - *final run*
+   * - straps of each rail under one pad
+     - *final run*
+
+The drop is analysed with the bump array above, so place each slice where the
+GPU's checkerboard puts a VDD bump at slice position (17.016, 28.52). The
+slice is 184.032 um wide and 257.04 um tall, so copies that abut do not keep
+that phase, and a mirrored copy inverts it. Either place the copies on
+multiples of 100 um in x and y, or give each other placement its own IR run
+with the bumps where they fall.
+
+Clocks
+======
+
+``core_clk`` enters in the middle of the south edge and ``l2_clk`` in the
+middle of the north edge. They are asynchronous, and each has its own tree
+inside the slice. The tree's targets are 250 ps insertion and 50 ps skew,
+against caps of 350 ps and 80 ps that let you balance the slice with the
+address unit and the filter, which share ``core_clk``.
+
+.. list-table:: Clock trees in *views* (flow finish report, insertion from the clock pin)
+   :header-rows: 1
+   :widths: 22 12 17 17 16 16
+
+   * - Clock
+     - Corner
+     - Insertion, mean
+     - Min to max
+     - Skew
+     - Port registers from the mean
+   * - ``core_clk``
+     - SS
+     - 200.9 ps
+     - 190.3 to 218.0 ps
+     - 27.6 ps
+     - 7.7 ps
+   * - ``core_clk``
+     - FF
+     - 138.7 ps
+     - 131.9 to 150.0 ps
+     - 18.2 ps
+     - 5.3 ps
+   * - ``l2_clk``
+     - SS
+     - 226.0 ps
+     - 206.8 to 240.6 ps
+     - 33.8 ps
+     - 19.3 ps
+   * - ``l2_clk``
+     - FF
+     - 156.8 ps
+     - 140.0 to 168.9 ps
+     - 28.9 ps
+     - 16.8 ps
+
+The port budgets count from the mean clock arrival at the port registers. To
+keep them, clock the port registers of the address unit, the filter and the
+MMU at the slice's mean ``core_clk`` insertion, and those of L2 at its mean
+``l2_clk`` insertion. Any difference comes out of the external delay of
+that interface (section Port budgets). At SS the largest ``core_clk``
+insertion, 218 ps, leaves 132 ps to the 350 ps cap, and the skew leaves 52 ps
+to the 80 ps cap. For ``l2_clk`` the margins are 109 ps and 46 ps. The timing models
+carry the insertion as the clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs and count every port arc from the edge at the
+clock pin.
+
+Resets
+======
+
+``core_rst_n`` and ``l2_rst_n`` are active low and asynchronous at the pin.
+Each goes through a two-flop synchronizer into its own domain, which enters
+reset two or three rising edges of its clock after the pin falls and leaves
+it two or three edges after the pin rises. Hold a pin low for at least one
+full cycle of its domain's clock. You can drive the two resets independently,
+and in either order.
+
+.. list-table:: Control outputs during a reset of one domain alone
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Output
+     - ``core_rst_n`` low
+     - ``l2_rst_n`` low
+   * - ``req_ready``, ``rsp_valid``
+     - low
+     - not affected
+   * - ``mmu_link_up``
+     - low, and for 16 core cycles after
+     - not affected
+   * - ``mmu_req_valid``
+     - low
+     - not affected
+   * - ``l2_link_up``
+     - low within four ``l2_clk`` cycles of the core domain entering reset,
+       until 16 L2 cycles after the L2 side sees it end
+     - low, and for 16 L2 cycles after
+   * - ``l2_req_valid``, ``l2_fill_credit``, ``l2_inv_credit``
+     - low while ``l2_link_up`` is low
+     - low while ``l2_link_up`` is low
+
+A core reset drops every read not yet answered and both links. An L2 reset
+drops only the L2 link, and every miss already sent to L2 then retires with
+``rsp_error``. The Dolly-TL1 interface, section Resets, gives the whole
+behaviour. In the functional constraints each reset pin is bounded by a 500 ps
+maximum delay to its synchronizer, with no hold check. The timing models show
+the resets as plain setup arcs, which you can replace by the same bound.
+
+Port budgets
+============
+
+Every port is registered next to its pin. Each external delay below is
+counted from the mean clock arrival at the slice's port registers, with a
+``BUFx2_ASAP7_75t_L`` driving each input and 8 fF on each output.
+
+.. list-table:: Budgets and the slow model in *views*
+   :header-rows: 1
+   :widths: 14 10 12 12 12 14 14 12
+
+   * - Ports
+     - Clock
+     - External delay
+     - Budget inside
+     - Worst setup
+     - Worst hold
+     - Worst clock-to-output
+     - Used inside
+   * - ``req_``
+     - core
+     - 400 ps
+     - 540 ps
+     - 109 ps
+     - 86 ps
+     - 611 ps
+     - 440 ps
+   * - ``rsp_``
+     - core
+     - 450 ps
+     - 490 ps
+     - 130 ps
+     - 125 ps
+     - 580 ps
+     - 408 ps
+   * - ``mmu_``
+     - core
+     - 550 ps
+     - 390 ps
+     - 20 ps
+     - 78 ps
+     - 456 ps
+     - 278 ps
+   * - ``l2_``
+     - L2
+     - 420 ps
+     - 358 ps
+     - 29 ps
+     - 186 ps
+     - 390 ps
+     - 255 ps
+
+Setup and hold are the model's figures at an ideal clock edge and an ideal
+data edge at the pin. Clock-to-output is the late figure at 8 fF, counted from
+the edge at the clock pin. The last column is the larger of setup plus the
+mean insertion and clock-to-output with 5% derate less the mean insertion,
+against the budget inside the slice from the plan, section Timing budgets.
+
+The models carry the budgets as follows. A setup or hold arc already holds
+the slice's 5% on-chip variation, because a derate set at your level cannot
+be applied to a check correctly. A clock-to-output arc leaves it out, so the
+same ``set_timing_derate -early 0.95`` and ``-late 1.05`` that the slice's
+constraints use applies it at your level. Clock uncertainty and port delays
+are left out of all arcs. The
+scan ports, the resets and ``scan_en`` have the maximum delays and case
+analysis of the slice's constraints, which a timing model cannot hold. Time
+them from ``tl1_slice_func.sdc`` and ``tl1_slice_shift.sdc``, or flat with
+the netlist and the SPEF. No port path starts or ends at an SRAM macro, so no
+port figure rests on the macros' typical-only views. At SS and FF any other
+figure through a macro is an estimate.
+
+Scan
+====
+
+The slice has 20 scan chains. Each holds the flops of one clock, and its
+ports lie on the edge of that clock's pin.
+
+.. list-table:: Chains in *views*
+   :header-rows: 1
+   :widths: 11 13 28 10 24 14
+
+   * - Chains
+     - Clock
+     - Ports
+     - Edge
+     - Flops
+     - Polarity
+   * - 0 to 12
+     - ``core_clk``
+     - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - south
+     - 9,110, chains of 701 (0 to 9) and 700 (10 to 12)
+     - *final run*
+   * - 13 to 19
+     - ``l2_clk``
+     - ``scan_in[19:13]``, ``scan_out[19:13]``
+     - north
+     - 4,765, chains of 681 (13 to 17) and 680 (18 and 19)
+     - *final run*
+
+To shift, hold ``scan_en`` high and run both clocks at 100 MHz (10 ns). Drive
+each ``scan_in`` bit after a falling edge of the chain's own clock and sample
+``scan_out`` before the next rising edge. A chain of *N* flops returns a bit
+*N* rising edges after it goes in. The scan flops have only an inverted
+output, so a chain may return its pattern inverted, as the scan-shift check
+of the final run will list for each chain. Every clock gate is an ``ICG`` cell
+whose ``SE`` pin is driven by ``scan_en``, so every gated clock runs while you
+shift. Hold ``scan_en`` low in functional operation. The shift mode's port
+budgets are 3,000 ps on each side of a 10 ns cycle, counted like the
+functional ones.
+
+Power and IR drop
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - power at the power-virus workload, typical corner
+     - 124.6 mW
+     - sign-off power check on the layout of *views*: 90.0 mW in macros,
+       5.2 mW clock, 1.6 mW leakage
+   * - the same, before ``TLB_ENTRIES`` went to 8
+     - 124.8 mW
+     - run 05
+   * - power density
+     - 2.74 W/mm2
+     - over the 0.0454 mm2 core, from the first row
+   * - power of 96 slices at the power-virus workload
+     - 12.0 W
+     - the first row, times 96
+   * - static IR drop, VDD and VSS, at the power-virus power
+     - 25.9% and 24.3%, limit 2.4%
+     - sign-off IR check on the layout of *views*, on the grid being
+       replaced (open)
+   * - power and static IR drop on the new grid
+     - *final run*
+     -
+
+The power and IR figures of *views* come from a sign-off run of those two
+checks alone, and their hot spots and drop maps are in the IR report views.
+The macros' share is an estimate, because their views are typical-only
+abstracts. The activity file ``tl1_slice_power_virus.saif`` came from the
+bench run on the routed netlist in *views* (bank duty 0.994, 0.981 fill beats
+per L2 cycle, bench passed). 62,047 of the design's 72,706 nets toggled, and
+no net of the design stayed unknown after the first picosecond. With that
+file, ``tl1_slice_power.rpt`` gives 35.2 mW in the cells, against 34.6 mW at
+sign-off, and 38.0 mW in the macros, because it takes their power from their
+Liberty alone, while sign-off also counts the plan's figure for each macro.
+
+The static drop may be at most 3% on each rail at 1.25 times the power-virus
+power, which is 2.4% at the workload's own power. The slice is one level and
+the bumps land on its own M9, so the whole 3% belongs to the slice, measured
+from the bump contacts down to the cells. In a hierarchy the 3% is
+shared instead. Each level that the current crosses gets its own share, for
+example the package and bumps, a top grid above the blocks and each block's
+own grid, and the shares add up to 3%. Each level is then judged with ideal
+sources at the pins of the level above it. Should you put a top-level grid or
+redistribution layer between the bumps and the slice, give the slice a share
+and check it against its M9 pins.
+
+Open items
+==========
+
+These items were open after run 05 and the partial run 06, and stand in the
+sign-off list. Refresh them from the final run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Item
+     - State
+     - Effect on integration
+   * - IR drop
+     - 26.0% on VDD and 24.5% on VSS against 2.4% in run 05, and 25.9% and
+       24.3% on the layout of *views*, with one 1.6 um M9 strap a rail under
+       each bump column
+     - The grid is being replaced by the interleaved straps above. The M9
+       pins of the abstract, the bump contact pattern and the power figures
+       change with it.
+   * - DRC
+     - 64 markers of M6.W.2 at the M5-to-M8 via stacks of the grid
+     - They lie inside the slice and would show in your chip DRC. The new
+       grid changes the stacks.
+   * - placed instances
+     - 70,121 against about 48,000 in run 05. ``TLB_ENTRIES`` is now 8, and
+       the routed count at 8 entries is *final run*.
+     - Leakage and area of each copy, times 96. The outline is frozen and
+       does not change.
+   * - utilization
+     - 54.4% against 52% in run 05. It is now judged at placement, 52.5% at
+       8 entries.
+     - none, the outline is frozen
+   * - clock slew aim
+     - lowered from 60 to 50 ps. Run 06 passed clocks, slack, electrical,
+       routing and placement on it, and the other checks stand from run 05.
+     - The clock-tree figures above are refreshed with it.
+   * - mutants
+     - the sign-off command's mutant bench cannot be compiled on the build
+       machine, and the project's own mutant check stands in
+     - none
+   * - sign-off record
+     - the record of figures is not written yet
+     - none
+   * - IR report view
+     - no sign-off run of the power and IR checks on the layout of *views*
+     - You get the hot spots and drop maps with the final run.
