@@ -87,6 +87,7 @@ module tl1_retire
 
   // Poison per sector of every line
   logic [255:0][3:0] poison;
+  logic [255:0][3:0] poison_next;
 
   // Response stage
   logic       stage_valid;
@@ -230,15 +231,27 @@ module tl1_retire
   end
 
   // Update poison at retire
+  // Compare the index in each line rather than read poison through it. Verilator copied the
+  // indexed read of an indexed write into every word of the flattened design's C++.
+  for (genvar line = 0; line < 256; line++) begin : g_poison
+    logic error_here;
+    logic write_here;
+    logic lost_here;
+
+    assign error_here = fire_error && candidate_alloc && candidate_line == line;
+    assign write_here = !(fire_error && candidate_alloc) && fire_write && candidate_line == line;
+    assign lost_here = !(fire_error && candidate_alloc) && !fire_write && stage_lost && stage_alloc && stage_line == line;
+    assign poison_next[line] = error_here ? poison[line] | candidate_mask
+                             : write_here ? poison[line] & ~candidate_mask
+                             : lost_here ? poison[line] | stage_mask
+                             : poison[line];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       poison <= '0;
-    end else if (fire_error && candidate_alloc) begin
-      poison[candidate_line] <= candidate_poison | candidate_mask;
-    end else if (fire_write) begin
-      poison[candidate_line] <= candidate_poison & ~candidate_mask;
-    end else if (stage_lost && stage_alloc) begin
-      poison[stage_line] <= poison[stage_line] | stage_mask;
+    end else begin
+      poison <= poison_next;
     end
   end
 
