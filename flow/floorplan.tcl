@@ -78,64 +78,8 @@ set halo $::env(MACRO_HALO)
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -distance $::env(TAP_DISTANCE) -halo_width_x $halo -halo_width_y $halo
 
-# Supply nets
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# Rails and lower straps
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_PITCH) -offset 0.513
-
-# Read the bump array
-set bumps [open $::env(BUMPS_CSV)]
-set columns {}
-set rows {}
-foreach line [lrange [split [read $bumps] "\n"] 1 end] {
-    if {$line eq ""} continue
-    lassign [split $line ","] name net x y
-    lappend columns $x
-    lappend rows $y
-}
-close $bumps
-set columns [lsort -real -unique $columns]
-set rows [lsort -real -unique $rows]
-set pitch $::env(BUMP_PITCH)
-
-# Upper straps under the bumps
-# Each bump column has a VDD and a VSS strap on M9 on either side of its centre, so that a bump of
-# either net lands on its own strap. M8 carries pairs at half the bump pitch to spread the current
-# across the M5 straps below. The offsets of pdngen count to a strap's centre.
-set width $::env(UPPER_STRAP_WIDTH)
-set spacing $::env(UPPER_STRAP_SPACING)
-set pair [expr {$width + $spacing}]
-set m9_offset [expr {[lindex $columns 0] - $margin - $pair / 2}]
-set m8_pitch [expr {$pitch / 2.0}]
-set m8_offset [expr {[lindex $rows 0] - $margin - $pair / 2}]
-if {$m9_offset < $width || $m8_offset < $width} {
-    error "floorplan: the first bump column or row lies too close to the core edge for its straps"
-}
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $m8_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $m9_offset -starts_with POWER
-
-# Connect the layers
-# Vias from M5 up to M8 stand at 78 nm and between M8 and M9 at 114 nm, because the stock via
-# arrays break the V6, V7 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# Macro supply pins on M4 join the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells [list {*}$::env(MACROS)] -halo [list $halo $halo $halo $halo] \
-    -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M5}
-pdngen
+# Power grid
+source $::env(POWER_GRID_TCL)
 
 # Swap the flops for scan flops
 source $::env(SCAN_SWAP_TCL)

@@ -33,12 +33,17 @@ TAP_DISTANCE = 25
 SCAN_CORE_CHAINS = 13
 
 # Power grid: strap pitches in um, and the bump array
-M5_PITCH            = 5.4
-M6_PITCH            = 5.4
-BUMP_PITCH          = 50
-UPPER_STRAP_WIDTH   = 1.6
-UPPER_STRAP_SPACING = 2.4
-BUMPS_CSV           = flow/bumps.csv
+M5_PITCH          = 5.4
+M5_STRAP_WIDTH    = 0.216
+TOP_STRAP_WIDTH   = 2.0
+TOP_STRAP_SPACING = 1.0
+STACK_ROWS        = 8
+MACRO_M5_PITCH    = 2.16
+BUMP_PITCH        = 50
+PAD_SIZE          = 20
+SOURCE_STEP       = 2.0
+BUMPS_CSV         = flow/bumps.csv
+POWER_SOURCES     = signoff/power_sources.toml
 
 # Placement
 PLACE_DENSITY   = 0.62
@@ -91,9 +96,8 @@ STAMP_DIR     = $(FLOW_DIR)/stamps
 WORK_DIR      = $(FLOW_DIR)/work
 
 DIE_SIZE   = $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{ printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$3 }')
-STRAP_PAIR = $(shell echo "$(UPPER_STRAP_WIDTH) $(UPPER_STRAP_SPACING)" | awk '{ print $$1 + $$2 }')
 
-.PHONY: synth floorplan place cts route final views signoff bumps floorplan-check FORCE
+.PHONY: synth floorplan place cts route final views signoff bumps power-sources floorplan-check FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -127,23 +131,25 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	@grep -h "FLOW-040" $(LOG_DIR)/1_synth.log
 	@$(PYTHON) flow/outline.py $(REPORT_DIR)/synth --core $(CORE_WIDTH) $(CORE_HEIGHT) | tee $(REPORT_DIR)/synth/outline.txt
 
-# Bump list, a generated file that is kept with the flow
+# Bump list and the supplies' feed points under the pads, generated files that are kept with the flow
 bumps:
 	@mkdir -p $(WORK_DIR)
-	$(PYTHON) flow/bumps.py $(BUMPS_CSV) --die $(DIE_SIZE) --pitch $(BUMP_PITCH) --strap-pair $(STRAP_PAIR) \
-	    --sources $(WORK_DIR)/power_sources.toml
+	$(PYTHON) flow/bumps.py $(BUMPS_CSV) --die $(DIE_SIZE) --pitch $(BUMP_PITCH)
+
+power-sources: $(FLOORPLAN_ODB)
+	cp $(WORK_DIR)/power_sources.toml $(POWER_SOURCES)
 
 # Floorplan, pins, taps, power grid and scan flops
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(EAST_STRIP) \
-    $(NORTH_STRIP) $(PROBE_STRIP) $(MISS_CHANNEL) $(TAP_DISTANCE) $(SCAN_CORE_CHAINS) $(M5_PITCH) $(M6_PITCH) $(BUMP_PITCH) \
-    $(UPPER_STRAP_WIDTH) $(UPPER_STRAP_SPACING) $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
+    $(NORTH_STRIP) $(PROBE_STRIP) $(MISS_CHANNEL) $(TAP_DISTANCE) $(SCAN_CORE_CHAINS) $(M5_PITCH) $(M5_STRAP_WIDTH) $(BUMP_PITCH) \
+    $(TOP_STRAP_WIDTH) $(TOP_STRAP_SPACING) $(STACK_ROWS) $(MACRO_M5_PITCH) $(PAD_SIZE) $(SOURCE_STEP) $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/scan_swap.tcl \
+	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/floorplan.py flow/pins.py flow/scan_swap.tcl \
 	    flow/bumps.py $(BUMPS_CSV) $(FUNC_SDC),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
-	@$(PYTHON) flow/bumps.py $(WORK_DIR)/bumps.csv --die $(DIE_SIZE) --pitch $(BUMP_PITCH) --strap-pair $(STRAP_PAIR) > /dev/null
+	@$(PYTHON) flow/bumps.py $(WORK_DIR)/bumps.csv --die $(DIE_SIZE) --pitch $(BUMP_PITCH) > /dev/null
 	@cmp -s $(WORK_DIR)/bumps.csv $(BUMPS_CSV) || { echo "floorplan: $(BUMPS_CSV) does not fit the outline, run make bumps"; exit 1; }
 	@$(PYTHON) flow/floorplan.py $(SYNTH_NETLIST) $(WORK_DIR)/macro_sites.tcl $(WORK_DIR)/pins.tcl \
 	    --core $(CORE_WIDTH) $(CORE_HEIGHT) --margin $(CORE_MARGIN) --halo $(MACRO_HALO) \
@@ -152,8 +158,8 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
 	@echo "floorplan: router log in $(LOG_DIR)/2_floorplan.log"
 	@NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PLAN_TCL=$(WORK_DIR)/macro_sites.tcl PINS_TCL=$(WORK_DIR)/pins.tcl \
 	    CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) \
-	    TAP_DISTANCE=$(TAP_DISTANCE) M5_PITCH=$(M5_PITCH) M6_PITCH=$(M6_PITCH) BUMPS_CSV=$(BUMPS_CSV) \
-	    BUMP_PITCH=$(BUMP_PITCH) UPPER_STRAP_WIDTH=$(UPPER_STRAP_WIDTH) UPPER_STRAP_SPACING=$(UPPER_STRAP_SPACING) \
+	    TAP_DISTANCE=$(TAP_DISTANCE) M5_PITCH=$(M5_PITCH) M5_STRAP_WIDTH=$(M5_STRAP_WIDTH) BUMPS_CSV=$(BUMPS_CSV) POWER_GRID_TCL=flow/power_grid.tcl \
+	    BUMP_PITCH=$(BUMP_PITCH) TOP_STRAP_WIDTH=$(TOP_STRAP_WIDTH) TOP_STRAP_SPACING=$(TOP_STRAP_SPACING) STACK_ROWS=$(STACK_ROWS) MACRO_M5_PITCH=$(MACRO_M5_PITCH) PAD_SIZE=$(PAD_SIZE) SOURCE_STEP=$(SOURCE_STEP) POWER_SOURCES=$(WORK_DIR)/power_sources.toml \
 	    SCAN_SWAP_TCL=flow/scan_swap.tcl STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/floorplan.tcl,$(LOG_DIR)/2_floorplan.log) \
 	    || { tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1; }
@@ -165,6 +171,8 @@ $(STAMP_DIR)/place.sha: FORCE | $(FLOORPLAN_ODB)
 	$(call stamp,$@,$(STAMP_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC),$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(STAMP_DIR)/place.sha
+	@cmp -s $(WORK_DIR)/power_sources.toml $(POWER_SOURCES) \
+	    || { echo "place: $(POWER_SOURCES) does not match the power grid, run make power-sources"; exit 1; }
 	@echo "place: router log in $(LOG_DIR)/3_place.log"
 	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FUNC_SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \

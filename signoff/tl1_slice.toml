@@ -1,6 +1,7 @@
 # Sign-off configuration of the slice, as built by the flow in flow/
 
-include = "signoff/tl1_slice.limits.toml"
+# The supplies' feed points under the bump pads are written by the floorplan stage
+include = ["signoff/tl1_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -27,32 +28,6 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # Power feed: the VDD and VSS bumps of the 50 um checkerboard, each on its own M9 strap
-[power]
-sources.VDD = [
-    ["M9", 15.016, 28.520],
-    ["M9", 115.016, 28.520],
-    ["M9", 65.016, 78.520],
-    ["M9", 165.016, 78.520],
-    ["M9", 15.016, 128.520],
-    ["M9", 115.016, 128.520],
-    ["M9", 65.016, 178.520],
-    ["M9", 165.016, 178.520],
-    ["M9", 15.016, 228.520],
-    ["M9", 115.016, 228.520],
-]
-sources.VSS = [
-    ["M9", 69.016, 28.520],
-    ["M9", 169.016, 28.520],
-    ["M9", 19.016, 78.520],
-    ["M9", 119.016, 78.520],
-    ["M9", 69.016, 128.520],
-    ["M9", 169.016, 128.520],
-    ["M9", 19.016, 178.520],
-    ["M9", 119.016, 178.520],
-    ["M9", 69.016, 228.520],
-    ["M9", 169.016, 228.520],
-]
-
 # Modes
 [[mode]]
 name = "func"
