@@ -19,3 +19,20 @@ ir-hotspots:
 # Drop over the die, with the macros by role and the hot spots numbered
 ir-maps:
 	@$(MAP_PYTHON) scripts/layout_maps.py drop $(IR_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) --png '$(IR_MAP_PNG)'
+
+# Share of each group of grid layers in the worst drop of each rail
+# The routed layout is solved again with the run's instance powers and the macros' stated power,
+# once whole and once with each group nearly ideal.
+IR_LAYERS_DIR = $(IR_DIR)/layers
+IR_MACRO_MW   = $(shell $(PYTHON) -c "import tomllib; limits = tomllib.load(open('$(IR_LIMITS)', 'rb')); \
+    print(' '.join(f'{name} {mw}' for name, mw in limits['power']['macro_mw'].items()))")
+
+.PHONY: ir-layers
+ir-layers: $(FINAL_ODB)
+	@mkdir -p $(IR_LAYERS_DIR)
+	@test -f $(IR_RUN)/power/instances.tsv || { echo "ir-layers: no instance powers in $(IR_RUN)"; exit 1; }
+	@IR_ODB=$(FINAL_ODB) IR_POWERS=$(IR_RUN)/power/instances.tsv IR_SOURCES=$(POWER_SOURCES) \
+	    IR_MACRO_MW='$(IR_MACRO_MW)' IR_SUPPLY=0.7 IR_SOURCE_SIZE=$(SOURCE_STEP) IR_ABLATE=1 \
+	    IR_WORK=$(IR_LAYERS_DIR) IR_TABLE=$(IR_LAYERS_DIR)/$(TOP)_layers.csv \
+	    TYPICAL_LIBS='$(call cell_libs,TT,$(VT_FLAVOURS)) $(MACRO_LIBS)' \
+	    $(call route,scripts/ir_layers.tcl,$(IR_LAYERS_DIR)/ir_layers.log)
