@@ -240,11 +240,15 @@ $(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
 
 # Sign-off from a clean build
 # The layout is rebuilt up to the GDS. The sign-off command then judges it whole, and the project's
-# own checks run even where it fails, so that one call gives every open item.
+# own checks and the hand-off views follow even where it fails, so that one call gives every open
+# item. SIGNOFF_FLAGS passes options such as --record.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || status=1; \
 	exit $$status
 
 # Floorplan and scan targets of the placed design
