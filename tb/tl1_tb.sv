@@ -759,18 +759,24 @@ module tl1_tb;
       if (scoreboard.ready_low_in_reset == prior) fail("core_reset: no request was presented during the reset");
     end
 
-    // the line probed last before a reset misses after it, with one new L2 request
-    note("core_reset: the last line probed before the reset misses after it");
-    last_va = make_va(32'h160, 2, 33);
-    last_pa = make_pline('h6000 + 'h60 * 5, 2, 33);
-    rd(1, last_va);
-    settle("core_reset last line");
-    core_reset_pulse(2);
-    wait_links("core_reset last line");
-    base = req_count(last_pa);
-    rd(1, last_va);
-    settle("core_reset last line again");
-    expect_requests(last_pa, base, 1, "core_reset: last line probed before the reset");
+    // The only line read between two resets misses after the second, with one new L2 request
+    for (int len = 2; len <= 4; len += 2) begin
+      note($sformatf("core_reset: the only line read between two resets misses after a pulse of %0d", len));
+      last_va = make_va(32'h160, 2, 33);
+      last_pa = make_pline('h6000 + 'h60 * 5, 2, 33);
+      core_reset_pulse(2);
+      cycles(8);
+      wait_links("core_reset last line");
+      rd(1, last_va);
+      settle("core_reset last line");
+      core_reset_pulse(len);
+      cycles(8);
+      wait_links("core_reset last line");
+      base = req_count(last_pa);
+      rd(1, last_va);
+      settle("core_reset last line again");
+      expect_requests(last_pa, base, 1, "core_reset: only line read between two resets");
+    end
 
     // miss every page in the translation cache with credits returned late
     mmu_credit_min = 30;
@@ -878,6 +884,22 @@ module tl1_tb;
     check_no_dups("l2_reset");
   endtask
 
+  // Line number 4 * set + way of the checkerboard. Lines are read in order after a flush, so each
+  // takes the lowest free way of its set, and their distinct VA[14:13] keep every reverse-map
+  // entry apart.
+  function automatic logic [7:0] checker_asid(int line);
+    int set = line / 4;
+    return ($countones(set) + line % 4) % 2 ? 13 : 12;
+  endfunction
+
+  function automatic logic [47:0] checker_va(int line);
+    return make_va(checker_asid(line) == 12 ? 32'h120 : 32'h130, line % 4, line / 4);
+  endfunction
+
+  function automatic pline_t checker_pa(int line);
+    return make_pline(checker_asid(line) == 12 ? 'h8100 : 'h8200, line % 4, line / 4);
+  endfunction
+
   // flushes and allocation enable in mid-traffic
   task automatic test_flush();
     logic [47:0] a_lines[$];
@@ -897,6 +919,8 @@ module tl1_tb;
     int unsigned v_new;
     pline_t      x_pa;
     pline_t      y_pa;
+    int          ppn;
+    int          prior_c[$];
 
     watchdog_ns = 80000.0;
     mmu_map(3, 32'h30, 'h8000);
@@ -999,6 +1023,44 @@ module tl1_tb;
     settle("flush refill");
     expect_requests(y_pa, 0, 1, "flush: next miss after the per-ASID flush");
     expect_requests(make_pline('h8050, 1, 3), 0, 1, "flush: re-read after the per-ASID flush");
+
+    // After a flush the translations of TLB_ENTRIES pages all stay cached. The second round
+    // maps each page to the complement of its first PPN.
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("flush: %0d pages in the emptied translation cache, round %0d", TLB_ENTRIES, round));
+      cfg(OP_FLUSH);
+      for (int k = 0; k < TLB_ENTRIES; k++) begin
+        ppn = 'h5a3c00 + k * 'h10203;
+        mmu_map(14, 32'h140 + k, round ? ~ppn & 'hffffff : ppn);
+      end
+      base = mmu_requests;
+      for (int k = 0; k < TLB_ENTRIES; k++) rd(14, make_va(32'h140 + k, 0, 16 + k));
+      settle("flush translations");
+      if (mmu_requests - base != TLB_ENTRIES)
+        fail($sformatf("flush: %0d MMU requests for %0d new pages", mmu_requests - base, TLB_ENTRIES));
+      base = mmu_requests;
+      for (int k = 0; k < TLB_ENTRIES; k++) rd(14, make_va(32'h140 + k, 1, 32 + k));
+      settle("flush cached translations");
+      if (mmu_requests != base)
+        fail($sformatf("flush: %0d MMU requests for pages whose translations are cached", mmu_requests - base));
+    end
+
+    // Fill every way of every set with two ASIDs in a checkerboard of set parity and way, so that
+    // a set whose number differs in one bit holds the other ASID in the same way
+    note("flush: per-ASID flush of every way of every set");
+    cfg(OP_FLUSH);
+    mmu_map(12, 32'h120, 'h8100);
+    mmu_map(13, 32'h130, 'h8200);
+    for (int line = 0; line < 256; line++) rd(checker_asid(line), checker_va(line));
+    settle("flush checkerboard warm-up");
+    prior_c.delete();
+    for (int line = 0; line < 256; line++) prior_c.push_back(req_count(checker_pa(line)));
+    cfg(OP_FLUSH_ASID, 0, 12);
+    for (int line = 0; line < 256; line++) rd(checker_asid(line), checker_va(line));
+    settle("flush checkerboard");
+    for (int line = 0; line < 256; line++)
+      expect_requests(checker_pa(line), prior_c[line], checker_asid(line) == 12,
+                      $sformatf("flush: set %0d way %0d after the flush of ASID 12", line / 4, line % 4));
     check_no_dups("flush");
   endtask
 
@@ -1020,6 +1082,7 @@ module tl1_tb;
     pline_t      x_pa;
     pline_t      y_pa;
     pline_t      e_pa;
+    int          prior[$];
 
     watchdog_ns = 120000.0;
     for (int k = 0; k < 4; k++) mmu_map(6, 32'h60 + k, 'h9000 + k * 16);
@@ -1173,6 +1236,36 @@ module tl1_tb;
     invalidate(make_pline('h9300, 0, 7), "inv_race late miss");
     rd(6, make_va(32'h67, 0, 7));
     settle("inv_race late miss re-read");
+
+    // Fill sector 0 of a line in every way of every set, in order after a flush, so that line
+    // 4 * set + way takes that way. Each line then misses on sector 1 once and afterwards hits, and
+    // misses again after its invalidation.
+    note("inv_race: sector misses and invalidations in every way of every set");
+    cfg(OP_FLUSH);
+    mmu_map(6, 32'h68, 'h9400);
+    for (int line = 0; line < 256; line++) rd(6, make_va(32'h68, line % 4, line / 4), 4'b0001);
+    settle("inv_race every line");
+    prior.delete();
+    for (int line = 0; line < 256; line++) prior.push_back(req_count(make_pline('h9400, line % 4, line / 4)));
+    for (int line = 0; line < 256; line++) rd(6, make_va(32'h68, line % 4, line / 4), 4'b0010);
+    settle("inv_race every line sector miss");
+    for (int line = 0; line < 256; line++) rd(6, make_va(32'h68, line % 4, line / 4), 4'b0011);
+    settle("inv_race every line hit");
+    for (int line = 0; line < 256; line++)
+      expect_requests(make_pline('h9400, line % 4, line / 4), prior[line], 1,
+                      $sformatf("inv_race: sector miss and hit in set %0d way %0d", line / 4, line % 4));
+    prior.delete();
+    for (int line = 0; line < 256; line++) begin
+      p = make_pline('h9400, line % 4, line / 4);
+      prior.push_back(req_count(p));
+      void'(l2_change(p));
+    end
+    settle("inv_race every line invalidation");
+    for (int line = 0; line < 256; line++) rd(6, make_va(32'h68, line % 4, line / 4), 4'b0011);
+    settle("inv_race every line re-read");
+    for (int line = 0; line < 256; line++)
+      expect_requests(make_pline('h9400, line % 4, line / 4), prior[line], 1,
+                      $sformatf("inv_race: line in set %0d way %0d after its invalidation", line / 4, line % 4));
     check_no_dups("inv_race");
   endtask
 
@@ -1250,6 +1343,13 @@ module tl1_tb;
     check_no_dups("faults");
   endtask
 
+  // Odd pages take the complement, so that every physical address bit is seen high and low in the
+  // responses that wait in the response buffer
+  function automatic int backpressure_ppn(int k);
+    int ppn = 'hb000 + k * 4;
+    return (k % 2 == 1) ? ~ppn & 'hffffff : ppn;
+  endfunction
+
   // back-pressure on every port
   task automatic test_backpressure();
     int     max_q;
@@ -1258,7 +1358,7 @@ module tl1_tb;
     int     base;
 
     watchdog_ns = 120000.0;
-    for (int k = 0; k < 8; k++) mmu_map(9, 32'h90 + k, 'hb000 + k * 4);
+    for (int k = 0; k < 8; k++) mmu_map(9, 32'h90 + k, backpressure_ppn(k));
 
     // hold the response port low far longer than the queues
     note("backpressure: response port held low");
@@ -1312,9 +1412,9 @@ module tl1_tb;
     rd(9, make_va(32'h95, 0, 6));
     rd(9, make_va(32'h95, 1, 6));
     settle("backpressure bypass warm-up");
-    invalidate(make_pline('hb000 + 20, 0, 5), "backpressure bypass");
+    invalidate(make_pline(backpressure_ppn(5), 0, 5), "backpressure bypass");
     settle("backpressure bypass warm-up");
-    a_pa = make_pline('hb000 + 24, 4, 5);
+    a_pa = make_pline(backpressure_ppn(6), 4, 5);
     base = req_count(a_pa);
     rd_expect(800, 9, make_va(32'h96, 4, 5), 4'hf, 0, 1);
     rd(9, make_va(32'h96, 4, 6));
@@ -1322,6 +1422,20 @@ module tl1_tb;
     settle("backpressure bypass");
     expect_requests(a_pa, base, 1, "backpressure: repeat of a line behind two misses");
     check_no_dups("backpressure");
+  endtask
+
+  // let the miss's fill cross behind the held responses, then drop the L2 link under it
+  task automatic drop_under_fill(pline_t p, int base, int serves);
+    wait_req(p, base + 1, "stalled_drop");
+    while (l2_serves == serves || l2_fill_active) @(posedge l2_clk);
+    cycles(30);
+    if (rsp_valid !== 1'b1 || rsp_ready !== 1'b0) fail("stalled_drop: the response port was not held");
+    l2_reset_pulse(2);
+    wait_link_drop("stalled_drop");
+    wait_links("stalled_drop");
+    cycles(10);
+    sink_mode = 0;
+    drain("stalled_drop");
   endtask
 
   // fill waiting behind held responses when the L2 link drops
@@ -1333,8 +1447,12 @@ module tl1_tb;
     int          id;
     int          n;
     bit          held;
+    int          set;
+    int          way;
+    logic [3:0]  mask;
+    logic [47:0] near[2];
 
-    watchdog_ns = 40000.0;
+    watchdog_ns = 150000.0;
     for (int k = 0; k < 4; k++) mmu_map(10, 32'ha0 + k, 'hc000 + k * 4);
     for (int k = 0; k < 4; k++) ahead[k] = make_va(32'ha0, 1, 20 + k);
 
@@ -1360,23 +1478,45 @@ module tl1_tb;
       rd_expect(id + 1, 10, va, 4'b0111, held, !held, -1, held ? 0 : id);
       rd_expect(id + 2, 10, va, 4'b0010, held, !held);
       rd_expect(id + 3, 10, ahead[0], 4'hf, 0, k > 0);
-
-      // let the fill cross, then drop the link under it
-      wait_req(p, base + 1, "stalled_drop");
-      while (l2_serves == n || l2_fill_active) @(posedge l2_clk);
-      cycles(30);
-      if (rsp_valid !== 1'b1 || rsp_ready !== 1'b0) fail("stalled_drop: the response port was not held");
-      l2_reset_pulse(2);
-      wait_link_drop("stalled_drop");
-      wait_links("stalled_drop");
-      cycles(10);
-      sink_mode = 0;
-      drain("stalled_drop");
+      drop_under_fill(p, base, n);
 
       // the line left the cache with the drop
       rd_expect(id + 7, 10, va, 4'b0111, 0, 1);
       settle("stalled_drop re-read");
       expect_requests(p, base, 2, "stalled_drop: line read after the drop");
+    end
+
+    // Lose a fill in every way of every set. The drop empties the cache, so the lower ways of the
+    // set are filled before the miss and again before the line is read once more into the same way.
+    // That fill must clear the poison for the hit behind it.
+    note("stalled_drop: a lost fill in every way of every set");
+    mmu_map(10, 32'ha4, 'hc100);
+    for (int line = 0; line < 256; line++) begin
+      set  = line / 4;
+      way  = line % 4;
+      va   = make_va(32'ha4, way, set);
+      p    = make_pline('hc100, way, set);
+      mask = 4'(line % 15 + 1);
+      for (int i = 0; i < 2; i++) near[i] = make_va(32'ha0, 1 + i, (set + 32) % 64);
+      foreach (near[i]) rd(10, near[i]);
+      for (int w = 0; w < way; w++) rd(10, make_va(32'ha4, w, set));
+      settle("stalled_drop every line warm-up");
+
+      sink_mode = 3;
+      cycles(2);
+      base = req_count(p);
+      n    = l2_serves;
+      foreach (near[i]) rd_expect(0, 10, near[i], 4'hf, 0, 1);
+      rd_expect(0, 10, va, mask, 1);
+      rd_expect(0, 10, va, mask, 1);
+      rd_expect(0, 10, near[0], 4'hf, 0, 1);
+      drop_under_fill(p, base, n);
+
+      for (int w = 0; w < way; w++) rd(10, make_va(32'ha4, w, set));
+      rd_expect(0, 10, va, mask, 0, 1);
+      rd_expect(0, 10, va, mask, 0, 1);
+      settle("stalled_drop every line re-read");
+      expect_requests(p, base, 2, $sformatf("stalled_drop: line in set %0d way %0d", set, way));
     end
     check_no_dups("stalled_drop");
   endtask

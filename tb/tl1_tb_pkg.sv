@@ -4,6 +4,7 @@
 package tl1_tb_pkg;
 
   // slice constants
+  localparam int TLB_ENTRIES    = 8;
   localparam int MMU_CREDITS    = 2;
   localparam int L2_REQ_CREDITS = 4;
   localparam int FILL_DEPTH     = 4;
