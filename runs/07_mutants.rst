@@ -217,3 +217,188 @@ Open points
 - The own check needs every mutated expression to close on its own line
   group. An ``if`` condition that spans lines would stop it with an error.
   None is in the RTL.
+
+The rewrite in the RTL
+======================
+
+The per-line poison update of section Rewrite of the poison update went into
+the RTL with commit 3cd0246, and the bench was extended with commit 4848135.
+Yosys proves the new ``tl1_retire`` equal to the one before it with the same
+script: 7,208 equivalence cells proven and none unproven, in 46 s. The copy
+whose lost-fill update ORs ``candidate_mask`` again leaves 1,024 unproven,
+and the script stops with an error. The command's lock, design and bench
+checks pass with all 12 runs.
+
+The command's mutant check
+--------------------------
+
+``signoff run signoff/tl1_slice.toml --only mutants -j 4`` now runs on the
+tree itself, under ``ulimit -v 16000000``. On the bench of commit c3e9cfa it
+had the same eight survivors as the trial on a copy:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 466 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Each survivor sits in the logic of one cache line, one translation-cache
+entry or one bit of the response skid entry, which no run reached. The bench already has the 12 runs
+that the command allows, so each answer is a sweep added to an existing run,
+and its expected results come from the specification. Line *n* below is way
+*n* mod 4 of set *n* / 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Test that catches it
+   * - 2
+     - ``tl1_tlb.sv`` 91, bit 21 of one entry's term of the hit PPN stuck
+       at 0
+     - ``flush``: after a ``FLUSH_ALL``, eight pages fill the translation
+       cache and a second line of each page is read. Each page's PPN has
+       high and low bits in the first round and their complement in the
+       second. No earlier PPN in the bench set a bit above bit 15.
+   * - 26
+     - ``tl1_tlb.sv`` 100, bit 0 of the free-entry index of one entry stuck
+       at 0
+     - the same test: the second line of each page must send no MMU
+       request, because eight translations fit after a flush (the plan,
+       section Miss path)
+   * - 22
+     - ``tl1_tag_probe.sv`` 493, the ASID walk of set 37, way 3, compares
+       against set 39
+     - ``flush``: a per-ASID flush over every way of every set, with the two
+       ASIDs in a checkerboard of set parity and way, so that two sets whose
+       numbers differ in one bit hold different ASIDs in the same way
+   * - 21
+     - ``tl1_tag_probe.sv`` 160, the sector-fill condition of line 29
+       inverted
+     - ``inv_race``: sector 0 of a line in every way of every set, then a
+       sector-1 miss on each line, which must send exactly one L2 request,
+       and a hit
+   * - 28
+     - ``tl1_tag_probe.sv`` 496, the link clear of line 103 inverted
+     - ``inv_race``: the same lines are then invalidated, and each must miss
+       once afterwards
+   * - 25
+     - ``tl1_rsp_out.sv`` 79, bit 787 of the skid entry stuck at 0
+     - ``backpressure``: odd pages take the complement of their PPN. Bit 787
+       carries PA[26], which was 0 for every page that met back-pressure.
+   * - 90, 106
+     - ``tl1_retire.sv`` 243 and 246, the lost-fill poison update of lines
+       217 and 20
+     - ``stalled_drop``: a fill lost behind two held responses in every way
+       of every set. The hits behind the miss must return ``rsp_error``, and
+       after the ways below are filled again the line's refetch must clear
+       the poison for the hit behind it.
+
+Each sweep reads its lines in order after a flush or a link drop, so that
+each line takes the lowest free way of its set, and gives the four lines of a
+set distinct VA[14:13], so that no reverse-map eviction moves them. Every
+survivor was also written by hand into a copy of the RTL (2 and 26 for several
+entries) and failed a run, and the unmutated copy passed every run. In the
+command's check each fails as follows:
+
+.. code-block:: text
+
+   2:   READ #138 ... sector 0 holds page 82bdf6, not a translation the MMU gave since the last flush
+   21:  inv_race: sector miss and hit in set 7 way 1: 2 L2 requests for line 001280047, expected 1
+   22:  flush: set 37 way 3 after the flush of ASID 12: 0 L2 requests for line 0010200e5, expected 1
+   25:  READ #57 ... sector 3 holds no line's data (f7f25936...)
+   26:  flush: 4 MMU requests for pages whose translations are cached
+   28:  READ #1096 ... sector 0 is version 0 of line 0012800d9, older than invalidated version 1
+   90:  READ #2639 ... data returned where rsp_error is required
+   106: READ #277 ... data returned where rsp_error is required
+
+With the extended bench both bars pass:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 375 s
+           all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+           control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The one set aside is an address bit of a reverse-map macro inverted at every
+access, which the command's rule covers.
+
+The own check on the new RTL
+----------------------------
+
+The own check draws from the RTL text, so the rewritten retire stage moved its
+numbers. With seed 1 it now draws 1,120 places. Its five survivors on the old
+bench are the cases of run 04 under new numbers: 542 (poison reset removed,
+516 before), 609 (``retire_idle`` inverted, 592), 907 (the sector-fill flag of
+P2 reset to 1, 890), 1025 (1008) and 1023 (1006).
+
+907 is now caught. The flag reset to 1 adds the mask in the probe register to
+the valid bits of the way that it names, on the first edge after the reset.
+During a reset of three edges or more the probe registers load the request
+skid buffer's first entry, which still holds the request when a single one
+was taken since the previous reset. ``core_reset`` now reads a single line between
+two resets, the second of 2 and 4 cycles, and the read after the second must
+miss. With the mutant it hits after the 4-cycle reset:
+
+.. code-block:: text
+
+   READ #315 id 0 (asid 1 va 000001605080 mask 1111, accepted 4817.5 ns): sector 0 holds page 0061e0,
+   not a translation the MMU gave since the last flush
+
+The other four change no output. 542 and 1025 are argued in run 04 and above.
+The output of 609 drives nothing at the top. The stray cycle of 1023 falls
+while the MMU link is down, where the translation cache takes no response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - command, all modules
+     - 24 of 30 (26 needed), fails
+     - 30 of 30, passes
+   * - command, control logic
+     - 18 of 20 (14 needed)
+     - 20 of 20
+   * - command, time
+     - 466 s
+     - 375 s, beside the own check
+   * - own check, all modules
+     - 26 of 30 (26 needed)
+     - 27 of 30
+   * - own check, control logic
+     - 19 of 20 (14 needed)
+     - 19 of 20
+   * - own check, time
+     - 164 s
+     - 246 s, beside the command
+   * - simulated time of the 12 runs
+     - 72 us
+     - 116 us
+   * - wall time of the 12 runs
+     - 1.8 s
+     - 5.3 s
+   * - command's bench check
+     - 82 s
+     - 124 s
+
+The wall times after the change were taken on a busier machine. The
+``backpressure`` run, whose length did not change, took 0.15 s before and
+0.29 s after. ``stalled_drop`` grew most, from 0.6 us to 39 us of simulated
+time, because every line needs its own L2 reset.
+
+Open points
+-----------
+
+- The sign-off list still holds the row for the command's mutant check, with
+  the reason that its bench cannot be compiled. That is no longer true, and
+  the command reports that nothing fails under the row.
+- The sweeps rely on the way choice of the plan (lowest free way first). A
+  design that places lines otherwise would fail them, and they would then
+  need the way choice dropped from the checks.
+- The bench's L2 model holds 4 invalidation credits where the interface gives
+  ``INV_DEPTH`` = 8, so the upper half of the invalidation FIFO is never
+  filled. This was left as it is because ``power_virus`` gives the activity
+  for power analysis.
+- Only seed 1 of each check was run.
