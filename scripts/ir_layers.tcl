@@ -99,8 +99,10 @@ foreach net {VDD VSS} volts [list $supply 0] {
     puts "ir layers: $points feed points of $net"
 }
 
-# Solve each rail with the whole grid, then with each group of layers made ideal
-# A group's share of the worst drop is what the drop loses when that group has no resistance.
+# Solve each rail with the whole grid, then with the groups made ideal one after another
+# The groups go from the feed points down to the cells, and each group's share is the drop that
+# goes when it becomes ideal on top of the groups before it, so the shares add up to the whole.
+# M8 and M9 form one group, because with either one ideal the other carries no current.
 proc worst_drop {net {voltages ""}} {
     set options [expr {$voltages eq "" ? {} : [list -voltage_file $voltages]}]
     set report [with_output_to_variable output {
@@ -112,25 +114,28 @@ proc worst_drop {net {voltages ""}} {
     return [expr {$volts * 1e3}]
 }
 set groups {
-    "M9 straps" {M9}
-    "M8 straps and V8" {M8 V8}
+    "M8 and M9 straps, V8" {M9 M8 V8}
     "M5-M8 stacks" {M6 M7 V5 V6 V7}
     "M5 straps" {M5}
     "rails and their vias" {M1 M2 M3 M4 V1 V2 V3 V4}
 }
 set table [open $::env(IR_TABLE) w]
-puts $table "net,group,worst_mv,share_mv"
+puts $table "net,group,worst_mv_after,share_mv"
 foreach net {VDD VSS} {
     apply_resistances {}
     set whole [worst_drop $net $::env(IR_WORK)/$net.voltage.csv]
     puts [format "ir layers: %s worst drop %.2f mV with the whole grid" $net $whole]
     puts $table [format "%s,whole grid,%.3f," $net $whole]
     if {!$::env(IR_ABLATE)} continue
+    set ideal {}
+    set before $whole
     foreach {name layers} $groups {
-        apply_resistances $layers
-        set without [worst_drop $net]
-        puts [format "ir layers: %s %-22s %.2f mV (%.2f mV without it)" $net $name [expr {$whole - $without}] $without]
-        puts $table [format "%s,%s,%.3f,%.3f" $net $name $without [expr {$whole - $without}]]
+        lappend ideal {*}$layers
+        apply_resistances $ideal
+        set after [worst_drop $net]
+        puts [format "ir layers: %s %-22s %.2f mV (%.2f mV left)" $net $name [expr {$before - $after}] $after]
+        puts $table [format "%s,%s,%.3f,%.3f" $net $name $after [expr {$before - $after}]]
+        set before $after
     }
 }
 close $table
