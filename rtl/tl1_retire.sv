@@ -231,20 +231,25 @@ module tl1_retire
   end
 
   // Update poison at retire
-  // Compare the index in each line rather than read poison through it. Verilator copied the
-  // indexed read of an indexed write into every word of the flattened design's C++.
-  for (genvar line = 0; line < 256; line++) begin : g_poison
-    logic error_here;
-    logic write_here;
-    logic lost_here;
+  // Each line takes its update from one-hot selects, not from an indexed read. The sign-off
+  // mutant bench's C++ copied an indexed read inside an indexed write into every word.
+  logic         error_fire;
+  logic         write_fire;
+  logic         lost_fire;
+  logic [255:0] error_select;
+  logic [255:0] write_select;
+  logic [255:0] lost_select;
 
-    assign error_here = fire_error && candidate_alloc && candidate_line == line;
-    assign write_here = !(fire_error && candidate_alloc) && fire_write && candidate_line == line;
-    assign lost_here = !(fire_error && candidate_alloc) && !fire_write && stage_lost && stage_alloc && stage_line == line;
-    assign poison_next[line] = error_here ? poison[line] | candidate_mask
-                             : write_here ? poison[line] & ~candidate_mask
-                             : lost_here ? poison[line] | stage_mask
-                             : poison[line];
+  assign error_fire = fire_error && candidate_alloc;
+  assign write_fire = !error_fire && fire_write;
+  assign lost_fire = !error_fire && !fire_write && stage_lost && stage_alloc;
+  assign error_select = 256'(error_fire) << candidate_line;
+  assign write_select = 256'(write_fire) << candidate_line;
+  assign lost_select = 256'(lost_fire) << stage_line;
+
+  for (genvar line = 0; line < 256; line++) begin : g_poison
+    assign poison_next[line] = (poison[line] | ({4{error_select[line]}} & candidate_mask) | ({4{lost_select[line]}} & stage_mask))
+                             & ~({4{write_select[line]}} & candidate_mask);
   end
 
   always_ff @(posedge clk) begin
