@@ -55,8 +55,11 @@ foreach entry $sram_pins {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock nets"
 
 # Build the trees
+# Small sink clusters keep each leaf buffer near its own registers, so that leaves do not pile up
+# in large cells beside the macro clusters, where the supply drop is highest.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-    -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
+    -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) \
+    -sink_clustering_size $::env(CLOCK_LEAF_SINKS) -sink_clustering_max_diameter $::env(CLOCK_LEAF_SPAN)
 puts "cts: trees built"
 
 # Find the cells of a tree that drive register clock pins
