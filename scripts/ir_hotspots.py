@@ -137,6 +137,7 @@ def main():
     parser.add_argument("--rst", help="reStructuredText tables")
     parser.add_argument("--csv", help="hot spots as CSV")
     parser.add_argument("--out", help="reStructuredText tables, with the CSV beside them")
+    parser.add_argument("--title", help="first line of the tables; default: names the run's folder")
     arguments = parser.parse_args()
     if arguments.out:
         arguments.rst = arguments.rst or arguments.out
@@ -187,7 +188,8 @@ def run(arguments):
         worst = rail.drop(spots[0][4])
         percent = 100.0 * worst / supply
         verdict = "within" if percent <= limit else f"{percent / limit:.1f} times over"
-        summary.append([rail.net, f"{1000 * worst:.1f}", f"{percent:.2f}", f"{limit:g}", f"{1000 * rail.power:.1f}", verdict])
+        summary.append([rail.net, f"{1000 * worst:.1f}", f"{percent:.2f}", f"{limit:g}", f"{1000 * rail.power:.1f}",
+                        f"{1.25 * percent:.2f}", verdict])
         say(f"{rail.net}: worst drop {1000 * worst:.1f} mV, {percent:.2f}% of {supply:.2f} V (limit {limit:g}%), {verdict}")
         for rank, node in enumerate(spots, 1):
             instance, cell, note = place_of(layout, instances, node)
@@ -208,9 +210,10 @@ def run(arguments):
         writer.writerows(rows)
     say(f"wrote {arguments.csv}")
 
-    lines = [f"Static IR drop of run ``{name}`` at the workload's power.", ""]
+    lines = [arguments.title or f"Static IR drop of run ``{name}`` at the workload's power.", ""]
     lines += list_table(f"Worst drop of each rail (limit {limit:g}% of {supply:.2f} V)",
-                        ["Rail", "Worst drop (mV)", f"Drop (% of {supply:.2f} V)", "Limit (%)", "Power (mW)", "Result"],
+                        ["Rail", "Worst drop (mV)", f"Drop (% of {supply:.2f} V)", "Limit (%)", "Power (mW)",
+                         "At 1.25 times the power (%, limit 3)", "Result"],
                         summary, literal=())
     for rail in rails:
         lines += list_table(f"Hot spots of {rail.net}, at least {arguments.spacing:g} um apart",
