@@ -12,11 +12,10 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLVT_SHARE_MAX = 35.0
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 1.0
-# The planned count is that of the routed design at 8 translation-cache entries. The first estimate of
-# 48,000 left out the inverters behind QN-only flops and the cells that placement adds, and nothing is
-# added or removed to meet it. It stays unset until the routed run at 8 entries gives it, and the
-# count fails until then.
-PLACED_TARGET = None
+# The planned count is that of the routed design at 8 translation-cache entries (commit f0979aa).
+# The first estimate of 48,000 left out the inverters behind QN-only flops and the cells that
+# placement, the clock trees and hold repair add, and nothing is added or removed to meet it.
+PLACED_TARGET = 70986
 # Two routed runs of the same RTL, with different clock slew aims, differed by 1,400 instances
 PLACED_TOLERANCE = 1500
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
