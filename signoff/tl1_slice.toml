@@ -70,10 +70,10 @@ reason = "link state through two flops, Gray-coded FIFO pointers through three"
 
 [[crossing]]
 scheme = "other"
-from = ["u_l2_link.g_beat[*].beat_data"]
+from = ["u_l2_link.g_beat[*].beat_data", "u_l2_link.fill_data_in"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "in functional mode scan_out only shows the last flop of each L2 chain, which no receiver samples; the shift mode times each chain on its own clock"
+reason = "in functional mode scan_out only shows the last flop of each L2 chain (fill beat and fill input registers, where the stitcher ends them), which no receiver samples; the shift mode times each chain on its own clock"
 
 [[crossing]]
 scheme = "qualified"
