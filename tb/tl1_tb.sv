@@ -1266,6 +1266,28 @@ module tl1_tb;
     for (int line = 0; line < 256; line++)
       expect_requests(make_pline('h9400, line % 4, line / 4), prior[line], 1,
                       $sformatf("inv_race: line in set %0d way %0d after its invalidation", line / 4, line % 4));
+
+    // A sector miss must set valid bits in its own way only. Sector 2 of way 1 is read in every set
+    // first, so sector 2 of ways 0, 2 and 3 must still miss, and sector 3 of way 0 does the same
+    // for way 1. Each check follows a settle, because a read just behind a probe of its set
+    // compares against the probe's forwarded update and would not see a stray write to the flops.
+    note("inv_race: sector misses leave the other ways of their set");
+    prior.delete();
+    for (int line = 0; line < 256; line++) prior.push_back(req_count(make_pline('h9400, line % 4, line / 4)));
+    for (int set = 0; set < 64; set++) rd(6, make_va(32'h68, 1, set), 4'b0100);
+    settle("inv_race other ways");
+    for (int set = 0; set < 64; set++) begin
+      rd(6, make_va(32'h68, 0, set), 4'b0100);
+      rd(6, make_va(32'h68, 2, set), 4'b0100);
+      rd(6, make_va(32'h68, 3, set), 4'b0100);
+      rd(6, make_va(32'h68, 0, set), 4'b1000);
+    end
+    settle("inv_race other ways");
+    for (int set = 0; set < 64; set++) rd(6, make_va(32'h68, 1, set), 4'b1000);
+    settle("inv_race other ways");
+    for (int line = 0; line < 256; line++)
+      expect_requests(make_pline('h9400, line % 4, line / 4), prior[line], line % 4 < 2 ? 2 : 1,
+                      $sformatf("inv_race: sector misses in the other ways of set %0d, way %0d", line / 4, line % 4));
     check_no_dups("inv_race");
   endtask
 
