@@ -402,3 +402,49 @@ Open points
   filled. This was left as it is because ``power_virus`` gives the activity
   for power analysis.
 - Only seed 1 of each check was run.
+
+A probe's update in another way
+===============================
+
+On the RTL of commit 04a32f6 the command's check drew a new control survivor,
+107: in ``tl1_tag_probe.sv`` line 488 the way compare of the pending update
+of set 40, way 0, is stuck at 1, so every sector or new-line probe of set 40
+also writes way 0. Rule 1 of the plan's section Ordering rules lets a probe
+change only its own line. The every-line sweep of ``inv_race`` read the same
+mask in every way, so the stray write changed nothing. Commit 514f5f4 ends
+that sweep with sector misses that differ by way (sector 2 of way 1, then
+sector 2 of ways 0, 2 and 3 and sector 3 of way 0, then sector 3 of way 1),
+each of which must miss once. The checks follow a settle because a read just
+behind a probe of its set uses the forwarded update, not the flops. The
+mutant, written by hand into a copy of the RTL, failed with seeds 1 to 6,
+and so did the same change on set 17, way 1. The unchanged copy passed all
+12 runs. ``signoff run signoff/tl1_slice.toml --only
+lock,design,bench,mutants -j 4`` under ``ulimit -v 16000000`` then passed
+every check that it ran, in 430 s for the mutants:
+
+.. code-block:: text
+
+   107: READ #1473 id 0 (asid 6 va 000000681400 mask 0100, ...): sector 2 holds no line's data
+   PASS  mutants      2 of 2 items passed, 430 s
+           control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - command, all modules
+     - 30 of 30
+     - 30 of 30
+   * - command, control logic
+     - 19 of 20
+     - 20 of 20
+   * - simulated time of the 12 runs
+     - 116.2 us
+     - 117.6 us
+   * - ``inv_race``
+     - 8.8 us
+     - 10.1 us
+
+The project's own mutant check was not run on this bench.
