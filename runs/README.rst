@@ -66,3 +66,36 @@ named in the first column.
      - 0
      - 0 router; deck not run
      - 24,784, 55%
+   * - ``07_mutants``
+     - 865e8e0, c3e9cfa, 3cd0246
+     - sign-off mutant check and own mutant check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``08_scan_and_size``
+     - 865e8e0
+     - GDS; placement judged
+     - +28.9 / 0 (``core_clk``, placement)
+     - not run
+     - 0
+     - 0 router; deck not run
+     - 23,842, 52.5% at placement
+   * - ``09_power_grid`` (power, IR, slack and clocks before; grid and clock
+       trials)
+     - 865e8e0 before; 10a2873 and f0979aa after
+     - GDS for each trial
+     - +66.1 / 0 (func), +181.0 / 0 (shift) before
+     - +7.3 before
+     - 0 in every trial
+     - 0 router; deck clean on the new grid (commit 10a2873)
+     - 24,676, 54% after the trees (last trial)
+   * - ``10_signoff``
+     - c359085
+     - whole sign-off, PASS
+     - +72.4 / 0 (func), +200.9 / 0 (shift)
+     - +10.3 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - 24,630, 54.2% routed; 52.5% at placement
