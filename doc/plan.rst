@@ -1016,8 +1016,8 @@ Macros
    * - ``fakeram7_64x256``
      - 1
      - 33.25 x 46.8
-     - west of centre, at the height of the request pins, flipped so that its
-       pins face east toward the probe logic
+     - west of centre, at the height of the request pins, upright so that its
+       pins face west toward the probe logic and the request port
    * - ``fakeregfile_128x64``
      - 1
      - 8.36 x 33.6
@@ -1030,8 +1030,9 @@ Macros
 The macros have their pins on one long edge, on M4, and block M1 to M4 only,
 so signals cross them on M5 to M7. The bank columns are mirrored in pairs
 (banks 0 and 1, banks 2 and 3), so that two banks face one pin channel of
-about 8 um. Each channel holds the address and write-data registers of its two
-banks and their hold buffers. Every macro has a 2 um halo.
+18 um between the macros (14 um of rows inside the halos). Each channel holds
+the address and write-data registers of its two banks and their hold buffers.
+Every macro has a 2 um halo.
 
 .. code-block:: text
 
@@ -1041,53 +1042,58 @@ banks and their hold buffers. Every macro has a 2 um halo.
    |                    cache,issue |  and request FIFO halves        |
    +------+-----------+--------+----+-+---+-----+-----+---+-----+-----+
    |      |           |        | b0H  |ch | b1H | b2H |ch | b3H | rsp |
-   | req_ | tag macro | retire |      |   |     |     |   |     |strip|
+   | req_ | tag macro |        |      |   |     |     |   |     |strip|
    | pins,|  (pins    |        +------+   +-----+-----+   +-----+     |
-   | skid |   east),  |        | b0L  |ch | b1L | b2L |ch | b3L | xbar|
+   | skid |   west),  |        | b0L  |ch | b1L | b2L |ch | b3L | xbar|
    |buffer|  probe    |        |      |   |     |     |   |     | rsp_|
-   +------+-----------+--------+------+---+-----+-----+---+-----+-----+
+   |      |           |        +------+---+-----+-----+---+-----+     |
+   |      |           |        | south strip: retire queue      |     |
+   +------+-----------+--------+--------------------------------+-----+
      south: core_clk, core_rst_n, scan_en (middle), core scan ports
 
-.. list-table::
+.. list-table:: Regions of the frozen outline, in die coordinates
    :header-rows: 1
-   :widths: 25 20 20 35
+   :widths: 22 18 18 42
 
    * - Region
      - x (um)
      - y (um)
-     - Contents
-   * - request strip
-     - 0 to 15
-     - 0 to 180
-     - request pins, skid buffer, configuration
-   * - tag and probe
-     - 15 to 50
-     - 0 to 180
-     - tag macro, probe logic, valid, link and LRU flops
-   * - retire
-     - 50 to 68
-     - 0 to 180
-     - retire queue, poison, bank scheduling
+     - Planned contents
+   * - request and probe
+     - 2.2 to 56.8
+     - 2.2 to 160
+     - request pins and skid buffer at the tag macro's height, tag macro
+       (16.0 to 49.2, 103.7 to 150.5), probe logic, valid, link and LRU flops
    * - miss path
-     - 0 to 68
-     - 180 to 239
-     - miss FIFO, reverse map, translation cache, issue, MMU port registers
+     - 2.2 to 56.8
+     - 160 to 254.9
+     - miss FIFO macro (3.9 to 12.2, 218.2 to 251.8), reverse-map macros
+       (28.5 to 36.9, from 164.2 and 209.5), translation cache, issue, MMU
+       port registers
    * - data array
-     - 68 to 155
-     - 8 to 180
-     - eight data macros and two pin channels
+     - 56.8 to 167.8
+     - 43.4 to 219.9
+     - eight data macros in columns from x 58.8, 93.3, 114.0 and 149.0, rows
+       from y 45.4 and 133.9, and the two pin channels (75.5 to 93.3 and
+       130.8 to 149.0)
+   * - south strip
+     - 56.8 to 167.8
+     - 2.2 to 43.4
+     - retire queue, bank scheduling and other core logic
    * - L2 strip
-     - 68 to 171
-     - 184 to 239
+     - 56.8 to 181.9
+     - 219.9 to 254.9
      - fill, invalidation and request FIFO halves on ``l2_clk``, L2 port
        registers
    * - response strip
-     - 155 to 171
-     - 0 to 184
-     - read and write crossbar, response buffer, ``rsp_`` pins
+     - 167.8 to 181.9
+     - 2.2 to 219.9
+     - read and write crossbar, response buffer, beside the ``rsp_`` pins,
+       which run over the whole east edge
 
-These regions are the starting point. The floorplan script finds the macros
-and pins by query and places them from these figures. Fill lines come down
+The floorplan script places the macros and pins from the strip widths in the
+flow's settings and finds them by query; the placer is free within the core,
+so the other contents are where they are planned, not fenced. Fill lines come down
 from the L2 strip into the banks and the response strip.
 
 Pins
@@ -1128,38 +1134,141 @@ power only.
 Power grid and IR drop
 ======================
 
-Power bumps sit at a 50 um pitch over the block and land on M9, with VDD and
-VSS bumps alternating in a checkerboard. VDD and VSS straps interleave on M9
-and, at right angles, on M8 at a 6 um pair pitch over the whole core. The rule
-deck asks for 1 um between M8 or M9 shapes with an edge of 1 um or longer, and
-a strap is at most 2 um wide, so each rail gets a third of each layer.
-Narrower straps gain nothing, because the spacing applies to any shape with a
-1 um edge. Each bump contacts only the straps of its own rail, and every strap
-under a bump is fed at points a few um apart, not at one point a bump.
-
-M5 and M6 straps start at a 5.4 um pitch and carry the current down to the M1
-and M2 rails on every cell row. The rails sit on the row pitch, so their drop
-is set by the spacing of the M5 straps that tap them. Each macro's M4 supply
-pins are strapped by M5 over the macro.
-
-The eight data macros and the crossbar draw the most current in the least area,
-exactly where the 1,024-bit hit bus converges toward the east edge. Over the
-macros M6 is the only east-west signal layer, and it carries the read data of
-four banks (512 wires in each 84 um macro row) and the fill writes. An M5-to-M8
-stack on every M8 strap of its own rail would put a 0.54 um M6 landing every
-3 um along each M5 strap and take about a quarter of those tracks. Over the
-data array and the response strip, stacks therefore stand on every second M8
-strap of their own rail and have narrow landings, and M6 straps lie only under
-M8 straps of the same rail. The route of the fill writes is settled before the
-grid is sized, because fill writes that cross the array from the response
-strip would add 1,024 east-west wires.
-
 Static IR drop must stay within 3% per rail, VDD and VSS, at 1.25 times
 power-virus power. Static drop scales linearly with current, so the limit at
-the workload's own power is 3% / 1.25 = 2.4%. The slice is one flat level
-whose bumps land on its own M9, so the whole limit belongs to it. The analysis
-uses the activity of the ``power_virus`` run and 5 mW for each
-``fakeram_256x128`` and 3 mW for each other macro, 52 mW of macros in all.
+the workload's own power is 3% / 1.25 = 2.4%, or 16.8 mV of the 0.70 V supply
+at the typical corner, where the sign-off IR check works.
+The slice is one flat level whose bumps land on its own M9, so the whole limit
+belongs to it. In a hierarchy the limit would be shared out between the
+levels, because their drops add. The analysis uses the activity of the
+``power_virus`` run and adds 5 mW to each ``fakeram_256x128`` and 3 mW to each
+other macro on top of the macros' Liberty power. That carries about 38 mW more
+than the stated 52 mW of macros, which is pessimistic and is kept. The
+workload's power is about 125 mW, 2.75 W/mm2 of die.
+
+Bumps and pads
+--------------
+
+The bumps sit at a 50 um pitch over the block, in 5 rows of 4 centred on the
+die, and VDD and VSS alternate in a checkerboard, so every column and every row
+alternates. Each rail has 10 bumps. A bump's landing pad is taken as a 20 um
+square, less than half the pitch, which leaves 30 um between pads for the
+package's spacing rules. The package drawing replaces this figure, and the drop
+must be checked again against it, because the feed spreads over the pad. A pad touches the straps of both rails and
+contacts only its own rail's. The analysis feeds each rail at points 2 um apart
+along each of its M9 straps under each of its pads: 3 or 4 straps a pad, 320
+points a rail. The flow's floorplan stage writes these points from the straps
+it draws, and the sign-off configuration reads them.
+
+Straps and stacks
+-----------------
+
+M8 and M9 carry power only and are filled as far as the rule deck allows.
+Straps are at most 2 um wide, and any two M8 or M9 shapes with an edge of 1 um
+or longer need 1 um between them, so VDD and VSS straps of 2 um interleave at a
+6 um pair pitch over the whole core, and each rail takes a third of each layer:
+30 straps a rail on M9, running north-south, and 42 on M8, running east-west.
+Narrower straps gain nothing, because the spacing applies to any shape with a
+1 um edge. Each crossing of two straps of one rail has a V8 array at a 0.114 um
+cut pitch.
+
+M5 straps of 0.216 um run north-south at a 5.4 um pair pitch over the cells
+and tap the M1 and M2 rails. The rails sit on the row pitch, so their drop is
+set by the spacing of these taps. Over each macro the M5 straps stand 2.16 um
+apart and cross the macro's M4 supply pins along their length, so that even the
+8.4 um wide miss FIFO and reverse-map macros have three or four crossings on
+each pin.
+An M5-to-M8 stack joins each M5 strap to every M8 strap of its own rail that it
+crosses, with eight rows of cuts at a 0.078 um pitch. Its landings are 0.60 um
+across on M6 and 0.19 um on M7, under the 0.64 um width limit of both layers.
+There are no M6 straps.
+
+Over the macros M6 is the only east-west signal layer, and it carries the read
+data of four banks, 512 wires in each 84 um macro row. An M5-to-M8 stack on
+every own-rail M8 strap would put a landing every 6 um along each M5 strap.
+Over the data array and the response strip (the box from the west edge of the
+data macros to the core's east edge, over both macro rows), stacks therefore
+stand on every second own-rail M8 strap only, 12 um apart.
+
+The fill writes were settled before the grid. The write rotation is a level of
+AND-OR gates in front of each macro's write data, and placement puts these
+gates between the macros and beside the fill line's source, so some write data
+crosses a macro east to west. Holding each bank's gates in its own pin channel
+was tried and dropped: the fill line then fans out to both channels, and setup
+slack at placement fell from +28 ps to -190 ps and clock skew rose to 88 ps.
+With the thinned stacks and no M6 straps, global routing ends without overflow
+and the fullest gcell, over bank 3 beside the response strip, is at 118% of
+what detailed routing can fill, with 1.2% of the die above 100% (run 10).
+
+Drop budget
+-----------
+
+The budget shares the 16.8 mV out by layer group, from the kit's resistances:
+0.40 ohm a square on M8 and M9, 0.46 on M5, 1.27 and 0.83 on the M1 and M2
+rails, and per cut 6.3 ohm on V8, 11.8 on V5 and 8.2 on V6 and V7. The rails
+and the macro pins are parallel branches, not shares in series.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Layer group
+     - Estimate
+     - Budget
+     - Measured
+   * - M8 and M9 straps, pads and V8
+     - Each rail's third of M8 and M9 acts as a sheet of about 1.2 ohm a
+       square, fed over 20 um pads that serve 5,000 um2 each. At the array's
+       7.9 uA/um2 the drop from a pad to the middle between pads is about
+       7 mV. The north-west corner lies 50 to 55 um from the nearest VSS pad
+       and takes about 11 mV. V8 adds under 0.1 mV.
+     - 12 mV
+     - 10.8 (VSS), 2.7 (VDD)
+   * - M5-to-M8 stacks
+     - 3.5 ohm a stack. Over the cells one stack serves 32 um2 (0.13 mA,
+       0.4 mV); over a macro one serves 26 um2 at 7.9 uA/um2 (0.2 mA,
+       0.7 mV). In the pin channels and the response strip one serves
+       64.8 um2: 0.9 mV at 3.9 uA/um2, 1.8 mV if the cells drew as much as
+       the macros.
+     - 1 mV
+     - 0.3, 0.4
+   * - M5 straps
+     - 2.1 ohm/um; 3 um from a stack over the cells (0.2 mV), 6 um over a
+       macro at 2.16 um pitch (0.6 mV), 6 um at 5.4 um pitch in the pin
+       channels and the response strip (0.8 mV at 3.9 uA/um2)
+     - 1 mV
+     - 0.7, 0.2
+   * - rails and their vias to M5
+     - M1 and M2 in parallel, 28 ohm/um, tapped every 5.4 um, and 20 ohm of
+       V2 to V4 a tap: 0.2 mV under average cells, about 1 mV beside a large
+       clock buffer
+     - 2.8 mV
+     - 5.0, 6.1
+   * - macro pins (parallel to the rails)
+     - M4 pins crossed every 2.16 um
+     - 1 mV
+     - not split
+   * - **total**
+     -
+     - **16.8 mV**
+     - 16.8, 9.3 (sign-off: 15.0, 8.3)
+
+The measured shares are those of the worst point of each rail in run 10,
+from ``make ir-layers``, which solves the routed grid again with the sign-off
+run's instance powers and makes the groups ideal one after another, from the
+top down, so that the shares add up. It reads about 12% higher than the
+sign-off analysis, whose worst drops are 15.0 mV (2.15%) on VSS, in the
+north-west corner at the miss FIFO, and 8.3 mV (1.19%) on VDD, at an
+``l2_clk`` tree cell in the pin channel of banks 2 and 3. The top straps stay
+within their share. The rails take twice theirs at both worst points, because
+each lies at a strong cell (a clock or hold buffer, or the macro's pins) whose
+own current runs along the rails and through the V2 to V4 vias to M5. The
+whole drop stays within the limit, 2.15% at the workload's power and 2.7% at
+1.25 times, but the north-west corner keeps only 1.8 mV of margin.
+
+Clock leaf buffers pile up beside the macro clusters and are the worst points
+of the VDD rail. The trees are built from leaf clusters of at most 20
+registers within 20 um, so that no leaf needs a cell larger than ``BUFx8``.
 
 Size
 ====
@@ -1181,9 +1290,13 @@ else is added or removed to move it. The planned size is therefore corrected
 to the placed count at ``TLB_ENTRIES`` = 8, with the breakdown below. Placed
 instances are standard cells and macros, without taps, fill and decap.
 
-The routed column is filled from the routed run at 8 entries, which has not
-been made yet. Until then the project's size check has no planned count and
-fails.
+The table is written by ``scripts/size_breakdown.py`` from the placement and
+the routed layout of commit 4fc6e63 (run 10 in ``runs/``). The planned size is
+the routed count, 70,986 placed instances, and the project's size check holds
+the count to it within 1,500. About 7,300 of them are inverters behind QN-only
+flops, 6,185 are hold buffers and 1,365 are clock-tree cells. Utilization is judged at
+placement, before the trees and repair, at 52% within one point, and the routed
+figure is reported beside it without a judgement.
 
 .. list-table::
    :header-rows: 1
@@ -1194,43 +1307,46 @@ fails.
      - Routed
    * - flops (``SDFH``)
      - 13,875
-     - *routed run pending*
+     - 13,875
    * - inverters driven by a flop's QN
-     - 7,572
-     - *routed run pending*
-   * - clock gates
+     - 7,344
+     - 7,338
+   * - clock gates (``ICG``)
      - 18
-     - *routed run pending*
+     - 18
    * - input and output port buffers
-     - 1,514
-     - *routed run pending*
+     - 1,525
+     - 1,525
    * - buffers and inverters of placement repair
-     - 5,993
-     - *routed run pending*
+     - 6,015
+     - 5,954
    * - clock-tree buffers and inverters
      - none
-     - *routed run pending*
+     - 1,365
    * - hold buffers
      - none
-     - *routed run pending*
+     - 6,185
    * - buffers of timing repair after the trees
      - none
-     - *routed run pending*
+     - none
    * - other logic
-     - 33,950
-     - *routed run pending*
+     - 34,726
+     - 34,714
    * - macros
      - 12
      - 12
    * - **placed instances**
-     - **62,934**
-     - *routed run pending*
+     - **63,515**
+     - **70,986**
    * - taps, not counted
      - 7,991
-     - *routed run pending*
+     - 7,991
+   * - fill and decap, not counted
+     - none
+     - 112,327
    * - utilization
-     - 52.5%, judged
-     - *routed run pending*, reported only
+     - 52.5%
+     - 54.2%
 
 Verification
 ============
