@@ -10,9 +10,10 @@ was fixed as the table states. Cases 13 to 16 come from a later review of the
 revised plan, and the plan was fixed for them in the same way. Findings 17
 to 19 come from the protocol models, run before the miss-path RTL was final.
 Findings 20 to 23 come from a review of the plan's power grid, routing over
-the data array, size and scan. The power grid that findings 20 and 21 ask for
-is not yet in the layout, and its layer-by-layer budget is not yet in the
-plan, so the runs that cover them are still to be made.
+the data array, size and scan. Findings 24 to 29 come from a review of the
+changed plan by a reviewer who had no part in the changes: the new grid and
+its drop budget, the fill-write route, the clock leaf clusters, the corrected
+size and the scan split.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -239,8 +240,8 @@ pipeline cycle by cycle).
        Narrower straps do not help, because the 1 um spacing applies to any
        shape with a 1 um edge.
      - sign-off IR drop on the routed design, with the drop of each rail and
-       a table of hot spots before and after the change, and the sign-off
-       rule deck on the new grid
+       a table of hot spots before and after the change (run 09), and the
+       sign-off rule deck on the new grid (run 10)
    * - 21
      - Via-stack landings decided how many tracks the crossbar lost. With M8
        filled, an M5-to-M8 stack on every M8 strap of its own rail put a
@@ -252,13 +253,13 @@ pipeline cycle by cycle).
        from the response strip would add 1,024 east-west wires.
      - high
      - Over the data array and the response strip, stacks stand on every
-       second M8 strap of their own rail and have narrow landings, and M6
-       straps lie only under M8 straps of the same rail. The route of the
-       fill writes is settled before the grid is sized. The M5 drop over a
+       second M8 strap of their own rail and have narrow landings, and there
+       are no M6 straps. The route of the fill writes was settled before the
+       grid was sized (plan, section Straps and stacks). The M5 drop over a
        macro rises to about 1 mV.
-     - global-route overflow and the congestion map over the data array and
-       the response strip, and crossbar setup timing, before and after the
-       grid change
+     - global-route overflow and setup timing at global route for each grid
+       trial (run 09), and detailed routing and the rule deck on the final
+       grid (run 10)
    * - 22
      - Statements about the translation cache had gone stale. The scan
        paragraph gave flop counts for 8 entries that came from a synthesis at
@@ -285,3 +286,61 @@ pipeline cycle by cycle).
        ``l2_clk``, and those of the core chains on the south edge.
      - CI floorplan and scan check (pin sides and chain ends), shift-mode
        timing of the scan ports
+   * - 24
+     - The thinned stacks cover cells too. The box over the data array and
+       the response strip also holds the two pin channels and the response
+       strip, where the M5 straps stand 5.4 um apart, so one stack serves
+       64.8 um2. At the array's 7.9 uA/um2 that is 0.51 mA a stack, 1.8 mV in
+       the stack and 1.6 mV along M5, each over its 1 mV share.
+     - medium
+     - None in the grid: the sign-off drop in the channels and the strip is
+       at most 6.4 mV in all, and the measured stack and M5 shares at the
+       worst points are under 0.3 mV, because the cells there draw far less
+       than the macros' 7.9 uA/um2. The plan's estimates now give both cases.
+     - sign-off IR drop and ``make ir-layers`` on the final layout (run 10)
+   * - 25
+     - The south-east corner is as far from a VDD bump as the north-west
+       corner is from a VSS bump (57 um from the nearest pad's edge), and it
+       lies in the response strip. At 7.9 uA/um2 a sheet model gives 12.2 mV
+       there from the top straps alone, and 16.5 mV with the shares of
+       finding 24.
+     - medium
+     - None in the grid: the sign-off analysis puts the worst VDD point at
+       6.4 mV, and the east-edge points at about 5 mV. The hot-spot table
+       lists the east-edge points by rank, so the corner is watched.
+     - sign-off IR drop with the hot-spot table (runs 09 and 10)
+   * - 26
+     - The stack landings (0.60 um on M6, 0.19 um on M7) are not among the
+       widths that the kit's LEF lists for M6 and M7 wires, and the kit's
+       via rules generate no eight-row array at a 0.078 um cut pitch.
+     - medium
+     - None: the landings are the power grid's own vias, which the grid
+       generator builds from the cut rules, and the sign-off rule deck, which
+       holds the width, spacing and enclosure rules of M6, M7 and V5 to V7,
+       passes on them.
+     - sign-off DRC on the final grid (run 10)
+   * - 27
+     - Global routing ends with the fullest gcell, over bank 3, at 118% of
+       what detailed routing can fill and 1.2% of the die above 100%, and the
+       plan sets no limit before the grid is frozen.
+     - medium
+     - None in the grid: detailed routing ends with no violation and the
+       rule deck passes, which are the limits that matter. A trial that kept
+       the fill writes off the macros cost 190 ps of setup (run 09).
+     - detailed routing and sign-off DRC (run 10)
+   * - 28
+     - The plan's region table still used the 171 x 239 um first estimate,
+       so the response strip ended short of the east pins and the tag
+       macro's region was narrower than the macro and its halo.
+     - low
+     - The table now gives the regions of the frozen outline in die
+       coordinates, with the response strip over the full east edge and the
+       tag macro upright with its pins west.
+     - CI floorplan and scan check (macro sites, pin sides)
+   * - 29
+     - The drop limit is 2.4% of 0.70 V, 16.8 mV. At the slow corner's
+       0.63 V it would be 15.1 mV, and the north-west corner would fail.
+     - low
+     - None: the sign-off IR check works at the typical corner's 0.70 V, as
+       its report states, and the plan says so.
+     - sign-off IR drop (run 10)
