@@ -153,10 +153,17 @@ $(VIEW_DIR)/$(TOP)_power.rpt: $(VIEW_WORK)/power.rpt scripts/view_record.py
 	    --note "$$(tail -n 3 $(VIEW_WORK)/power.rpt.annotation | tr -s ' \n' ' ')"
 
 # IR report
+# The report ends with the record of the grid and clock-buffer changes: the figures before and
+# after, with setup slack, and the ten worst places of each rail before them.
+IR_HISTORY = runs/09_power_grid.rst runs/09_ir_before.rst
+
 $(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png) &: $(VIEW_WORK)/layout.sha \
-    scripts/ir_hotspots.py scripts/layout_maps.py
+    scripts/ir_hotspots.py scripts/layout_maps.py $(IR_HISTORY)
 	@test $(VIEW_IR_RUN)/ir -nt $(FINAL_ODB) || { echo "views: $(VIEW_IR_RUN) is older than the layout"; exit 1; }
 	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --out $(VIEW_DIR)/$(TOP)_ir.rst
+	@{ printf '\nBefore and after the grid and clock-buffer changes\n==================================================\n\n'; \
+	    sed -n '/^After$$/,$$p' runs/09_power_grid.rst | tail -n +4; \
+	    printf '\nBefore the changes\n==================\n\n'; cat runs/09_ir_before.rst; } >> $(VIEW_DIR)/$(TOP)_ir.rst
 	@$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_maps.py drop $(VIEW_IR_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --png '$(VIEW_DIR)/$(TOP)_drop_{net}.png'
 
