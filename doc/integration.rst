@@ -10,19 +10,26 @@ need to place, connect, clock, test and power the slice. The ports and their
 protocols are specified in the Dolly-TL1 interface, and the design behind
 them in the Dolly-TL1 plan.
 
-The slice is not yet signed off. Figures in this guide name the run they come
-from. *Views* is the set of hand-off views built from layout ``ccfeeb1b``
-(``TLB_ENTRIES`` = 8, 20 scan chains, the grid before the redesign below),
-which is not a recorded sign-off run. Cells marked *final run* are to be
-filled from the final sign-off run, and every figure is refreshed from that
-run before tape-out.
+The slice is signed off. Run 10, the whole sign-off run on commit
+``c359085`` from a fresh clone with an empty build folder (``make signoff``),
+ended in SIGNOFF PASS with 27 checks passed and the rest not applicable.
+Setup slack at SS is +72.4 ps in the functional mode and +200.9 ps in the
+shift mode, and hold slack at FF is +10.3 ps. The rule deck found no marker
+outside the 13 rules that stock ASAP7 blocks also break, on the 99 of the
+die's 494 windows that it checked. LVS is clean, traced from the GDS's metal
+and vias to the cells' pins, because the kit has no LVS deck. The same run
+built the hand-off views from its layout, whose fingerprint begins
+``6843d22d``. A figure in this guide comes from run 10 and its views unless it
+names another run.
 
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views/``. Each text view starts
-with a header that names the commit it was built from and the fingerprint of
-the layout, and ``tl1_slice.manifest`` lists every view with its SHA-256.
+``make views`` writes the views into ``build/views/``, and ``make signoff``
+builds them after the sign-off run. Each text view starts with a header that
+names the commit it was built from and the fingerprint of the layout, and
+``tl1_slice.manifest`` lists every view with its SHA-256. In run 10 the
+manifest lists 18 views, all built from commit ``c359085``.
 
 .. list-table::
    :header-rows: 1
@@ -57,15 +64,18 @@ the layout, and ``tl1_slice.manifest`` lists every view with its SHA-256.
        Power and IR drop)
    * - ``tl1_slice_ir.rst``, ``tl1_slice_ir.csv``,
        ``tl1_slice_drop_vdd.png``, ``tl1_slice_drop_vss.png``
-     - IR hot spots of each rail and the drop maps, from a sign-off run of the
-       power and IR checks that is newer than the layout. While there is no
-       such run, they are left out and the manifest says so.
+     - worst drop of each rail at the workload's power and at 1.25 times,
+       the ten worst hot spots of each rail and the drop maps, from a
+       sign-off run of the power and IR checks that is newer than the layout.
+       Without such a run they are left out and the manifest says so. In
+       run 10 they come from the power and IR checks of the same run.
 
 Before a timing model is handed off, it is compared with the routed design's
-own port paths at the same corner. In *views* every one of the 5,964 setup,
-hold and clock-to-output figures of 1,491 ports agreed within 0.62 ps, and the
-check fails, as it must, when the slow model is compared with the fast
-corner's paths.
+own port paths at the same corner. In run 10 every one of the 5,964 setup,
+hold and clock-to-output figures of 1,491 ports agreed within 0.63 ps at SS,
+0.42 ps at TT and 0.31 ps at FF. The check fails, as it must, when the slow
+model is compared with the fast corner's paths (5,880 figures differ by more
+than 3 ps or 1%).
 
 Outline and pins
 ================
@@ -87,11 +97,14 @@ Outline and pins
    * - pins
      - 1,542 signal pins, 0.024 um wide and 0.084 um deep, on M4 (east and
        west edges) and M5 (north and south edges)
+   * - placed instances
+     - 70,986 standard cells and macros, without 7,991 taps and 112,327
+       fill and decap cells
 
 Route nothing of your own over the slice. The abstract blocks M1 to M8, and
 M9 carries the slice's supply straps, which the bumps contact.
 
-.. list-table:: Pin map in *views* (positions along the edge, from the south-west corner)
+.. list-table:: Pin map in run 10 (positions along the edge, from the south-west corner)
    :header-rows: 1
    :widths: 24 12 10 10 44
 
@@ -154,15 +167,14 @@ Power bumps and the M9 grid
 ===========================
 
 The GPU's bumps sit on a 50 um checkerboard over the slice. Each column
-alternates VDD and VSS, and so does each row. The slice's grid is being
-redesigned. In the new grid, VDD and VSS straps 2 um wide interleave at a 6 um
-pair pitch on M9 (north-south) and on M8 (east-west) over the whole core. Each bump's pad
-contacts only the M9 straps of its own rail that lie under it, at points a few
-um apart, so the current enters each strap under the pad and not at one
-point. Because straps of both rails lie everywhere, a bump finds straps of its
-own rail under its pad wherever it falls. In the abstract every M9 strap is a
-``VDD`` or ``VSS`` pin, and your bump connection lands on those pins under
-each pad.
+alternates VDD and VSS, and so does each row. VDD and VSS straps 2 um wide
+interleave at a 6 um pair pitch on M9 (north-south) and on M8 (east-west) over
+the whole core. Each bump's pad contacts only the M9 straps of its own rail
+that lie under it, at points 2 um apart along each strap, so the current
+enters each strap along the pad and not at one point. Because straps of both
+rails lie everywhere, a bump finds straps of its rail under its pad wherever
+it falls. In the abstract every M9 strap is a ``VDD`` or ``VSS`` pin, and
+your bump connection lands on those pins under each pad.
 
 .. list-table:: Bump centres in slice coordinates (um)
    :header-rows: 1
@@ -207,19 +219,24 @@ each pad.
      - Value
    * - strap width and pair pitch, M8 and M9
      - 2 um, 6 um
-   * - number of M9 straps of each rail
-     - *final run*
-   * - bump pad size, and contact points on each strap under a pad
-     - *final run*
+   * - number of straps of each rail, M9 and M8
+     - 30 and 42
+   * - bump pad size
+     - 20 um square, an assumption until the package drawing gives it
+   * - feed points of the analysis
+     - every 2 um along each M9 strap of the pad's rail under the pad, 320
+       a rail
    * - straps of each rail under one pad
-     - *final run*
+     - 3 or 4
 
-The drop is analysed with the bump array above, so place each slice where the
-GPU's checkerboard puts a VDD bump at slice position (17.016, 28.52). The
-slice is 184.032 um wide and 257.04 um tall, so copies that abut do not keep
-that phase, and a mirrored copy inverts it. Either place the copies on
-multiples of 100 um in x and y, or give each other placement its own IR run
-with the bumps where they fall.
+The drop is analysed with the bump array and pads above, so place each slice
+where the GPU's checkerboard puts a VDD bump at slice position (17.016,
+28.52). When the package drawing gives another pad size, the drop must be
+checked again, because the feed spreads over the pad. The slice is 184.032 um
+wide and 257.04 um tall, so copies that abut do not keep that phase, and a
+mirrored copy inverts it. Either place the copies on multiples of 100 um in x
+and y, or give each other placement its own IR run with the bumps where they
+fall.
 
 Clocks
 ======
@@ -230,7 +247,7 @@ inside the slice. The tree's targets are 250 ps insertion and 50 ps skew,
 against caps of 350 ps and 80 ps that let you balance the slice with the
 address unit and the filter, which share ``core_clk``.
 
-.. list-table:: Clock trees in *views* (flow finish report, insertion from the clock pin)
+.. list-table:: Clock trees in run 10 (insertion from the clock pin)
    :header-rows: 1
    :widths: 22 12 17 17 16 16
 
@@ -242,36 +259,43 @@ address unit and the filter, which share ``core_clk``.
      - Port registers from the mean
    * - ``core_clk``
      - SS
-     - 200.9 ps
-     - 190.3 to 218.0 ps
-     - 27.6 ps
-     - 7.7 ps
+     - 222.9 ps
+     - 213.3 to 270.9 ps
+     - 57.6 ps
+     - -5.9 to +9.5 ps
    * - ``core_clk``
      - FF
-     - 138.7 ps
-     - 131.9 to 150.0 ps
-     - 18.2 ps
-     - 5.3 ps
+     - 147.4 ps
+     - 137.0 to 173.5 ps
+     - 36.6 ps
+     - worst -8.7 ps
    * - ``l2_clk``
      - SS
-     - 226.0 ps
-     - 206.8 to 240.6 ps
-     - 33.8 ps
-     - 19.3 ps
+     - 230.7 ps
+     - 214.0 to 242.8 ps
+     - 28.8 ps
+     - -16.8 to -2.4 ps
    * - ``l2_clk``
      - FF
-     - 156.8 ps
-     - 140.0 to 168.9 ps
-     - 28.9 ps
-     - 16.8 ps
+     - 155.3 ps
+     - 136.3 to 165.5 ps
+     - 29.2 ps
+     - worst -18.9 ps
+
+The SS rows come from the project's clock check, which judges the plan's
+targets, and the FF rows from the flow's finish report. The sign-off
+command's clock check measures differently and passed with 232 ps of
+latency, 32 ps of skew, 32.5 ps of clock slew at TT against 60 ps, and every
+port register within 21 ps of its clock's mean arrival.
 
 The port budgets count from the mean clock arrival at the port registers. To
 keep them, clock the port registers of the address unit, the filter and the
 MMU at the slice's mean ``core_clk`` insertion, and those of L2 at its mean
 ``l2_clk`` insertion. Any difference comes out of the external delay of
 that interface (section Port budgets). At SS the largest ``core_clk``
-insertion, 218 ps, leaves 132 ps to the 350 ps cap, and the skew leaves 52 ps
-to the 80 ps cap. For ``l2_clk`` the margins are 109 ps and 46 ps. The timing models
+insertion, 271 ps, leaves 79 ps to the 350 ps cap, and the skew of 58 ps
+leaves 22 ps to the 80 ps cap. Both miss the plan's targets (section Open
+items). For ``l2_clk`` the margins are 107 ps and 51 ps. The timing models
 carry the insertion as the clock pin's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs and count every port arc from the edge at the
 clock pin.
@@ -324,7 +348,7 @@ Every port is registered next to its pin. Each external delay below is
 counted from the mean clock arrival at the slice's port registers, with a
 ``BUFx2_ASAP7_75t_L`` driving each input and 8 fF on each output.
 
-.. list-table:: Budgets and the slow model in *views*
+.. list-table:: Budgets and the slow model of run 10
    :header-rows: 1
    :widths: 14 10 12 12 12 14 14 12
 
@@ -340,40 +364,41 @@ counted from the mean clock arrival at the slice's port registers, with a
      - core
      - 400 ps
      - 540 ps
-     - 109 ps
-     - 86 ps
-     - 611 ps
-     - 440 ps
+     - 115 ps
+     - 128 ps
+     - 606 ps
+     - 414 ps
    * - ``rsp_``
      - core
      - 450 ps
      - 490 ps
-     - 130 ps
-     - 125 ps
-     - 580 ps
-     - 408 ps
+     - 150 ps
+     - 122 ps
+     - 610 ps
+     - 418 ps
    * - ``mmu_``
      - core
      - 550 ps
      - 390 ps
-     - 20 ps
-     - 78 ps
-     - 456 ps
-     - 278 ps
+     - -11 ps
+     - 105 ps
+     - 468 ps
+     - 268 ps
    * - ``l2_``
      - L2
      - 420 ps
      - 358 ps
-     - 29 ps
-     - 186 ps
-     - 390 ps
-     - 255 ps
+     - -14 ps
+     - 178 ps
+     - 424 ps
+     - 217 ps
 
 Setup and hold are the model's figures at an ideal clock edge and an ideal
 data edge at the pin. Clock-to-output is the late figure at 8 fF, counted from
 the edge at the clock pin. The last column is the larger of setup plus the
-mean insertion and clock-to-output with 5% derate less the mean insertion,
-against the budget inside the slice from the plan, section Timing budgets.
+mean insertion at SS (222.9 ps for ``core_clk``, 230.7 ps for ``l2_clk``) and
+clock-to-output with 5% derate less the mean insertion, against the budget
+inside the slice from the Dolly-TL1 plan, section Timing budgets.
 
 The models carry the budgets as follows. A setup or hold arc already holds
 the slice's 5% on-chip variation, because a derate set at your level cannot
@@ -394,7 +419,7 @@ Scan
 The slice has 20 scan chains. Each holds the flops of one clock, and its
 ports lie on the edge of that clock's pin.
 
-.. list-table:: Chains in *views*
+.. list-table:: Chains in run 10
    :header-rows: 1
    :widths: 11 13 28 10 24 14
 
@@ -409,22 +434,24 @@ ports lie on the edge of that clock's pin.
      - ``scan_in[12:0]``, ``scan_out[12:0]``
      - south
      - 9,110, chains of 701 (0 to 9) and 700 (10 to 12)
-     - *final run*
+     - inverted (0 to 9), true (10 to 12)
    * - 13 to 19
      - ``l2_clk``
      - ``scan_in[19:13]``, ``scan_out[19:13]``
      - north
      - 4,765, chains of 681 (13 to 17) and 680 (18 and 19)
-     - *final run*
+     - inverted (13 to 17), true (18 and 19)
 
 To shift, hold ``scan_en`` high and run both clocks at 100 MHz (10 ns). Drive
 each ``scan_in`` bit after a falling edge of the chain's own clock and sample
 ``scan_out`` before the next rising edge. A chain of *N* flops returns a bit
 *N* rising edges after it goes in. The scan flops have only an inverted
-output, so a chain may return its pattern inverted, as the scan-shift check
-of the final run will list for each chain. Every clock gate is an ``ICG`` cell
-whose ``SE`` pin is driven by ``scan_en``, so every gated clock runs while you
-shift. Hold ``scan_en`` low in functional operation. The shift mode's port
+output, so a chain may return its pattern inverted, as the last column gives.
+Every clock gate is an ``ICG`` cell whose ``SE`` pin is driven by
+``scan_en``, so every gated clock runs while you shift. Hold ``scan_en`` low
+in functional operation. In run 10 the project's scan shift check shifted a
+pattern through each chain of the routed netlist, got it back with the length
+and polarity above, and saw all 18 clock gates open. The shift mode's port
 budgets are 3,000 ps on each side of a 10 ns cycle, counted like the
 functional ones.
 
@@ -439,9 +466,9 @@ Power and IR drop
      - Value
      - Source
    * - power at the power-virus workload, typical corner
-     - 124.6 mW
-     - sign-off power check on the layout of *views*: 90.0 mW in macros,
-       5.2 mW clock, 1.6 mW leakage
+     - 124.3 mW
+     - sign-off power check of run 10: 90.0 mW in macros, 5.46 mW clock,
+       1.61 mW leakage
    * - the same, before ``TLB_ENTRIES`` went to 8
      - 124.8 mW
      - run 05
@@ -449,25 +476,26 @@ Power and IR drop
      - 2.74 W/mm2
      - over the 0.0454 mm2 core, from the first row
    * - power of 96 slices at the power-virus workload
-     - 12.0 W
+     - 11.9 W
      - the first row, times 96
    * - static IR drop, VDD and VSS, at the power-virus power
-     - 25.9% and 24.3%, limit 2.4%
-     - sign-off IR check on the layout of *views*, on the grid being
-       replaced (open)
-   * - power and static IR drop on the new grid
-     - *final run*
-     -
+     - 8.3 mV (1.19%) and 15.0 mV (2.15%), limit 2.4%
+     - sign-off IR check of run 10, on 124.0 mW of instance power
+   * - the same at 1.25 times that power
+     - 1.49% and 2.68%, limit 3%
+     - run 10, scaled linearly
 
-The power and IR figures of *views* come from a sign-off run of those two
-checks alone, and their hot spots and drop maps are in the IR report views.
-The macros' share is an estimate, because their views are typical-only
+The IR report views hold the hot spots and drop maps of run 10. The worst
+VSS point is the miss FIFO macro in the north-west corner, which lies 50 to
+55 um from the nearest VSS bumps, and the worst VDD point is an ``l2_clk``
+tree buffer in the pin channel between banks 2 and 3. The macros' share of
+power and drop is an estimate, because their views are typical-only
 abstracts. The activity file ``tl1_slice_power_virus.saif`` came from the
-bench run on the routed netlist in *views* (bank duty 0.994, 0.981 fill beats
-per L2 cycle, bench passed). 62,047 of the design's 72,706 nets toggled, and
-no net of the design stayed unknown after the first picosecond. With that
-file, ``tl1_slice_power.rpt`` gives 35.2 mW in the cells, against 34.6 mW at
-sign-off, and 38.0 mW in the macros, because it takes their power from their
+bench run on the routed netlist of run 10 (bank duty 0.994, 0.981 fill beats
+per L2 cycle, bench passed). 61,087 of the design's 72,801 nets toggled, and
+unknown values took 0.00% of the net time. With that file,
+``tl1_slice_power.rpt`` gives 34.9 mW in the cells, against 34.3 mW at
+sign-off, and 38.1 mW in the macros, because it takes their power from their
 Liberty alone, while sign-off also counts the plan's figure for each macro.
 
 The static drop may be at most 3% on each rail at 1.25 times the power-virus
@@ -484,47 +512,55 @@ and check it against its M9 pins.
 Open items
 ==========
 
-These items were open after run 05 and the partial run 06, and stand in the
-sign-off list. Refresh them from the final run.
+Run 10 closed every item that was open after run 05: the IR drop (26.0% and
+24.5% then), the 64 DRC markers at the old grid's via stacks, the sign-off
+mutant check that could not be compiled, the record of figures, the instance
+count and utilization, and the IR report view. The project's clock check
+still reports two of the plan's targets missed, and the verification and the
+IR analysis have the limits below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 20 40 40
 
    * - Item
      - State
      - Effect on integration
-   * - IR drop
-     - 26.0% on VDD and 24.5% on VSS against 2.4% in run 05, and 25.9% and
-       24.3% on the layout of *views*, with one 1.6 um M9 strap a rail under
-       each bump column
-     - The grid is being replaced by the interleaved straps above. The M9
-       pins of the abstract, the bump contact pattern and the power figures
-       change with it.
-   * - DRC
-     - 64 markers of M6.W.2 at the M5-to-M8 via stacks of the grid
-     - They lie inside the slice and would show in your chip DRC. The new
-       grid changes the stacks.
-   * - placed instances
-     - 70,121 against about 48,000 in run 05. ``TLB_ENTRIES`` is now 8, and
-       the routed count at 8 entries is *final run*.
-     - Leakage and area of each copy, times 96. The outline is frozen and
-       does not change.
-   * - utilization
-     - 54.4% against 52% in run 05. It is now judged at placement, 52.5% at
-       8 entries.
-     - none, the outline is frozen
-   * - clock slew aim
-     - lowered from 60 to 50 ps. Run 06 passed clocks, slack, electrical,
-       routing and placement on it, and the other checks stand from run 05.
-     - The clock-tree figures above are refreshed with it.
+   * - ``core_clk`` insertion
+     - 271 ps at the latest register against the 250 ps target. The mean is
+       223 ps and the 350 ps cap is met.
+     - You have 79 ps to the cap to balance the slice with the address unit
+       and the filter. The port budgets count from the mean and are not
+       affected.
+   * - ``core_clk`` skew
+     - 58 ps against the 50 ps target, with the 80 ps cap met. The trees are
+       built from leaf clusters of at most 20 registers, which took the
+       large clock buffers off the worst IR points and cost this skew.
+     - none, because the slack of run 10 includes it and the port registers
+       lie within -5.9 to +9.5 ps of the mean
+   * - VSS drop margin
+     - 15.0 mV against 16.8 mV in the north-west corner, with the 20 um pad
+       assumed
+     - Check the drop again with the package drawing's pad, and keep the
+       bump phase of section Power bumps and the M9 grid.
+   * - invalidation credits
+     - The testbench's L2 model grants 4 invalidation credits where the
+       interface allows 8, so the upper half of the invalidation FIFO is not
+       exercised.
+     - Your L2 holds 8 (``INV_DEPTH``), so include a case with more than four
+       invalidations in flight in your simulation.
+   * - finding 17 of the Dolly-TL1 design review
+     - A sector-miss probe in the same cycle as an error retire after an L2
+       reset is covered by the protocol model only. No bench run places it.
+     - It can arise only after an L2 reset with misses in flight.
    * - mutants
-     - the sign-off command's mutant bench cannot be compiled on the build
-       machine, and the project's own mutant check stands in
+     - The project's mutant check keeps four survivors, each argued to
+       change no output. The control survivor of run 10's mutant check
+       (mutant 107) got a test after that run, which the next whole
+       sign-off run judges.
      - none
-   * - sign-off record
-     - the record of figures is not written yet
-     - none
-   * - IR report view
-     - no sign-off run of the power and IR checks on the layout of *views*
-     - You get the hot spots and drop maps with the final run.
+   * - scan capture
+     - The scan shift simulation covers the cells on the chains (about
+       21,000 of 79,000 instances), not capture.
+     - Simulate your test patterns' capture on the routed netlist before
+       you rely on them.
