@@ -99,3 +99,11 @@ named in the first column.
      - 0
      - 0 router, 0 deck
      - 24,630, 54.2% routed; 52.5% at placement
+   * - ``11_release``
+     - 7baf15e
+     - whole sign-off with the release bars, PASS
+     - +72.4 / 0 (func), +200.9 / 0 (shift)
+     - +10.3 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - as run 10
