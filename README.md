@@ -4,80 +4,99 @@ Dolly-TL1 is the texture L1 cache slice of a desktop GPU, one per shader
 multiprocessor, built flat as the block `tl1_slice` on ASAP7 at a 1.0 GHz
 core clock. It holds 32 KB in 64 sets of 4 ways with virtual tags, takes one
 128-byte line request a cycle, returns hits on a 1,024-bit port four cycles
-later, and sends misses in order through a 15-entry translation cache and a
-reverse map to L2, whose fills cross from the 1.2 GHz L2 clock. Twelve
-SRAM macros hold the tags, the miss FIFO, the reverse map and the data.
+later, and sends misses in order through an 8-entry translation cache and a
+reverse map to L2, whose fills cross from the 1.2 GHz L2 clock. Twelve SRAM
+macros hold the tags, the miss FIFO, the reverse map and the data.
 
-![Routed layout](runs/tl1_slice_layout.png)
+![Routed layout: macros by role, pins and power grid](runs/tl1_slice_layout_small.png)
 
 ## Status
 
-The slice is **not signed off**. The last whole `signoff run` (run 05 in
-`runs/`, on the sources of commit c44fef7 with the flow scripts of 8d8f5bc)
-ended in SIGNOFF FAIL with these items open, each listed in
-`signoff/pending`. A later commit lowered the clock trees' slew aim from 60
-to 50 ps for margin on the clock-slew limit. On that flow a partial run of
-the clocks, slack, electrical, routing and placement checks passed, with
-38 ps of clock slew, setup +87.8 ps and hold +7.2 ps (run 06); the other
-checks stand from run 05.
+Release 1.0, tagged `v1.0`. The slice is **signed off** by the machine's
+sign-off command. The whole `signoff run` on commit c359085 (run 10 in
+`runs/`), made by `make signoff` from a fresh clone with an empty build
+folder, ended in **SIGNOFF PASS**, and its figures are recorded in
+`runs/signoff.csv`. The release run with `--release` (run 11, commit 7baf15e,
+the same layout and design files plus one bench test) passed all 29
+applicable checks, the lock and the record among them. Every timing check
+passes in both modes at the slow, typical and fast corners, and so do the
+clock, electrical, crossing, equivalence, RTL, bench, coverage, gate-level,
+mutant, placement, routing, grid, power, IR-drop, DRC and LVS checks and the
+goals. The project's own checks (`make checks`) pass on the same layout.
+Later commits change only documents and the view rules.
 
-- **IR drop**: 26.0% on VDD and 24.5% on VSS at the power-virus power,
-  against 2.4%. At 2.75 W/mm2 most of the drop lies along the single M9
-  strap of each rail between two bumps; the run record gives the cause and
-  the next grid.
-- **DRC**: 64 markers of M6.W.2 at the M5-to-M8 via stacks of the grid.
-- **Mutants**: the command's mutant bench cannot be compiled on this machine
-  (a pending row with a `tool:` reason); the project's own check stands in and
-  passes, 26 of 30 and 18 of 20 caught, with six survivors listed in
-  `runs/04_mutants.rst`.
-- **Record**: `runs/signoff.csv` has not been written yet.
-- Two targets that the command does not measure: 70,121 placed instances
-  against about 48,000, and 54.4% utilization against 52%.
+Open, as the project's own rows in `signoff/pending`:
 
-Closed: function (bench, coverage, gate-level runs), equivalence and RTL
-match, structure, crossings, placement, macros, grid connectivity, routing,
-power, LVS, every timing check in both modes at all three corners, and the
-goals. The RTL and the outline are frozen (die 184.032 x 257.04 um, core
-179.712 x 252.72 um; `doc/plan.rst`, section RTL freeze).
+- **Clock-tree targets on `core_clk`**: the latest register is clocked at
+  271 ps against the plan's 250 ps target, and the skew is 58 ps against its
+  50 ps target. Both caps (350 and 80 ps) hold. The trees are built from leaf
+  clusters of at most 20 registers, which took the large clock cells off the
+  worst IR points (run 09) and cost this skew.
+
+Known weaknesses, each with its record:
+
+- The VSS drop is 15.0 mV against 16.8 mV in the north-west corner, which
+  lies 50 to 55 um from the nearest VSS bumps. The 20 um bump pad is an
+  assumption until the package drawing gives it (the plan, section Power
+  grid and IR drop), and the analysis assumes the bump phase that the
+  integration guide states.
+- The project's own mutant check catches 27 of 30 and 19 of 20 on the final
+  RTL (CI, commit d0494d9). Its four survivors lie at the sites that run 07
+  argues change no output: the poison reset, the unused `retire_idle` port
+  and two reset values of the translation cache's response flops. The
+  testbench's L2 model grants 4
+  invalidation credits where the interface allows 8, so the upper half of
+  the invalidation FIFO is not exercised. Review finding 17 is covered by the
+  protocol model only.
+- The scan shift simulation covers the cells on the chains (about 21,000 of
+  79,000 instances), not capture.
 
 ## Targets and results
 
-Measured in run 05 (commit c44fef7) unless the row says otherwise.
+Measured in run 10, the whole sign-off run on commit c359085, unless the row
+says otherwise.
 
 | target | limit | measured |
 |---|---|---|
 | hit bandwidth | at least 128 GB/s | 128 GB/s (bench `workload`) |
 | hit latency | at most 6 cycles | 4 cycles (bench `workload`) |
 | power-virus bank duty, fill rate | every bank every cycle, one beat per L2 cycle | 0.994, 0.981 beats per L2 cycle (bench `power_virus`) |
-| setup slack, func and shift, SS | at least 0 | +81 ps, +163 ps, TNS 0 |
-| setup at placement (ideal clocks), core_clk / l2_clk | within 5% of the period | +14.4 / +163.6 ps, TNS 0 (run 01) |
-| hold slack, func and shift, SS and FF | at least 0 | +8 ps |
-| clock insertion, core_clk / l2_clk | target 250 ps, cap 350 ps | 205 / 217 ps mean, 222 / 234 ps max (`make checks`) |
-| clock skew, core_clk / l2_clk | target 50 ps, cap 80 ps | 26 / 38 ps (`make checks`) |
-| port registers from the mean arrival | at most 30 ps | 16 / 20 ps (`make checks`) |
-| SLVT share | at most 35% | 2.2% (finish-stage report) |
-| static IR drop, VDD / VSS | at most 2.4% at the workload's power | **26.0% / 24.5%** (open) |
-| DRC | no marker beyond a stock block's | **64 M6.W.2** (open) |
-| placed instances | about 48,000 | **70,121** (open) |
-| utilization | 52% at the start | 51.5% at the start, 54.4% routed |
-| routing layers | signals on M1 to M7 | M2 to M7 used, M8 and M9 power only |
-| scan | 16 chains, longest at most 1.10 times the shortest | 11 x 869 or 870 and 5 x 953, 1.097 (`make floorplan-check`) |
-| scan shift simulation | every chain shifts its pattern | 16 of 16 chains, lengths and polarity right, 18 clock gates open (`make checks`) |
+| setup slack at SS, func / shift | at least 0 | +72.4 / +200.9 ps, TNS 0 |
+| hold slack at FF, func and shift | at least 0 | +10.3 ps |
+| clock insertion, `core_clk` / `l2_clk` | target 250 ps, cap 350 ps | 223 / 231 ps mean, **271** / 243 ps latest (`make checks`) |
+| clock skew, `core_clk` / `l2_clk` | target 50 ps, cap 80 ps | **58** / 29 ps (`make checks`); 32 ps (sign-off) |
+| port registers from the mean arrival | within 30 ps | -5.9 to +9.5 / -16.8 to -2.4 ps (`make checks`) |
+| clock slew | at most 60 ps | 32.5 ps (sign-off) |
+| SLVT share | at most 35% | 3.7% (`make checks`) |
+| static IR drop, VDD / VSS, at the workload's power (124.3 mW) | at most 2.4% | 1.19% / 2.15% (8.3 / 15.0 mV) |
+| the same at 1.25 times the power | at most 3% | 1.49% / 2.68% |
+| IR hot spots before and after the grid and clock-buffer changes | listed | run 09 (181.2 / 170.0 mV before) |
+| DRC, LVS | no marker beyond a stock block's; clean | 0 markers; clean |
+| placed instances | about 48,000 (requirements' estimate); 70,986 (plan corrected at 8 entries) | 70,986 |
+| utilization | 52% at the start, judged at placement within one point | 52.5% at placement; 54.2% routed (reported only) |
+| die area | 47,303.6 um2 (frozen outline) | 47,303.6 um2 |
+| routing layers | signals on M1 to M7, M8 and M9 power only | M2 to M7 used, M8 and M9 power only |
+| scan | chains balanced within each domain, longest at most 1.10 times the shortest | 13 x 700 or 701 (`core_clk`) and 7 x 680 or 681 (`l2_clk`), 1.031 (`make floorplan-check`) |
+| scan shift simulation | every chain shifts its pattern | 20 of 20 chains, lengths and polarity right, 18 clock gates open (`make checks`) |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs in 124 core and 148 L2 cycles (`make checks`) |
-| mutants (own check) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (`make mutants`, commit fc8ff22) |
-| coverage | 90% of lines and branches | passed |
+| mutants (sign-off) | 85% of all, 70% of control | 100%, 95% (run 10); 100%, 100% (run 11) |
+| mutants (own check) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (CI, commit d0494d9) |
+| coverage | the command's bars | passed |
 
 ## Hand-off
 
-`make views` writes the hand-off views into `build/views/`: the GDS, an
-abstract LEF, a Liberty timing model for the slow and the fast corner (each
-written in a session with one corner and from constraints without the
-driving-cell lines), the routed netlist, the SPEF and the SDC. The
-power-virus activity and the IR report are the sign-off run's
-(`build/signoff/tl1_slice/power/` and `ir/`). The slice is one flat level, so
-there is no flat timing across a hierarchy to check. Figures that rest on the
-SRAM macros' views are estimates, because those views are typical-only
-abstracts.
+`make views` writes the hand-off views into `build/views/` from the final
+layout, and `make signoff` builds them after the sign-off run: the merged GDS,
+an abstract LEF with the VDD and VSS M9 straps as supply pins, Liberty timing
+models for the slow, typical and fast corners (each written in a session with
+that corner alone, from constraints without driving cells, and checked
+against the routed netlist's port paths), the routed netlist and a SPEF of
+each corner, the SDC of each mode, the switching activity of the
+`power_virus` run on the routed netlist (SAIF), and the IR report (the worst
+drop of each rail at the workload's power and at 1.25 times, the drop maps
+and the ten worst hot spots). Each view names the commit it was built from.
+Figures that rest on the SRAMs' typical-only views are estimates.
+The integration guide in `doc/` tells how to place the slice on the GPU.
 
 The locked limits give drivers and loads only to the interface ports in the
 functional mode, so the sign-off configuration adds the same driver and load
@@ -91,20 +110,20 @@ The test command is
 
 which runs the reference-model tests, the sign-off command's lock, design and
 bench checks, the flow through placement with its gates, the equivalence of
-the placed netlist with the RTL, the early sign-off on the placed design and
-the floorplan and scan check, and the project's mutant check. It ends with a
-line `N passed, N failed`. `.ci/run` installs what it needs and calls it. A
-run from an empty build folder passed all seven steps in 26 minutes on 15
-cores, 24 of them in the mutant step, which runs beside the others; the rest
-takes about 8 minutes.
+the placed netlist with the RTL, the early sign-off on the placed design, the
+floorplan and scan check, and the project's mutant check. It ends with a line
+`N passed, N failed`. `.ci/run` installs what it needs and calls it. A run from an empty build folder with an empty `HOME` passed all seven steps
+in about 10 minutes on 15 cores (commit d0494d9).
 
 | command | what it builds |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow/` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and the GDS |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make checks` | the project's own checks: clock insertion and skew, SLVT share, scan shift, four-state simulation |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run |
+| `make views` | the hand-off views |
+| `make checks` | the project's own checks: clock insertion and skew, SLVT share, size and utilization, scan shift, four-state simulation |
+| `make ir`, `make ir-layers` | hot spots, drop maps and the drop of each layer group, from a sign-off run |
+| `make pictures` | the layout and placement density pictures in `runs/` |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views |
 | `make model` | the Murphi protocol models (outside CI, about ten minutes) |
 
 Each stage is redone only when the content of its inputs changes. Make
@@ -114,22 +133,23 @@ checkout.
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the block off. It also needs the team's synthesis,
 place-and-route, four-state simulation and equivalence tools, Verilator,
-OpenROAD, KLayout, Python 3.11 with pytest, rumur for the models, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `tools/README.rst`
-lists the versions and which tool runs each step.
+OpenROAD, KLayout, Python 3.11 with pytest (and matplotlib for the drop maps
+and the density picture), rumur for the models, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `tools/README.rst` lists the
+versions and which tool runs each step.
 
 ## Where things are
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (the specification with floorplan and clocking), the interface, the design review |
+| `doc/` | the plan (the specification with floorplan and clocking), the interface, the integration guide, the design review |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench and the macro models |
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
-| `flow/` | the layout stages and the floorplan, pin, scan and gate scripts |
-| `scripts/`, `tests/` | the project's own checks and their test benches |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `flow/` | the layout stages and the floorplan, power grid, pin, scan and gate scripts |
+| `scripts/`, `tests/` | the project's own checks and analyses, and their test benches |
+| `signoff/` | the sign-off configuration, the locked limits, the feed points and the pending list |
+| `runs/` | the table of runs, a record of each run that decided something, pictures and the sign-off record |
 | `tools/` | everything that names the team tools |
 | `ci/`, `.ci/` | the CI steps |
