@@ -294,9 +294,10 @@ pipeline cycle by cycle).
        the stack and 1.6 mV along M5, each over its 1 mV share.
      - medium
      - None in the grid: the sign-off drop in the channels and the strip is
-       at most 6.4 mV in all, and the measured stack and M5 shares at the
-       worst points are under 0.3 mV, because the cells there draw far less
-       than the macros' 7.9 uA/um2. The plan's estimates now give both cases.
+       at most 8.3 mV in all (run 10), and the measured stack and M5 shares at
+       the worst points are at most 0.4 and 0.7 mV, because the cells there
+       draw far less than the macros' 7.9 uA/um2. The plan's estimates now
+       give both cases.
      - sign-off IR drop and ``make ir-layers`` on the final layout (run 10)
    * - 25
      - The south-east corner is as far from a VDD bump as the north-west
@@ -306,8 +307,9 @@ pipeline cycle by cycle).
        finding 24.
      - medium
      - None in the grid: the sign-off analysis puts the worst VDD point at
-       6.4 mV, and the east-edge points at about 5 mV. The hot-spot table
-       lists the east-edge points by rank, so the corner is watched.
+       8.3 mV, in the pin channel of banks 2 and 3, and the east-edge points
+       at about 5 mV (run 10). The hot-spot table lists the east-edge points
+       by rank, so the corner is watched.
      - sign-off IR drop with the hot-spot table (runs 09 and 10)
    * - 26
      - The stack landings (0.60 um on M6, 0.19 um on M7) are not among the
