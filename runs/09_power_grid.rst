@@ -117,6 +117,11 @@ are now built from leaf clusters of at most 20 registers within 20 um
      - +20.9 ps
      - +50.8 ps
 
+The skew rise stands against the plan's 50 ps target (the cap is 80 ps). A
+trial on the final netlist with the tree builder's skew aim cut from 40 to
+20 ps gave the same at the tree stage (271 ps latest, 58 ps skew at the slow
+corner), so the aim was left as it was.
+
 The worst VSS point stays in the north-west corner whatever the clock cells
 do: it lies 50 to 55 um from the nearest VSS bumps, and the top straps carry
 about 12 mV of its drop there. It is the grid's thinnest margin.
