@@ -7,7 +7,7 @@ THREADS ?= 4
 all: place
 
 help:
-	@echo "targets: synth, floorplan, place, cts, route, final, views, picture, pictures, density-picture, ir, ir-hotspots, ir-maps, checks, mutants, model, model-test, signoff, ci"
+	@echo "targets: synth, floorplan, place, cts, route, final, views, picture, pictures, density-picture, ir, ir-hotspots, ir-maps, checks, model, model-test, signoff, ci"
 
 include tools/tools.mk
 include tools/checks.mk

@@ -7,22 +7,20 @@ CI_VERDICT_DIR  = $(CI_DIR)/verdicts
 CI_PLACED       = $(CI_DIR)/placed
 
 # Sign-off groups of the bench step
-CI_SIGNOFF_ONLY = lock,design,bench,coverage
+CI_SIGNOFF_ONLY = lock,design,bench,coverage,mutants
 
 # Threads of each step, and how many steps run side by side
-# The bench and then the mutant check run beside the flow, and the three checks of the placed design
-# beside each other once the flow is done, so that no more than 13 of the machine's 15 cores are
-# asked for at once. The early sign-off is the longest step.
+# The bench step, with the mutant check, runs beside the flow, and the three checks of the placed
+# design beside each other and the bench step once the flow is done, so that no more than the
+# machine's 15 cores are asked for at once. The bench step is the longest.
 CI_FLOW_THREADS   ?= 8
-CI_BENCH_THREADS  ?= 4
-CI_MUTANT_THREADS ?= 4
-CI_MUTANT_JOBS    ?= 4
+CI_BENCH_THREADS  ?= 6
 CI_EQ_THREADS     ?= 4
-CI_EARLY_THREADS  ?= 6
+CI_EARLY_THREADS  ?= 4
 CI_JOBS           ?= 4
 CI_EQ_BUDGET      ?= 600
 
-CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check mutants
+CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 
 # Gates on the placed design: constraints of both modes, macros and supplies
@@ -69,19 +67,11 @@ ci-floorplan-check: CI_COMMAND = \
     $(ci_need_placement) \
     $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
 
-# The sign-off command's own mutant check cannot be compiled at this size (signoff/pending), so the
-# project's check stands in. It starts once the bench step has passed, builds one bench that holds
-# every mutant, and then runs four mutants side by side.
-ci-mutants: CI_COMMAND = \
-    $(MAKE) --no-print-directory mutants MUTANT_JOBS=$(CI_MUTANT_JOBS) MUTANT_THREADS=$(CI_MUTANT_THREADS) \
-        BUILD=$(CI_DIR)
-
 ci_need_placement = \
     [ -f $(CI_PLACED) ] || { echo "no placed design, because the flow failed"; exit 1; };
 
 # Order of the steps
 ci-equivalence ci-signoff-early ci-floorplan-check: ci-place-gates
-ci-mutants: ci-signoff-bench
 
 # Run one step
 # Its output goes into its log and to the screen behind its name. The verdict goes into a file, and
@@ -107,6 +97,7 @@ $(CI_TARGETS):
 
 # Run every step, then count the verdicts
 ci:
+	@$(call prereqs,ci)
 	@rm -rf $(CI_VERDICT_DIR) $(CI_PLACED)
 	@echo "ci: $(words $(CI_STEPS)) steps, up to $(CI_JOBS) side by side"
 	@start=$$(date +%s); \

@@ -242,12 +242,14 @@ $(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
 	@grep "^merge:" $(LOG_DIR)/6_gds.log
 
 # Sign-off from a clean build
-# The layout is rebuilt up to the GDS. The sign-off command then judges it whole, and the project's
-# own checks and the hand-off views follow even where it fails, so that one call gives every open
-# item. SIGNOFF_FLAGS passes options such as --record.
+# The prerequisites are checked first, and the layout is then rebuilt up to the GDS. The sign-off
+# command judges it whole, and the project's own checks and the hand-off views follow even where it
+# fails, so that one call gives every open item. SIGNOFF_FLAGS passes options such as --record.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS)
+signoff:
+	@$(call prereqs,signoff)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FINAL_GDS)
 	@status=0; \
 	signoff run -j $(THREADS) signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \

@@ -164,7 +164,7 @@ $(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png) &: $(VI
 	@{ printf '\nBefore and after the grid and clock-buffer changes\n==================================================\n\n'; \
 	    sed -n '/^After$$/,$$p' runs/09_power_grid.rst | tail -n +4; \
 	    printf '\nBefore the changes\n==================\n\n'; cat runs/09_ir_before.rst; } >> $(VIEW_DIR)/$(TOP)_ir.rst
-	@$(or $(PYTHON_EXE),$(PYTHON)) scripts/layout_maps.py drop $(VIEW_IR_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	@$(MAP_PYTHON) scripts/layout_maps.py drop $(VIEW_IR_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --png '$(VIEW_DIR)/$(TOP)_drop_{net}.png'
 
 # List every view with its hash, once the layout is seen unchanged

@@ -69,15 +69,3 @@ check-xprop:
 # Rows for the pending list under the project's own keys
 check-pending:
 	@$(PYTHON) scripts/pending_check.py $(CHECK_DIR) $(if $(wildcard signoff/pending),--pending signoff/pending)
-
-# Mutants of the RTL against the bench
-# One bench build holds every drawn mutant and each run picks one with +mutant=N, so the build
-# takes MUTANT_THREADS and the checks and runs then go MUTANT_JOBS side by side, one thread each.
-MUTANT_SEED    ?= 1
-MUTANT_JOBS    ?= 4
-MUTANT_THREADS ?= $(THREADS)
-
-.PHONY: mutants
-mutants:
-	@$(PYTHON) scripts/mutants.py --seed $(MUTANT_SEED) --jobs $(MUTANT_JOBS) --threads $(MUTANT_THREADS) \
-	    --work $(BUILD)/mutants

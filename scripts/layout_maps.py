@@ -190,7 +190,7 @@ def main():
 
     arguments = parser.parse_args()
     if plt is None:
-        sys.exit("maps: matplotlib is missing; install it with: python3 -m pip install matplotlib")
+        sys.exit(f"maps: matplotlib is missing; install it with: {sys.executable} -m pip install matplotlib")
     try:
         arguments.action(arguments)
     except (Unreadable, OSError) as error:
