@@ -99,7 +99,7 @@ WORK_DIR      = $(FLOW_DIR)/work
 
 DIE_SIZE   = $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{ printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$3 }')
 
-.PHONY: synth floorplan place cts route final views signoff bumps power-sources floorplan-check FORCE
+.PHONY: synth floorplan place cts route final views signoff bumps power-sources feed-files feed-placements floorplan-check FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -138,8 +138,33 @@ bumps:
 	@mkdir -p $(WORK_DIR)
 	$(PYTHON) flow/bumps.py $(BUMPS_CSV) --die $(DIE_SIZE) --pitch $(BUMP_PITCH)
 
-power-sources: $(FLOORPLAN_ODB)
+power-sources: $(FLOORPLAN_ODB) feed-files
 	cp $(WORK_DIR)/power_sources.toml $(POWER_SOURCES)
+	cp $(FEED_DIR)/R0_swapped.toml $(POWER_SOURCES_SWAPPED)
+
+# Feed points of every placement that the integration guide allows
+# Each orientation meets the chip's checkerboard in either phase. The centred array keeps every bump
+# on the same sites, so each placement's file must equal one of the two that are kept.
+BUMP_PLACEMENTS       = $(foreach orientation,R0 MX MY R180,$(orientation)_even $(orientation)_swapped)
+FEED_DIR              = $(WORK_DIR)/feeds
+POWER_SOURCES_SWAPPED = signoff/power_sources_swapped.toml
+
+feed-files: SHELL := /bin/bash
+feed-files: .SHELLFLAGS := -o pipefail -c
+feed-files: $(FLOORPLAN_ODB)
+	@mkdir -p $(FEED_DIR)
+	@for placement in $(BUMP_PLACEMENTS); do \
+	    $(PYTHON) flow/bumps.py $(FEED_DIR)/$$placement.csv --die $(DIE_SIZE) --pitch $(BUMP_PITCH) \
+	        --orientation $${placement%_*} $$([ $${placement#*_} = swapped ] && echo --swap) > /dev/null || exit 1; \
+	done
+	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FEED_DIR=$(FEED_DIR) BUMP_PLACEMENTS="$(BUMP_PLACEMENTS)" \
+	    PAD_SIZE=$(PAD_SIZE) SOURCE_STEP=$(SOURCE_STEP) \
+	    $(call route,flow/feed_variant.tcl,$(LOG_DIR)/2_feed_placements.log) \
+	    || { tail -n 20 $(LOG_DIR)/2_feed_placements.log; exit 1; }
+
+feed-placements: feed-files
+	@$(PYTHON) flow/feed_placements.py $(FEED_DIR) $(BUMP_PLACEMENTS) \
+	    --kept R0_even=$(POWER_SOURCES) R0_swapped=$(POWER_SOURCES_SWAPPED)
 
 # Floorplan, pins, taps, power grid and scan flops
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(EAST_STRIP) \
@@ -147,7 +172,7 @@ FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $
     $(TOP_STRAP_WIDTH) $(TOP_STRAP_SPACING) $(STACK_ROWS) $(MACRO_M5_PITCH) $(PAD_SIZE) $(SOURCE_STEP) $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/floorplan.py flow/pins.py flow/scan_swap.tcl \
+	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/feed_points.tcl flow/floorplan.py flow/pins.py flow/scan_swap.tcl \
 	    flow/bumps.py $(BUMPS_CSV) $(FUNC_SDC),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha

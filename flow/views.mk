@@ -28,7 +28,13 @@ ACTIVITY_MACROS    = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 # It joins the views once that run exists, and the run must be newer than the layout, or its drop
 # would belong to another grid.
 VIEW_IR_RUN ?= $(BUILD)/signoff/$(TOP)
-VIEW_IR      = $(if $(wildcard $(VIEW_IR_RUN)/ir),$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png))
+VIEW_IR      = $(if $(wildcard $(VIEW_IR_RUN)/ir),$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png \
+    drop_swapped_vdd.png drop_swapped_vss.png))
+
+# The other phase of the bump checkerboard
+# Every placement that the integration guide allows meets one of the two phases (make feed-placements),
+# so sign-off's power and IR checks run once more with the other phase's feed points.
+IR_SWAPPED_RUN ?= $(BUILD)/signoff_swapped
 
 VIEW_FILES = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef _pins.csv .v) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
@@ -157,15 +163,30 @@ $(VIEW_DIR)/$(TOP)_power.rpt: $(VIEW_WORK)/power.rpt scripts/view_record.py
 # after, with setup slack, and the ten worst places of each rail before them.
 IR_HISTORY = runs/09_power_grid.rst runs/09_ir_before.rst
 
-$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png) &: $(VIEW_WORK)/layout.sha \
-    scripts/ir_hotspots.py scripts/layout_maps.py $(IR_HISTORY)
+$(VIEW_WORK)/ir_swapped.sha: FORCE
+	$(call stamp,$@,$(FINAL_ODB:.odb=.def) signoff/$(TOP).toml signoff/$(TOP).limits.toml $(POWER_SOURCES_SWAPPED) design.json,)
+
+$(IR_SWAPPED_RUN)/report.json: $(VIEW_WORK)/ir_swapped.sha
+	@echo "views: power and IR checks with the swapped bump phase, log in $(VIEW_WORK)/ir_swapped.log"
+	@signoff run signoff/$(TOP).toml -D feed=$(POWER_SOURCES_SWAPPED) --only power,ir --out $(IR_SWAPPED_RUN) \
+	    -j $(THREADS) > $(VIEW_WORK)/ir_swapped.log 2>&1 || { tail -n 20 $(VIEW_WORK)/ir_swapped.log; exit 1; }
+	@grep -E "^(PASS|FAIL|SIGNOFF)" $(VIEW_WORK)/ir_swapped.log
+
+$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png drop_swapped_vdd.png drop_swapped_vss.png) &: \
+    $(VIEW_WORK)/layout.sha $(IR_SWAPPED_RUN)/report.json scripts/ir_hotspots.py scripts/layout_maps.py $(IR_HISTORY)
 	@test $(VIEW_IR_RUN)/ir -nt $(FINAL_ODB) || { echo "views: $(VIEW_IR_RUN) is older than the layout"; exit 1; }
-	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --out $(VIEW_DIR)/$(TOP)_ir.rst
+	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --out $(VIEW_DIR)/$(TOP)_ir.rst \
+	    --title "Bump phase of the integration guide, sign-off run"
+	@$(PYTHON) scripts/ir_hotspots.py $(IR_SWAPPED_RUN) --rst $(VIEW_WORK)/ir_swapped.rst --csv $(VIEW_WORK)/ir_swapped.csv \
+	    --title "Swapped bump phase, power and IR checks with $(POWER_SOURCES_SWAPPED)"
+	@{ printf '\n'; cat $(VIEW_WORK)/ir_swapped.rst; } >> $(VIEW_DIR)/$(TOP)_ir.rst
 	@{ printf '\nBefore and after the grid and clock-buffer changes\n==================================================\n\n'; \
 	    sed -n '/^After$$/,$$p' runs/09_power_grid.rst | tail -n +4; \
 	    printf '\nBefore the changes\n==================\n\n'; cat runs/09_ir_before.rst; } >> $(VIEW_DIR)/$(TOP)_ir.rst
 	@$(MAP_PYTHON) scripts/layout_maps.py drop $(VIEW_IR_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --png '$(VIEW_DIR)/$(TOP)_drop_{net}.png'
+	@$(MAP_PYTHON) scripts/layout_maps.py drop $(IR_SWAPPED_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --png '$(VIEW_DIR)/$(TOP)_drop_swapped_{net}.png'
 
 # List every view with its hash, once the layout is seen unchanged
 $(VIEW_DIR)/$(TOP).manifest: $(VIEW_FILES) $(VIEW_WORK)/model_check_fault.log scripts/view_record.py

@@ -1,9 +1,13 @@
 # Sign-off configuration of the slice, as built by the flow in flow/
 
-# The supplies' feed points under the bump pads are written by the floorplan stage
-include = ["signoff/tl1_slice.limits.toml", "signoff/power_sources.toml"]
+# The supplies' feed points under the bump pads are written by the floorplan stage. The other phase
+# of the bump checkerboard is judged with -D feed=signoff/power_sources_swapped.toml.
+include = ["signoff/tl1_slice.limits.toml", "$feed"]
 design = "design.json"
 patience = 3
+
+[vars]
+feed = "signoff/power_sources.toml"
 
 [files]
 synth = "build/flow/1_synth.v"
