@@ -160,8 +160,8 @@ M9 carries the slice's supply straps, which the bumps contact.
      - x 5.0 to 179.1, on both sides of ``core_clk``
 
 ``tl1_slice_pins.csv`` gives each pin's exact place. A mirrored copy moves
-every pin and every bump landing with it, so check its bump phase as section
-Power bumps and the M9 grid describes.
+every pin and every bump landing with it. Section Power bumps and the M9 grid
+gives the placements that the drop analysis covers.
 
 Power bumps and the M9 grid
 ===========================
@@ -229,14 +229,46 @@ your bump connection lands on those pins under each pad.
    * - straps of each rail under one pad
      - 3 or 4
 
-The drop is analysed with the bump array and pads above, so place each slice
-where the GPU's checkerboard puts a VDD bump at slice position (17.016,
-28.52). When the package drawing gives another pad size, the drop must be
-checked again, because the feed spreads over the pad. The slice is 184.032 um
-wide and 257.04 um tall, so copies that abut do not keep that phase, and a
-mirrored copy inverts it. Either place the copies on multiples of 100 um in x
-and y, or give each other placement its own IR run with the bumps where they
-fall.
+Place each slice so that the GPU's 50 um bump grid passes through the bump
+sites of the table above. Any orientation (R0, MX, MY or R180) and either
+phase of the checkerboard is allowed. The array is centred on the slice, so a
+mirrored copy meets the same sites, and only the rail of each site can
+change. The eight placements therefore come down to two feed patterns, the
+phase of the table and the swapped phase, and both have been analysed with
+the sign-off command's power and IR checks.
+
+.. list-table:: Placements and their static drop at the power-virus power
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Feed pattern
+     - Placements
+     - VDD, worst (at 1.25 times)
+     - VSS, worst (at 1.25 times)
+   * - phase of the table
+     - R0 and MX with a VDD bump at the placed copy's south-west site, MY
+       and R180 with a VSS bump there
+     - 8.3 mV, 1.19% (1.49%)
+     - 15.0 mV, 2.15% (2.68%)
+   * - swapped phase
+     - R0 and MX with a VSS bump at the placed copy's south-west site, MY
+       and R180 with a VDD bump there
+     - 14.0 mV, 2.00% (2.50%)
+     - 8.0 mV, 1.14% (1.42%)
+
+The first row is run 10, the whole sign-off run. The second is run 12, the
+power and IR checks with ``signoff/power_sources_swapped.toml``. The limit is
+2.4% at the workload's power and 3% at 1.25 times. In both patterns the worst
+point is the miss FIFO macro in the north-west corner, on the rail whose
+nearest bumps there are 50 to 55 um away, so each placement keeps at least
+2.8 mV of margin. ``make feed-placements`` writes the feed points of all
+eight placements and shows that each equals one of the two files that the
+analysis reads.
+
+Copies cannot abut, because the slice is 184.032 um wide and 257.04 um tall.
+Place them on a pitch that is a multiple of 50 um, for example 200 um in x
+and 300 um in y. A placement off the bump sites, or a pad other than 20 um,
+needs its own IR run with the bumps where they fall.
 
 Clocks
 ======
@@ -538,11 +570,12 @@ IR analysis have the limits below.
        large clock buffers off the worst IR points and cost this skew.
      - none, because the slack of run 10 includes it and the port registers
        lie within -5.9 to +9.5 ps of the mean
-   * - VSS drop margin
-     - 15.0 mV against 16.8 mV in the north-west corner, with the 20 um pad
+   * - drop margin
+     - 15.0 mV on VSS (phase of the table) and 14.0 mV on VDD (swapped
+       phase) against 16.8 mV, in the north-west corner, with the 20 um pad
        assumed
-     - Check the drop again with the package drawing's pad, and keep the
-       bump phase of section Power bumps and the M9 grid.
+     - Check the drop again with the package drawing's pad, and place each
+       copy on the bump sites of section Power bumps and the M9 grid.
    * - invalidation credits
      - The testbench's L2 model grants 4 invalidation credits where the
        interface allows 8, so the upper half of the invalidation FIFO is not

@@ -107,3 +107,11 @@ named in the first column.
      - 0
      - 0 router, 0 deck
      - as run 10
+   * - ``12_ir_placements``
+     - ddf608b
+     - power and IR checks with the swapped bump phase, PASS
+     - not run
+     - not run
+     - as run 10
+     - not run
+     - as run 10
