@@ -133,10 +133,20 @@ checkout.
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the block off. It also needs the team's synthesis,
 place-and-route, four-state simulation and equivalence tools, Verilator,
-OpenROAD, KLayout, Python 3.11 with pytest (and matplotlib for the drop maps
-and the density picture), rumur for the models, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `tools/README.rst` lists the
-versions and which tool runs each step.
+Yosys, OpenROAD and KLayout on `PATH`, rumur for the models, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `tools/README.rst`
+lists the versions and which tool runs each step. The Python packages go
+into the interpreter that uses them:
+
+| interpreter | packages | used by |
+|---|---|---|
+| `python3` (3.11 or newer) | pytest | the reference-model tests (CI) |
+| `$PYTHON_EXE`, or `python3` where it is unset | klayout, numpy, matplotlib | the GDS merge, the drop maps and the density picture |
+
+`make signoff` and `make ci` check these first and stop within seconds,
+naming each missing command or package with the install line for its
+interpreter. `.ci/run` installs pytest, the only package that CI needs
+beyond the machine's tools.
 
 ## Where things are
 
