@@ -79,8 +79,9 @@ pipeline cycle by cycle).
        ignores all inbound traffic while its link is down, and the partner
        must stop within the drop latency.
      - ``core_reset`` and ``l2_reset`` with pulses of 1, 2, 3 and
-       ``LINK_HOLD`` cycles and a credit and a fill in flight, checking that
-       no credit count exceeds its reset value, ``model/link.m`` with a
+       ``LINK_HOLD`` cycles and a credit and a fill in flight, and partner
+       traffic on the last edge of the drop latency, checking that no credit
+       count exceeds its reset value, ``model/link.m`` with a
        nondeterministic partner drop delay
    * - 6
      - A per-ASID flush kept stale translations. After a page of an ASID was
@@ -200,10 +201,11 @@ pipeline cycle by cycle).
      - high
      - Every allocating miss with a good translation runs the sequence, at
        the stated cost of two reverse-map cycles a miss.
-     - ``model/pipeline.m`` (its variant with the skip fails). No bench case
-       yet: the failing sequence needs a sector-miss probe in the same cycle
-       as an error retire after an L2 reset, which no run places, so this is
-       a listed gap of the bench
+     - ``l2_reset``, which sends the sector miss at 12 offsets from the
+       fault so that one probe meets the error retire, then invalidates its
+       line and reads it again. The sign-off fault check plants the skip
+       (``tests/faults/finding17_skip.patch``) and ``l2_reset`` fails on a
+       stale hit. ``model/pipeline.m`` (its variant with the skip fails)
    * - 18
      - A probe's update that overrode every clear of its line in the same
        cycle dropped a link set to a sector-miss line, and kept sectors valid

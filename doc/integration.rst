@@ -576,16 +576,6 @@ IR analysis have the limits below.
        assumed
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.
-   * - invalidation credits
-     - The testbench's L2 model grants 4 invalidation credits where the
-       interface allows 8, so the upper half of the invalidation FIFO is not
-       exercised.
-     - Your L2 holds 8 (``INV_DEPTH``), so include a case with more than four
-       invalidations in flight in your simulation.
-   * - finding 17 of the Dolly-TL1 design review
-     - A sector-miss probe in the same cycle as an error retire after an L2
-       reset is covered by the protocol model only. No bench run places it.
-     - It can arise only after an L2 reset with misses in flight.
    * - mutants
      - The project's mutant check keeps four survivors, each argued to
        change no output. The control survivor of run 10's mutant check

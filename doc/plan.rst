@@ -1388,15 +1388,21 @@ a run with ``+test=NAME`` and, for random traffic, ``+seed=N``.
    * - ``core_reset``
      - core reset alone in mid-traffic, pulses of 1, 2, 3 and ``LINK_HOLD``
        cycles with a credit and a fill in flight, a read in the first cycle
-       after the reset ends
-     - scoreboard clean, no credit counter above its reset value
+       after the reset ends, and in the last two pulses MMU and L2 traffic
+       held back to the last edge of the drop latency
+     - scoreboard clean, no credit counter above its reset value, both
+       partners sent on edge 12 after their link fell
    * - ``l2_reset``
      - the same for an L2 reset, an invalidation of a resident line 0 to 3
        ``l2_clk`` cycles before the reset followed by a read of it, a lost
        request with a sector miss behind it, a translation pending at the
-       reset
+       reset, an invalidation waiting for the link to return, and a sector
+       miss probed beside the error retire of a faulting line whose way a
+       late sequence had linked, sent at 12 offsets
      - scoreboard clean, no credit counter above its reset value, the pending
-       miss completes
+       miss completes, L2 sent on edge 12 after the drop and on the first
+       edge after the return, and an invalidation of the sector miss's line
+       removes it
    * - ``flush``
      - ``FLUSH_ALL``, ``FLUSH_ASID`` and ``SET_ENABLE`` in mid-traffic, a page
        remapped by the MMU model with a refill for its ASID in flight
@@ -1404,17 +1410,179 @@ a run with ``+test=NAME`` and, for random traffic, ``+seed=N``.
    * - ``inv_race``
      - invalidations against fills and at each cycle of a miss's reverse-map
        sequence, synonyms, reverse-map evictions, a replaced way re-linked by a
-       late miss, a cancelled fill with a hit queued behind it
-     - scoreboard clean, one L2 request for each line that must stay resident
+       late miss, a cancelled fill with a hit queued behind it, and the
+       invalidation path held at ``INV_DEPTH`` behind ``rsp_ready`` low while
+       misses run their sequences and the fills of the invalidated lines wait
+     - scoreboard clean, one L2 request for each line that must stay resident,
+       every invalidation credit spent for at least 200 ``l2_clk`` cycles in a
+       row
    * - ``faults``
      - translation faults, a fault followed by a mapped retry, poisoned
        sectors read by later hits
      - scoreboard clean
    * - ``backpressure``
-     - ``rsp_ready`` low and credits withheld on every link
-     - scoreboard clean, nothing lost or duplicated
+     - ``rsp_ready`` low and credits withheld on every link, and misses queued
+       behind a held translation until the probe stops
+     - scoreboard clean, nothing lost or duplicated, every credit count of
+       the MMU and L2 links reached, 128 misses in flight with no L2 request
+       sent
+   * - ``stalled_drop``
+     - ``rsp_ready`` low with 0 to 3 hits ahead of a miss, then an L2 link
+       drop while its fill waits, and the same for a lost fill in every way
+       of every set
+     - scoreboard clean, the miss and the hits on its sectors return
+       ``rsp_error`` when the fill was lost, and the line misses afterwards
 
 The ``power_virus`` run also writes the activity for power and IR analysis.
+
+Limits reached
+--------------
+
+The L2 and MMU models hold every limit at the value of the Dolly-TL1
+interface, section Parameters. They start with its credit counts, may keep
+sending for up to 12 cycles after a link falls, and L2 returns a request
+credit as it takes the request, independently of the fill. Each run prints
+the most that it reached of each limit, measured at the ports:
+
+* credits, as the partner model counts what it sent and has not yet got back
+  (MMU and L2 requests from the slice, fill lines and invalidations from L2)
+* first reads in flight, the READs taken and not yet answered that are the
+  first read of their line since the last flush or core reset. These must
+  miss, so the count is a floor on the misses in flight. It includes reads in
+  the skid buffer and the response buffer, so it can pass 128.
+* response hold, the longest run of cycles with ``rsp_valid`` high and
+  ``rsp_ready`` low
+* drop latency, the latest edge after ``link_up`` fell at the pin on which the
+  partner drove a valid or a credit, counted from the edge that drove it low
+
+The ``core_reset``, ``l2_reset``, ``inv_race`` and ``backpressure`` runs fail
+when they miss a limit that they are written to reach. The ``l2_reset`` run
+also sends an invalidation on the first edge after ``l2_link_up`` rises. The
+figures below are those of run 13, the sign-off command's design, bench,
+coverage and mutants checks on this testbench, whose twelve runs took 2.3 s
+of simulation together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Run
+     - MMU credits (2)
+     - L2 request credits (4)
+     - line credits (4)
+     - invalidation credits (8)
+     - first reads in flight (128)
+     - response hold (cycles)
+     - L2 drop latency (12)
+     - MMU drop latency (12)
+   * - ``workload``
+     - 1
+     - 1
+     - 4
+     - 0
+     - 63
+     - 0
+     - 0
+     - 0
+   * - ``power_virus``
+     - 1
+     - 1
+     - 4
+     - 8
+     - 38
+     - 0
+     - 0
+     - 0
+   * - ``fill_rate``
+     - 1
+     - 1
+     - 4
+     - 0
+     - 128
+     - 0
+     - 0
+     - 0
+   * - ``random`` seed 1
+     - 2
+     - 4
+     - 4
+     - 1
+     - 53
+     - 554
+     - 0
+     - 0
+   * - ``random`` seed 2
+     - 2
+     - 4
+     - 4
+     - 1
+     - 60
+     - 332
+     - 0
+     - 0
+   * - ``core_reset``
+     - 2
+     - 3
+     - 4
+     - 1
+     - 36
+     - 0
+     - 12
+     - 12
+   * - ``l2_reset``
+     - 1
+     - 3
+     - 4
+     - 1
+     - 34
+     - 0
+     - 12
+     - 0
+   * - ``flush``
+     - 1
+     - 1
+     - 4
+     - 1
+     - 129
+     - 0
+     - 0
+     - 0
+   * - ``inv_race``
+     - 1
+     - 1
+     - 4
+     - 8
+     - 129
+     - 457
+     - 0
+     - 0
+   * - ``faults``
+     - 1
+     - 4
+     - 4
+     - 0
+     - 27
+     - 0
+     - 5
+     - 0
+   * - ``backpressure``
+     - 2
+     - 4
+     - 4
+     - 1
+     - 128
+     - 2056
+     - 0
+     - 0
+   * - ``stalled_drop``
+     - 1
+     - 1
+     - 4
+     - 0
+     - 2
+     - 85
+     - 0
+     - 0
 
 Models
 ------

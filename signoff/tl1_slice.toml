@@ -83,3 +83,8 @@ reason = "in functional mode scan_out only shows the last flop of each L2 chain 
 scheme = "qualified"
 from = ["u_l2_core.req_store", "u_l2_link.inv_store", "u_l2_link.g_beat[*].beat_data"]
 reason = "FIFO words written before their Gray write pointer moves and read only at slots that the synchronized pointer shows full"
+
+# Faults special to the slice
+[[fault]]
+patch = "tests/faults/finding17_skip.patch"
+fails = "bench:run/test=l2_reset"

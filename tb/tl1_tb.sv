@@ -332,6 +332,23 @@ module tl1_tb;
     l2_rst_n = 1;
   endtask
 
+  // Queue an invalidation of a line no read uses once l2_link_up has fallen, so that a late model
+  // sends it on the last edge of the drop latency. A second one, queued after the model has dropped
+  // its traffic, goes out on the first edge after the link returns.
+  task automatic invalidate_across_drop(int n, bit late, bit back);
+    int k = 0;
+    while (l2_link_up === 1'b1) begin
+      @(negedge l2_clk);
+      k++;
+      if (k > 64) fail("l2_link_up did not fall for an invalidation across the drop");
+    end
+    if (late) void'(l2_change(make_pline(flood_ppn, 7, n)));
+    repeat (DROP_LATENCY + 2) @(negedge l2_clk);
+    if (!back) return;
+    if (l2_link_up === 1'b1) fail("l2_link_up back before the return invalidation was queued");
+    void'(l2_change(make_pline(flood_ppn, 6, n)));
+  endtask
+
   task automatic check_no_dups(string what);
     note($sformatf("%s: %0d duplicate L2 requests", what, dup_count));
     if (dup_count != 0) fail($sformatf("%s: %0d L2 requests for lines that should have hit", what, dup_count));
@@ -346,11 +363,13 @@ module tl1_tb;
     mmu_credit_max  = 3;
     mmu_react       = -1;
     mmu_hold        = 0;
+    mmu_late        = 0;
     l2_gap_pct      = 0;
     l2_credit_delay = 1;
     l2_credit_extra = 0;
     l2_react        = -1;
     l2_hold         = 0;
+    l2_late         = 0;
     l2_inv_flood    = 0;
   endfunction
 
@@ -734,10 +753,10 @@ module tl1_tb;
     mmu_lat_max     = 20;
     mmu_credit_min  = 60;
     mmu_credit_max  = 120;
-    mmu_react       = REACT_MAX;
+    mmu_react       = DROP_LATENCY;
     l2_gap_pct      = 30;
     l2_credit_delay = 6;
-    l2_react        = REACT_MAX;
+    l2_react        = DROP_LATENCY;
 
     foreach (pulses[p]) begin
       note($sformatf("core_reset: pulse of %0d core cycles", pulses[p]));
@@ -752,12 +771,23 @@ module tl1_tb;
       if (!presenting) gap_left = 0;
       @(posedge core_clk);
       prior = scoreboard.ready_low_in_reset;
+      mmu_late = p >= 4;
+      l2_late  = p >= 4;
+      if (l2_late) begin
+        fork
+          invalidate_across_drop(p, 1, 0);
+        join_none
+      end
       core_reset_pulse(pulses[p]);
       if (!presenting || req_valid !== 1'b1) fail("core_reset: no request presented when the reset ended");
       wait_links("core_reset");
       settle("core_reset");
       if (scoreboard.ready_low_in_reset == prior) fail("core_reset: no request was presented during the reset");
     end
+    mmu_late = 0;
+    l2_late  = 0;
+    need_reach("core_reset: MMU drop latency", reach_mmu_drop, DROP_LATENCY);
+    need_reach("core_reset: L2 drop latency", reach_l2_drop, DROP_LATENCY);
 
     // The only line read between two resets misses after the second, with one new L2 request
     for (int len = 2; len <= 4; len += 2) begin
@@ -786,6 +816,64 @@ module tl1_tb;
     check_no_dups("core_reset");
   endtask
 
+  // After an L2 reset a late sequence of miss A links its way to A's entry while new line B holds
+  // the way. B faults, and a sector miss C on B's line is probed as B's error retire clears the
+  // valid bits, so C keeps its own sector in a way that looks linked. C must still run its
+  // reverse-map sequence, or an invalidation of its line would find no entry. The exact cycle of
+  // the retire depends on the pipeline, so C is sent at each offset from B's fault.
+  task automatic sector_miss_beside_error(int offset);
+    logic [47:0] a_va = make_va(32'h3a, 0, 61);
+    logic [47:0] c_va = make_va(32'h3b, 1, 61);
+    pline_t      c_pa = make_pline('h7310, 1, 61);
+    page_key_t   a_key = page_key(2, 32'h3a);
+    page_key_t   b_key = page_key(2, 32'h3b);
+    int          id = 1000 + offset * 4;
+    int          seen;
+    int          base;
+    int          k;
+
+    cfg(OP_FLUSH);
+    mmu_map(2, 32'h3a, 'h7300);
+    mmu_unmap(2, 32'h3b);
+    map_after_fault[b_key] = 'h7310;
+    settle("l2_reset sector miss warm-up");
+    base = req_count(c_pa);
+
+    // A waits for a slow translation across the reset, B takes its way after the drop
+    slow_lat[a_key] = 150;
+    seen = mmu_log.exists(a_key) ? mmu_log[a_key].size() : 0;
+    rd_expect(id, 2, a_va, 4'b0001, 0, 1);
+    wait_lookup(2, 32'h3a, seen + 1, "l2_reset sector miss");
+    l2_reset_pulse(2);
+    wait_link_drop("l2_reset sector miss");
+    cycles(8);
+    seen = mmu_log.exists(b_key) ? mmu_log[b_key].size() : 0;
+    rd_expect(id + 1, 2, c_va, 4'b0001, 1);
+
+    // hold B's fault until A has retired, then send C at the chosen offset from it
+    wait_lookup(2, 32'h3b, seen + 1, "l2_reset sector miss");
+    mmu_hold = 1;
+    k = 0;
+    while (!rsp_by_id.exists(id)) begin
+      @(negedge core_clk);
+      k++;
+      if (k > 5000) fail("l2_reset sector miss: A never returned");
+    end
+    cycles(4);
+    @(negedge core_clk);
+    mmu_hold = 0;
+    cycles(offset);
+    @(negedge core_clk);
+    rd_expect(id + 2, 2, c_va, 4'b0010, 0, 1);
+    settle("l2_reset sector miss");
+
+    // C's line must leave the cache with its invalidation
+    invalidate(c_pa, "l2_reset sector miss");
+    rd_expect(id + 3, 2, c_va, 4'b0010, 0, 1, version_now(c_pa));
+    settle("l2_reset sector miss re-read");
+    expect_requests(c_pa, base, 2, $sformatf("l2_reset: sector miss at offset %0d after its invalidation", offset));
+  endtask
+
   // L2 reset alone in mid-traffic
   task automatic test_l2_reset();
     int          pulses[6] = '{1, 2, 3, LINK_HOLD, 1, 3};
@@ -808,7 +896,7 @@ module tl1_tb;
     end
     l2_gap_pct      = 30;
     l2_credit_delay = 6;
-    l2_react        = REACT_MAX;
+    l2_react        = DROP_LATENCY;
 
     foreach (pulses[p]) begin
       note($sformatf("l2_reset: pulse of %0d l2 cycles", pulses[p]));
@@ -822,7 +910,9 @@ module tl1_tb;
       for (int i = 0; i < 6; i++) rd(2, make_va(32'h20 + (i % 4), 5, 40 + i + p), 4'(i + 1));
       wait_lookup(2, 32'h30 + p, 1, "l2_reset");
       wait_in_flight(0, "l2_reset");
+      l2_late = p >= 4;
       fork
+        invalidate_across_drop(p, l2_late, 1);
         l2_reset_pulse(pulses[p]);
         begin
           // an access in the first core cycle after the reset ends
@@ -842,6 +932,10 @@ module tl1_tb;
       foreach (res_pa[i])
         if (i != p) expect_requests(res_pa[i], prior[i], 1, "l2_reset: line read after the reset");
     end
+    l2_late = 0;
+    need_reach("l2_reset: L2 drop latency", reach_l2_drop, DROP_LATENCY);
+    if (reach_l2_return != 1)
+      fail($sformatf("l2_reset: first invalidation %0d l2 cycles after l2_link_up rose, not 1", reach_l2_return));
 
     // hold fills: misses sent and not filled return rsp_error, and so does a hit behind them
     note("l2_reset: misses held in the L2 across a reset");
@@ -881,6 +975,9 @@ module tl1_tb;
       settle("l2_reset inv read");
       expect_requests(y, base, 1, "l2_reset: line invalidated before the reset");
     end
+
+    note("l2_reset: sector miss beside an error retire after the reset");
+    for (int offset = 0; offset < 12; offset++) sector_miss_beside_error(offset);
     check_no_dups("l2_reset");
   endtask
 
@@ -1062,6 +1159,70 @@ module tl1_tb;
       expect_requests(checker_pa(line), prior_c[line], checker_asid(line) == 12,
                       $sformatf("flush: set %0d way %0d after the flush of ASID 12", line / 4, line % 4));
     check_no_dups("flush");
+  endtask
+
+  // Fill the invalidation path to INV_DEPTH behind held responses. The first lines are invalidated
+  // while their fills wait in the slice or in the L2, later misses still run their reverse-map
+  // sequences, and a flood of invalidations of absent lines keeps every credit spent.
+  task automatic inv_queue_full();
+    logic [47:0] va[$];
+    pline_t      pa[$];
+    int          prior[$];
+    int          peak;
+    int          full;
+    int          longest;
+    int          run;
+    bit          watching;
+
+    note("inv_race: invalidation queue full behind held responses");
+    cfg(OP_FLUSH);
+    mmu_map(6, 32'h69, 'h9500);
+    for (int i = 0; i < 96; i++) begin
+      va.push_back(make_va(32'h69, i / 64, i % 64));
+      pa.push_back(make_pline('h9500, i / 64, i % 64));
+    end
+    settle("inv_race full queue warm-up");
+    foreach (pa[i]) prior.push_back(req_count(pa[i]));
+
+    // count the invalidations outstanding at the L2 port
+    peak     = 0;
+    full     = 0;
+    longest  = 0;
+    run      = 0;
+    watching = 1;
+    fork
+      while (watching) begin
+        @(negedge l2_clk);
+        if (inv_outstanding > peak) peak = inv_outstanding;
+        run = (inv_outstanding == INV_DEPTH) ? run + 1 : 0;
+        if (run > 0) full++;
+        if (run > longest) longest = run;
+      end
+    join_none
+
+    // misses behind held responses, then invalidations of the first lines and the flood
+    sink_mode = 3;
+    foreach (va[i]) rd(6, va[i]);
+    for (int i = 0; i < 24; i++) wait_req(pa[i], prior[i] + 1, "inv_race full queue");
+    for (int i = 0; i < 24; i++) void'(l2_change(pa[i]));
+    l2_inv_flood = 1;
+    cycles(400);
+    l2_inv_flood = 0;
+    cycles(20);
+    watching = 0;
+    sink_mode = 0;
+    settle("inv_race full queue");
+    note($sformatf("inv_race: %0d of %0d invalidations outstanding, all %0d for %0d l2 cycles, %0d in a row",
+                   peak, INV_DEPTH, INV_DEPTH, full, longest));
+    need_reach("inv_race: invalidations outstanding behind held responses", peak, INV_DEPTH);
+    need_reach("inv_race: l2 cycles in a row with every invalidation credit spent", longest, 200);
+
+    // the invalidated lines miss once more, the others still hit
+    foreach (va[i]) rd_expect(0, 6, va[i], 4'hf, 0, 1, i < 24 ? version_now(pa[i]) : -1);
+    settle("inv_race full queue re-read");
+    foreach (pa[i])
+      expect_requests(pa[i], prior[i], i < 24 ? 2 : 1,
+                      $sformatf("inv_race: line %0d after the full invalidation queue", i));
   endtask
 
   // invalidations racing fills, reverse-map sequences and synonyms
@@ -1288,6 +1449,7 @@ module tl1_tb;
     for (int line = 0; line < 256; line++)
       expect_requests(make_pline('h9400, line % 4, line / 4), prior[line], line % 4 < 2 ? 2 : 1,
                       $sformatf("inv_race: sector misses in the other ways of set %0d, way %0d", line / 4, line % 4));
+    inv_queue_full();
     check_no_dups("inv_race");
   endtask
 
@@ -1378,6 +1540,8 @@ module tl1_tb;
     bit     ready_dropped;
     pline_t a_pa;
     int     base;
+    int     k;
+    int     held;
 
     watchdog_ns = 120000.0;
     for (int k = 0; k < 8; k++) mmu_map(9, 32'h90 + k, backpressure_ppn(k));
@@ -1443,6 +1607,34 @@ module tl1_tb;
     rd_expect(801, 9, make_va(32'h96, 4, 5), 4'hf, 0, 1, -1, 800);
     settle("backpressure bypass");
     expect_requests(a_pa, base, 1, "backpressure: repeat of a line behind two misses");
+
+    // Hold the first translation, so that misses wait in the miss FIFO until the probe stops
+    note("backpressure: misses held behind a translation");
+    cfg(OP_FLUSH);
+    mmu_map(9, 32'h98, backpressure_ppn(8));
+    mmu_map(9, 32'h99, backpressure_ppn(9));
+    settle("backpressure held translation warm-up");
+    base = l2_reqs_total;
+    mmu_hold = 1;
+    for (int i = 0; i < 160; i++) rd(9, make_va(32'h98 + i / 128, (i / 64) % 2, i % 64), 4'(i % 15 + 1));
+    k = 0;
+    held = 0;
+    while (held < 50) begin
+      @(negedge core_clk);
+      held = (req_valid === 1'b1 && req_ready === 1'b0) ? held + 1 : 0;
+      k++;
+      if (k > 2000) fail("backpressure: the slice kept taking misses behind a held translation");
+    end
+    held = misses_in_flight;
+    note($sformatf("backpressure: %0d misses in flight behind the held translation", held));
+    if (l2_reqs_total != base) fail("backpressure: an L2 request was sent while the first translation was held");
+    need_reach("backpressure: misses held behind a translation", held, MISS_DEPTH);
+    mmu_hold = 0;
+    settle("backpressure held translation");
+
+    need_reach("backpressure: MMU requests outstanding", reach_mmu_credits, MMU_CREDITS);
+    need_reach("backpressure: L2 requests outstanding", reach_l2_credits, L2_REQ_CREDITS);
+    need_reach("backpressure: fill lines outstanding", reach_fill_credits, FILL_DEPTH);
     check_no_dups("backpressure");
   endtask
 
@@ -1591,6 +1783,7 @@ module tl1_tb;
     if (pend.size() != 0) fail($sformatf("%0d READs never answered", pend.size()));
     note($sformatf("%0d requests accepted, %0d responses (%0d with rsp_error), %0d L2 requests, %0d MMU requests, %0d invalidations",
                    accepted_total, rsp_total, rsp_errors, l2_reqs_total, mmu_requests, inv_ack_total));
+    report_reach();
     if (fail_count == 0) $display("BENCH PASS");
     $finish;
   end

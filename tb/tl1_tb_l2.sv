@@ -36,6 +36,9 @@ module tl1_tb_l2
   int          cur_beat;
   int          flood_next;
   int          ignored;
+  longint      fall_edge = -1;
+  longint      rise_edge = -1;
+  bit          sent_now;
 
   initial begin
     fill_credits  = FILL_DEPTH;
@@ -66,15 +69,22 @@ module tl1_tb_l2
     inv_t    inv;
     tv_t     sv;
     bit      up_pin;
+    bit      wait_last;
+    bit      last_edge;
     l2_edge++;
     up_pin = reset_applied && (l2_link_up === 1'b1);
 
-    // follow the link
+    // follow the link, counting edges from the one that drove l2_link_up at the pin
+    sent_now = 0;
     if (up_pin) begin
+      if (!seen_up && fall_edge >= 0) rise_edge = l2_edge - 1;
       react_left = -1;
       seen_up    = 1;
     end else if (seen_up) begin
-      if (react_left < 0) react_left = (l2_react >= 0) ? l2_react : model_range(0, REACT_MAX);
+      if (react_left < 0) begin
+        react_left = (l2_react >= 0) ? l2_react : model_range(0, DROP_LATENCY);
+        fall_edge  = l2_edge - 1;
+      end
       if (react_left == 0) begin
         seen_up = 0;
         drop_all();
@@ -84,6 +94,10 @@ module tl1_tb_l2
       end
     end
 
+    // hold what a drop leaves pending for the last edge it allows, in late mode
+    wait_last = l2_late && seen_up && !up_pin && react_left > 0;
+    last_edge = l2_late && seen_up && !up_pin && react_left == 0;
+
     // take requests and credits from the slice
     if (l2_req_valid === 1'b1) begin
       if (up_pin && seen_up) begin
@@ -92,6 +106,8 @@ module tl1_tb_l2
         req_q.push_back(r);
         l2_reqs_total++;
         l2_outstanding++;
+        if (l2_outstanding > reach_l2_credits) reach_l2_credits = l2_outstanding;
+        credit_q.push_back(l2_edge + l2_credit_delay + l2_credit_extra);
         if (l2_req_count.exists(r.line)) l2_req_count[r.line]++;
         else l2_req_count[r.line] = 1;
         if (l2_outstanding > L2_REQ_CREDITS)
@@ -129,7 +145,7 @@ module tl1_tb_l2
     // send fill beats in request order
     l2_fill_valid <= 0;
     l2_fill_data  <= {8{noise()}};
-    if (seen_up && !l2_hold) begin
+    if (seen_up && !l2_hold && !wait_last) begin
       if (!active && req_q.size() > 0 && fill_credits > 0 && !model_chance(l2_gap_pct)) begin
         r = req_q.pop_front();
         active   = 1;
@@ -137,13 +153,15 @@ module tl1_tb_l2
         cur_ver  = version_now(r.line);
         cur_beat = 0;
         fill_credits--;
+        if (FILL_DEPTH - fill_credits > reach_fill_credits) reach_fill_credits = FILL_DEPTH - fill_credits;
         l2_serves++;
-        credit_q.push_back(l2_edge + l2_credit_delay + l2_credit_extra);
+        sent_now = 1;
         l2_fill_valid <= 1;
         l2_fill_data  <= sector_data(cur_line, cur_ver, 0);
         l2_beats++;
         cur_beat = 1;
       end else if (active && !model_chance(l2_gap_pct)) begin
+        sent_now = 1;
         l2_fill_valid <= 1;
         l2_fill_data  <= sector_data(cur_line, cur_ver, cur_beat);
         l2_beats++;
@@ -155,8 +173,9 @@ module tl1_tb_l2
 
     // return request credits
     l2_req_credit <= 0;
-    if (seen_up && credit_q.size() > 0 && credit_q[0] <= l2_edge) begin
+    if (seen_up && !wait_last && credit_q.size() > 0 && (credit_q[0] <= l2_edge || last_edge)) begin
       void'(credit_q.pop_front());
+      sent_now = 1;
       l2_req_credit <= 1;
       if (up_pin) l2_outstanding--;
     end
@@ -169,9 +188,11 @@ module tl1_tb_l2
       flood_next++;
       void'(l2_change(make_pline(flood_ppn + (flood_next >> 9), flood_next >> 6, flood_next)));
     end
-    if (seen_up && inv_credits > 0 && inv_queue.size() > 0) begin
+    if (seen_up && !wait_last && inv_credits > 0 && inv_queue.size() > 0) begin
       inv = inv_queue.pop_front();
       inv_credits--;
+      if (INV_DEPTH - inv_credits > reach_inv_credits) reach_inv_credits = INV_DEPTH - inv_credits;
+      sent_now = 1;
       sent_q.push_back(inv);
       inv_sent_total++;
       inv_inflight[inv.line[5:0]]++;
@@ -179,6 +200,15 @@ module tl1_tb_l2
       l2_inv_valid <= 1;
       l2_inv_line  <= inv.line;
       if (verbose) note($sformatf("L2 invalidation line %h version %0d", inv.line, inv.v));
+    end
+    if (seen_up && up_pin && inv_credits == 0) inv_full_cycles++;
+    inv_outstanding = seen_up ? INV_DEPTH - inv_credits : 0;
+
+    // measure how late the model sent after a drop and how early after the return
+    if (sent_now && !up_pin && l2_edge - fall_edge > reach_l2_drop) reach_l2_drop = int'(l2_edge - fall_edge);
+    if (sent_now && up_pin && rise_edge >= 0) begin
+      if (reach_l2_return < 0 || l2_edge - rise_edge < reach_l2_return) reach_l2_return = int'(l2_edge - rise_edge);
+      rise_edge = -1;
     end
   end
 

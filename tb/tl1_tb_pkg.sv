@@ -8,9 +8,10 @@ package tl1_tb_pkg;
   localparam int MMU_CREDITS    = 2;
   localparam int L2_REQ_CREDITS = 4;
   localparam int FILL_DEPTH     = 4;
-  localparam int INV_DEPTH      = 4;
+  localparam int INV_DEPTH      = 8;
   localparam int LINK_HOLD      = 16;
-  localparam int REACT_MAX      = 11;
+  localparam int DROP_LATENCY   = 12;
+  localparam int MISS_DEPTH     = 128;
 
   localparam logic [1:0] OP_READ       = 2'd0;
   localparam logic [1:0] OP_ENABLE     = 2'd1;
@@ -53,6 +54,7 @@ package tl1_tb_pkg;
     bit          must_good;
     int          exact_version;
     int          same_as;
+    bit          first_read;
   } rd_t;
 
   typedef struct {
@@ -303,11 +305,13 @@ package tl1_tb_pkg;
   int  slow_lat[page_key_t];
   int  mmu_credit_min = 1, mmu_credit_max = 3;
   int  mmu_react = -1;
+  bit  mmu_late;
   bit  mmu_hold;
   int  l2_gap_pct;
   int  l2_credit_delay = 1;
   int  l2_credit_extra;
   int  l2_react = -1;
+  bit  l2_late;
   bit  l2_hold;
   bit  l2_inv_flood;
   int  flood_ppn = 'hf000;
@@ -323,6 +327,7 @@ package tl1_tb_pkg;
   longint l2_beats;
   int     l2_outstanding;
   int     l2_serves;
+  int     inv_outstanding;
 
   // scoreboard state
   rd_t    pend[$];
@@ -471,6 +476,40 @@ package tl1_tb_pkg;
   // TLB clearing events
   real clr_all_t = -1.0;
   real clr_asid_t[256];
+
+  // Port-level reach of the interface limits. A first read is the first READ of its line since
+  // the last flush or core reset, so it must miss; counting them gives a floor on misses in flight.
+  int reach_mmu_credits;
+  int reach_l2_credits;
+  int reach_fill_credits;
+  int reach_inv_credits;
+  int inv_full_cycles;
+  int reach_reads;
+  int reach_misses;
+  int reach_rsp_hold;
+  int reach_req_hold;
+  int reach_l2_drop;
+  int reach_mmu_drop;
+  int reach_l2_return = -1;
+  int reads_in_flight;
+  int misses_in_flight;
+
+  function automatic void report_reach();
+    $display("reach mmu_credits %0d of %0d", reach_mmu_credits, MMU_CREDITS);
+    $display("reach l2_req_credits %0d of %0d", reach_l2_credits, L2_REQ_CREDITS);
+    $display("reach fill_credits %0d of %0d", reach_fill_credits, FILL_DEPTH);
+    $display("reach inv_credits %0d of %0d, all spent for %0d l2 cycles", reach_inv_credits, INV_DEPTH,
+             inv_full_cycles);
+    $display("reach misses_in_flight %0d of %0d, reads_in_flight %0d", reach_misses, MISS_DEPTH, reach_reads);
+    $display("reach rsp_hold %0d cycles, req_hold %0d cycles", reach_rsp_hold, reach_req_hold);
+    $display("reach l2_drop_latency %0d of %0d, mmu_drop_latency %0d of %0d", reach_l2_drop, DROP_LATENCY,
+             reach_mmu_drop, DROP_LATENCY);
+    if (reach_l2_return >= 0) $display("reach l2_return %0d l2 cycles after l2_link_up rose", reach_l2_return);
+  endfunction
+
+  function automatic void need_reach(string what, int got, int limit);
+    if (got < limit) fail($sformatf("%s reached %0d, short of %0d", what, got, limit));
+  endfunction
 
 
 endpackage

@@ -30,6 +30,9 @@ module tl1_tb_scoreboard
   bit         enable = 1;
   bit         cfg_pending;
   logic [3:0] taint[line_key_t];
+  bit         line_read[line_key_t];
+  int         rsp_hold_run;
+  int         req_hold_run;
 
   // core reset bookkeeping, in core edges and in time
   logic [7:0] c_hist = '0;
@@ -48,6 +51,12 @@ module tl1_tb_scoreboard
   longint     l_rise_edge = NEVER;
   bit         l2_prev;
   real        l2_last_rise_t;
+
+  function automatic void forget_asid(logic [7:0] asid);
+    line_key_t gone[$];
+    foreach (line_read[key]) if (key[48:41] == asid) gone.push_back(key);
+    foreach (gone[i]) line_read.delete(gone[i]);
+  endfunction
 
   function automatic string describe(rd_t r);
     return $sformatf("READ #%0d id %0d (asid %0d va %h mask %b, accepted %0.1f ns)",
@@ -197,6 +206,8 @@ module tl1_tb_scoreboard
         fail($sformatf("response with no READ outstanding (mask %b error %b)", rsp_mask, rsp_error));
       end else begin
         r = pend.pop_front();
+        reads_in_flight--;
+        if (r.first_read) misses_in_flight--;
         check_response(r, rsp_data, rsp_mask, rsp_error);
         last_latency = int'(core_edge - 1 - r.acc_edge);
         rsp_total++;
@@ -240,8 +251,14 @@ module tl1_tb_scoreboard
           r.must_good     = meta.must_good;
           r.exact_version = meta.exact_version;
           r.same_as       = meta.same_as;
+          r.first_read    = !enable || !line_read.exists(line_key(req_asid, req_addr));
+          line_read[line_key(req_asid, req_addr)] = 1;
           cfg_pending     = 0;
           pend.push_back(r);
+          reads_in_flight++;
+          if (r.first_read) misses_in_flight++;
+          if (reads_in_flight > reach_reads) reach_reads = reads_in_flight;
+          if (misses_in_flight > reach_misses) reach_misses = misses_in_flight;
           if (!enable) begin
             noalloc_pending++;
             global_disturb();
@@ -254,12 +271,14 @@ module tl1_tb_scoreboard
           global_disturb();
         end
         OP_FLUSH: begin
+          line_read.delete();
           clr_all_t   = $realtime;
           cfg_pending = 1;
           cfg_waiting = 1;
           global_disturb();
         end
         default: begin
+          forget_asid(req_asid);
           clr_asid_t[req_asid] = $realtime;
           cfg_pending          = 1;
           cfg_waiting          = 1;
@@ -271,6 +290,9 @@ module tl1_tb_scoreboard
     // drop everything in flight when the core logic resets
     if (in_reset && c_hist[CORE_SYNC+1] == 1'b1) begin
       pend.delete();
+      line_read.delete();
+      reads_in_flight  = 0;
+      misses_in_flight = 0;
       noalloc_pending  = 0;
       post_cfg_pending = 0;
       cfg_waiting      = 0;
@@ -282,6 +304,12 @@ module tl1_tb_scoreboard
       global_disturb();
     end
     if (in_reset && req_valid === 1'b1) ready_low_in_reset++;
+
+    // measure the longest hold of each port
+    rsp_hold_run = (rsp_valid === 1'b1 && rsp_ready === 1'b0 && !deep_reset) ? rsp_hold_run + 1 : 0;
+    req_hold_run = (req_valid === 1'b1 && req_ready === 1'b0 && !in_reset) ? req_hold_run + 1 : 0;
+    if (rsp_hold_run > reach_rsp_hold) reach_rsp_hold = rsp_hold_run;
+    if (req_hold_run > reach_req_hold) reach_req_hold = req_hold_run;
   end
 
   // check the L2 link against both resets

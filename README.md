@@ -43,11 +43,7 @@ Known weaknesses, each with its record:
 - The project's own mutant check catches 27 of 30 and 19 of 20 on the final
   RTL (CI, commit d0494d9). Its four survivors lie at the sites that run 07
   argues change no output: the poison reset, the unused `retire_idle` port
-  and two reset values of the translation cache's response flops. The
-  testbench's L2 model grants 4
-  invalidation credits where the interface allows 8, so the upper half of
-  the invalidation FIFO is not exercised. Review finding 17 is covered by the
-  protocol model only.
+  and two reset values of the translation cache's response flops.
 - The scan shift simulation covers the cells on the chains (about 21,000 of
   79,000 instances), not capture.
 
