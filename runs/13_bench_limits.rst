@@ -71,6 +71,15 @@ On the patched RTL the run stops at the re-read of C's line:
 
 No new case failed on the RTL, so the released RTL is unchanged.
 
+The sign-off command's bench, gatesim, power, IR, faults and record checks
+then ran on the layout of release 1.0 with this bench (``-j 8``). All passed
+but the record: the ``fill_rate`` run now sends 0.309 L2 requests a
+nanosecond, against 0.3 recorded, because the L2 model returns request
+credits sooner. The other figures stayed: 128 GB/s, 4 cycles, bank duty
+0.994, 0.981 fill beats per ``l2_clk`` cycle, 124.3 mW, and 8.32 mV and
+15.0 mV of drop. ``--only bench --record`` renewed the bench figures in
+``runs/signoff.csv``.
+
 What stays open
 ===============
 

@@ -115,3 +115,11 @@ named in the first column.
      - as run 10
      - not run
      - as run 10
+   * - ``13_bench_limits``
+     - ca04b38
+     - design, bench, coverage, mutants, gatesim, power, IR and faults checks, PASS
+     - not run
+     - not run
+     - as run 10
+     - not run
+     - as run 10

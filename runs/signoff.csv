@@ -3,7 +3,7 @@ tl1_slice,bench_bank_duty,0.994
 tl1_slice,bench_fill_beats_per_l2_cycle,0.981
 tl1_slice,bench_hit_gbps,128
 tl1_slice,bench_hit_latency_cycles,4
-tl1_slice,bench_l2_requests_per_ns,0.3
+tl1_slice,bench_l2_requests_per_ns,0.309
 tl1_slice,cell_area_um2,10622.1
 tl1_slice,core_area_um2,45416.8
 tl1_slice,die_area_um2,47303.6
