@@ -123,3 +123,11 @@ named in the first column.
      - as run 10
      - not run
      - as run 10
+   * - ``14_ci``
+     - 9f99eaa
+     - CI from a fresh clone, 6 of 6 passed in 8 min 9 s
+     - early sign-off on the placed design, PASS
+     - not run
+     - not run
+     - not run
+     - as run 10

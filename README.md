@@ -104,12 +104,14 @@ The test command is
 
     make ci
 
-which runs the reference-model tests, the sign-off command's lock, design and
-bench checks, the flow through placement with its gates, the equivalence of
-the placed netlist with the RTL, the early sign-off on the placed design, the
-floorplan and scan check, and the project's mutant check. It ends with a line
-`N passed, N failed`. `.ci/run` installs what it needs and calls it. A run from an empty build folder with an empty `HOME` passed all seven steps
-in about 10 minutes on 15 cores (commit d0494d9).
+which checks its prerequisites and then runs the reference-model tests, the
+sign-off command's lock, design, bench, coverage and mutant checks, the flow
+through placement with its gates, the equivalence of the placed netlist with
+the RTL, the early sign-off on the placed design, and the floorplan and scan
+check. It ends with a line `N passed, N failed`. `.ci/run` installs what it
+needs and calls it. A fresh clone of commit 9f99eaa with an empty build
+folder and an empty `HOME` passed all six steps in 8 minutes 9 seconds on 15
+cores (run 14).
 
 | command | what it builds |
 |---|---|
@@ -117,6 +119,7 @@ in about 10 minutes on 15 cores (commit d0494d9).
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and the GDS |
 | `make views` | the hand-off views |
 | `make checks` | the project's own checks: clock insertion and skew, SLVT share, size and utilization, scan shift, four-state simulation |
+| `make feed-placements` | the supplies' feed points of every bump placement that the integration guide allows, checked against the two that sign-off reads |
 | `make ir`, `make ir-layers` | hot spots, drop maps and the drop of each layer group, from a sign-off run |
 | `make pictures` | the layout and placement density pictures in `runs/` |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views |
