@@ -10,17 +10,18 @@ need to place, connect, clock, test and power the slice. The ports and their
 protocols are specified in the Dolly-TL1 interface, and the design behind
 them in the Dolly-TL1 plan.
 
-The slice is signed off. Run 10, the whole sign-off run on commit
-``c359085`` from a fresh clone with an empty build folder (``make signoff``),
-ended in SIGNOFF PASS with 27 checks passed and the rest not applicable.
-Setup slack at SS is +72.4 ps in the functional mode and +200.9 ps in the
-shift mode, and hold slack at FF is +10.3 ps. The rule deck found no marker
-outside the 13 rules that stock ASAP7 blocks also break, on the 99 of the
-die's 494 windows that it checked. LVS is clean, traced from the GDS's metal
-and vias to the cells' pins, because the kit has no LVS deck. The same run
-built the hand-off views from its layout, whose fingerprint begins
-``6843d22d``. A figure in this guide comes from run 10 and its views unless it
-names another run.
+The slice is signed off, as release 1.0.1 (commit ``55245d0``). Run 15,
+``make signoff`` on that commit from a fresh clone with an empty build
+folder, ended in SIGNOFF PASS with the release bars and 30 checks passed. Its
+layout equals that of release 1.0 byte for byte, and run 10, the sign-off
+run of release 1.0, gave the same figures. Setup slack at SS is +72.4 ps in
+the functional mode and +200.9 ps in the shift mode, and hold slack at FF is
++10.3 ps. The rule deck found no marker outside the 13 rules that stock ASAP7
+blocks also break, on the 99 of the die's 494 windows that it checked. LVS is
+clean, traced from the GDS's metal and vias to the cells' pins, because the
+kit has no LVS deck. Both runs built the hand-off views from the layout whose
+fingerprint begins ``6843d22d``. A figure in this guide comes from run 10 and
+its views unless it names another run.
 
 Hand-off views
 ==============
@@ -28,8 +29,8 @@ Hand-off views
 ``make views`` writes the views into ``build/views/``, and ``make signoff``
 builds them after the sign-off run. Each text view starts with a header that
 names the commit it was built from and the fingerprint of the layout, and
-``tl1_slice.manifest`` lists every view with its SHA-256. In run 10 the
-manifest lists 18 views, all built from commit ``c359085``.
+``tl1_slice.manifest`` lists every view with its SHA-256. In run 15 the
+manifest lists 20 views, all built from commit ``55245d0``.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +64,15 @@ manifest lists 18 views, all built from commit ``c359085``.
      - power at the typical corner with that activity (an estimate, section
        Power and IR drop)
    * - ``tl1_slice_ir.rst``, ``tl1_slice_ir.csv``,
-       ``tl1_slice_drop_vdd.png``, ``tl1_slice_drop_vss.png``
+       ``tl1_slice_drop_vdd.png``, ``tl1_slice_drop_vss.png``,
+       ``tl1_slice_drop_swapped_vdd.png``, ``tl1_slice_drop_swapped_vss.png``
      - worst drop of each rail at the workload's power and at 1.25 times,
-       the ten worst hot spots of each rail and the drop maps, from a
-       sign-off run of the power and IR checks that is newer than the layout.
-       Without such a run they are left out and the manifest says so. In
-       run 10 they come from the power and IR checks of the same run.
+       the ten worst hot spots of each rail and the drop maps, for both
+       phases of the bump checkerboard. The table's phase comes from a
+       sign-off run that is newer than the layout (without one the IR views
+       are left out and the manifest says so), and the swapped phase from
+       the power and IR checks that ``make views`` runs with
+       ``signoff/power_sources_swapped.toml``.
 
 Before a timing model is handed off, it is compared with the routed design's
 own port paths at the same corner. In run 10 every one of the 5,964 setup,
@@ -517,15 +521,18 @@ Power and IR drop
      - 1.49% and 2.68%, limit 3%
      - run 10, scaled linearly
 
-The IR report views hold the hot spots and drop maps of run 10. The worst
+The IR report views hold the hot spots and drop maps of both bump phases,
+from the sign-off run of run 15 and from the power and IR checks that its
+``make views`` ran with the swapped phase. In the table's phase the worst
 VSS point is the miss FIFO macro in the north-west corner, which lies 50 to
 55 um from the nearest VSS bumps, and the worst VDD point is an ``l2_clk``
-tree buffer in the pin channel between banks 2 and 3. The macros' share of
-power and drop is an estimate, because their views are typical-only
-abstracts. The activity file ``tl1_slice_power_virus.saif`` came from the
-bench run on the routed netlist of run 10 (bank duty 0.994, 0.981 fill beats
-per L2 cycle, bench passed). 61,087 of the design's 72,801 nets toggled, and
-unknown values took 0.00% of the net time. With that file,
+tree buffer in the pin channel between banks 2 and 3. In the swapped phase
+the miss FIFO is the worst VDD point. The macros' share of power and drop is
+an estimate, because their views are typical-only abstracts. The activity
+file ``tl1_slice_power_virus.saif`` came from the bench run on the routed
+netlist in run 15 (bank duty 0.994, 0.981 fill beats per L2 cycle, bench
+passed). 61,077 of the design's 72,801 nets toggled, and unknown values took
+0.00% of the net time. With that file,
 ``tl1_slice_power.rpt`` gives 34.9 mW in the cells, against 34.3 mW at
 sign-off, and 38.1 mW in the macros, because it takes their power from their
 Liberty alone, while sign-off also counts the plan's figure for each macro.
@@ -547,9 +554,12 @@ Open items
 Run 10 closed every item that was open after run 05: the IR drop (26.0% and
 24.5% then), the 64 DRC markers at the old grid's via stacks, the sign-off
 mutant check that could not be compiled, the record of figures, the instance
-count and utilization, and the IR report view. The project's clock check
-still reports two of the plan's targets missed, and the verification and the
-IR analysis have the limits below.
+count and utilization, and the IR report view. Release 1.0.1 brought the
+testbench to every limit of the interface, with all 8 invalidation credits
+in use, added a test of review finding 17, and analysed the drop at every
+allowed bump placement (runs 12, 13 and 15). The project's clock check still
+reports two of the plan's targets missed, and the verification and the IR
+analysis have the limits below.
 
 .. list-table::
    :header-rows: 1
@@ -576,12 +586,12 @@ IR analysis have the limits below.
        assumed
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.
-   * - mutants
-     - The project's mutant check keeps four survivors, each argued to
-       change no output. The control survivor of run 10's mutant check
-       (mutant 107) got a test after that run, which the next whole
-       sign-off run judges.
-     - none
+   * - resets and finding 17
+     - No bench run overlaps a core reset with an L2 reset, and the random
+       runs reset no link. The finding-17 case sends its sector miss at 12
+       offsets from the error retire, and only the fault run shows that one
+       offset meets it.
+     - Include overlapping resets in your own simulation of the GPU.
    * - scan capture
      - The scan shift simulation covers the cells on the chains (about
        21,000 of 79,000 instances), not capture.

@@ -1160,6 +1160,14 @@ along each of its M9 straps under each of its pads: 3 or 4 straps a pad, 320
 points a rail. The flow's floorplan stage writes these points from the straps
 it draws, and the sign-off configuration reads them.
 
+The GPU may place a slice in any of the four orientations, with either phase
+of its checkerboard over the slice. The array is centred, so every placement
+puts its bumps on the same 20 sites, and only the rail of each site changes.
+The eight placements therefore need two analyses: the phase above, and the
+swapped phase, whose feed points (330 a rail) are written from the same
+straps into a second file that the power and IR checks read in a run of their
+own.
+
 Straps and stacks
 -----------------
 

@@ -7,6 +7,11 @@ slow and fast corners of the mode named; area is the standard-cell area
 reported by the flow, macros included. The record of each run is the file
 named in the first column.
 
+Runs 04 and 07 used the project's own mutant check (``scripts/mutants.py``,
+``make mutants``), which stood in while the sign-off command's check could
+not be compiled. It was removed once CI ran the command's check (run 14), and
+its code stands in commit 34d052e.
+
 .. list-table::
    :header-rows: 1
 
@@ -131,3 +136,11 @@ named in the first column.
      - not run
      - not run
      - as run 10
+   * - ``15_release_1_0_1``
+     - 55245d0
+     - ``make signoff`` from a fresh clone, whole sign-off with the release bars, PASS
+     - +72.4 / 0 (func), +200.9 / 0 (shift)
+     - +10.3 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - as run 10, the same layout

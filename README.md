@@ -12,18 +12,30 @@ macros hold the tags, the miss FIFO, the reverse map and the data.
 
 ## Status
 
-Release 1.0, tagged `v1.0`. The slice is **signed off** by the machine's
-sign-off command. The whole `signoff run` on commit c359085 (run 10 in
-`runs/`), made by `make signoff` from a fresh clone with an empty build
-folder, ended in **SIGNOFF PASS**, and its figures are recorded in
-`runs/signoff.csv`. The release run with `--release` (run 11, commit 7baf15e,
-the same layout and design files plus one bench test) passed all 29
-applicable checks, the lock and the record among them. Every timing check
-passes in both modes at the slow, typical and fast corners, and so do the
-clock, electrical, crossing, equivalence, RTL, bench, coverage, gate-level,
-mutant, placement, routing, grid, power, IR-drop, DRC and LVS checks and the
-goals. The project's own checks (`make checks`) pass on the same layout.
-Later commits change only documents and the view rules.
+Release 1.0.1 is commit 55245d0, and the slice is **signed off** by the
+machine's sign-off command. `make signoff` on that commit, from a fresh
+clone with an empty build folder (run 15 in `runs/`), rebuilt the design from
+synthesis to GDS, and its whole `signoff run` with the release bars ended in
+**SIGNOFF PASS** with the lock and the record among the checks passed. The
+project's own checks (`make checks`) passed in the same call, and every
+hand-off view was built. Every timing check passes in both modes at the
+slow, typical and fast corners, and so do the clock, electrical, crossing,
+equivalence, RTL, bench, coverage, gate-level, mutant, fault, placement,
+routing, grid, power, IR-drop, DRC and LVS checks and the goals.
+
+The RTL and the layout are those of release 1.0, byte for byte. Release 1.0.1
+runs the bench at every limit of the interface with a case for review
+finding 17, judges the IR drop at every bump placement that the integration
+guide allows, checks the prerequisites of `make signoff` and `make ci` first,
+and runs the sign-off command's mutant check in CI.
+
+| release | commit | sign-off |
+|---|---|---|
+| 1.0.1 | 55245d0 | run 15, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS |
+| 1.0 | 6fbc791 (tagged `v1.0` where it was made) | run 10 (commit c359085, `make signoff` from a fresh clone) and run 11 (commit 7baf15e, `--release`): SIGNOFF PASS |
+
+A clone does not always carry the tags, so each release is named by its
+commit.
 
 Open, as the project's own rows in `signoff/pending`:
 
@@ -35,21 +47,22 @@ Open, as the project's own rows in `signoff/pending`:
 
 Known weaknesses, each with its record:
 
-- The VSS drop is 15.0 mV against 16.8 mV in the north-west corner, which
-  lies 50 to 55 um from the nearest VSS bumps. The 20 um bump pad is an
-  assumption until the package drawing gives it (the plan, section Power
-  grid and IR drop), and the analysis assumes the bump phase that the
-  integration guide states.
-- The project's own mutant check catches 27 of 30 and 19 of 20 on the final
-  RTL (CI, commit d0494d9). Its four survivors lie at the sites that run 07
-  argues change no output: the poison reset, the unused `retire_idle` port
-  and two reset values of the translation cache's response flops.
+- The worst drop is 15.0 mV on VSS in the bump phase of the integration
+  guide's table and 14.0 mV on VDD in the swapped phase, against 16.8 mV,
+  both at the miss FIFO in the north-west corner (runs 10 and 12). The 20 um
+  bump pad is an assumption until the package drawing gives it, and a
+  placement off the bump sites needs its own IR run.
+- The finding-17 case sends its sector miss at 12 offsets, and nothing at
+  the ports shows which offset met the error retire; only the fault run shows
+  that one does. No run overlaps a core reset with an L2 reset, the random
+  runs reset no link, and coverage misses four lines of the translation cache
+  (run 13).
 - The scan shift simulation covers the cells on the chains (about 21,000 of
   79,000 instances), not capture.
 
 ## Targets and results
 
-Measured in run 10, the whole sign-off run on commit c359085, unless the row
+Measured in run 15, the whole sign-off run of release 1.0.1, unless the row
 says otherwise.
 
 | target | limit | measured |
@@ -64,8 +77,8 @@ says otherwise.
 | port registers from the mean arrival | within 30 ps | -5.9 to +9.5 / -16.8 to -2.4 ps (`make checks`) |
 | clock slew | at most 60 ps | 32.5 ps (sign-off) |
 | SLVT share | at most 35% | 3.7% (`make checks`) |
-| static IR drop, VDD / VSS, at the workload's power (124.3 mW) | at most 2.4% | 1.19% / 2.15% (8.3 / 15.0 mV) |
-| the same at 1.25 times the power | at most 3% | 1.49% / 2.68% |
+| static IR drop, VDD / VSS, at the workload's power (124.3 mW) | at most 2.4% | 1.19% / 2.15% (8.3 / 15.0 mV); swapped bump phase 2.00% / 1.14% (14.0 / 8.0 mV, run 12) |
+| the same at 1.25 times the power | at most 3% | 1.49% / 2.68%; swapped phase 2.50% / 1.42% |
 | IR hot spots before and after the grid and clock-buffer changes | listed | run 09 (181.2 / 170.0 mV before) |
 | DRC, LVS | no marker beyond a stock block's; clean | 0 markers; clean |
 | placed instances | about 48,000 (requirements' estimate); 70,986 (plan corrected at 8 entries) | 70,986 |
@@ -75,8 +88,8 @@ says otherwise.
 | scan | chains balanced within each domain, longest at most 1.10 times the shortest | 13 x 700 or 701 (`core_clk`) and 7 x 680 or 681 (`l2_clk`), 1.031 (`make floorplan-check`) |
 | scan shift simulation | every chain shifts its pattern | 20 of 20 chains, lengths and polarity right, 18 clock gates open (`make checks`) |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs in 124 core and 148 L2 cycles (`make checks`) |
-| mutants (sign-off) | 85% of all, 70% of control | 100%, 95% (run 10); 100%, 100% (run 11) |
-| mutants (own check) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (CI, commit d0494d9) |
+| mutants (sign-off) | 85% of all, 70% of control | 100%, 100% (30 of 30, 20 of 20) |
+| bench at the interface's limits | every credit and depth reached | 8 of 8 invalidation credits for 473 `l2_clk` cycles in a row, 128 misses queued, partner traffic on the 12th edge of a drop (run 13) |
 | coverage | the command's bars | passed |
 
 ## Hand-off
@@ -90,7 +103,7 @@ against the routed netlist's port paths), the routed netlist and a SPEF of
 each corner, the SDC of each mode, the switching activity of the
 `power_virus` run on the routed netlist (SAIF), and the IR report (the worst
 drop of each rail at the workload's power and at 1.25 times, the drop maps
-and the ten worst hot spots). Each view names the commit it was built from.
+and the ten worst hot spots, for both phases of the bump checkerboard). Each view names the commit it was built from.
 Figures that rest on the SRAMs' typical-only views are estimates.
 The integration guide in `doc/` tells how to place the slice on the GPU.
 
