@@ -11,19 +11,19 @@ signoff`` first check their commands and Python packages
 
 The prerequisite check was seen to fail on an interpreter without
 matplotlib, which is how a clean machine's ``make signoff`` had stopped 40
-minutes in, at the drop maps. With the check, it stops at once:
+minutes in, at the drop maps. With the check, it stops within a second
+(here with the system's Python 3.13, which has neither package):
 
 .. code-block:: text
 
-   $ make signoff PYTHON_EXE=/usr/bin/python3
+   $ make signoff PYTHON_EXE=python3.13
    prereqs: signoff needs 8 commands, 4 Python modules and 1 folders
-   prereqs: /usr/bin/python3 has no matplotlib: /usr/bin/python3 -m pip install --break-system-packages matplotlib
+   prereqs: python3.13 has no matplotlib: python3.13 -m pip install --break-system-packages matplotlib
    prereqs: signoff cannot run, 1 missing
-   (1.0 s)
 
-   $ make ci PYTHON=/usr/bin/python3
+   $ make ci PYTHON=python3.13
    prereqs: ci needs 7 commands, 2 Python modules and 1 folders
-   prereqs: /usr/bin/python3 has no pytest: /usr/bin/python3 -m pip install --break-system-packages pytest
+   prereqs: python3.13 has no pytest: python3.13 -m pip install --break-system-packages pytest
    prereqs: ci cannot run, 1 missing
 
 A fresh clone of commit 9f99eaa ran ``.ci/run`` with an empty ``HOME`` and
