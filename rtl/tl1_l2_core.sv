@@ -8,6 +8,7 @@ module tl1_l2_core #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // Link state
   output logic                          core_link_up,
@@ -62,7 +63,6 @@ module tl1_l2_core #(
   logic [REQ_AW:0]    req_rptr_seen;
   logic [REQ_AW:0]    req_rbin_seen;
   logic               req_take;
-  logic [36:0]        req_store [REQ_DEPTH];
 
   logic [FILL_AW:0]   fill_rbin;
   logic [FILL_AW:0]   fill_rbin_next;
@@ -158,14 +158,23 @@ module tl1_l2_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_take) begin
-      req_store[req_wbin[REQ_AW-1:0]] <= {l2q_line, l2q_mask};
-    end
-  end
-
+  // Clock each request slot only when it is written
   for (genvar i = 0; i < REQ_DEPTH; i++) begin : g_req_slot
-    assign req_slots[37*i +: 37] = req_store[i];
+    logic        slot_clk;
+    logic [36:0] req_word;
+
+    tl1_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (req_take && req_wbin[REQ_AW-1:0] == i),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      req_word <= {l2q_line, l2q_mask};
+    end
+
+    assign req_slots[37*i +: 37] = req_word;
   end
 
   // Read the fill queue

@@ -81,7 +81,6 @@ module tl1_l2_link #(
   logic [INV_AW:0]      inv_wbin;
   logic [INV_AW:0]      inv_wbin_next;
   logic                 inv_take;
-  logic [32:0]          inv_store [INV_DEPTH];
   logic [INV_AW:0]      inv_rptr_seen;
   logic [INV_AW:0]      inv_freed;
   logic                 inv_free;
@@ -300,14 +299,23 @@ module tl1_l2_link #(
     end
   end
 
-  always_ff @(posedge l2_clk) begin
-    if (inv_take) begin
-      inv_store[inv_wbin[INV_AW-1:0]] <= inv_line_in;
-    end
-  end
-
+  // Clock each invalidation slot only when it is written
   for (genvar i = 0; i < INV_DEPTH; i++) begin : g_inv_slot
-    assign inv_slots[33*i +: 33] = inv_store[i];
+    logic        slot_clk;
+    logic [32:0] inv_word;
+
+    tl1_clock_gate u_gate (
+      .clk       (l2_clk),
+      .enable    (inv_take && inv_wbin[INV_AW-1:0] == i),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      inv_word <= inv_line_in;
+    end
+
+    assign inv_slots[33*i +: 33] = inv_word;
   end
 
   // Return invalidation credits

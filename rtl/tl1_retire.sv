@@ -177,10 +177,26 @@ module tl1_retire
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_mem[queue_write_ptr[PTR_W-1:0]] <= rq_entry;
+  // Clock each queue entry only when it is written
+  for (genvar entry = 0; entry < RQ_DEPTH; entry++) begin : g_queue_entry
+    logic            entry_clk;
+    logic [RQ_W-1:0] entry_word;
+
+    tl1_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_push && queue_write_ptr[PTR_W-1:0] == entry),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= rq_entry;
     end
+
+    assign queue_mem[entry] = entry_word;
+  end
+
+  always_ff @(posedge clk) begin
     if (queue_pop) begin
       head_entry <= queue_mem[queue_read_ptr[PTR_W-1:0]];
     end else if (head_from_probe) begin
@@ -252,12 +268,31 @@ module tl1_retire
                              & ~({4{write_select[line]}} & candidate_mask);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      poison <= '0;
-    end else begin
-      poison <= poison_next;
+  // Clock the poison bits of four lines behind one gate, only when a select reaches one of them
+  for (genvar group = 0; group < 64; group++) begin : g_poison_group
+    logic             group_enable;
+    logic             group_clk;
+    logic [3:0][3:0]  group_bits;
+
+    assign group_enable = rst || ((error_fire || write_fire) && candidate_line[7:2] == group)
+                       || (lost_fire && stage_line[7:2] == group);
+
+    tl1_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (group_enable),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        group_bits <= '0;
+      end else begin
+        group_bits <= poison_next[4 * group +: 4];
+      end
     end
+
+    assign poison[4 * group +: 4] = group_bits;
   end
 
   // Clear the valid bits of an errored line

@@ -243,6 +243,7 @@ module tl1_slice
   ) u_tlb (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .link_up       (core_link_up),
     .mmu_req_valid (mmu_req_valid),
     .mmu_req_vpn   (mmu_req_vpn),
@@ -388,6 +389,7 @@ module tl1_slice
   tl1_l2_core u_l2_core (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .core_link_up  (core_link_up),
     .l2_up         (l2_up),
     .l2_drop       (l2_drop),

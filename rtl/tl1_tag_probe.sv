@@ -141,11 +141,6 @@ module tl1_tag_probe
   logic [3:0][3:0] link_rd_a_row;
   logic [3:0][3:0] link_rd_b_row;
 
-  logic unused_scan;
-
-  // Scan enable is only needed once clock gates are added
-  assign unused_scan = scan_en;
-
   // Apply a probe's update to the valid bits of one line
   function automatic logic [3:0] probed_valid(
     input logic [3:0] current,
@@ -403,23 +398,39 @@ module tl1_tag_probe
   assign newest_valid = p2_new_line;
   assign newest_set = p2_set;
 
-  always_ff @(posedge clk) begin
-    if (probe_alloc) begin
-      newest_row <= new_row;
-    end
-    if (newest_valid) begin
-      written_row <= newest_row;
-    end
-  end
+  // Gate each 32-bit slice of the bypass rows on its own
+  // A gate drives no more registers than a leaf of the clock tree, so its enable is captured only one
+  // gate delay ahead of the registers.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_row_slice
+    logic        newest_clk;
+    logic        written_clk;
+    logic [31:0] newest_word;
+    logic [31:0] written_word;
 
-  // Update the LRU of the probe in P2
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lru <= '0;
+    tl1_clock_gate u_newest_gate (
+      .clk       (clk),
+      .enable    (probe_alloc),
+      .scan_en   (scan_en),
+      .gated_clk (newest_clk)
+    );
+
+    tl1_clock_gate u_written_gate (
+      .clk       (clk),
+      .enable    (newest_valid),
+      .scan_en   (scan_en),
+      .gated_clk (written_clk)
+    );
+
+    always_ff @(posedge newest_clk) begin
+      newest_word <= new_row[32 * slice +: 32];
     end
-    else if (p2_valid && p2_alloc) begin
-      lru[p2_set] <= p2_lru;
+
+    always_ff @(posedge written_clk) begin
+      written_word <= newest_word;
     end
+
+    assign newest_row[32 * slice +: 32] = newest_word;
+    assign written_row[32 * slice +: 32] = written_word;
   end
 
   // Walk the sets for a per-ASID flush
@@ -512,15 +523,66 @@ module tl1_tag_probe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sector_valid <= '0;
-      line_link <= '0;
+  // Clock each set's state only when an update can reach it
+  // The valid bits and the LRU of a set share one gate, and its link bits take another. Each enable
+  // covers every case in which the next state of a way differs from the present one, and reset.
+  for (genvar s = 0; s < 64; s++) begin : g_set_state
+    logic            valid_enable;
+    logic            link_enable;
+    logic            lru_load;
+    logic            valid_clk;
+    logic            link_clk;
+    logic [3:0][3:0] valid_bits;
+    logic [3:0][3:0] link_bits;
+    logic [2:0]      lru_bits;
+
+    assign lru_load = p2_valid && p2_alloc && p2_set == s;
+    assign valid_enable = rst || flush_all || l2_drop || lru_load
+                       || (kill_valid && kill_set == s) || (rt_kill_valid && rt_kill_set == s)
+                       || (walk_clear && walk_clear_set == s) || ((p2_new_line || p2_sector_fill) && p2_set == s);
+    assign link_enable = rst || flush_all || (link_set_valid && link_set_set == s)
+                      || (kill_valid && kill_set == s) || (walk_clear && walk_clear_set == s)
+                      || (p2_new_line && p2_set == s);
+
+    tl1_clock_gate u_valid_gate (
+      .clk       (clk),
+      .enable    (valid_enable),
+      .scan_en   (scan_en),
+      .gated_clk (valid_clk)
+    );
+
+    tl1_clock_gate u_link_gate (
+      .clk       (clk),
+      .enable    (link_enable),
+      .scan_en   (scan_en),
+      .gated_clk (link_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      if (rst) begin
+        valid_bits <= '0;
+        lru_bits <= '0;
+      end
+      else begin
+        valid_bits <= sector_valid_next[s];
+        if (lru_load) begin
+          lru_bits <= p2_lru;
+        end
+      end
     end
-    else begin
-      sector_valid <= sector_valid_next;
-      line_link <= line_link_next;
+
+    always_ff @(posedge link_clk) begin
+      if (rst) begin
+        link_bits <= '0;
+      end
+      else begin
+        link_bits <= line_link_next[s];
+      end
     end
+
+    assign sector_valid[s] = valid_bits;
+    assign line_link[s] = link_bits;
+    assign lru[s] = lru_bits;
   end
 
   // Serve the reverse-map read ports

@@ -7,6 +7,7 @@ module tl1_tlb
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        link_up,
   output logic        mmu_req_valid,
   output logic [31:0] mmu_req_vpn,
@@ -206,14 +207,43 @@ module tl1_tlb
   end
 
   // Write the refilled translation
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < TLB_ENTRIES; i++) begin
-      if (refill && refill_index == INDEX_W'(i)) begin
-        entry_asid[i] <= tr_asid;
-        entry_vpn[i] <= tr_vpn;
-        entry_ppn[i] <= rsp_ppn_in;
-      end
+  // Each entry's page numbers sit behind two gates of 32 registers, one a leaf of the clock tree.
+  for (genvar i = 0; i < TLB_ENTRIES; i++) begin : g_entry
+    logic        write;
+    logic        vpn_clk;
+    logic        ppn_clk;
+    logic [31:0] vpn_word;
+    logic [7:0]  asid_word;
+    logic [23:0] ppn_word;
+
+    assign write = refill && refill_index == INDEX_W'(i);
+
+    tl1_clock_gate u_vpn_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (vpn_clk)
+    );
+
+    tl1_clock_gate u_ppn_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (ppn_clk)
+    );
+
+    always_ff @(posedge vpn_clk) begin
+      vpn_word <= tr_vpn;
     end
+
+    always_ff @(posedge ppn_clk) begin
+      asid_word <= tr_asid;
+      ppn_word <= rsp_ppn_in;
+    end
+
+    assign entry_vpn[i] = vpn_word;
+    assign entry_asid[i] = asid_word;
+    assign entry_ppn[i] = ppn_word;
   end
 
 endmodule

@@ -81,7 +81,7 @@ reason = "in functional mode scan_out only shows the last flop of each L2 chain 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_l2_core.req_store", "u_l2_link.inv_store", "u_l2_link.g_beat[*].beat_data"]
+from = ["u_l2_core.g_req_slot[*].req_word", "u_l2_link.g_inv_slot[*].inv_word", "u_l2_link.g_beat[*].beat_data"]
 reason = "FIFO words written before their Gray write pointer moves and read only at slots that the synchronized pointer shows full"
 
 # Faults special to the slice
