@@ -73,8 +73,10 @@ set_output_delay {*}$l2 -min 0 $outputs
 # In functional operation scan_in reaches only scan inputs that scan_en shuts off, and scan_out
 # shows the last flop of each chain, which no receiver samples. Both are bounded to one core cycle
 # in place of a port budget, and the shift mode times them against their own.
-# Delays of zero give the ports a clock, so that their endpoints are not left unconstrained.
-set_input_delay 0 -clock core_clk [get_ports scan_in*]
+# Delays of zero give the ports a clock, so that their endpoints are not left unconstrained. The
+# inputs count from the mean arrival, as in the shift mode, so that hold at a chain's first flop
+# does not take the whole clock tree's delay.
+set_input_delay {*}$core 0 [get_ports scan_in*]
 set_output_delay 0 -clock core_clk [get_ports scan_out*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]

@@ -113,6 +113,17 @@ foreach entry $sram_pins {
     }
     set leaf [lindex $nearest 1]
 
+    # Take the level above the leaf for the SRAMs that are clocked early
+    # Their inputs come straight from registers beside them and must be held 50 ps past the edge,
+    # which took about three hold buffers a bit at the leaf's arrival. Their reads start the tag
+    # and reverse-map paths, which gain the same time.
+    if {[[$inst getMaster] getName] in $::env(EARLY_SRAMS)} {
+        set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$parent ne "NULL" && [regexp {^(BUF|INV)} [[[$parent getInst] getMaster] getName]]} {
+            set leaf [$parent getInst]
+        }
+    }
+
     # Share one cell between the pins of a macro
     set key [$inst getName]
     if {[info exists sram_net($key)]} {

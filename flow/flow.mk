@@ -47,6 +47,7 @@ POWER_SOURCES     = signoff/power_sources.toml
 
 # Placement
 PLACE_DENSITY   = 0.62
+PLACE_KEEP_REPAIRS = 1
 SIGNAL_LAYERS   = M2-M7
 CLOCK_LAYERS    = M4-M7
 LAYOUT_DONT_USE = DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
@@ -62,9 +63,15 @@ CLOCK_MAX_SLEW    = 50
 CLOCK_LEAF_SINKS  = 20
 CLOCK_LEAF_SPAN   = 20
 
+# SRAMs clocked from the level above a leaf: the tag macro, the miss FIFO and the reverse maps
+EARLY_SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
+
 # Timing repair margins in ps
+# The hold margin covers what the flow's parasitics estimate misses against sign-off's extraction
+# at the fast corner, which was 5 ps on release 1.0. The 10 ps hold uncertainty of the constraints
+# comes on top of it.
 SETUP_MARGIN = 0
-HOLD_MARGIN  = 15
+HOLD_MARGIN  = 5
 
 # Routing: capacity taken off layers as {layers share} pairs, and the slack in ps beyond which
 # detailed routing is not started
@@ -192,7 +199,7 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
 	    || { tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1; }
 
 # Global placement, scan stitching, repair and legalization
-PLACE_SETTINGS = $(SCAN_CORE_CHAINS) $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYOUT_DONT_USE)
+PLACE_SETTINGS = $(SCAN_CORE_CHAINS) $(PLACE_DENSITY) $(PLACE_KEEP_REPAIRS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYOUT_DONT_USE)
 
 $(STAMP_DIR)/place.sha: FORCE | $(FLOORPLAN_ODB)
 	$(call stamp,$@,$(STAMP_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC),$(PLACE_SETTINGS))
@@ -201,7 +208,7 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	@cmp -s $(WORK_DIR)/power_sources.toml $(POWER_SOURCES) \
 	    || { echo "place: $(POWER_SOURCES) does not match the power grid, run make power-sources"; exit 1; }
 	@echo "place: router log in $(LOG_DIR)/3_place.log"
-	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FUNC_SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
+	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FUNC_SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_KEEP_REPAIRS=$(PLACE_KEEP_REPAIRS) \
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
 	    SCAN_STITCH_TCL=flow/scan_stitch.tcl SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) STAGE_REPORTS=$(REPORT_DIR)/place STAGE_WORK=$(WORK_DIR) \
 	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
@@ -210,7 +217,7 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 
 # Clock trees, setup and hold repair at both corners, and legalization
 CTS_SETTINGS = $(PLACE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(CLOCK_MAX_SKEW) \
-    $(CLOCK_MAX_SLEW) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS)
+    $(CLOCK_MAX_SLEW) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(EARLY_SRAMS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS)
 
 $(STAMP_DIR)/cts.sha: FORCE | $(PLACE_ODB)
 	$(call stamp,$@,$(STAMP_DIR)/place.sha flow/cts.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
@@ -221,7 +228,7 @@ $(CTS_ODB): $(STAMP_DIR)/cts.sha
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
 	    CLOCK_BUFFERS='$(CLOCK_BUFFERS)' CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
-	    CLOCK_LEAF_SINKS=$(CLOCK_LEAF_SINKS) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) \
+	    CLOCK_LEAF_SINKS=$(CLOCK_LEAF_SINKS) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) EARLY_SRAMS='$(EARLY_SRAMS)' \
 	    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	    STAGE_REPORTS=$(REPORT_DIR)/cts STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/cts.tcl,$(LOG_DIR)/4_cts.log) \

@@ -34,7 +34,7 @@ set reports $::env(STAGE_REPORTS)
 source $::env(SCAN_STITCH_TCL)
 
 # Place again with the chains, driven by timing
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIRS)
 puts "place: timing-driven placement done"
 
 # Repair slew, capacitance and fanout, and buffer the ports

@@ -42,7 +42,7 @@ proc clock_root {iterm} {
 # Group the scan flops by clock
 set flops [dict create core_clk {} l2_clk {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_root [$inst findITerm CLK]]
     if {![dict exists $flops $clock]} {
         error "scan stitch: [$inst getName] is clocked from '$clock'"
@@ -116,10 +116,54 @@ proc captures_across {inst clock} {
     return 0
 }
 
+# Find the clock gate that drives a flop, or none
+proc gate_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            return [$net getName]
+        }
+    }
+    return ""
+}
+
+# Order a half slab along y, one clock gate's flops after another
+# Neighbours behind one gate share its clock edge, so the shift path between them needs no hold
+# buffer. Each gate's flops take the place of their mean y, and flops without a gate stand alone.
+proc gate_order {part direction} {
+    set units [dict create]
+    foreach member $part {
+        lassign $member x y inst
+        set key [gate_net $inst]
+        if {$key eq ""} {
+            set key "flop:[$inst getName]"
+        }
+        dict lappend units $key $member
+    }
+    set placed {}
+    dict for {key members} $units {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 1]
+        }
+        lappend placed [list [expr {$sum / [llength $members]}] [lsort -integer $direction -index 1 $members]]
+    }
+    set order {}
+    foreach unit [lsort -integer $direction -index 0 $placed] {
+        foreach member [lindex $unit 1] {
+            lappend order [lindex $member 2]
+        }
+    }
+    return $order
+}
+
 # Cut each clock's flops into slabs from west to east, one slab a chain
 # Within a slab a core chain runs north along its west half and back south along its east half, so
 # that both ends lie near its scan pins on the south edge. An L2 chain runs south and back north,
-# toward its pins on the north edge.
+# toward its pins on the north edge. Flops named as spares are on no chain.
 set chains {}
 dict for {clock members} $flops {
     set count [dict get $chains_of $clock]
@@ -133,9 +177,8 @@ dict for {clock members} $flops {
         set half [expr {$size / 2}]
         set outward [expr {$clock eq "core_clk" ? "-increasing" : "-decreasing"}]
         set inward [expr {$clock eq "core_clk" ? "-decreasing" : "-increasing"}]
-        set out [lsort -integer $outward -index 1 [lrange $part 0 [expr {$half - 1}]]]
-        set back [lsort -integer $inward -index 1 [lrange $part $half end]]
-        set order [lmap member [concat $out $back] {lindex $member 2}]
+        set order [concat [gate_order [lrange $part 0 [expr {$half - 1}]] $outward] \
+            [gate_order [lrange $part $half end] $inward]]
 
         # Move a flop that captures from the other clock off the end
         set last [expr {[llength $order] - 1}]
