@@ -14,6 +14,8 @@ ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
 SLVT_SHARE_MAX = 0.35
 CHAIN_RATIO_MAX = 1.10
+SPARE_REACH_MAX = 25.0
+SPARE_LATTICE = 1.0
 CLOCKS = ("core_clk", "l2_clk")
 ASYNCHRONOUS_PINS = ("core_rst_n", "l2_rst_n")
 TOP_SIGNAL_LAYER = 7
@@ -328,7 +330,8 @@ def check_scan(check, design, masters):
     def master(inst):
         return components[inst]["master"]
 
-    flops = {inst for inst in components if master(inst).startswith("SDFH")}
+    spares = {inst for inst in components if master(inst).startswith("SDFH") and inst.startswith("spare_")}
+    flops = {inst for inst in components if master(inst).startswith("SDFH")} - spares
     plain = [inst for inst in components if master(inst).startswith("DFFHQN")]
     check(not plain and flops, f"{len(flops)} scan flops and no plain DFFHQN")
 
@@ -451,6 +454,55 @@ def check_scan(check, design, masters):
     direct = len(loads[enable]) if enable else 0
     check(direct <= 64, f"scan_en is buffered ({direct} loads on the port net)")
 
+    # Spare flops are left off the chains and out of the counts above
+    clocked = sorted(inst for inst in spares if clock_root(inst))
+    print(f"note: {len(spares)} spare flops off the chains, {len(clocked)} of them clocked"
+          f"{f' (such as {clocked[0]})' if clocked else ''}")
+
+
+def check_spares(check, design, masters, core, boxes, limit):
+    """Spare groups, and the distance from every core point outside the macros to the nearest one."""
+    groups = defaultdict(list)
+    for name, component in design["components"].items():
+        if name.startswith("spare_"):
+            group = re.match(r"spare_(\d+)_", name)
+            if not group:
+                raise Unreadable(f"spare cell {name} names no group")
+            groups[int(group.group(1))].append(component)
+    if not groups:
+        check(False, "spare groups placed (none found, named spare_<group>_<cell>)")
+        return
+    makeups = Counter(tuple(sorted(component["master"] for component in members)) for members in groups.values())
+    cells = sum(len(members) for members in groups.values())
+    check(len(makeups) == 1, f"{len(groups)} spare groups of {cells} cells, "
+                             f"{'all of one make-up' if len(makeups) == 1 else f'{len(makeups)} make-ups'}")
+
+    # Each group's box, and the core points outside the macros on a lattice
+    areas = []
+    for members in groups.values():
+        corners = [(component["x"], component["y"], component["x"] + masters[component["master"]]["size"][0],
+                    component["y"] + masters[component["master"]]["size"][1]) for component in members]
+        areas.append((min(corner[0] for corner in corners), min(corner[1] for corner in corners),
+                      max(corner[2] for corner in corners), max(corner[3] for corner in corners)))
+    columns = max(1, round((core[2] - core[0]) / SPARE_LATTICE))
+    lines = max(1, round((core[3] - core[1]) / SPARE_LATTICE))
+    worst = (-1.0, None, None)
+    for line in range(lines + 1):
+        y = core[1] + line * (core[3] - core[1]) / lines
+        for column in range(columns + 1):
+            x = core[0] + column * (core[2] - core[0]) / columns
+            if any(box[0] < x < box[2] and box[1] < y < box[3] for box in boxes.values()):
+                continue
+            nearest = min(max(area[0] - x, 0.0, x - area[2]) ** 2 + max(area[1] - y, 0.0, y - area[3]) ** 2
+                          for area in areas)
+            if nearest > worst[0]:
+                worst = (nearest, x, y)
+    if worst[1] is None:
+        raise Unreadable("no core point outside the macros")
+    reach = worst[0] ** 0.5
+    check(reach <= limit, f"every core point outside the macros within {reach:.1f} um of a spare group, "
+                          f"farthest at ({worst[1]:.1f}, {worst[2]:.1f}) (at most {limit:.0f} um)")
+
 
 def check_flavours(check, design, masters):
     cells = [component["master"] for component in design["components"].values()
@@ -469,6 +521,8 @@ def main():
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--signal-layers", required=True)
     parser.add_argument("--clock-layers", required=True)
+    parser.add_argument("--spare-reach", type=float, default=SPARE_REACH_MAX,
+                        help="largest distance in um from a core point to a spare group")
     args = parser.parse_args()
 
     check = Check()
@@ -482,6 +536,7 @@ def main():
         check_utilization(check, floorplan, placed, masters, core)
         boxes = check_macros(check, placed, masters, core, args.halo)
         check_keepouts(check, placed, masters, boxes, args.halo)
+        check_spares(check, placed, masters, core, boxes, args.spare_reach)
         check_pins(check, placed)
         check_layers(check, placed, args.signal_layers, args.clock_layers)
         check_scan(check, placed, masters)

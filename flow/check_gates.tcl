@@ -71,6 +71,12 @@ foreach mode {func shift} {
         }
     }
     foreach {warning objects} $groups {
+        # Pass the spare flops, whose clock pins are tied off until a change takes one into use
+        set others [lsearch -all -inline -not -glob $objects spare_*]
+        if {[string match "*unclocked register*" $warning] && [llength $objects] && ![llength $others]} {
+            puts "gates: $mode: [llength $objects] spare flops are unclocked, as they should be"
+            continue
+        }
         finding "$mode: $warning" $objects
     }
     if {[string trim $report] eq ""} {

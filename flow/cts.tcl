@@ -36,7 +36,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
     set clock_nets {}
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"] {
         lappend clock_nets [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
@@ -62,7 +62,7 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
     -sink_clustering_size $::env(CLOCK_LEAF_SINKS) -sink_clustering_max_diameter $::env(CLOCK_LEAF_SPAN)
 puts "cts: trees built"
 
-# Find the cells of a tree that drive register clock pins
+# Find the cells of a tree that drive register clock pins, the spare cells left out
 proc tree_leaves {root} {
     set leaves {}
     set nets [list $root]
@@ -72,12 +72,13 @@ proc tree_leaves {root} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+                if {[string match spare_* [$inst getName]] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
                 foreach output [$inst getITerms] {
                     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
                     set child [$output getNet]
                     lappend next $child
                     foreach load [$child getITerms] {
+                        if {[string match spare_* [[$load getInst] getName]]} continue
                         if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
                             lappend leaves $inst
                             break

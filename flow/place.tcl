@@ -41,6 +41,11 @@ puts "place: timing-driven placement done"
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Place the spare cell groups for later metal-only changes
+source $::env(SPARES_TCL)
+
+# Legalize around the fixed spares
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -63,11 +68,13 @@ set tag [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
 report_checks -path_delay max -from $tag -group_path_count 20 -endpoint_path_count 1 -format end > $reports/tag_paths.txt
 report_checks -path_delay max -from $tag -fields {slew cap fanout} -digits 1 >> $reports/tag_paths.txt
 
-# Count the placed instances
-set counts [dict create cells 0 taps 0 macros 0 slvt 0]
+# Count the placed instances, with the spare cells apart
+set counts [dict create cells 0 taps 0 macros 0 spares 0 slvt 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+    } elseif {[$master isBlock]} {
         dict incr counts macros
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         dict incr counts taps
@@ -83,8 +90,9 @@ dict for {kind count} $counts {
     puts $summary "$kind $count"
 }
 close $summary
-puts [format "place: %d cells, %d taps, %d macros, SLVT %.1f%% of cells" [dict get $counts cells] \
-    [dict get $counts taps] [dict get $counts macros] [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+puts [format "place: %d cells, %d taps, %d macros, %d spare cells, SLVT %.1f%% of cells" [dict get $counts cells] \
+    [dict get $counts taps] [dict get $counts macros] [dict get $counts spares] \
+    [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 
 # Sum setup slack by path group, one for each clock
 with_output_to_variable paths {

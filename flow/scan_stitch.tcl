@@ -40,6 +40,7 @@ proc clock_root {iterm} {
 }
 
 # Group the scan flops by clock
+# Spare flops stay off the chains, so that a later change may take one into use by metal alone.
 set flops [dict create core_clk {} l2_clk {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue

@@ -184,6 +184,7 @@ if {![llength $clock_names]} {
 }
 set sinks [dict create]
 set unclocked {}
+set spares {}
 set sink_pins [get_pins -hierarchical -filter "is_register_clock == 1"]
 set macro_masters {}
 foreach lib [[ord::get_db] getLibs] {
@@ -204,6 +205,12 @@ foreach master $macro_masters {
 }
 foreach pin $sink_pins {
     set clocks [get_property $pin clocks]
+
+    # Leave out the spare flops, whose clock pins are tied off until a change takes one into use
+    if {![llength $clocks] && [string match spare_* [get_full_name [$pin instance]]]} {
+        lappend spares [get_full_name $pin]
+        continue
+    }
     if {[llength $clocks] != 1} {
         lappend unclocked [get_full_name $pin]
         continue
@@ -219,10 +226,11 @@ foreach pin $sink_pins {
 if {[llength $unclocked]} {
     puts "clock tree: [llength $unclocked] sinks have no single clock arrival, such as [lrange $unclocked 0 4]"
 }
+puts "clock tree: [llength $spares] spare flops unclocked, left out of the sinks"
 
 # Sum up each clock
 set items {}
-set figures [dict create]
+set figures [dict create spare_flops [llength $spares]]
 set failed [expr {[llength $unclocked] > 0}]
 set means [dict create]
 puts ""
@@ -311,7 +319,7 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 9] {
 
 # Report the verdict
 set status [expr {$failed ? "fail" : "pass"}]
-set message "[llength $sink_pins] sinks, parasitics $parasitics"
+set message "[expr {[llength $sink_pins] - [llength $spares]}] sinks and [llength $spares] spare flops, parasitics $parasitics"
 if {[llength $unclocked]} {
     append message ", [llength $unclocked] sinks without a single clock"
 }

@@ -14,6 +14,7 @@ from collections import defaultdict
 from pathlib import Path
 
 SCAN_PORTS = ("scan_in", "scan_out", "scan_en")
+SPARE_PREFIX = "spare_"
 EXTRA_CYCLES = 200
 
 
@@ -320,15 +321,18 @@ class Design:
     def role(self, master):
         return self.cells[master]["role"] if master in self.cells else "macro"
 
-    def shift_cone(self):
+    def shift_cone(self, spares=()):
         """Instances that can change a chain with scan_en high.
 
         The cone runs back from every scan input, scan enable and clock pin. It leaves out each scan
         flop's data input and each clock gate's functional enable, because scan_en overrides both.
+        Spare flops off the chains are left out whole.
         """
         skipped = {}
         for index, (master, _, _) in enumerate(self.instances):
             role = self.role(master)
+            if index in spares:
+                continue
             if role == "scan_flop":
                 skipped[index] = {"D"}
             elif role == "clock_gate":
@@ -433,8 +437,13 @@ def classify(cells):
 
 
 def trace_chains(design, chain_count):
-    """Follow each chain from its scan_in port to its scan_out port."""
+    """Follow each chain from its scan_in port to its scan_out port.
+
+    Spare flops, named by SPARE_PREFIX, belong to no chain. Those that no chain reaches are returned
+    on their own and are not counted as unstitched.
+    """
     flops = {index for index, (master, _, _) in enumerate(design.instances) if design.role(master) == "scan_flop"}
+    spares = {index for index in flops if design.instances[index][1].lstrip("\\").startswith(SPARE_PREFIX)}
     chains, on_chain = [], set()
     for chain in range(chain_count):
         net = design.find(f"scan_in[{chain}]")
@@ -474,7 +483,7 @@ def trace_chains(design, chain_count):
                        "clocks": sorted(f"{source}{' inverted' if flip else ''}" for source, flip in clocks),
                        "first": design.instances[members[0]][1] if members else "",
                        "last": design.instances[members[-1]][1] if members else ""})
-    return chains, len(flops - on_chain)
+    return chains, len(flops - spares - on_chain), spares - on_chain
 
 
 def check_gates(design):
@@ -646,7 +655,7 @@ def main():
     # Trace the chains and the clock gates' test enables
     progress("tracing the chains")
     try:
-        chains, unstitched = trace_chains(design, args.chains)
+        chains, unstitched, spares = trace_chains(design, args.chains)
     except Broken as error:
         result["items"].append({"key": "scan_chains", "met": False, "text": str(error)})
         return finish("fail", str(error))
@@ -662,13 +671,17 @@ def main():
     result["figures"] = {"chains": len(chains), "flops": sum(chain["length"] for chain in chains),
                          "longest": max(chain["length"] for chain in chains),
                          "shortest": min(chain["length"] for chain in chains),
-                         "unstitched_flops": unstitched, "clock_gates": gates}
+                         "unstitched_flops": unstitched, "spare_flops": len(spares), "clock_gates": gates}
+    spare_names = sorted(design.instances[index][1] for index in spares)
+    result["spares"] = spare_names
+    progress(f"{len(spares)} spare flops on no chain, left out of the shift"
+             f"{': ' + ', '.join(spare_names[:5]) if spare_names else ''}{' and more' if len(spare_names) > 5 else ''}")
 
     # Cut the netlist down to what shift can see
     # With scan_en high no data input or functional clock enable can change a chain, so the cells
     # that reach only those are left out and the inputs are tied low. A clock gate then passes edges
     # through its test enable alone.
-    kept, skipped = design.shift_cone()
+    kept, skipped = design.shift_cone(spares)
     netlist = work / "shift_netlist.v"
     write_reduced(netlist, args.top, ports, wires, assigns, instances, kept, skipped)
     used = {instances[index][0] for index in kept}

@@ -21,10 +21,12 @@ GROUPS = (
     ("logic", "other logic"),
     ("macros", "macros"),
 )
-UNCOUNTED = (("taps", "taps, not counted"), ("fill", "fill and decap, not counted"))
+UNCOUNTED = (("spares", "spare cells, not counted"), ("taps", "taps, not counted"),
+             ("fill", "fill and decap, not counted"))
 NOTES = (("behind_buffers", "of QN inverters, behind a flow buffer"), ("remapped", "of other logic, remapped by repair"))
 
 # Instance names that the flow gives the cells it adds
+SPARE = re.compile(r"^spare_\d+_")
 PORT_BUFFER = re.compile(r"^(input|output)(\d+)$")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|sram_clock_leaf)_")
 HOLD = re.compile(r"^hold(\d+)$")
@@ -313,8 +315,10 @@ def group_instances(design, placement):
     for name, master in design.components.items():
         output_nets = [net for pin, net in design.pins_of[name].items() if pin in master.outputs]
 
-        # Physical-only cells, flops, clock gates and macros by master
-        if master.name.startswith("TAPCELL"):
+        # Spare cells by name, then physical-only cells, flops, clock gates and macros by master
+        if SPARE.match(name):
+            group = "spares"
+        elif master.name.startswith("TAPCELL"):
             group = "taps"
         elif master.name.startswith(("FILLER", "DECAP")):
             group = "fill"

@@ -19,6 +19,8 @@ PLACED_TARGET = 70986
 # Two routed runs of the same RTL, with different clock slew aims, differed by 1,400 instances
 PLACED_TOLERANCE = 1500
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
+# Spare cells for metal-only changes are named by the flow, and the planned count leaves them out
+SPARE_PREFIX = "spare_"
 
 
 class Unreadable(Exception):
@@ -117,12 +119,14 @@ def read_netlist(path):
 
 
 def sort_instances(components, masters):
-    """Count and area of logic, physical-only cells and macros."""
+    """Count and area of logic, spare cells, physical-only cells and macros."""
     kinds, area = Counter(), Counter()
     unplaced = placed_count = slvt = 0
-    for _, master, placed in components:
+    for name, master, placed in components:
         entry = masters[master]
-        if entry["class"].startswith("BLOCK"):
+        if name.lstrip("\\").startswith(SPARE_PREFIX):
+            kind = "spares"
+        elif entry["class"].startswith("BLOCK"):
             kind = "macros"
         elif entry["class"].startswith("CORE WELLTAP"):
             kind = "taps"
@@ -139,8 +143,8 @@ def sort_instances(components, masters):
 
 
 def utilization_of(area, core_area):
-    """Standard cells and macros over the core, fill and decap left out."""
-    return 100.0 * (area["cells"] + area["taps"] + area["macros"]) / core_area
+    """Standard cells, spare cells and macros over the core, fill and decap left out."""
+    return 100.0 * (area["cells"] + area["spares"] + area["taps"] + area["macros"]) / core_area
 
 
 def read_design(path, masters, sites):
@@ -194,8 +198,9 @@ def main():
     # Work out the figures
     share = 100.0 * slvt / kinds["cells"]
     figures = {"cells": kinds["cells"], "slvt_cells": slvt, "slvt_share_pct": round(share, 2), "taps": kinds["taps"],
-               "fill_and_decap": kinds["fill"], "macros": kinds["macros"], "placed_instances": placed_count,
-               "routed": routed, "cell_area_um2": round(area["cells"] + area["taps"], 1),
+               "fill_and_decap": kinds["fill"], "macros": kinds["macros"], "spare_cells": kinds["spares"],
+               "placed_instances": placed_count,
+               "routed": routed, "cell_area_um2": round(area["cells"] + area["spares"] + area["taps"], 1),
                "macro_area_um2": round(area["macros"], 1)}
     items = [{"key": "slvt_share", "value": round(share, 1), "unit": "%", "cap": SLVT_SHARE_MAX,
               "met": share <= SLVT_SHARE_MAX,
@@ -207,6 +212,7 @@ def main():
     print(f"{'taps':<22} {kinds['taps']:>12}")
     print(f"{'fill and decap':<22} {kinds['fill']:>12}")
     print(f"{'macros':<22} {kinds['macros']:>12}")
+    print(f"{'spare cells':<22} {kinds['spares']:>12}  not in the cells or the placed count")
     if unplaced:
         print(f"slvt share: {unplaced} instances are not placed")
         figures["unplaced"] = unplaced
