@@ -16,3 +16,4 @@ include ci/ci.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/ir.mk
+include scripts/power.mk

@@ -94,6 +94,9 @@ def main():
     parser.add_argument("--cell-models", nargs="+", required=True, help="the platform's regular-Vt cell models")
     parser.add_argument("--macro-models", nargs="*", default=[], help="behavioural models of the macros")
     parser.add_argument("--test", default="power_virus", help="bench run, given as +test=NAME")
+    parser.add_argument("--top", help="testbench top, in place of the design's bench")
+    parser.add_argument("--bench-files", nargs="+", help="testbench sources, in place of the design's bench")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="further plusargs of the run, such as +cycles=4000")
     parser.add_argument("--scope", default="dut", help="instance of the design under the bench's top")
     parser.add_argument("--saif", required=True, help="activity output (SAIF)")
     parser.add_argument("--work", required=True, help="build folder")
@@ -121,11 +124,17 @@ def main():
     template = os.environ.get("ACTIVITY_SIM", "").strip()
     if not template:
         return finish("error", "ACTIVITY_SIM is not set")
-    missing = [path for path in [args.netlist, args.design, *args.cell_models, *args.macro_models] if not Path(path).is_file()]
+    missing = [path for path in [args.netlist, args.design, *args.cell_models, *args.macro_models, *(args.bench_files or [])]
+               if not Path(path).is_file()]
     if missing:
         return finish("error", f"cannot read {', '.join(missing)}")
+    if bool(args.top) != bool(args.bench_files):
+        return finish("error", "--top and --bench-files go together")
     bench = json.loads(Path(args.design).read_text())["bench"]
+    if args.top:
+        bench = {"top": args.top, "files": args.bench_files}
     top = bench["top"]
+    result["top"] = top
 
     # Write models of the cells that the netlist uses
     work = Path(args.work)
@@ -148,11 +157,12 @@ def main():
     saif.parent.mkdir(parents=True, exist_ok=True)
     fields = dict(files=files, top=top, seed=args.seed, threads=args.threads, saif=saif, scope=f"{top}.{args.scope}")
     try:
-        command = [word.format(**fields) for word in shlex.split(template)] + [f"+test={args.test}", f"+seed={args.seed}"]
+        command = [word.format(**fields) for word in shlex.split(template)] + [f"+test={args.test}", f"+seed={args.seed}",
+                                                                               *args.plusargs]
     except (KeyError, IndexError, ValueError) as error:
         return finish("error", f"cannot fill in ACTIVITY_SIM '{template}': {error}")
     log = work / "sim.log"
-    progress(f"+test={args.test} on {len(sources)} files at {args.threads} threads, log in {log}")
+    progress(f"{top} +test={args.test} on {len(sources)} files at {args.threads} threads, log in {log}")
     state = {"peak": 0, "over": False}
     expired = threading.Event()
     lines = []
@@ -173,7 +183,7 @@ def main():
             handle.write(line)
             handle.flush()
             lines.append(line.rstrip("\n"))
-            if re.match(r"(FIGURE |tl1_tb|BENCH |.*power_virus)", line):
+            if re.match(rf"(FIGURE |{re.escape(top)}|BENCH |.*ERROR|.*{re.escape(args.test)})", line):
                 print(f"activity: {line}", end="", flush=True)
         code = process.wait()
         timer.cancel()
