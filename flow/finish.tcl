@@ -41,6 +41,12 @@ write_verilog -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)] $::e
 write_sdc $::env(STAGE_SDC)
 puts "finish: written [file tail $::env(STAGE_ODB)], [file tail $::env(STAGE_DEF)], [file tail $::env(STAGE_NETLIST)] and [file tail $::env(STAGE_SDC)]"
 
+# Give the cut layers the platform's via resistances in ohms
+# Extraction takes resistance from the technology, which gives the vias none.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # Extract the wires and time them at each corner
 # ASAP7 has one set of extraction rules, so every scene reads the same file. Each reads it on its
 # own, or the fast corner keeps the slow corner's wires.

@@ -77,6 +77,10 @@ EARLY_SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
 SETUP_MARGIN = 0
 HOLD_MARGIN  = 5
 
+# Hold margin of the ECO on the routed design, on its own extraction
+# It covers the difference to sign-off's extraction, 7.4 ps at most on the first trial.
+ECO_HOLD_MARGIN = 3
+
 # Routing: capacity taken off layers as {layers share} pairs, and the slack in ps beyond which
 # detailed routing is not started
 ROUTE_LAYER_ADJUSTMENT =
@@ -100,6 +104,7 @@ PLACE_ODB     = $(FLOW_DIR)/3_place.odb
 CTS_ODB       = $(FLOW_DIR)/4_cts.odb
 GRT_ODB       = $(FLOW_DIR)/5_1_grt.odb
 ROUTE_ODB     = $(FLOW_DIR)/5_2_route.odb
+ECO_ODB       = $(FLOW_DIR)/5_3_eco.odb
 FINAL_ODB     = $(FLOW_DIR)/6_final.odb
 FINAL_GDS     = $(FLOW_DIR)/6_final.gds
 VIEW_DIR      = $(BUILD)/views
@@ -110,13 +115,14 @@ WORK_DIR      = $(FLOW_DIR)/work
 
 DIE_SIZE   = $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{ printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$3 }')
 
-.PHONY: synth floorplan place cts route final views signoff bumps power-sources feed-files feed-placements floorplan-check FORCE
+.PHONY: synth floorplan place cts route eco final views signoff bumps power-sources feed-files feed-placements floorplan-check FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_GDS)
 
 # Stamp a stage with the content of its inputs
@@ -129,7 +135,7 @@ define stamp
 endef
 
 # The layout stages pipe the router's output, so a failure must not be lost in the pipe
-LAYOUT_STAGES = $(FLOORPLAN_ODB) $(PLACE_ODB) $(CTS_ODB) $(ROUTE_ODB) $(FINAL_ODB) $(VIEW_DIR)/%.lib
+LAYOUT_STAGES = $(FLOORPLAN_ODB) $(PLACE_ODB) $(CTS_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_ODB) $(VIEW_DIR)/%.lib
 $(LAYOUT_STAGES): SHELL := /bin/bash
 $(LAYOUT_STAGES): .SHELLFLAGS := -o pipefail -c
 
@@ -255,15 +261,29 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.sha
 	    $(call route,flow/route.tcl,$(LOG_DIR)/5_route.log) \
 	    || { tail -n 20 $(LOG_DIR)/5_route.log; exit 1; }
 
-# Fill, the final database, netlist, parasitics, constraints and picture
-FINAL_SETTINGS = $(ROUTE_SETTINGS) $(RCX_RULES)
+# Timing ECO on the extracted routed design
+ECO_SETTINGS = $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_HOLD_MARGIN)
 
-$(STAMP_DIR)/final.sha: FORCE | $(ROUTE_ODB)
-	$(call stamp,$@,$(STAMP_DIR)/route.sha flow/finish.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_SETTINGS))
+$(STAMP_DIR)/eco.sha: FORCE | $(ROUTE_ODB)
+	$(call stamp,$@,$(STAMP_DIR)/route.sha flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ECO_SETTINGS))
+
+$(ECO_ODB): $(STAMP_DIR)/eco.sha
+	@echo "eco: router log in $(LOG_DIR)/5_eco.log"
+	@ROUTE_ODB=$(ROUTE_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	    LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' RCX_RULES=$(RCX_RULES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    STAGE_WORK=$(WORK_DIR) STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
+	    $(call route,flow/eco.tcl,$(LOG_DIR)/5_eco.log) \
+	    || { tail -n 20 $(LOG_DIR)/5_eco.log; exit 1; }
+
+# Fill, the final database, netlist, parasitics, constraints and picture
+FINAL_SETTINGS = $(ECO_SETTINGS)
+
+$(STAMP_DIR)/final.sha: FORCE | $(ECO_ODB)
+	$(call stamp,$@,$(STAMP_DIR)/eco.sha flow/finish.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_SETTINGS))
 
 $(FINAL_ODB): $(STAMP_DIR)/final.sha
 	@echo "finish: router log in $(LOG_DIR)/6_finish.log"
-	@ROUTE_ODB=$(ROUTE_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CLOCK_REPORT_TCL=flow/clock_report.tcl \
+	@ROUTE_ODB=$(ECO_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CLOCK_REPORT_TCL=flow/clock_report.tcl \
 	    DECAP_CELLS='$(DECAP_CELLS)' FILL_CELLS='$(FILL_CELLS)' \
 	    RCX_RULES=$(RCX_RULES) STAGE_REPORTS=$(REPORT_DIR)/final STAGE_WORK=$(WORK_DIR) \
 	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) STAGE_SPEF=$(@:.odb=.spef) \
