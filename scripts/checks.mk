@@ -19,14 +19,14 @@ CELL_SLOW_LIBS = $(filter-out $(MACRO_LIBS),$(SLOW_LIBS))
 MACRO_MODELS   = $(filter-out tb/models/icg_cell.v,$(sort $(wildcard tb/models/*.v)))
 XPROP_SOURCES  = $(RTL_SOURCES) $(sort $(wildcard tb/models/*.v)) tests/xprop/xprop_tb.sv
 
-.PHONY: checks check-clock-tree check-slvt check-scan check-xprop check-pending
+.PHONY: checks check-clock-tree check-slvt check-scan check-xprop check-recovery check-pending
 
 # Run every check in turn, then list what the pending file needs
 # The checks run one after another to stay within the thread budget, and a failed one does not
 # stop the others.
 checks:
 	@status=0; \
-	for check in check-clock-tree check-slvt check-scan check-xprop; do \
+	for check in check-clock-tree check-slvt check-scan check-xprop check-recovery; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pending || status=1; \
@@ -65,6 +65,17 @@ check-xprop:
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) scripts/xprop.py $(XPROP_SOURCES) --top xprop_tb --seed $(XPROP_SEED) --work $(CHECK_DIR)/xprop \
 	    --json $(CHECK_DIR)/xprop.json
+
+# Power and area recovery targets of release 1.1 on the routed layout
+# The figures come from the power at three workloads and from the whole sign-off run, so both must
+# have run on this layout first. Release 1.0.1's figures are those of run 16.
+RECOVERY_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+
+check-recovery:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/recovery_check.py --placed $(FLOW_DIR)/3_place.def --routed $(FLOW_DIR)/6_final.def \
+	    --power $(POWER_DIR)/power_workloads.json --signoff-report $(RECOVERY_SIGNOFF_REPORT) \
+	    --baseline runs/16_baseline.json --json $(CHECK_DIR)/recovery.json
 
 # Rows for the pending list under the project's own keys
 check-pending:
