@@ -52,6 +52,10 @@ SIGNAL_LAYERS   = M2-M7
 CLOCK_LAYERS    = M4-M7
 LAYOUT_DONT_USE = DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
 
+# Scan enable tree: the most pins on a leaf buffer, and the largest side in um of a leaf's group
+SCAN_ENABLE_SINKS = 48
+SCAN_ENABLE_SPAN  = 30
+
 # Spare cell groups: the largest spacing in um of their grid over the core
 # At 28 um the 4 um gap between data banks 1 and 2 stays within 25 um of the groups in the channels.
 SPARE_PITCH = 28
@@ -209,10 +213,11 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
 	    || { tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1; }
 
 # Global placement, scan stitching, repair and legalization
-PLACE_SETTINGS = $(SCAN_CORE_CHAINS) $(PLACE_DENSITY) $(PLACE_KEEP_REPAIRS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYOUT_DONT_USE) $(SPARE_PITCH)
+PLACE_SETTINGS = $(SCAN_CORE_CHAINS) $(PLACE_DENSITY) $(PLACE_KEEP_REPAIRS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYOUT_DONT_USE) $(SPARE_PITCH) \
+    $(SCAN_ENABLE_SINKS) $(SCAN_ENABLE_SPAN)
 
 $(STAMP_DIR)/place.sha: FORCE | $(FLOORPLAN_ODB)
-	$(call stamp,$@,$(STAMP_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FUNC_SDC),$(PLACE_SETTINGS))
+	$(call stamp,$@,$(STAMP_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl $(FUNC_SDC),$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	@cmp -s $(WORK_DIR)/power_sources.toml $(POWER_SOURCES) \
@@ -221,6 +226,7 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FUNC_SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_KEEP_REPAIRS=$(PLACE_KEEP_REPAIRS) \
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
 	    SCAN_STITCH_TCL=flow/scan_stitch.tcl SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) SPARES_TCL=flow/spares.tcl SPARE_PITCH=$(SPARE_PITCH) \
+	    SCAN_ENABLE_TREE_TCL=flow/scan_enable_tree.tcl SCAN_ENABLE_SINKS=$(SCAN_ENABLE_SINKS) SCAN_ENABLE_SPAN=$(SCAN_ENABLE_SPAN) \
 	    STAGE_REPORTS=$(REPORT_DIR)/place STAGE_WORK=$(WORK_DIR) \
 	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/place.tcl,$(LOG_DIR)/3_place.log) \

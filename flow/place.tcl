@@ -37,6 +37,11 @@ source $::env(SCAN_STITCH_TCL)
 global_placement -timing_driven -density $density -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIRS)
 puts "place: timing-driven placement done"
 
+# Buffer the scan enable as a tree of its own
+# The tree goes in after the timing-driven placement, which would otherwise pull its buffers away
+# from their pins. The buffers that placement's repair put on the net are taken out first.
+source $::env(SCAN_ENABLE_TREE_TCL)
+
 # Repair slew, capacitance and fanout, and buffer the ports
 estimate_parasitics -placement
 buffer_ports
@@ -50,6 +55,15 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 puts "place: repaired and legalized"
+
+# Check the scan enable tree where it was legalized
+# Repair leaves the tree alone, so a net beyond its library limits here stops the stage.
+lassign [scan_enable_margins] slew slew_ratio load_ratio
+puts [format "scan enable tree: legalized, worst slew %.1f ps (%.0f%% of limit), worst load %.0f%% of limit" \
+    $slew [expr {100 * $slew_ratio}] [expr {100 * $load_ratio}]]
+if {$slew_ratio > 1.0 || $load_ratio > 1.0} {
+    error "scan enable tree: a net is beyond its library limits after legalization"
+}
 
 # Report area and paths
 with_output_to_variable area {
