@@ -15,5 +15,6 @@ include flow/flow.mk
 include ci/ci.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/baseline.mk
 include scripts/ir.mk
 include scripts/power.mk
