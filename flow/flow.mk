@@ -47,7 +47,12 @@ POWER_SOURCES     = signoff/power_sources.toml
 
 # Placement
 PLACE_DENSITY   = 0.62
-PLACE_KEEP_REPAIRS = 1
+
+# Overflow below which the timing-driven placement keeps its repairs
+# At 0 it times with them but keeps none: repair after placement buffers only for slew and load,
+# and setup repair after the trees buffers only what still fails. Kept, they were 6,015 buffers in
+# release 1.0.1, 1,460 of them on nets that broke no limit (run 16).
+PLACE_KEEP_REPAIRS = 0
 SIGNAL_LAYERS   = M2-M7
 CLOCK_LAYERS    = M4-M7
 LAYOUT_DONT_USE = DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
@@ -75,14 +80,15 @@ CLOCK_LEAF_SPAN   = 20
 EARLY_SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
 
 # Timing repair margins in ps
-# The hold margin covers what the flow's parasitics estimate misses against sign-off's extraction
-# at the fast corner, which was 5 ps on release 1.0. The 10 ps hold uncertainty of the constraints
-# comes on top of it.
+# Just under zero, hold repair on estimated wires stops padding the ends that meet narrowly. The
+# ECO on the extracted routed design repairs what then misses. The 10 ps hold uncertainty of the
+# constraints comes on top of both.
 SETUP_MARGIN = 0
-HOLD_MARGIN  = 5
+HOLD_MARGIN  = -1
 
 # Hold margin of the ECO on the routed design, on its own extraction
-# It covers the difference to sign-off's extraction, 7.4 ps at most on the first trial.
+# With the platform's via resistances the flow's extraction read hold within 0.2 ps of sign-off's
+# on the trials of release 1.1 (run 17), and the margin covers that with room.
 ECO_HOLD_MARGIN = 3
 
 # Routing: capacity taken off layers as {layers share} pairs, and the slack in ps beyond which
