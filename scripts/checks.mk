@@ -40,7 +40,7 @@ check-clock-tree:
 	@def="$(or $(CLOCK_TREE_DEF),$(call check_latest,$(FLOW_DIR)/6_final.def $(FLOW_DIR)/4_cts.def))"; \
 	if [ -z "$$def" ]; then def=$(FLOW_DIR)/4_cts.def; fi; \
 	DESIGN_DEF=$$def DESIGN_SPEF=$${def%.def}.spef FUNC_SDC=$(FUNC_SDC) RC_TCL=$(RC_TCL) \
-	    CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CLOCK_TREE_JSON=$(CHECK_DIR)/clock_tree.json \
+	    CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) EARLY_SRAMS='$(EARLY_SRAMS)' CLOCK_TREE_JSON=$(CHECK_DIR)/clock_tree.json \
 	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_tree.tcl 2>&1 \
 	    | tee $(CHECK_DIR)/clock_tree.log | grep --line-buffered -v '^\[\(INFO\|WARNING\)'
 

@@ -183,6 +183,8 @@ if {![llength $clock_names]} {
     give_up "the constraints define no clock"
 }
 set sinks [dict create]
+set early [dict create]
+set early_masters [expr {[info exists ::env(EARLY_SRAMS)] ? $::env(EARLY_SRAMS) : {}}]
 set unclocked {}
 set spares {}
 set sink_pins [get_pins -hierarchical -filter "is_register_clock == 1"]
@@ -220,7 +222,14 @@ foreach pin $sink_pins {
         lappend unclocked [get_full_name $pin]
         continue
     }
-    set is_macro [expr {[get_property [$pin instance] ref_name] in $macro_masters}]
+    set master [get_property [$pin instance] ref_name]
+    set is_macro [expr {$master in $macro_masters}]
+
+    # Keep apart the SRAMs that the tree clocks early on purpose
+    if {$master in $early_masters} {
+        dict lappend early [get_name [lindex $clocks 0]] [list [get_full_name $pin] $time]
+        continue
+    }
     dict lappend sinks [get_name [lindex $clocks 0]] [list [get_full_name $pin] $time $is_macro]
 }
 if {[llength $unclocked]} {
@@ -272,6 +281,31 @@ foreach clock $clock_names {
     dict set figures ${clock}_skew_ps [format %.1f $skew]
     puts [format "%-10s %7d %10d %8.1f %8.1f %8.1f %8.1f  %s" $clock [llength $times] $macros $earliest $mean \
         $latest $skew [join $verdicts ", "]]
+}
+
+# Compare the early SRAMs with their clock's mean arrival
+# They hang one level above a leaf, and their offset is held to the skew cap.
+foreach clock $clock_names {
+    if {![dict exists $early $clock]} continue
+    set cap [dict get $caps skew]
+    set worst 0.0
+    foreach entry [dict get $early $clock] {
+        lassign $entry name time
+        set offset [expr {$time - [dict get $means $clock]}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+        puts [format "  early SRAM %-48s %s %+.1f ps from the mean" $name $clock $offset]
+    }
+    set met [expr {abs($worst) <= $cap}]
+    if {!$met} {
+        set failed 1
+    }
+    dict set figures ${clock}_early_sram_pins [llength [dict get $early $clock]]
+    dict set figures ${clock}_early_sram_offset_ps [format %.1f $worst]
+    lappend items [dict create key early_sram_$clock value [format %.1f $worst] unit ps cap $cap \
+        met [expr {$met ? "true" : "false"}] \
+        text [format "SRAMs clocked early on purpose, worst %+.0f ps from the mean against a cap of %.0f ps" $worst $cap]]
 }
 
 # Compare each port register with its clock's mean arrival

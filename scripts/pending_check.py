@@ -8,7 +8,7 @@ from pathlib import Path
 
 CHECKS = ("clock_tree", "slvt_share", "scan_shift", "xprop", "recovery")
 # Keys that these checks can give, so that a pending list may hold other rows of its own
-KEY_PREFIXES = CHECKS + ("clock_insertion_", "clock_skew_", "port_skew_", "placed_instances", "utilization", "scan_",
+KEY_PREFIXES = CHECKS + ("clock_insertion_", "clock_skew_", "port_skew_", "early_sram_", "placed_instances", "utilization", "scan_",
                          "hold_buffers", "placement_repair_buffers", "gated_flops", "idle_power", "workload_power",
                          "setup_slack")
 

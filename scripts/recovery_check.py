@@ -42,21 +42,45 @@ def register_group(name):
 
 
 def gating(masters, pins):
-    """Flops behind a clock gate, and the groups of those that are not."""
-    gated_nets = set()
+    """Flops behind a clock gate, traced back through the tree's buffers, and the groups of those that are not."""
+    driver = {}
     clock_net = {}
+    input_net = {}
     for net, members in pins.items():
         for inst, pin in members:
             master = masters.get(inst, "")
-            if master.startswith("ICG") and pin == "GCLK":
-                gated_nets.add(net)
+            if pin in ("Y", "GCLK"):
+                driver[net] = (inst, master)
+            elif pin == "A" and master.startswith(("BUF", "INV", "CKINV")):
+                input_net[inst] = net
             elif master.startswith("SDFH") and pin == "CLK":
                 clock_net[inst] = net
+
+    # Walk up from a clock net through buffers and inverters to a gate or a root
+    behind_gate = {}
+    def gated(net):
+        seen = []
+        while net not in behind_gate:
+            seen.append(net)
+            inst, master = driver.get(net, ("", ""))
+            if master.startswith("ICG"):
+                result = True
+                break
+            if inst not in input_net or len(seen) > 64:
+                result = False
+                break
+            net = input_net[inst]
+        else:
+            result = behind_gate[net]
+        for name in seen:
+            behind_gate[name] = result
+        return result
+
     flops = [inst for inst, master in masters.items() if master.startswith("SDFH") and not inst.startswith("spare_")]
     missing = [inst for inst in flops if inst not in clock_net]
     if missing:
         raise SystemExit(f"recovery: {len(missing)} flops have no clock net, such as {missing[0]}")
-    ungated = collections.Counter(register_group(inst) for inst in flops if clock_net[inst] not in gated_nets)
+    ungated = collections.Counter(register_group(inst) for inst in flops if not gated(clock_net[inst]))
     return len(flops), len(flops) - sum(ungated.values()), ungated
 
 

@@ -12,6 +12,11 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLVT_SHARE_MAX = 35.0
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 1.0
+# From release 1.1 the outline is the frozen one, the chip's slot for the slice, and utilization at
+# placement may fall below the plan's 52% as cells are recovered. The outline is judged, and the
+# utilization is held only under the target's upper bound and reported beside release 1.0.1's.
+FROZEN_CORE_UM2 = 179.712 * 252.72
+RELEASE_1_0_1_UTILIZATION = 52.5
 # The planned count is that of the routed design at 8 translation-cache entries (commit f0979aa).
 # The first estimate of 48,000 left out the inverters behind QN-only flops and the cells that
 # placement, the clock trees and hold repair add, and nothing is added or removed to meet it.
@@ -248,11 +253,13 @@ def main():
         figures["core_area_um2"] = round(placed_core, 1)
         figures["utilization_pct"] = round(utilization, 2)
         print(f"{'core area':<22} {placed_core:>9.0f} um2")
-        print(f"{'utilization, placed':<22} {utilization:>11.1f}%  {UTILIZATION_TARGET:.0f}% within "
-              f"{UTILIZATION_TOLERANCE:.0f}")
-        met = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE and not placed_routed
-        text = f"{utilization:.1f}% of the core at placement against {UTILIZATION_TARGET:.0f}% within " \
-               f"{UTILIZATION_TOLERANCE:.0f} point"
+        print(f"{'utilization, placed':<22} {utilization:>11.1f}%  at most "
+              f"{UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f}%, release 1.0.1 {RELEASE_1_0_1_UTILIZATION:.1f}%")
+        frozen = abs(placed_core - FROZEN_CORE_UM2) < 0.1
+        met = frozen and utilization <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE and not placed_routed
+        text = f"{utilization:.1f}% of the core at placement (release 1.0.1: {RELEASE_1_0_1_UTILIZATION:.1f}%), " \
+               f"at most {UTILIZATION_TARGET + UTILIZATION_TOLERANCE:.0f}%, in the frozen core of " \
+               f"{FROZEN_CORE_UM2:,.1f} um2" + ("" if frozen else f", but the core is {placed_core:,.1f} um2")
         if placed_routed:
             text = f"the placement given is routed, so it is not the stage that utilization is judged at ({text})"
         items.append({"key": "utilization", "value": round(utilization, 1), "unit": "%",
