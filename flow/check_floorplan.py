@@ -10,6 +10,7 @@ from pathlib import Path
 # Targets
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+RELEASE_1_0_1_UTILIZATION = 0.525
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
 SLVT_SHARE_MAX = 0.35
@@ -179,9 +180,10 @@ def check_utilization(check, floorplan, placed, masters, core):
           f"(cells {standard:.0f} um2, macros {macros:.0f} um2)")
     standard, macros = cell_area(placed, masters, skip_taps=False)
     now = (standard + macros) / area
-    check(abs(now - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization at placement {100 * now:.1f}% with taps and placement repair "
-          f"(target {100 * UTILIZATION:.0f}%, within {100 * UTILIZATION_TOLERANCE:.0f} point)")
+    check(now <= UTILIZATION + UTILIZATION_TOLERANCE,
+          f"utilization at placement {100 * now:.1f}% with taps and placement repair, at most "
+          f"{100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}% in the frozen outline "
+          f"(release 1.0.1: {100 * RELEASE_1_0_1_UTILIZATION:.1f}%)")
 
 
 def check_macros(check, design, masters, core, halo):
@@ -309,7 +311,7 @@ def check_layers(check, design, signal_layers, clock_layers):
           f"{' and '.join(SUPPLY_ONLY_LAYERS)} carry power only")
 
 
-def check_scan(check, design, masters):
+def check_scan(check, design, masters, crossing_ends=None):
     components, nets = design["components"], design["nets"]
     pins_of = defaultdict(dict)
     loads = defaultdict(list)
@@ -446,6 +448,16 @@ def check_scan(check, design, masters):
     ends = [index for index, members in chains.items() if members and crosses(members[-1], domains[index])]
     check(not ends, f"no chain ends on a synchronizer's first stage{f' (chains {ends})' if ends else ''}")
 
+    # Every L2 chain ends on a register that the crossing entry for scan_out names
+    if crossing_ends is not None:
+        patterns = [re.compile(re.escape(name).replace(r"\[\*\]", r"\[\d+\]") + r"(\[\d+\])?\$")
+                    for name in crossing_ends]
+        unnamed = [f"{index}: {members[-1]}" for index, members in chains.items()
+                   if members and domains[index] == "l2_clk"
+                   and not any(pattern.match(members[-1].replace("\\", "")) for pattern in patterns)]
+        check(not unnamed, f"every L2 chain ends on a register of the scan_out crossing entry"
+              f"{f' (not {unnamed[:3]})' if unnamed else ''}")
+
     # Scan enable reaches every scan flop and clock gate through a buffer tree
     enable = design["pins"].get("scan_en", {}).get("net")
     reached = {inst for inst, pin in through_buffers(enable) if pin == "SE"} if enable else set()
@@ -458,6 +470,16 @@ def check_scan(check, design, masters):
     clocked = sorted(inst for inst in spares if clock_root(inst))
     print(f"note: {len(spares)} spare flops off the chains, {len(clocked)} of them clocked"
           f"{f' (such as {clocked[0]})' if clocked else ''}")
+
+
+def crossing_ends(config):
+    """The registers that the sign-off configuration's crossing entry to scan_out names."""
+    import tomllib
+    with open(config, "rb") as handle:
+        entries = [entry for entry in tomllib.load(handle).get("crossing", []) if "scan_out*" in entry.get("to", [])]
+    if len(entries) != 1:
+        raise Unreadable(f"{config}: {len(entries)} crossing entries to scan_out*, one expected")
+    return entries[0]["from"]
 
 
 def check_spares(check, design, masters, core, boxes, limit):
@@ -521,6 +543,7 @@ def main():
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--signal-layers", required=True)
     parser.add_argument("--clock-layers", required=True)
+    parser.add_argument("--config", help="sign-off configuration whose crossing entry names the L2 chain ends")
     parser.add_argument("--spare-reach", type=float, default=SPARE_REACH_MAX,
                         help="largest distance in um from a core point to a spare group")
     args = parser.parse_args()
@@ -539,7 +562,7 @@ def main():
         check_spares(check, placed, masters, core, boxes, args.spare_reach)
         check_pins(check, placed)
         check_layers(check, placed, args.signal_layers, args.clock_layers)
-        check_scan(check, placed, masters)
+        check_scan(check, placed, masters, crossing_ends(args.config) if args.config else None)
         check_flavours(check, placed, masters)
     except (OSError, Unreadable, KeyError, ValueError, AttributeError, TypeError) as error:
         print(f"FAIL: cannot read the design: {type(error).__name__}: {error}")

@@ -312,8 +312,9 @@ $(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
 
 # Sign-off from a clean build
 # The prerequisites are checked first, and the layout is then rebuilt up to the GDS. The sign-off
-# command judges it whole, and the project's own checks and the hand-off views follow even where it
-# fails, so that one call gives every open item. SIGNOFF_FLAGS passes options such as --record.
+# command judges it whole, and the power at three workloads, the project's own checks and the
+# hand-off views follow even where it fails, so that one call gives every open item. SIGNOFF_FLAGS
+# passes options such as --record.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -321,6 +322,7 @@ signoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FINAL_GDS)
 	@status=0; \
 	signoff run -j $(THREADS) signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-workloads || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || status=1; \
 	exit $$status
@@ -329,7 +331,7 @@ signoff:
 floorplan-check: $(PLACE_ODB)
 	$(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN_ODB:.odb=.def) --placed $(PLACE_ODB:.odb=.def) \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --core $(CORE_WIDTH) $(CORE_HEIGHT) --halo $(MACRO_HALO) \
-	    --signal-layers $(SIGNAL_LAYERS) --clock-layers $(CLOCK_LAYERS)
+	    --signal-layers $(SIGNAL_LAYERS) --clock-layers $(CLOCK_LAYERS) --config signoff/$(TOP).toml
 
 FORCE:
 
