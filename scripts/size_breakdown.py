@@ -15,6 +15,7 @@ GROUPS = (
     ("clock_gates", "clock gates (``ICG``)"),
     ("port_buffers", "input and output port buffers"),
     ("placement_repair", "buffers and inverters of placement repair"),
+    ("scan_enable", "buffers of the scan enable tree"),
     ("clock_tree", "clock-tree buffers and inverters"),
     ("hold", "hold buffers"),
     ("late_repair", "buffers of timing repair after the trees"),
@@ -29,13 +30,14 @@ NOTES = (("behind_buffers", "of QN inverters, behind a flow buffer"), ("remapped
 SPARE = re.compile(r"^spare_\d+_")
 PORT_BUFFER = re.compile(r"^(input|output)(\d+)$")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|sram_clock_leaf)_")
+SCAN_ENABLE = re.compile(r"^scan_enable_l\d+_\d+$")
 HOLD = re.compile(r"^hold(\d+)$")
 REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew|split|wire|max_cap|max_length|fanout)(\d+)$")
 REMAPPED_GATE = re.compile(r"^remap(\d+)$")
 TOOL_MADE = re.compile(r"^([A-Za-z]+(?:_[A-Za-z]+)*)(\d+)$")
 
 BUFFER_MASTERS = ("BUF", "INV", "CKINV", "HB")
-ADDED_BUFFERS = ("port_buffers", "placement_repair", "clock_tree", "hold", "late_repair")
+ADDED_BUFFERS = ("port_buffers", "placement_repair", "scan_enable", "clock_tree", "hold", "late_repair")
 
 # The macro LEFs mark their clock pins as signals
 MACRO_CLOCK_PINS = ("clk", "rclk", "wclk")
@@ -332,6 +334,8 @@ def group_instances(design, placement):
         # Cells that the flow adds, by name
         elif PORT_BUFFER.match(name):
             group = "port_buffers"
+        elif SCAN_ENABLE.match(name):
+            group = "scan_enable"
         elif CLOCK_TREE.match(name) or (master.is_buffer and any(net in clock_nets for net in output_nets)):
             group = "clock_tree"
         elif HOLD.match(name):
