@@ -13,7 +13,9 @@ Findings 20 to 23 come from a review of the plan's power grid, routing over
 the data array, size and scan. Findings 24 to 29 come from a review of the
 changed plan by a reviewer who had no part in the changes: the new grid and
 its drop budget, the fill-write route, the clock leaf clusters, the corrected
-size and the scan split.
+size and the scan split. Findings 30 to 34 come from a review, by a reviewer
+with no part in it, of the plan for release 1.1 (clock gating, hold and repair
+buffers, spare cells) against the requirements and release 1.0.1.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -348,3 +350,47 @@ pipeline cycle by cycle).
      - None: the sign-off IR check works at the typical corner's 0.70 V, as
        its report states, and the plan says so.
      - sign-off IR drop (run 10)
+   * - 30
+     - The recovery targets taken as sign-off goals. A power virus of
+       124.9 mW would fail a ``power_mw`` goal, and ``--release`` allows
+       nothing open.
+     - high
+     - The targets of release 1.1 are the project's own. The project's
+       recovery check (``make checks``) judges them, and a missed one stands
+       in ``signoff/pending`` under a key without a colon, so the sign-off
+       verdict stays on the specification's limits.
+     - the release run (run 18) and ``scripts/recovery_check.py``
+   * - 31
+     - A clock gate inferred by synthesis has no ``scan_en`` on its test
+       enable, so a gate that stays closed in shift stops its chain.
+     - high
+     - Synthesis infers no gate. Every gate is a ``tl1_clock_gate`` in the
+       RTL, whose ``SE`` is driven by ``scan_en``.
+     - the scan shift check on the routed netlist, every gate open (runs 17
+       and 18)
+   * - 32
+     - One gate for ``line_link`` (1,024 flops, the +72.4 ps path) captures
+       its enable about 150 ps early at SS and fails setup.
+     - medium
+     - A gate drives at most one leaf of the tree (16 to 37 registers), so
+       the enable is captured one gate delay early. ``line_link`` and the
+       valid bits take two gates a set.
+     - the enable table of run 16, and setup at SS after the trees (runs 17
+       and 18)
+   * - 33
+     - The size check holds 70,986 within 1,500, the targets remove about
+       7,600 instances, and spare cells would count.
+     - medium
+     - The planned count is derived again from the routed 1.1 layout in the
+       plan's Size section, and spare cells are counted apart by name.
+     - ``make checks`` on the 1.1 layout (run 18)
+   * - 34
+     - The stitcher takes every scan flop and stops on an unclocked spare,
+       and a new chain order moves the L2 chain ends that the crossing entry
+       names.
+     - medium
+     - Spares are made after stitching and skipped by name in the stitcher
+       and the tree step. The crossing entry is renewed from the new chain
+       list.
+     - the flow through stitching with spares, and the sign-off crossings
+       check (run 18)

@@ -10,18 +10,20 @@ need to place, connect, clock, test and power the slice. The ports and their
 protocols are specified in the Dolly-TL1 interface, and the design behind
 them in the Dolly-TL1 plan.
 
-The slice is signed off, as release 1.0.1 (commit ``55245d0``). Run 15,
-``make signoff`` on that commit from a fresh clone with an empty build
-folder, ended in SIGNOFF PASS with the release bars and 30 checks passed. Its
-layout equals that of release 1.0 byte for byte, and run 10, the sign-off
-run of release 1.0, gave the same figures. Setup slack at SS is +72.4 ps in
-the functional mode and +200.9 ps in the shift mode, and hold slack at FF is
-+10.3 ps. The rule deck found no marker outside the 13 rules that stock ASAP7
-blocks also break, on the 99 of the die's 494 windows that it checked. LVS is
-clean, traced from the GDS's metal and vias to the cells' pins, because the
-kit has no LVS deck. Both runs built the hand-off views from the layout whose
-fingerprint begins ``6843d22d``. A figure in this guide comes from run 10 and
-its views unless it names another run.
+Release 1.1 gates the clock of every register group that loads under an
+enable, cuts the hold and repair buffers at their causes and adds spare cells
+for a later metal-only change, on the same outline and with the same ports,
+function and limits as release 1.0.1 (commit ``55245d0``). Its layout passed
+the whole sign-off run in run 18 (SIGNOFF PASS, 29 checks passed). Setup
+slack at SS is +56.9 ps in the functional mode and +89.2 ps in the shift
+mode, and hold slack at FF is +6.9 ps. The rule deck found no marker outside
+the 13 rules that stock ASAP7 blocks also break, on the 99 of the die's 494
+windows that it checked. LVS is clean, traced from the GDS's metal and vias
+to the cells' pins, because the kit has no LVS deck. Run 19, ``make
+signoff`` with the release bars from a fresh clone, builds the hand-off
+views. A figure in this guide comes from run 18 unless it names another run,
+and the figures of the hand-off views and the port budgets are those of
+release 1.0.1 (run 10) until run 19's views replace them.
 
 Hand-off views
 ==============
@@ -102,8 +104,8 @@ Outline and pins
      - 1,542 signal pins, 0.024 um wide and 0.084 um deep, on M4 (east and
        west edges) and M5 (north and south edges)
    * - placed instances
-     - 70,986 standard cells and macros, without 7,991 taps and 112,327
-       fill and decap cells
+     - 60,873 standard cells and macros, without 560 spare cells, 7,991
+       taps and 103,344 fill and decap cells
 
 Route nothing of your own over the slice. The abstract blocks M1 to M8, and
 M9 carries the slice's supply straps, which the bumps contact.
@@ -283,7 +285,7 @@ inside the slice. The tree's targets are 250 ps insertion and 50 ps skew,
 against caps of 350 ps and 80 ps that let you balance the slice with the
 address unit and the filter, which share ``core_clk``.
 
-.. list-table:: Clock trees in run 10 (insertion from the clock pin)
+.. list-table:: Clock trees in run 18 (insertion from the clock pin)
    :header-rows: 1
    :widths: 22 12 17 17 16 16
 
@@ -295,46 +297,59 @@ address unit and the filter, which share ``core_clk``.
      - Port registers from the mean
    * - ``core_clk``
      - SS
-     - 222.9 ps
-     - 213.3 to 270.9 ps
-     - 57.6 ps
-     - -5.9 to +9.5 ps
+     - 230.4 ps
+     - 212.8 to 267.1 ps
+     - 54.3 ps
+     - -17.3 to +8.8 ps
    * - ``core_clk``
      - FF
-     - 147.4 ps
-     - 137.0 to 173.5 ps
-     - 36.6 ps
-     - worst -8.7 ps
+     - 157.5 ps
+     - not measured
+     - 48.8 ps
+     - worst 10.5 ps
    * - ``l2_clk``
      - SS
-     - 230.7 ps
-     - 214.0 to 242.8 ps
-     - 28.8 ps
-     - -16.8 to -2.4 ps
+     - 249.0 ps
+     - 223.2 to 263.3 ps
+     - 40.1 ps
+     - -25.9 to +2.6 ps
    * - ``l2_clk``
      - FF
-     - 155.3 ps
-     - 136.3 to 165.5 ps
-     - 29.2 ps
-     - worst -18.9 ps
+     - 164.0 ps
+     - not measured
+     - 31.8 ps
+     - worst 20.4 ps
 
 The SS rows come from the project's clock check, which judges the plan's
 targets, and the FF rows from the flow's finish report. The sign-off
-command's clock check measures differently and passed with 232 ps of
-latency, 32 ps of skew, 32.5 ps of clock slew at TT against 60 ps, and every
-port register within 21 ps of its clock's mean arrival.
+command's clock check measures differently and passed with 252 ps of
+latency, 40 ps of skew, 36.1 ps of clock slew at TT against 60 ps, and every
+port register within 25.6 ps of its clock's mean arrival. The tag macro, the
+miss FIFO and the two reverse maps hang on the level above a leaf of the
+``core_clk`` tree, 27 to 45 ps before the mean at SS, on purpose, and the
+clock check keeps them out of the skew.
+
+Clock gates are ``ICG`` cells in the RTL, 382 of them, each with its ``SE``
+on ``scan_en``. They gate 12,562 of the 13,875 flops: the fill slots, the
+response entries, each set's valid, LRU and link bits, the bypass rows, the
+retire queue entries, the poison bits, the translation-cache entries and the
+L2 request and invalidation slots. A gate drives at most one leaf of the
+tree, except the fill slots' and the response entries' gates, which drive a
+subtree. In the functional mode the sign-off timing checks each gate's
+enable. In shift every gate is open.
 
 The port budgets count from the mean clock arrival at the port registers. To
 keep them, clock the port registers of the address unit, the filter and the
 MMU at the slice's mean ``core_clk`` insertion, and those of L2 at its mean
 ``l2_clk`` insertion. Any difference comes out of the external delay of
 that interface (section Port budgets). At SS the largest ``core_clk``
-insertion, 271 ps, leaves 79 ps to the 350 ps cap, and the skew of 58 ps
-leaves 22 ps to the 80 ps cap. Both miss the plan's targets (section Open
-items). For ``l2_clk`` the margins are 107 ps and 51 ps. The timing models
-carry the insertion as the clock pin's ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs and count every port arc from the edge at the
-clock pin.
+insertion, 267 ps, leaves 83 ps to the 350 ps cap, and the skew of 54 ps
+leaves 26 ps to the 80 ps cap. For ``l2_clk`` the latest register, 263 ps,
+leaves 87 ps, and the skew 40 ps. The latest registers of both clocks miss
+the plan's 250 ps target, and ``core_clk``'s skew misses its 50 ps (section
+Open items). The timing models carry the insertion as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and count every
+port arc from the edge at the clock pin.
 
 Resets
 ======
@@ -455,7 +470,7 @@ Scan
 The slice has 20 scan chains. Each holds the flops of one clock, and its
 ports lie on the edge of that clock's pin.
 
-.. list-table:: Chains in run 10
+.. list-table:: Chains in run 18
    :header-rows: 1
    :widths: 11 13 28 10 24 14
 
@@ -484,12 +499,32 @@ each ``scan_in`` bit after a falling edge of the chain's own clock and sample
 *N* rising edges after it goes in. The scan flops have only an inverted
 output, so a chain may return its pattern inverted, as the last column gives.
 Every clock gate is an ``ICG`` cell whose ``SE`` pin is driven by
-``scan_en``, so every gated clock runs while you shift. Hold ``scan_en`` low
-in functional operation. In run 10 the project's scan shift check shifted a
-pattern through each chain of the routed netlist, got it back with the length
-and polarity above, and saw all 18 clock gates open. The shift mode's port
+``scan_en``, so every gated clock runs while you shift, and in capture a gate
+follows its functional enable. Hold ``scan_en`` low in functional operation.
+In run 18 the project's scan shift check shifted a pattern through each chain
+of the routed netlist, got it back with the length and polarity above, and
+saw all 382 clock gates open. Within each half of a chain the flops of one
+clock gate follow each other. The 70 spare flops are on no chain, and their
+clock and inputs are tied low (section Spare cells). The shift mode's port
 budgets are 3,000 ps on each side of a 10 ns cycle, counted like the
 functional ones.
+
+Spare cells
+===========
+
+For a later change in metal alone, 70 groups of spare cells stand on a
+regular grid over the core, 25.7 um apart in x and 25.3 um in y, each moved
+to the nearest free row space outside the macros and their halos. No point of
+the core outside the macros is more than 24.2 um from a group. Each group
+holds a ``NAND2x1``, a ``NOR2x1``, an ``INVx1``, a ``BUFx2``, an ``AO22x1``
+(a 2:1 multiplexer with the inverter), an ``XOR2x1`` and an ``SDFHx1`` scan
+flop, all regular Vt, and a ``TIELOx1`` whose net ties every input of the
+group, the flop's clock included. Outputs are open. Their names begin with
+``spare_`` and the group's number, and ``tl1_slice.v`` lists them. The
+spares are left out of the placed count, the scan chains and the clock trees,
+and the project's floorplan check measures their reach. To use a spare flop,
+connect its clock to a leaf net of the right clock and check hold, because
+the tree was not balanced for it.
 
 Power and IR drop
 =================
@@ -502,24 +537,33 @@ Power and IR drop
      - Value
      - Source
    * - power at the power-virus workload, typical corner
+     - 116.6 mW
+     - sign-off power check of run 18: 90.0 mW in macros, 4.09 mW clock,
+       1.62 mW leakage
+   * - the same in release 1.0.1
      - 124.3 mW
-     - sign-off power check of run 10: 90.0 mW in macros, 5.46 mW clock,
-       1.61 mW leakage
-   * - the same, before ``TLB_ENTRIES`` went to 8
-     - 124.8 mW
-     - run 05
+     - run 10
    * - power density
-     - 2.74 W/mm2
+     - 2.57 W/mm2
      - over the 0.0454 mm2 core, from the first row
    * - power of 96 slices at the power-virus workload
-     - 11.9 W
+     - 11.2 W
      - the first row, times 96
+   * - standard cells at the power virus, sustained hits and idle
+     - 27.2, 22.3 and 4.7 mW
+     - ``make power-workloads`` in run 18, typical corner (34.9, 30.1 and
+       14.2 mW in release 1.0.1)
    * - static IR drop, VDD and VSS, at the power-virus power
-     - 8.3 mV (1.19%) and 15.0 mV (2.15%), limit 2.4%
-     - sign-off IR check of run 10, on 124.0 mW of instance power
+     - 6.77 mV (0.97%) and 14.6 mV (2.09%), limit 2.4%
+     - sign-off IR check of run 18
    * - the same at 1.25 times that power
-     - 1.49% and 2.68%, limit 3%
-     - run 10, scaled linearly
+     - 1.21% and 2.62%, limit 3%
+     - run 18, scaled linearly
+
+At idle, with both clocks running, both links up and no traffic, the clock
+gates hold nearly every register, and the standard cells draw 4.7 mW. The
+macros' views charge each clock edge whatever the enables, so the macros'
+34.97 mW at idle is an upper bound that the real memories may undercut.
 
 The IR report views hold the hot spots and drop maps of both bump phases,
 from the sign-off run of run 15 and from the power and IR checks that its
@@ -551,15 +595,12 @@ and check it against its M9 pins.
 Open items
 ==========
 
-Run 10 closed every item that was open after run 05: the IR drop (26.0% and
-24.5% then), the 64 DRC markers at the old grid's via stacks, the sign-off
-mutant check that could not be compiled, the record of figures, the instance
-count and utilization, and the IR report view. Release 1.0.1 brought the
-testbench to every limit of the interface, with all 8 invalidation credits
-in use, added a test of review finding 17, and analysed the drop at every
-allowed bump placement (runs 12, 13 and 15). The project's clock check still
-reports two of the plan's targets missed, and the verification and the IR
-analysis have the limits below.
+Run 10 closed every item that was open after run 05, and release 1.0.1
+brought the testbench to every limit of the interface and analysed the drop
+at every allowed bump placement (runs 12, 13 and 15). Release 1.1 met each of
+its recovery targets (run 18). The project's clock check reports three of the
+plan's targets missed, and the verification and the IR analysis have the
+limits below.
 
 .. list-table::
    :header-rows: 1
@@ -569,21 +610,29 @@ analysis have the limits below.
      - State
      - Effect on integration
    * - ``core_clk`` insertion
-     - 271 ps at the latest register against the 250 ps target. The mean is
-       223 ps and the 350 ps cap is met.
-     - You have 79 ps to the cap to balance the slice with the address unit
+     - 267 ps at the latest register against the 250 ps target. The mean is
+       230 ps and the 350 ps cap is met.
+     - You have 83 ps to the cap to balance the slice with the address unit
        and the filter. The port budgets count from the mean and are not
        affected.
    * - ``core_clk`` skew
-     - 58 ps against the 50 ps target, with the 80 ps cap met. The trees are
+     - 54 ps against the 50 ps target, with the 80 ps cap met. The trees are
        built from leaf clusters of at most 20 registers, which took the
        large clock buffers off the worst IR points and cost this skew.
-     - none, because the slack of run 10 includes it and the port registers
-       lie within -5.9 to +9.5 ps of the mean
+     - none, because the slack of run 18 includes it and the port registers
+       lie within -17.3 to +8.8 ps of the mean
+   * - ``l2_clk`` insertion
+     - 263 ps at the latest register, behind a fill beat gate, against the
+       250 ps target. The mean is 249 ps and the cap is met.
+     - You have 87 ps to the cap. The port budgets count from the mean.
+   * - surviving mutants
+     - Nine mutants of the new gate enables and gated state survive the
+       locked bench, with the sign-off bars met at 90% and 70% (run 18).
+     - Cover per-set and per-line updates in your own simulation of the GPU.
    * - drop margin
-     - 15.0 mV on VSS (phase of the table) and 14.0 mV on VDD (swapped
-       phase) against 16.8 mV, in the north-west corner, with the 20 um pad
-       assumed
+     - 14.6 mV on VSS (phase of the table, run 18) and, on release 1.0.1,
+       14.0 mV on VDD (swapped phase, run 12) against 16.8 mV, in the
+       north-west corner, with the 20 um pad assumed
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.
    * - resets and finding 17
@@ -594,6 +643,6 @@ analysis have the limits below.
      - Include overlapping resets in your own simulation of the GPU.
    * - scan capture
      - The scan shift simulation covers the cells on the chains (about
-       21,000 of 79,000 instances), not capture.
+       17,000 of 69,000 instances), not capture.
      - Simulate your test patterns' capture on the routed netlist before
        you rely on them.

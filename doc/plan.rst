@@ -820,7 +820,12 @@ targets of 250 ps insertion and 50 ps skew against caps of 350 ps and 80 ps.
 The caps balance the slice with the address unit and the filter, which share
 the core clock. The SRAM clock pins hang on the register tree, not on a
 separate macro tree, so each macro is balanced with the registers that launch
-its inputs and capture its outputs. Clock buffers tend to pile up around the
+its inputs and capture its outputs. The data banks hang on the leaf nearest
+their clock pin. The tag macro, the miss FIFO and the two reverse maps hang
+on the level above it, so they are clocked about one buffer delay early on
+purpose. Their inputs come from registers beside them and must be held 50 ps
+past the edge, and their reads start the tag and reverse-map paths, which
+gain the same time. Clock buffers tend to pile up around the
 macro clusters, and the insertion cap limits how far they can spread, so the
 bank pin channels (section Floorplan) leave room for them.
 
@@ -828,10 +833,64 @@ Port budgets are counted from the mean clock arrival at the port registers, so
 insertion delay is shared with the neighbouring blocks and does not eat into
 the port budgets. Every port register is clocked within 30 ps of that mean.
 
-Clock gates are ``ICG`` cells behind ``tl1_clock_gate``. They gate wide
-registers that do not load every cycle, such as the fill slots, the response
-buffer entries, the retire queue entries, the translation-cache entries and
-the bypass rows.
+Clock gates are ``ICG`` cells behind ``tl1_clock_gate``, written in the RTL.
+Synthesis infers none, because nothing would drive the test enable of an
+inferred gate, and a gate that stays shut in shift stops its chain. Every
+register group that loads under an enable sits behind a gate, unless it is
+too small to pay for one. A gate drives at most one leaf of the tree, so its
+enable is captured only one gate delay ahead of its registers, and a wide
+group takes one gate for each slice. From release 1.1 the gates are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - Registers
+     - Gates
+     - Flops a gate
+     - Enable
+   * - fill slots (``l2_clk``)
+     - 16, one a beat
+     - 256
+     - the beat's write
+   * - response head and skid entries
+     - 2
+     - 1,029
+     - the entry's load, or reset
+   * - per-set valid bits and LRU
+     - 64, one a set
+     - 19
+     - any update that can reach the set, or reset
+   * - per-set link bits
+     - 64, one a set
+     - 16
+     - any update that can reach the set, or reset
+   * - bypass rows
+     - 16, 32-bit slices
+     - 32
+     - a probe's allocation, a new line's write
+   * - retire queue entries
+     - 128, one an entry
+     - 14
+     - the entry's write
+   * - poison bits
+     - 64, four lines each
+     - 16
+     - a retire select of one of the lines, or reset
+   * - translation-cache entries
+     - 16, two an entry
+     - 32
+     - the entry's refill
+   * - L2 request and invalidation slots
+     - 4 and 8
+     - 37 and 33
+     - the slot's write
+
+Of the 13,875 flops, 12,562 (90.5%) are behind a gate. The rest load every
+cycle (pipeline stages, port and synchronizer registers), or are small
+groups such as the one-bit issue status entries, for which a gate costs as
+much as it saves. No group was left ungated for timing. In release 1.0.1 the
+fill slots and the response entries alone were gated, 44.4% of the flops.
 
 Timing budgets
 ==============
@@ -944,7 +1003,10 @@ The longest chain is 701 / 680 = 1.031 times the shortest. The ports of each
 chain sit on the edge of its own clock pin. The ``l2_clk`` flops lie along the
 north edge, about 230 um from the south edge, so this keeps the L2 chains'
 port nets short. A core chain runs north from its ports and back, and an L2
-chain runs south and back.
+chain runs south and back. Within each half of a chain the flops of one clock
+gate follow each other, so that neighbours share the gate's edge and their
+shift paths need no hold buffer. The spare flops (section Size) are on no
+chain.
 
 The chain counts follow the flop counts, and the cache size is never chosen
 to suit them. Each translation-cache entry adds about 65 core flops and leaves
@@ -1131,6 +1193,87 @@ East and west pins use the horizontal layers M4 and M6, north and south pins
 the vertical layers M5 and M7. Signals route on M1 to M7. M8 and M9 carry
 power only.
 
+Power
+=====
+
+Sign-off measures power at the power virus alone. The project's own script
+(``make power-workloads``) also measures the bench's ``workload`` run
+(sustained full-mask hits) and an idle bench (``tests/idle``: both clocks
+running, both links up, no request and no fill), each on the routed netlist
+at the typical corner, split by part. The macros' figures are their Liberty
+power alone, without the plan's addition that sign-off and the drop analysis
+carry. Release 1.1 gates the clock of every register group that loads under
+an enable, so at idle nearly every register stands still, and what remains is
+the clock network up to the gates, the ungated registers and the macros,
+whose views charge each clock edge whatever the enables.
+
+.. list-table:: Power in mW at the typical corner (run 16 for release 1.0.1, run 18 for release 1.1)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Workload
+     - Release
+     - Clock network
+     - Registers
+     - Combinational
+     - Macros
+     - Leakage
+     - Standard cells
+   * - power virus
+     - 1.0.1
+     - 5.57
+     - 14.27
+     - 15.00
+     - 36.54
+     - 1.61
+     - 34.91
+   * - power virus
+     - 1.1
+     - 4.09
+     - 7.64
+     - 15.40
+     - 36.51
+     - 1.62
+     - 27.20
+   * - sustained hits
+     - 1.0.1
+     - 5.14
+     - 13.30
+     - 11.59
+     - 36.22
+     - 1.62
+     - 30.10
+   * - sustained hits
+     - 1.1
+     - 3.58
+     - 6.28
+     - 12.32
+     - 36.18
+     - 1.63
+     - 22.26
+   * - idle
+     - 1.0.1
+     - 4.60
+     - 9.55
+     - 0.01
+     - 34.97
+     - 1.62
+     - 14.23
+   * - idle
+     - 1.1
+     - 2.89
+     - 1.75
+     - 0.01
+     - 34.97
+     - 1.63
+     - 4.73
+
+Standard cells are the clock network, the registers, the combinational
+logic and their leakage, without the macros' 1.55 mW of leakage. The
+release's own targets are an idle standard-cell power of at most half of
+release 1.0.1's (at most 7.11 mW) and a sustained-hit power below release
+1.0.1's (67.87 mW in all), and the project's recovery check judges both.
+
 Power grid and IR drop
 ======================
 
@@ -1142,9 +1285,11 @@ The slice is one flat level whose bumps land on its own M9, so the whole limit
 belongs to it. In a hierarchy the limit would be shared out between the
 levels, because their drops add. The analysis uses the activity of the
 ``power_virus`` run and adds 5 mW to each ``fakeram_256x128`` and 3 mW to each
-other macro on top of the macros' Liberty power. That carries about 38 mW more
-than the stated 52 mW of macros, which is pessimistic and is kept. The
-workload's power is about 125 mW, 2.75 W/mm2 of die.
+other macro on top of the macros' Liberty power. The Liberty power of the
+macros is about 38 mW at the power virus, so the analysis carries about 90 mW
+of macros against the stated 52 mW, which is pessimistic and is kept. The
+workload's power was 124.3 mW in release 1.0.1, 2.63 W/mm2 of die, and
+section Power gives release 1.1's.
 
 Bumps and pads
 --------------
@@ -1298,13 +1443,28 @@ else is added or removed to move it. The planned size is therefore corrected
 to the placed count at ``TLB_ENTRIES`` = 8, with the breakdown below. Placed
 instances are standard cells and macros, without taps, fill and decap.
 
+Release 1.1 recovers cells that carry no function, on the same outline
+(runs 16 and 17). Clock gates take the hold multiplexers of the gated
+registers out of synthesis, the scan chains follow the clock gates, the SRAMs
+whose inputs come from registers beside them are clocked one level early, a
+tree of its own carries the scan enable, the placer keeps no repair of its
+own, and an ECO on the extracted routed design repairs the last hold misses.
+The planned size is corrected again to the routed count, 60,873 placed
+instances against 70,986 in release 1.0.1, and the project's size check holds
+the count to it within 1,500.
+
 The table is written by ``scripts/size_breakdown.py`` from the placement and
-the routed layout of commit 4fc6e63 (run 10 in ``runs/``). The planned size is
-the routed count, 70,986 placed instances, and the project's size check holds
-the count to it within 1,500. About 7,300 of them are inverters behind QN-only
-flops, 6,185 are hold buffers and 1,365 are clock-tree cells. Utilization is judged at
-placement, before the trees and repair, at 52% within one point, and the routed
-figure is reported beside it without a judgement.
+the routed layout of release 1.1 (run 17, trial 8, which run 18 rebuilt byte
+for byte). Of the 60,873 instances, 6,186 are inverters behind QN-only flops.
+The kit's inverting complex gates come in fractional sizes only, and three
+attempts to let synthesis fold the inverters into them added more repair
+buffers than they removed (run 17), so they stay. The layout has 1,302 hold
+buffers, 1,287 clock-tree cells, 2,235 placement repair buffers and 2,066
+buffers of setup repair after the trees. The 560 spare cells (70 groups of a NAND2, a
+NOR2, an inverter, a buffer, an AO22, an XOR2, a scan flop and a tie cell)
+are left out of the count by name. Utilization at placement is held under
+53% in the frozen outline and is 51.8%, against 52.5% in release 1.0.1. The
+routed figure is reported beside it without a judgement.
 
 .. list-table::
    :header-rows: 1
@@ -1317,44 +1477,50 @@ figure is reported beside it without a judgement.
      - 13,875
      - 13,875
    * - inverters driven by a flop's QN
-     - 7,344
-     - 7,338
+     - 6,221
+     - 6,186
    * - clock gates (``ICG``)
-     - 18
-     - 18
+     - 382
+     - 382
    * - input and output port buffers
-     - 1,525
-     - 1,525
+     - 1,533
+     - 1,533
    * - buffers and inverters of placement repair
-     - 6,015
-     - 5,954
+     - 3,017
+     - 2,235
+   * - buffers of the scan enable tree
+     - 425
+     - 425
    * - clock-tree buffers and inverters
      - none
-     - 1,365
+     - 1,287
    * - hold buffers
      - none
-     - 6,185
+     - 1,302
    * - buffers of timing repair after the trees
      - none
-     - none
+     - 2,066
    * - other logic
-     - 34,726
-     - 34,714
+     - 31,496
+     - 31,570
    * - macros
      - 12
      - 12
    * - **placed instances**
-     - **63,515**
-     - **70,986**
+     - **56,961**
+     - **60,873**
+   * - spare cells, not counted
+     - 560
+     - 560
    * - taps, not counted
      - 7,991
      - 7,991
    * - fill and decap, not counted
      - none
-     - 112,327
+     - 103,344
    * - utilization
-     - 52.5%
-     - 54.2%
+     - 51.8%
+     - 52.9%
 
 Verification
 ============

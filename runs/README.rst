@@ -144,3 +144,27 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as run 10, the same layout
+   * - ``16_baseline``, ``16_power``
+     - 55245d0 layout, scripts of 98432a7 and a657962
+     - cell classes and power at three workloads of release 1.0.1
+     - +72.4 (func, sign-off SPEF)
+     - not run
+     - not run
+     - not run
+     - as run 15
+   * - ``17_recovery_trials``
+     - 2226f31 to 6ea0f4a
+     - eleven trials to the finished layout, four with sign-off's slack checks
+     - +56.9 / 0 (func, trial 8, sign-off)
+     - +6.9 (trial 8, sign-off)
+     - 0
+     - 0 router
+     - 24,008, 52.9% (trial 8)
+   * - ``18_signoff_1_1``
+     - 7095bff flow
+     - whole sign-off with ``--record``, PASS; power workloads and own checks
+     - +56.9 / 0 (func), +89.2 / 0 (shift)
+     - +6.9 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - 24,008, 52.9%
