@@ -19,11 +19,13 @@ slack at SS is +56.9 ps in the functional mode and +89.2 ps in the shift
 mode, and hold slack at FF is +6.9 ps. The rule deck found no marker outside
 the 13 rules that stock ASAP7 blocks also break, on the 99 of the die's 494
 windows that it checked. LVS is clean, traced from the GDS's metal and vias
-to the cells' pins, because the kit has no LVS deck. Run 19, ``make
-signoff`` with the release bars from a fresh clone, builds the hand-off
-views. A figure in this guide comes from run 18 unless it names another run,
-and the figures of the hand-off views and the port budgets are those of
-release 1.0.1 (run 10) until run 19's views replace them.
+to the cells' pins, because the kit has no LVS deck. Release 1.1 is commit
+``82cef02``. Run 19, ``make signoff`` on it with the release bars from a
+fresh clone, passed on the same layout byte for byte (SIGNOFF PASS, 30
+checks passed) and built the hand-off views from the layout whose
+fingerprint begins ``1918d041``. A figure in this guide comes from run 18
+or run 19 unless it names another run. The port budget table still gives
+release 1.0.1's slow model (run 10).
 
 Hand-off views
 ==============
@@ -31,8 +33,8 @@ Hand-off views
 ``make views`` writes the views into ``build/views/``, and ``make signoff``
 builds them after the sign-off run. Each text view starts with a header that
 names the commit it was built from and the fingerprint of the layout, and
-``tl1_slice.manifest`` lists every view with its SHA-256. In run 15 the
-manifest lists 20 views, all built from commit ``55245d0``.
+``tl1_slice.manifest`` lists every view with its SHA-256. In run 19 the
+manifest lists 20 views, all built from commit ``82cef02``.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +79,11 @@ manifest lists 20 views, all built from commit ``55245d0``.
        ``signoff/power_sources_swapped.toml``.
 
 Before a timing model is handed off, it is compared with the routed design's
-own port paths at the same corner. In run 10 every one of the 5,964 setup,
-hold and clock-to-output figures of 1,491 ports agreed within 0.63 ps at SS,
-0.42 ps at TT and 0.31 ps at FF. The check fails, as it must, when the slow
-model is compared with the fast corner's paths (5,880 figures differ by more
-than 3 ps or 1%).
+own port paths at the same corner. In run 19 every one of the 5,964 setup,
+hold and clock-to-output figures of 1,491 ports agreed within 0.65 ps at SS
+and 0.35 ps at FF. The check fails, as it must, when the slow model is
+compared with the fast corner's paths (5,732 figures differ by more than 3 ps
+or 1%).
 
 Outline and pins
 ================
@@ -254,20 +256,19 @@ the sign-off command's power and IR checks.
    * - phase of the table
      - R0 and MX with a VDD bump at the placed copy's south-west site, MY
        and R180 with a VSS bump there
-     - 8.3 mV, 1.19% (1.49%)
-     - 15.0 mV, 2.15% (2.68%)
+     - 6.8 mV, 0.97% (1.21%)
+     - 14.6 mV, 2.09% (2.62%)
    * - swapped phase
      - R0 and MX with a VSS bump at the placed copy's south-west site, MY
        and R180 with a VDD bump there
-     - 14.0 mV, 2.00% (2.50%)
-     - 8.0 mV, 1.14% (1.42%)
+     - 13.7 mV, 1.95% (2.44%)
+     - 6.5 mV, 0.93% (1.16%)
 
-The first row is run 10, the whole sign-off run. The second is run 12, the
-power and IR checks with ``signoff/power_sources_swapped.toml``. The limit is
-2.4% at the workload's power and 3% at 1.25 times. In both patterns the worst
-point is the miss FIFO macro in the north-west corner, on the rail whose
-nearest bumps there are 50 to 55 um away, so each placement keeps at least
-2.8 mV of margin. ``make feed-placements`` writes the feed points of all
+The first row is run 18, the whole sign-off run of release 1.1. The second
+is run 19's power and IR checks with ``signoff/power_sources_swapped.toml``.
+The limit is 2.4% at the workload's power and 3% at 1.25 times, so each
+placement keeps at least 2.2 mV of margin. Release 1.0.1 gave 15.0 and
+14.0 mV at the worst points (runs 10 and 12). ``make feed-placements`` writes the feed points of all
 eight placements and shows that each equals one of the two files that the
 analysis reads.
 
@@ -559,6 +560,9 @@ Power and IR drop
    * - the same at 1.25 times that power
      - 1.21% and 2.62%, limit 3%
      - run 18, scaled linearly
+   * - static IR drop with the swapped bump phase
+     - 13.7 mV (1.95%) and 6.5 mV (0.93%); 2.44% and 1.16% at 1.25 times
+     - power and IR checks of run 19's views
 
 At idle, with both clocks running, both links up and no traffic, the clock
 gates hold nearly every register, and the standard cells draw 4.7 mW. The
@@ -566,20 +570,13 @@ macros' views charge each clock edge whatever the enables, so the macros'
 34.97 mW at idle is an upper bound that the real memories may undercut.
 
 The IR report views hold the hot spots and drop maps of both bump phases,
-from the sign-off run of run 15 and from the power and IR checks that its
-``make views`` ran with the swapped phase. In the table's phase the worst
-VSS point is the miss FIFO macro in the north-west corner, which lies 50 to
-55 um from the nearest VSS bumps, and the worst VDD point is an ``l2_clk``
-tree buffer in the pin channel between banks 2 and 3. In the swapped phase
-the miss FIFO is the worst VDD point. The macros' share of power and drop is
-an estimate, because their views are typical-only abstracts. The activity
-file ``tl1_slice_power_virus.saif`` came from the bench run on the routed
-netlist in run 15 (bank duty 0.994, 0.981 fill beats per L2 cycle, bench
-passed). 61,077 of the design's 72,801 nets toggled, and unknown values took
-0.00% of the net time. With that file,
-``tl1_slice_power.rpt`` gives 34.9 mW in the cells, against 34.3 mW at
-sign-off, and 38.1 mW in the macros, because it takes their power from their
-Liberty alone, while sign-off also counts the plan's figure for each macro.
+from the sign-off run of run 19 and from the power and IR checks that its
+``make views`` ran with the swapped phase. The macros' share of power and
+drop is an estimate, because their views are typical-only abstracts. The
+activity file ``tl1_slice_power_virus.saif`` came from the bench run on the
+routed netlist in run 19, and ``tl1_slice_power.rpt`` gives the power of
+that activity with the macros' Liberty power alone, while sign-off also
+counts the plan's figure for each macro.
 
 The static drop may be at most 3% on each rail at 1.25 times the power-virus
 power, which is 2.4% at the workload's own power. The slice is one level and
@@ -630,9 +627,9 @@ limits below.
        locked bench, with the sign-off bars met at 90% and 70% (run 18).
      - Cover per-set and per-line updates in your own simulation of the GPU.
    * - drop margin
-     - 14.6 mV on VSS (phase of the table, run 18) and, on release 1.0.1,
-       14.0 mV on VDD (swapped phase, run 12) against 16.8 mV, in the
-       north-west corner, with the 20 um pad assumed
+     - 14.6 mV on VSS (phase of the table, run 18) and 13.7 mV on VDD
+       (swapped phase, run 19) against 16.8 mV, with the 20 um pad
+       assumed
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.
    * - resets and finding 17

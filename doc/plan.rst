@@ -1288,8 +1288,8 @@ levels, because their drops add. The analysis uses the activity of the
 other macro on top of the macros' Liberty power. The Liberty power of the
 macros is about 38 mW at the power virus, so the analysis carries about 90 mW
 of macros against the stated 52 mW, which is pessimistic and is kept. The
-workload's power was 124.3 mW in release 1.0.1, 2.63 W/mm2 of die, and
-section Power gives release 1.1's.
+workload's power is 116.6 mW in release 1.1 (run 18), 2.46 W/mm2 of die,
+against 124.3 mW in release 1.0.1. Section Power splits it by part.
 
 Bumps and pads
 --------------

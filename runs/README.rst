@@ -168,3 +168,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - 24,008, 52.9%
+   * - ``19_release_1_1``
+     - 82cef02
+     - ``make signoff`` from a fresh clone, whole sign-off with the release bars, PASS; CI 6 of 6 in 639 s
+     - +56.9 / 0 (func), +89.2 / 0 (shift)
+     - +6.9 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - as run 18, the same layout

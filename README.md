@@ -12,19 +12,24 @@ macros hold the tags, the miss FIFO, the reverse map and the data.
 
 ## Status
 
+Release 1.1 is commit 82cef02, and the slice is **signed off** by the
+machine's sign-off command. `make signoff` on that commit, from a fresh clone
+with an empty build folder (run 19 in `runs/`), rebuilt the design from
+synthesis to GDS, and its whole `signoff run` with the release bars ended in
+**SIGNOFF PASS** with 30 checks passed, the lock and the record among them.
+The power at three workloads, the project's own checks and every hand-off
+view followed in the same call, and the own checks passed with the three
+clock-tree rows below listed. The layout equals that of run 18, the whole
+sign-off run with `--record` whose figures the tables give, byte for byte.
+
 Release 1.1 recovers power and cells on the frozen outline: clock gates on
 every register group that loads under an enable, hold and repair buffers cut
-at their causes, and spare cells for a later metal-only change. Its layout
-was signed off in run 18, a whole `signoff run --record` on the layout that
-`make final` rebuilds from this commit's flow: **SIGNOFF PASS**, 29 checks
-passed. The project's own checks passed with the three clock-tree rows below
-listed, and every recovery target of the release is met. Run 19,
-`make signoff` with the release bars from a fresh clone, confirms it and
-builds the views (its record follows this commit).
+at their causes, and spare cells for a later metal-only change. Every
+recovery target of the release is met.
 
 | release | commit | sign-off |
 |---|---|---|
-| 1.1 | this commit and its record | run 18 (`--record`, SIGNOFF PASS); run 19 (`make signoff` from a fresh clone with `--release`) |
+| 1.1 | 82cef02 | run 19, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS; run 18, the same layout with `--record` |
 | 1.0.1 | 55245d0 | run 15, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS |
 | 1.0 | 6fbc791 (tagged `v1.0` where it was made) | run 10 (commit c359085, `make signoff` from a fresh clone) and run 11 (commit 7baf15e, `--release`): SIGNOFF PASS |
 
@@ -50,7 +55,7 @@ Release 1.1 against release 1.0.1, from runs 15 and 16 and runs 17 and 18:
 | utilization at placement / routed | 52.5% / 54.2% | 51.8% / 52.9% |
 | setup slack at SS, `func` / `shift` | +72.4 / +200.9 ps | +56.9 / +89.2 ps |
 | hold slack at FF | +10.3 ps | +6.9 ps |
-| static drop VDD / VSS (table's bump phase) | 8.32 / 15.0 mV | 6.77 / 14.6 mV |
+| static drop VDD / VSS, table's / swapped bump phase | 8.32 / 15.0, 14.0 / 8.0 mV | 6.77 / 14.6, 13.7 / 6.5 mV |
 | `core_clk` latest register / skew (own check) | 271 / 58 ps | 267 / 54 ps |
 | `l2_clk` latest register / skew (own check) | 243 / 29 ps | 263 / 40 ps |
 | mutants, all / control (sign-off) | 100% / 100% | 90% / 70% |
@@ -81,10 +86,9 @@ Known weaknesses, each with its record:
   fractional inverting gates added more repair buffers than they removed
   (run 17).
 - The worst drop is 14.6 mV on VSS in the bump phase of the integration
-  guide's table, against 16.8 mV, at the miss FIFO in the north-west corner
-  (run 18); run 12's swapped phase gave 14.0 mV on VDD on release 1.0.1. The
-  20 um bump pad is an assumption until the package drawing gives it, and a
-  placement off the bump sites needs its own IR run.
+  guide's table and 13.7 mV on VDD in the swapped phase, against 16.8 mV
+  (runs 18 and 19). The 20 um bump pad is an assumption until the package
+  drawing gives it, and a placement off the bump sites needs its own IR run.
 - The finding-17 case sends its sector miss at 12 offsets, and nothing at
   the ports shows which offset met the error retire; only the fault run shows
   that one does. No run overlaps a core reset with an L2 reset, the random
@@ -110,8 +114,8 @@ the row says otherwise.
 | port registers from the mean arrival | within 30 ps | -17.3 to +8.8 / -25.9 to +2.6 ps (`make checks`) |
 | clock slew | at most 60 ps | 36.1 ps (sign-off) |
 | SLVT share | at most 35% | 4.4% (`make checks`) |
-| static IR drop, VDD / VSS, at the workload's power (116.6 mW) | at most 2.4% | 0.97% / 2.09% (6.77 / 14.6 mV) |
-| the same at 1.25 times the power | at most 3% | 1.21% / 2.62% |
+| static IR drop, VDD / VSS, at the workload's power (116.6 mW) | at most 2.4% | 0.97% / 2.09% (6.77 / 14.6 mV); swapped bump phase 1.95% / 0.93% (13.7 / 6.5 mV, run 19) |
+| the same at 1.25 times the power | at most 3% | 1.21% / 2.62%; swapped phase 2.44% / 1.16% |
 | IR hot spots before and after the grid and clock-buffer changes | listed | run 09 (181.2 / 170.0 mV before) |
 | DRC, LVS | no marker beyond a stock block's; clean | 0 markers; clean |
 | placed instances | about 48,000 (requirements' estimate); the plan's count, corrected to each release's routed layout | 60,873 (plan 60,873 within 1,500; 70,986 in release 1.0.1) |
