@@ -6,6 +6,9 @@ THREADS ?= 4
 SYNTHESIS = gatesyn
 ROUTER    = laypnr
 
+# The router's own repair of a routed design, which the ECO stage sources
+ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+
 # Run a synthesis script into a log: $(call synthesize,SCRIPT,WORDS,LOG)
 synthesize = $(SYNTHESIS) $(1) $(2) > $(3) 2>&1
 
