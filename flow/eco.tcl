@@ -77,12 +77,9 @@ report_slack "eco: extracted"
 remove_fillers
 
 # Repair on extracted wires, route the changes and extract again
-# The hold margin covers what this extraction misses against sign-off's, which was up to 7.4 ps
-# at the fast corner on the scan inputs of the first trial of release 1.1.
-set layers [split $::env(SIGNAL_LAYERS) -]
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_antennas \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]]
+# The repair is the router's own command, kept with the tools. Its hold margin covers the
+# difference between this extraction and sign-off's.
+source $::env(ROUTED_REPAIR_TCL)
 lassign [report_slack "eco: repaired"] setup setup_total hold hold_total
 
 puts "eco: [expr {[count_buffers] - $before}] buffers added"

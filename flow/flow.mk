@@ -277,13 +277,13 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.sha
 ECO_SETTINGS = $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_HOLD_MARGIN)
 
 $(STAMP_DIR)/eco.sha: FORCE | $(ROUTE_ODB)
-	$(call stamp,$@,$(STAMP_DIR)/route.sha flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ECO_SETTINGS))
+	$(call stamp,$@,$(STAMP_DIR)/route.sha flow/eco.tcl $(ROUTED_REPAIR_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(STAMP_DIR)/eco.sha
 	@echo "eco: router log in $(LOG_DIR)/5_eco.log"
 	@ROUTE_ODB=$(ROUTE_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	    LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' RCX_RULES=$(RCX_RULES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    STAGE_WORK=$(WORK_DIR) STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
+	    ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) STAGE_WORK=$(WORK_DIR) STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/eco.tcl,$(LOG_DIR)/5_eco.log) \
 	    || { tail -n 20 $(LOG_DIR)/5_eco.log; exit 1; }
 
