@@ -34,7 +34,11 @@ recovery target of the release is met.
 | 1.0 | 6fbc791 (tagged `v1.0` where it was made) | run 10 (commit c359085, `make signoff` from a fresh clone) and run 11 (commit 7baf15e, `--release`): SIGNOFF PASS |
 
 A clone does not always carry the tags, so each release is named by its
-commit. Release 1.0.1 stays buildable from its commit.
+commit. Release 1.0.1 stays buildable from its commit. After 82cef02 the
+commits add records and documents, and move the router's own repair command
+of the ECO stage into `tools/`. The flow rebuilt from that stage gave the
+same `6_final.def` byte for byte; no whole sign-off run was made on the
+later commits.
 
 Release 1.1 against release 1.0.1, from runs 15 and 16 and runs 17 and 18:
 
