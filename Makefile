@@ -18,3 +18,4 @@ include scripts/checks.mk
 include scripts/baseline.mk
 include scripts/ir.mk
 include scripts/power.mk
+include eco/eco.mk

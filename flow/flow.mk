@@ -310,23 +310,6 @@ $(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
 	    > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; }
 	@grep "^merge:" $(LOG_DIR)/6_gds.log
 
-# Sign-off from a clean build
-# The prerequisites are checked first, and the layout is then rebuilt up to the GDS. The sign-off
-# command judges it whole, and the power at three workloads, the project's own checks and the
-# hand-off views follow even where it fails, so that one call gives every open item. SIGNOFF_FLAGS
-# passes options such as --record.
-SIGNOFF_FLAGS ?=
-
-signoff:
-	@$(call prereqs,signoff)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FINAL_GDS)
-	@status=0; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-workloads || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || status=1; \
-	exit $$status
-
 # Floorplan and scan targets of the placed design
 floorplan-check: $(PLACE_ODB)
 	$(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN_ODB:.odb=.def) --placed $(PLACE_ODB:.odb=.def) \

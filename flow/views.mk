@@ -28,6 +28,11 @@ ACTIVITY_MACROS    = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 # It joins the views once that run exists, and the run must be newer than the layout, or its drop
 # would belong to another grid.
 VIEW_IR_RUN ?= $(BUILD)/signoff/$(TOP)
+
+# Sign-off configuration and design file of the layout, which an ECO replaces with its own
+VIEW_CONFIG ?= signoff/$(TOP).toml
+VIEW_LIMITS ?= signoff/$(TOP).limits.toml
+VIEW_DESIGN ?= design.json
 VIEW_IR      = $(if $(wildcard $(VIEW_IR_RUN)/ir),$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png \
     drop_swapped_vdd.png drop_swapped_vss.png))
 
@@ -135,9 +140,9 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_WORK)/%.sdc scripts/view_record.py
 	    --note "Constraints of the $* mode (constraints/$*.sdc), with the port budgets counted from this layout's mean clock arrival"
 
 # Switching activity of the power-virus run on the routed netlist
-$(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif: $(VIEW_WORK)/layout.sha scripts/activity.py tools/activity.mk design.json \
+$(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif: $(VIEW_WORK)/layout.sha scripts/activity.py tools/activity.mk $(VIEW_DESIGN) \
     $(wildcard tb/*.sv) $(ACTIVITY_MACROS)
-	@$(PYTHON) scripts/activity.py $(FINAL_ODB:.odb=.v) --design design.json --cell-models $(ACTIVITY_CELLS) \
+	@$(PYTHON) scripts/activity.py $(FINAL_ODB:.odb=.v) --design $(VIEW_DESIGN) --cell-models $(ACTIVITY_CELLS) \
 	    --macro-models $(ACTIVITY_MACROS) --test $(ACTIVITY_TEST) --seed $(ACTIVITY_SEED) --threads $(THREADS) \
 	    --memory-gb $(ACTIVITY_MEMORY_GB) --saif $(VIEW_WORK)/activity/$(ACTIVITY_TEST).saif \
 	    --work $(VIEW_WORK)/activity --json $(VIEW_WORK)/activity/activity.json
@@ -164,11 +169,11 @@ $(VIEW_DIR)/$(TOP)_power.rpt: $(VIEW_WORK)/power.rpt scripts/view_record.py
 IR_HISTORY = runs/09_power_grid.rst runs/09_ir_before.rst
 
 $(VIEW_WORK)/ir_swapped.sha: FORCE
-	$(call stamp,$@,$(FINAL_ODB:.odb=.def) signoff/$(TOP).toml signoff/$(TOP).limits.toml $(POWER_SOURCES_SWAPPED) design.json,)
+	$(call stamp,$@,$(FINAL_ODB:.odb=.def) $(VIEW_CONFIG) $(VIEW_LIMITS) $(POWER_SOURCES_SWAPPED) $(VIEW_DESIGN),)
 
 $(IR_SWAPPED_RUN)/report.json: $(VIEW_WORK)/ir_swapped.sha
 	@echo "views: power and IR checks with the swapped bump phase, log in $(VIEW_WORK)/ir_swapped.log"
-	@signoff run signoff/$(TOP).toml -D feed=$(POWER_SOURCES_SWAPPED) --only power,ir --out $(IR_SWAPPED_RUN) \
+	@signoff run $(VIEW_CONFIG) -D feed=$(POWER_SOURCES_SWAPPED) --only power,ir --out $(IR_SWAPPED_RUN) \
 	    -j $(THREADS) > $(VIEW_WORK)/ir_swapped.log 2>&1 || { tail -n 20 $(VIEW_WORK)/ir_swapped.log; exit 1; }
 	@grep -E "^(PASS|FAIL|SIGNOFF)" $(VIEW_WORK)/ir_swapped.log
 

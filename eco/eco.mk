@@ -1,0 +1,168 @@
+# Release 1.2: metal-only functional ECO on the routed release 1.1 layout
+
+# The patches change a copy of the RTL, the reference model and the testbench in the build folder,
+# so that the committed sources keep building release 1.1.
+ECO_DIR         = $(BUILD)/eco
+ECO_SRC         = $(ECO_DIR)/src
+ECO_PATCHES     = eco/rtl.patch eco/bench.patch
+ECO_LOG_DIR     = $(ECO_DIR)/logs
+ECO_REPORT_DIR  = $(ECO_DIR)/reports
+ECO_STAMP_DIR   = $(ECO_DIR)/stamps
+ECO_WORK_DIR    = $(ECO_DIR)/work
+ECO_RTL_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
+
+# Databases of the ECO
+ECO_SYNTH_NETLIST = $(ECO_DIR)/1_synth.v
+ECO_PLAN          = $(ECO_DIR)/eco_plan.json
+ECO_ODB           = $(ECO_DIR)/6_final.odb
+ECO_GDS           = $(ECO_DIR)/6_final.gds
+
+# The start: release 1.1's routed database and netlists
+ECO_START_ODB     = $(FINAL_ODB)
+ECO_START_NETLIST = $(FINAL_ODB:.odb=.v)
+
+.PHONY: eco-src eco-synth eco-plan eco-route eco-final
+
+eco-src: $(ECO_STAMP_DIR)/src.sha
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-plan: $(ECO_PLAN)
+eco-route eco-final: $(ECO_GDS)
+
+# Copy the sources and apply the patches
+# The copy is redone only when a source or a patch changes its content.
+$(ECO_STAMP_DIR)/src.sha: FORCE
+	@mkdir -p $(ECO_STAMP_DIR)
+	@{ sha256sum $(ECO_PATCHES) $$(git ls-files rtl tb model 2> /dev/null || find rtl tb model -type f | sort); } \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -d $(ECO_SRC) ]; then rm $@.new; else \
+	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ \
+	    && for patch in $(ECO_PATCHES); do \
+	        patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; rm -f $@.new; exit 1; }; \
+	    done \
+	    && mv $@.new $@ && echo "eco: sources patched with $(ECO_PATCHES)"; fi
+
+# Synthesize the patched RTL with the release's own script and settings
+# The stamp takes the patched RTL's content, so that a change of the testbench patch alone does not
+# synthesize again.
+$(ECO_STAMP_DIR)/synth.sha: $(ECO_STAMP_DIR)/src.sha
+	$(call eco_stamp,$@,$(ECO_RTL_SOURCES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_LIBS))
+
+$(ECO_SYNTH_NETLIST): $(ECO_STAMP_DIR)/synth.sha
+	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
+	@echo "eco: synthesis of $(words $(ECO_RTL_SOURCES)) patched sources, log in $(ECO_LOG_DIR)/1_synth.log"
+	@$(call synthesize,tools/synth.tcl,$@ $(ECO_REPORT_DIR)/synth $(FUNC_SDC) $(ECO_RTL_SOURCES),$(ECO_LOG_DIR)/1_synth.log) \
+	    || { tail -n 20 $(ECO_LOG_DIR)/1_synth.log; exit 1; }
+
+# Stamp an ECO step with the content of its inputs: $(call eco_stamp,FILE,INPUT FILES,SETTINGS)
+define eco_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(strip $(3))'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "eco: $(basename $(notdir $(1))) inputs changed"; fi
+endef
+
+# Find the registers that the patch changes and map each change onto the nearest spare cells
+ECO_LIBS = $(filter-out $(MACRO_LIBS),$(SLOW_LIBS))
+
+$(ECO_STAMP_DIR)/plan.sha: FORCE | $(ECO_SYNTH_NETLIST)
+	$(call eco_stamp,$@,$(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_START_NETLIST) $(ECO_START_ODB:.odb=.def) eco/find_patch.py,$(ECO_LIBS))
+
+$(ECO_PLAN): $(ECO_STAMP_DIR)/plan.sha
+	@mkdir -p $(ECO_WORK_DIR)
+	@$(PYTHON) eco/find_patch.py --old-synth $(SYNTH_NETLIST) --new-synth $(ECO_SYNTH_NETLIST) \
+	    --routed $(ECO_START_NETLIST) --def $(ECO_START_ODB:.odb=.def) --liberty $(ECO_LIBS) --top $(TOP) \
+	    --plan $@ --tcl $(ECO_WORK_DIR)/eco_plan.tcl | tee $(ECO_LOG_DIR)/2_plan.log
+
+# Connect the spares on the routed release, route the touched nets, extract and report
+ECO_ODB_STAGE = $(ECO_ODB)
+$(ECO_ODB_STAGE): SHELL := /bin/bash
+$(ECO_ODB_STAGE): .SHELLFLAGS := -o pipefail -c
+
+$(ECO_STAMP_DIR)/route.sha: FORCE | $(ECO_PLAN)
+	$(call eco_stamp,$@,$(ECO_PLAN) $(ECO_START_ODB) eco/spare_eco.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_SETTINGS))
+
+$(ECO_ODB): $(ECO_STAMP_DIR)/route.sha
+	@echo "eco: router log in $(ECO_LOG_DIR)/3_route.log"
+	@START_ODB=$(ECO_START_ODB) ECO_PLAN_TCL=$(ECO_WORK_DIR)/eco_plan.tcl FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) CLOCK_REPORT_TCL=flow/clock_report.tcl \
+	    DECAP_CELLS='$(DECAP_CELLS)' FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES) \
+	    STAGE_REPORTS=$(ECO_REPORT_DIR)/route STAGE_WORK=$(ECO_WORK_DIR) \
+	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) STAGE_SPEF=$(@:.odb=.spef) \
+	    STAGE_SDC=$(@:.odb=.sdc) STAGE_PICTURE=$(@:.odb=.png) \
+	    $(call route,eco/spare_eco.tcl,$(ECO_LOG_DIR)/3_route.log) \
+	    || { tail -n 20 $(ECO_LOG_DIR)/3_route.log; exit 1; }
+
+# Merge the cell layouts into the ECO's routed design
+$(ECO_GDS): $(ECO_ODB) flow/merge_gds.py
+	$(GDS_PYTHON) flow/merge_gds.py $(ECO_ODB:.odb=.def) $@ --top $(TOP) --technology $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(BLACK_BOXES) \
+	    > $(ECO_LOG_DIR)/4_gds.log 2>&1 || { tail -n 20 $(ECO_LOG_DIR)/4_gds.log; exit 1; }
+	@grep "^merge:" $(ECO_LOG_DIR)/4_gds.log
+
+# Sign-off of the ECO, its views and its own targets
+ECO_CONFIG         = signoff/tl1_slice_eco.toml
+ECO_SIGNOFF_RUN    = $(BUILD)/signoff/tl1_slice_eco
+ECO_CHECK_DIR      = $(ECO_DIR)/checks
+ECO_IR_SWAPPED_RUN = $(ECO_DIR)/signoff_swapped
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# The views of the ECO layout are made by the release's rules, pointed at the ECO's files
+ECO_VIEW_VARS = FINAL_ODB=$(ECO_ODB) FINAL_GDS=$(ECO_GDS) VIEW_DIR=$(ECO_DIR)/views VIEW_KEEP_LAYOUT=1 \
+    VIEW_IR_RUN=$(ECO_SIGNOFF_RUN) IR_SWAPPED_RUN=$(ECO_IR_SWAPPED_RUN) VIEW_CONFIG=$(ECO_CONFIG) \
+    VIEW_LIMITS=signoff/tl1_slice_eco.limits.toml VIEW_DESIGN=eco/design.json
+
+.PHONY: eco-signoff eco-views eco-checks eco-equivalence
+
+eco-signoff: $(ECO_GDS)
+	signoff run -j $(THREADS) $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS)
+
+eco-views: $(ECO_GDS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views $(ECO_VIEW_VARS)
+
+# Cells and nets against the release, timing and drop of the sign-off runs, and scan on the ECO netlist
+eco-checks: $(ECO_GDS)
+	@mkdir -p $(ECO_CHECK_DIR)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_IR_SWAPPED_RUN)/report.json $(ECO_VIEW_VARS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan SCAN_NETLIST=$(ECO_ODB:.odb=.v) \
+	    CHECK_DIR=$(ECO_CHECK_DIR)
+	@test -f $(CHECK_DIR)/scan_shift.json || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
+	    SCAN_NETLIST=$(ECO_START_NETLIST)
+	@$(PYTHON) eco/check_eco.py --start-def $(ECO_START_ODB:.odb=.def) --eco-def $(ECO_ODB:.odb=.def) --plan $(ECO_PLAN) \
+	    --touched $(ECO_REPORT_DIR)/route/touched_nets.txt --signoff-report $(ECO_SIGNOFF_RUN)/report.json \
+	    --swapped-report $(ECO_IR_SWAPPED_RUN)/report.json --scan $(ECO_CHECK_DIR)/scan_shift.json \
+	    --release-scan $(CHECK_DIR)/scan_shift.json --limits signoff/tl1_slice_eco.limits.toml \
+	    --pending signoff/pending --json $(ECO_CHECK_DIR)/eco.json
+
+# Sign-off from a clean build: release 1.1, then the ECO
+# Each step runs even where an earlier one fails, so that one call gives every open item, except
+# that a layout that does not build stops the steps that judge it. The time of each step is kept
+# for planning. SLICE_SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS pass options such as --release or --record.
+SLICE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_TIMES        = $(BUILD)/signoff_times.txt
+SLICE_STEPS          = slice-signoff power-workloads checks
+ECO_STEPS            = eco-signoff eco-views eco-checks
+
+.PHONY: signoff slice-signoff
+slice-signoff: $(FINAL_GDS)
+	signoff run -j $(THREADS) signoff/$(TOP).toml $(SLICE_SIGNOFF_FLAGS)
+
+signoff:
+	@$(call prereqs,signoff)
+	@mkdir -p $(BUILD)
+	@rm -f $(SIGNOFF_TIMES)
+	@status=0; \
+	run_step() { \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$1 || { status=1; result=failed; }; \
+	    echo "$$1 $$(( $$(date +%s) - start )) s $${result:-passed}" >> $(SIGNOFF_TIMES); result=; \
+	}; \
+	run_step $(FINAL_GDS); \
+	if [ $$status -eq 0 ]; then for step in $(SLICE_STEPS); do run_step $$step; done; fi; \
+	run_step $(ECO_GDS); \
+	if [ -f $(ECO_GDS) ]; then for step in $(ECO_STEPS); do run_step $$step; done; fi; \
+	echo "signoff: step times in $(SIGNOFF_TIMES)"; cat $(SIGNOFF_TIMES); \
+	exit $$status
+
+# Equivalence of the ECO's routed netlist and the patched RTL
+eco-equivalence: $(ECO_GDS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(ECO_ODB:.odb=.v) \
+	    EQ_HINTS=$(ECO_REPORT_DIR)/synth/stages EQ_DIR=$(ECO_DIR)/equivalence RTL_SOURCES="$(ECO_RTL_SOURCES)"
