@@ -15,7 +15,11 @@ changed plan by a reviewer who had no part in the changes: the new grid and
 its drop budget, the fill-write route, the clock leaf clusters, the corrected
 size and the scan split. Findings 30 to 34 come from a review, by a reviewer
 with no part in it, of the plan for release 1.1 (clock gating, hold and repair
-buffers, spare cells) against the requirements and release 1.0.1.
+buffers, spare cells) against the requirements and release 1.0.1. Findings 35
+to 37 come from a review, by a reviewer with no part in it, of the plan for
+release 1.2 (the bench on release 1.1, and the allocation enable's reset value
+changed by a metal-only ECO) against the requirements, release 1.1 and the
+bench.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -394,3 +398,35 @@ pipeline cycle by cycle).
        list.
      - the flow through stitching with spares, and the sign-off crossings
        check (run 18)
+   * - 35
+     - A new test that finds a fault of release 1.1, kept in ``tb/`` while
+       1.1's RTL stays, fails the slice's bench, gate-level, mutant and fault
+       checks, so both configurations cannot pass.
+     - high
+     - Such a test stays in ``tb/`` with a row of the slice's configuration in
+       ``signoff/pending``, and its fix joins the ECO's patch if spare cells
+       can carry it. The slice's configuration then runs without the release
+       bars and the README says that 1.1 fails the test.
+     - the bench run on release 1.1 (run 20) and the release call (run 23)
+   * - 36
+     - With the enable at 0 after each core reset in mid-traffic, the core
+       reset run's last-line check gives one L2 request whether or not the
+       valid bits were cleared, and a scoreboard whose own enable resets to
+       1 counts the new case's second miss as a duplicate.
+     - medium
+     - The patched bench sends ``SET_ENABLE`` 1 after the power-on reset and
+       after every core reset, except in the no-allocate case, and its
+       scoreboard's enable resets to 0 with the design's.
+     - the patched bench's core reset run, and the mutants of the ECO's
+       configuration (runs 22 and 23)
+   * - 37
+     - The guide asked for ``SET_ENABLE`` 1 at bring-up only, while a core
+       reset can come at any time. A slice reset later stays disabled for
+       good, at about 40 GB/s, and nothing at the ports shows it.
+     - medium
+     - The interface and the integration guide ask for ``FLUSH_ALL`` and
+       ``SET_ENABLE`` 1 after every core reset, and say what a disabled slice
+       looks like.
+     - the interface (section Configuration packets) and the integration
+       guide (section Bring-up), and the bench's case of a core reset in
+       mid-traffic (runs 22 and 23)

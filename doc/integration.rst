@@ -393,6 +393,30 @@ behaviour. In the functional constraints each reset pin is bounded by a 500 ps
 maximum delay to its synchronizer, with no hold check. The timing models show
 the resets as plain setup arcs, which you can replace by the same bound.
 
+Bring-up
+========
+
+The allocation enable resets to 0 from release 1.2 on, so that the lines that
+the boot firmware reads through the slice before the driver has set up its
+address spaces do not stay in the cache. Until a ``SET_ENABLE`` with
+``req_addr[0]`` = 1 is taken, every read is a no-allocate miss. Bring each
+slice up as follows:
+
+#. Release ``core_rst_n`` and ``l2_rst_n``, in either order.
+#. Wait for ``req_ready``, and send the boot firmware's reads. They are
+   answered correctly and allocate nothing.
+#. Once the driver has set up its address spaces, send ``FLUSH_ALL`` and then
+   ``SET_ENABLE`` with ``req_addr[0]`` = 1. The flush drops the translations
+   that the firmware's reads left in the translation cache, because a
+   no-allocate miss is still translated.
+
+A core reset can come at any time, and each one clears the enable again. Send
+``FLUSH_ALL`` and ``SET_ENABLE`` 1 after every core reset, not only at
+bring-up. A slice that stays disabled answers every read at the fill rate,
+about 40 GB/s against 128 GB/s of hits, and nothing at its ports shows it. An
+L2 reset alone leaves the enable as it is. Release 1.1 and earlier reset the
+enable to 1.
+
 Port budgets
 ============
 

@@ -180,9 +180,21 @@ The allocation enable is the only software-visible register.
      - Meaning
    * - allocation enable
      - 1
-     - 1
+     - 0
      - When set, reads allocate lines. When clear, every read is a
        no-allocate miss.
+
+The enable resets to 0 from release 1.2 on. Release 1.1 and earlier reset it
+to 1. The GPU's boot firmware reads through the slice before the driver has
+set up its address spaces, and those lines must not stay in the cache. A
+core reset clears the enable, and an L2 reset alone leaves it as it is.
+
+After every core reset, at bring-up and at any later time, send
+``FLUSH_ALL`` and then ``SET_ENABLE`` with ``req_addr[0]`` = 1 before the
+traffic that must hit. The flush drops the translations that earlier reads
+left, because a no-allocate miss is still translated. A slice that stays disabled still answers every read
+correctly, as a no-allocate miss at the fill rate (about 40 GB/s against the
+128 GB/s of hits), and nothing at the ports shows it.
 
 Response port
 =============
@@ -647,21 +659,23 @@ Core reset
 ----------
 
 A core reset empties the cache, the translation cache and every queue, and
-sets allocation enable to 1. Every read taken before it that has not been
+clears the allocation enable. Every read taken before it that has not been
 answered is dropped without a response, and so is a read taken in the two or
 three cycles before the domain enters reset. Both links drop, so the MMU and L2
 drop their traffic for the slice.
 
 ``req_ready`` is high again by the fourth ``core_clk`` rising edge after
 ``core_rst_n`` rises. A read taken then misses, because the cache is empty,
-and completes once both links are up.
+and completes once both links are up. It does not allocate, and neither does
+any read until a ``SET_ENABLE`` with ``req_addr[0]`` = 1 is taken, so a
+second read of the same line misses again.
 
 L2 reset
 --------
 
 An L2 reset drops the L2 link only. The request and response ports keep
-working, and the MMU link, its credits and any translation in flight are not
-touched. When the core side sees the link drop, on one edge:
+working, and the MMU link, its credits, any translation in flight and the
+allocation enable are not touched. When the core side sees the link drop, on one edge:
 
 * requests that have not crossed to the L2 side, and fills and
   invalidations that have not been taken, are lost,

@@ -162,7 +162,11 @@ signoff:
 	echo "signoff: step times in $(SIGNOFF_TIMES)"; cat $(SIGNOFF_TIMES); \
 	exit $$status
 
-# Equivalence of the ECO's routed netlist and the patched RTL
-eco-equivalence: $(ECO_GDS)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(ECO_ODB:.odb=.v) \
+# Equivalence of the patched synthesis and the patched RTL
+# The sign-off command's equivalence check then proves the ECO's routed netlist equal to this
+# synthesis. The routed netlist itself found no answer within 900 s here (run 21).
+ECO_EQ_NETLIST ?= $(ECO_SYNTH_NETLIST)
+
+eco-equivalence: $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(ECO_EQ_NETLIST) \
 	    EQ_HINTS=$(ECO_REPORT_DIR)/synth/stages EQ_DIR=$(ECO_DIR)/equivalence RTL_SOURCES="$(ECO_RTL_SOURCES)"
