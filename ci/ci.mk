@@ -20,7 +20,7 @@ CI_EARLY_THREADS  ?= 4
 CI_JOBS           ?= 4
 CI_EQ_BUDGET      ?= 600
 
-CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check
+CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check eco-bench
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 
 # Gates on the placed design: constraints of both modes, macros and supplies
@@ -67,11 +67,20 @@ ci-floorplan-check: CI_COMMAND = \
     $(ci_need_placement) \
     $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
 
+# The ECO's patched sources and bench, on the release 1.2 configuration
+ci-eco-bench: CI_COMMAND = \
+    $(MAKE) --no-print-directory eco-src \
+    && signoff run signoff/tl1_slice_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_bench \
+        -j $(CI_EARLY_THREADS)
+
 ci_need_placement = \
     [ -f $(CI_PLACED) ] || { echo "no placed design, because the flow failed"; exit 1; };
 
 # Order of the steps
 ci-equivalence ci-signoff-early ci-floorplan-check: ci-place-gates
+
+# The ECO's bench waits for the early sign-off, so that no more than the machine's cores are asked for
+ci-eco-bench: ci-signoff-early
 
 # Run one step
 # Its output goes into its log and to the screen behind its name. The verdict goes into a file, and

@@ -170,3 +170,14 @@ ECO_EQ_NETLIST ?= $(ECO_SYNTH_NETLIST)
 eco-equivalence: $(ECO_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(ECO_EQ_NETLIST) \
 	    EQ_HINTS=$(ECO_REPORT_DIR)/synth/stages EQ_DIR=$(ECO_DIR)/equivalence RTL_SOURCES="$(ECO_RTL_SOURCES)"
+
+# Picture of the rerouted nets: the patch's in one colour, the router's other moves in another
+ECO_PICTURE_PNG = runs/tl1_slice_eco_nets.png
+
+.PHONY: eco-picture
+eco-picture:
+	@test -f $(ECO_CHECK_DIR)/eco_rerouted_nets.txt || { echo "eco-picture: no list of rerouted nets, run make eco-checks"; exit 1; }
+	@PICTURE_DEF=$(ECO_ODB:.odb=.def) RE_ROUTED=$(ECO_CHECK_DIR)/eco_rerouted_nets.txt PICTURE_PNG=$(abspath $(ECO_PICTURE_PNG)) \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_splash -gui eco/picture.tcl > $(ECO_WORK_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_WORK_DIR)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_WORK_DIR)/picture.log
