@@ -75,8 +75,25 @@ Each check that the stage adds was run once on a bad input:
   ``eco_cells`` (103,344 instances removed) and ``eco_nets_rerouted`` (the
   new net unrouted), and exits 1.
 
+Sign-off checks of the layout
+=============================
+
+Before the bench patch was written, the sign-off command ran every check of
+the ECO's configuration that needs no testbench, at 8 threads
+(``--only size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,
+routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions``)::
+
+   SIGNOFF PARTIAL tl1_slice_eco (not signed off): 20 passed; not applicable: antenna
+
+The equivalence check proved the routed ECO netlist equal to the patched
+synthesis, and the RTL check matched it to the patched RTL. Setup slack at SS
+is +56.9 ps in ``func`` and +89.2 ps in ``shift``, and hold slack at FF is
++6.9 ps in both modes, all as in release 1.1. The wire length grew by 34 um to
+867,153 um, and the deck found no marker beyond the stock ones.
+
 Not run here
 ============
 
-The bench patch was not yet written, so the patched testbench, coverage,
-mutants and the whole sign-off run of the ECO come in later runs.
+The patched testbench, coverage, mutants, power, IR and the whole sign-off
+run of the ECO come in later runs.

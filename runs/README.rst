@@ -176,3 +176,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as run 18, the same layout
+   * - ``21_eco_stage``
+     - 6406c79
+     - release 1.2 ECO on the routed release 1.1: patched synthesis, one spare AO22 connected, 5 nets rerouted; frozen check 11 of 11, and the command's layout checks (20 of them) passed in a run without the bench
+     - +56.9 / 0 (func), +89.2 / 0 (shift)
+     - +6.9 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - 24,008, 52.9%, no cell added, removed or moved
