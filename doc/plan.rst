@@ -1557,42 +1557,56 @@ a run with ``+test=NAME`` and, for random traffic, ``+seed=N``.
    * - ``random`` seeds 1 and 2
      - mixed reads, packets, invalidations, faults and back-pressure, opening
        with back-to-back new-line misses to two sets followed by a repeat of
-       the first line
+       the first line, with an L2 reset about every 60 background steps and a
+       core reset about every 160
      - scoreboard clean, no duplicate L2 request for a line already resident
    * - ``core_reset``
      - core reset alone in mid-traffic, pulses of 1, 2, 3 and ``LINK_HOLD``
        cycles with a credit and a fill in flight, a read in the first cycle
        after the reset ends, and in the last two pulses MMU and L2 traffic
-       held back to the last edge of the drop latency
+       held back to the last edge of the drop latency, a core reset with
+       every way of every set resident, and a core reset overlapping an L2
+       reset in both orders of release with a read on the first core edge
+       after each pin rises
      - scoreboard clean, no credit counter above its reset value, both
-       partners sent on edge 12 after their link fell
+       partners sent on edge 12 after their link fell, every line read
+       before a reset misses once after it
    * - ``l2_reset``
      - the same for an L2 reset, an invalidation of a resident line 0 to 3
        ``l2_clk`` cycles before the reset followed by a read of it, a lost
        request with a sector miss behind it, a translation pending at the
        reset, an invalidation waiting for the link to return, and a sector
        miss probed beside the error retire of a faulting line whose way a
-       late sequence had linked, sent at 12 offsets
+       late sequence had linked, sent at 12 offsets, and an L2 reset with
+       every way of every set resident
      - scoreboard clean, no credit counter above its reset value, the pending
        miss completes, L2 sent on edge 12 after the drop and on the first
        edge after the return, and an invalidation of the sector miss's line
        removes it
    * - ``flush``
      - ``FLUSH_ALL``, ``FLUSH_ASID`` and ``SET_ENABLE`` in mid-traffic, a page
-       remapped by the MMU model with a refill for its ASID in flight
-     - scoreboard clean, no read after a flush uses the old mapping
+       remapped by the MMU model with a refill for its ASID in flight, both
+       flushes over every way of every set, a per-ASID flush between two
+       lines of one reverse-map index, each victim choice of the pseudo-LRU
+       tree and no-allocate reads in every set, then random reads of eight
+       lines a set
+     - scoreboard clean, no read after a flush uses the old mapping, the L2
+       request count of every line equals that of the plan's replacement
+       rule
    * - ``inv_race``
      - invalidations against fills and at each cycle of a miss's reverse-map
        sequence, synonyms, reverse-map evictions, a replaced way re-linked by a
        late miss, a cancelled fill with a hit queued behind it, and the
        invalidation path held at ``INV_DEPTH`` behind ``rsp_ready`` low while
-       misses run their sequences and the fills of the invalidated lines wait
+       misses run their sequences and the fills of the invalidated lines wait,
+       and the replaced-way case in every set
      - scoreboard clean, one L2 request for each line that must stay resident,
        every invalidation credit spent for at least 200 ``l2_clk`` cycles in a
        row
    * - ``faults``
      - translation faults, a fault followed by a mapped retry, poisoned
-       sectors read by later hits
+       sectors read by later hits, and one-sector hits behind a faulting line
+       in every way of every set
      - scoreboard clean
    * - ``backpressure``
      - ``rsp_ready`` low and credits withheld on every link, and misses queued
@@ -1608,6 +1622,58 @@ a run with ``+test=NAME`` and, for random traffic, ``+seed=N``.
        ``rsp_error`` when the fill was lost, and the line misses afterwards
 
 The ``power_virus`` run also writes the activity for power and IR analysis.
+
+Each case of the interface and of this plan is checked by at least one run.
+The runs that reach every set check each set's valid, link, LRU and poison
+state, and their clock enables, at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Run
+   * - hit bandwidth and latency
+     - ``workload``
+   * - bank duty, fill rate
+     - ``power_virus``, ``fill_rate``
+   * - mixed traffic, duplicate requests
+     - ``random``
+   * - L2 and core resets in random traffic
+     - ``random``
+   * - core reset alone, pulse lengths, drop latency
+     - ``core_reset``
+   * - core reset with every line resident
+     - ``core_reset``
+   * - core and L2 resets overlapped, each order of release
+     - ``core_reset``
+   * - L2 reset alone, lost requests, pending translation
+     - ``l2_reset``
+   * - L2 reset with every line resident
+     - ``l2_reset``
+   * - ``FLUSH_ALL`` and ``FLUSH_ASID`` over every set
+     - ``flush``
+   * - per-ASID flush unlinks its ways
+     - ``flush``
+   * - victim choice and no-allocate reads in every set
+     - ``flush``
+   * - invalidations against fills, sequences and synonyms
+     - ``inv_race``
+   * - new line unlinks a replaced way, every set
+     - ``inv_race``
+   * - faults and poison
+     - ``faults``
+   * - poison of every sector of every line
+     - ``faults``
+   * - back-pressure and credit limits
+     - ``backpressure``
+   * - lost fill behind held responses
+     - ``stalled_drop``
+
+The two translation-cache branches for a link that falls while a
+translation waits, and for an unused state code, are not reached. The MMU
+link falls only for a core reset, which returns the sequencer to idle in the
+same edge, and the state register never holds its fourth code.
 
 Limits reached
 --------------

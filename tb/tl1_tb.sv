@@ -318,11 +318,15 @@ module tl1_tb;
       fail($sformatf("%s: %0d L2 requests for line %h, expected %0d", what, req_count(p) - prior, p, n));
   endtask
 
+  task automatic core_release();
+    core_rst_n = 1;
+  endtask
+
   task automatic core_reset_pulse(int n);
     @(negedge core_clk);
     core_rst_n = 0;
     repeat (n) @(negedge core_clk);
-    core_rst_n = 1;
+    core_release();
   endtask
 
   task automatic l2_reset_pulse(int n);
@@ -580,11 +584,21 @@ module tl1_tb;
   task automatic random_background();
     page_t pg;
     int    r;
+    int    step = 0;
     while (background_on) begin
       cycles(rnd_range(10, 60));
       r = rnd_range(0, 99);
       pg = rand_pages[rnd() % rand_pages.size()];
-      if (r < 70) begin
+      step++;
+
+      // link resets now and then, and a core reset more rarely
+      if (step % 61 == 30) begin
+        l2_reset_pulse(rnd_range(1, LINK_HOLD));
+        note($sformatf("random: L2 reset, %0d responses", rsp_total));
+      end else if (step % 157 == 100) begin
+        core_reset_pulse(rnd_range(1, 4));
+        note($sformatf("random: core reset, %0d responses", rsp_total));
+      end else if (r < 70) begin
         void'(l2_change(random_pool_line()));
       end else if (r < 80) begin
         mmu_map(pg.asid, pg.vpn, rand_ppns[rnd() % rand_ppns.size()]);
@@ -739,6 +753,78 @@ module tl1_tb;
     end
   endtask
 
+  // Fill every way of every set from one page, so that a reset must clear each line
+  task automatic fill_every_line(logic [7:0] asid, logic [31:0] vpn, int ppn, ref int prior[256], input string what);
+    cfg(OP_FLUSH);
+    for (int sub = 0; sub < ways; sub++)
+      for (int set = 0; set < set_count; set++) rd(asid, make_va(vpn, sub, set));
+    settle(what);
+    for (int line = 0; line < 4 * set_count; line++) prior[line] = req_count(make_pline(ppn, line % 4, line / 4));
+  endtask
+
+  // every line misses once after the reset
+  task automatic reread_every_line(logic [7:0] asid, logic [31:0] vpn, int ppn, int prior[256], string what);
+    for (int line = 0; line < 4 * set_count; line++) rd(asid, make_va(vpn, line % 4, line / 4));
+    settle(what);
+    for (int line = 0; line < 4 * set_count; line++)
+      expect_requests(make_pline(ppn, line % 4, line / 4), prior[line], 1,
+                      $sformatf("%s, set %0d way %0d", what, line / 4, line % 4));
+  endtask
+
+  // A core reset and an L2 reset overlap in mid-traffic. Order 0 releases the core first, order 1
+  // the L2. Reads stay presented across the core reset, and one more is queued on the first core
+  // edge after the L2 pin rises.
+  task automatic overlapped_resets();
+    int prior[256];
+    int k;
+
+    for (int k = 0; k < 8; k++) mmu_map(1, 32'h180 + k, 'h6800 + k * 16);
+    for (int order = 0; order < 2; order++) begin
+      if (order == 0) note("core_reset: core and L2 resets overlapped, the core released first");
+      else note("core_reset: core and L2 resets overlapped, the L2 released first");
+      fill_every_line(1, 32'h180 + order, 'h6800 + order * 16, prior, "core_reset overlap warm-up");
+      for (int i = 0; i < 40; i++)
+        rd(1, make_va(32'h182 + (i % 4), (i / 4) % 8, (i * 11 + order) % 64), 4'(i + 1), rnd_range(0, 2));
+      wait_in_flight(1, "core_reset overlap");
+      for (int i = 0; i < 12; i++) rd(1, make_va(32'h186 + (i % 2), 5, (i * 5 + order) % 64), 4'hf);
+      foreach (req_q[i]) req_q[i].gap = 0;
+      if (!presenting) gap_left = 0;
+      @(posedge core_clk);
+
+      if (order == 0) begin
+        @(negedge l2_clk);
+        l2_rst_n = 0;
+        repeat (3) @(negedge l2_clk);
+        core_reset_pulse(6);
+        if (!presenting || req_valid !== 1'b1) fail("core_reset overlap: no request presented when the core reset ended");
+        k = 0;
+        while (req_q.size() != 0 || presenting) begin
+          @(negedge core_clk);
+          k++;
+          if (k > 2000) fail("core_reset overlap: reads not taken while the L2 link was down");
+        end
+        cycles(10);
+        if (l2_link_up !== 1'b0) fail("core_reset overlap: l2_link_up high during the L2 reset");
+        @(negedge l2_clk);
+        l2_rst_n = 1;
+        rd(1, make_va(32'h180, 1, 7));
+      end else begin
+        @(negedge core_clk);
+        core_rst_n = 0;
+        cycles(3);
+        l2_reset_pulse(8);
+        rd(1, make_va(32'h181, 2, 9));
+        cycles(20);
+        @(negedge core_clk);
+        core_release();
+        if (!presenting || req_valid !== 1'b1) fail("core_reset overlap: no request presented when the core reset ended");
+      end
+      wait_links("core_reset overlap");
+      settle("core_reset overlap");
+      reread_every_line(1, 32'h180 + order, 'h6800 + order * 16, prior, "core_reset: line read after overlapped resets");
+    end
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     int          pulses[6] = '{1, 2, 3, LINK_HOLD, 1, 2};
@@ -746,6 +832,7 @@ module tl1_tb;
     logic [47:0] last_va;
     pline_t      last_pa;
     int          base;
+    int          prior_all[256];
 
     watchdog_ns = 60000.0;
     for (int k = 0; k < 128; k++) mmu_map(1, 32'h100 + k, 'h6000 + k * 5);
@@ -813,6 +900,16 @@ module tl1_tb;
     mmu_credit_max = 40;
     for (int i = 0; i < 10; i++) rd(1, make_va(32'h170 + i, 3, i), 4'hf);
     settle("core_reset credits");
+
+    note("core_reset: every way of every set after a core reset");
+    mmu_map(1, 32'h188, 'h6700);
+    fill_every_line(1, 32'h188, 'h6700, prior_all, "core_reset every line warm-up");
+    core_reset_pulse(2);
+    cycles(8);
+    wait_links("core_reset every line");
+    reread_every_line(1, 32'h188, 'h6700, prior_all, "core_reset: line read after the reset");
+
+    overlapped_resets();
     check_no_dups("core_reset");
   endtask
 
@@ -886,6 +983,7 @@ module tl1_tb;
     int          base;
     int unsigned v;
     int          n;
+    int          all_prior[256];
 
     watchdog_ns = 120000.0;
     for (int k = 0; k < 8; k++) mmu_map(2, 32'h20 + k, 'h7000 + k * 3);
@@ -976,6 +1074,14 @@ module tl1_tb;
       expect_requests(y, base, 1, "l2_reset: line invalidated before the reset");
     end
 
+    note("l2_reset: every way of every set after an L2 reset");
+    mmu_map(2, 32'h28, 'h7400);
+    fill_every_line(2, 32'h28, 'h7400, all_prior, "l2_reset every line warm-up");
+    l2_reset_pulse(2);
+    wait_link_drop("l2_reset every line");
+    wait_links("l2_reset every line");
+    reread_every_line(2, 32'h28, 'h7400, all_prior, "l2_reset: line read after the reset");
+
     note("l2_reset: sector miss beside an error retire after the reset");
     for (int offset = 0; offset < 12; offset++) sector_miss_beside_error(offset);
     check_no_dups("l2_reset");
@@ -996,6 +1102,136 @@ module tl1_tb;
   function automatic pline_t checker_pa(int line);
     return make_pline(checker_asid(line) == 12 ? 'h8100 : 'h8200, line % 4, line / 4);
   endfunction
+
+  // Tags and pseudo-LRU tree of every set for reads of one page, following the plan's replacement
+  // rule, so that a wrong victim shows as a missing or extra L2 request
+  int         shadow_sub[64][4];
+  logic [2:0] shadow_lru[64];
+  int         shadow_miss[64][8];
+  int         shadow_prior[64][8];
+
+  // Loop bounds are variables, so that the simulator keeps these loops rolled
+  int set_count = 64;
+  int ways = 4;
+  int victim_cases = 5;
+  int rounds = 24;
+
+  function automatic void shadow_flush();
+    foreach (shadow_sub[set, way]) shadow_sub[set][way] = -1;
+  endfunction
+
+  task automatic shadow_read(logic [7:0] asid, logic [31:0] vpn, int sub, int set, bit alloc);
+    int way = -1;
+    rd(asid, make_va(vpn, sub, set));
+    if (!alloc) begin
+      shadow_miss[set][sub]++;
+      return;
+    end
+    for (int w = 0; w < 4; w++) if (shadow_sub[set][w] == sub) way = w;
+    if (way < 0) begin
+      for (int w = 3; w >= 0; w--) if (shadow_sub[set][w] < 0) way = w;
+      if (way < 0) way = shadow_lru[set][0] ? 2 + shadow_lru[set][2] : shadow_lru[set][1];
+      shadow_sub[set][way] = sub;
+      shadow_miss[set][sub]++;
+    end
+    shadow_lru[set][0] = way < 2;
+    if (way >= 2) shadow_lru[set][2] = way == 2;
+    else shadow_lru[set][1] = way == 0;
+  endtask
+
+  task automatic shadow_check(int ppn, string what);
+    for (int set = 0; set < set_count; set++)
+      for (int sub = 0; sub < 2 * ways; sub++)
+        expect_requests(make_pline(ppn, sub, set), shadow_prior[set][sub], shadow_miss[set][sub],
+                        $sformatf("%s, set %0d line %0d", what, set, sub));
+  endtask
+
+  // Every victim choice of the tree, then no-allocate reads that must leave it alone, then random
+  // reads of eight lines a set. The eight lines share four reverse-map indexes two by two, so no
+  // reverse-map eviction disturbs the count.
+  task automatic replacement_every_set();
+    int hits[5][$] = '{'{}, '{0, 2}, '{0}, '{2, 1}, '{}};
+
+    note("flush: each victim choice and no-allocate reads in every set");
+    mmu_map(15, 32'h150, 'h8300);
+    foreach (shadow_miss[set, sub]) begin
+      shadow_miss[set][sub]  = 0;
+      shadow_prior[set][sub] = req_count(make_pline('h8300, sub, set));
+    end
+    for (int c = 0; c < victim_cases; c++) begin
+      cfg(OP_FLUSH);
+      shadow_flush();
+      for (int sub = 0; sub < ways; sub++)
+        for (int set = 0; set < set_count; set++) shadow_read(15, 32'h150, sub, set, 1);
+      foreach (hits[c][i])
+        for (int set = 0; set < set_count; set++) shadow_read(15, 32'h150, hits[c][i], set, 1);
+      if (c == 4) begin
+        cfg(OP_ENABLE, 48'h0);
+        for (int set = 0; set < set_count; set++) begin
+          shadow_read(15, 32'h150, 5, set, 0);
+          shadow_read(15, 32'h150, 1, set, 0);
+        end
+        cfg(OP_ENABLE, 48'h1);
+      end
+      for (int set = 0; set < set_count; set++) shadow_read(15, 32'h150, 4 + c % 4, set, 1);
+      for (int sub = 0; sub < ways; sub++)
+        for (int set = 0; set < set_count; set++) shadow_read(15, 32'h150, sub, set, 1);
+      settle("flush victim choice");
+      shadow_check('h8300, $sformatf("flush: victim case %0d", c));
+    end
+
+    note("flush: random reads of eight lines a set, with no-allocate rounds");
+    for (int round = 0; round < rounds; round++) begin
+      if (round % 6 == 5) cfg(OP_ENABLE, 48'h0);
+      for (int set = 0; set < set_count; set++) shadow_read(15, 32'h150, rnd_range(0, 7), set, round % 6 != 5);
+      if (round % 6 == 5) cfg(OP_ENABLE, 48'h1);
+    end
+    settle("flush random replacement");
+    shadow_check('h8300, "flush: random replacement");
+  endtask
+
+  // A per-ASID flush must unlink the ways it clears. Line P owns macro 0's entry and the flushed
+  // line B macro 1's at the same index, with B's way left invalid behind the new line Y. If B
+  // still looked linked, Y would evict P.
+  task automatic walk_unlinks_every_set();
+    int prior_p[64];
+    int prior_y[64];
+
+    note("flush: per-ASID flush unlinks its ways in every set");
+    mmu_map(13, 32'h131, 'h8400);
+    mmu_map(12, 32'h121, 'h8500);
+    mmu_map(13, 32'h132, 'h8600);
+
+    // make both entries of each index valid, so P takes macro 0
+    cfg(OP_FLUSH);
+    for (int set = 0; set < set_count; set++) rd(13, make_va(32'h132, 0, set));
+    for (int set = 0; set < set_count; set++) rd(13, make_va(32'h132, 4, set));
+    settle("flush unlink warm-up");
+    cfg(OP_FLUSH);
+    for (int set = 0; set < set_count; set++) begin
+      prior_p[set] = req_count(make_pline('h8400, 0, set));
+      prior_y[set] = req_count(make_pline('h8400, 4, set));
+    end
+    for (int set = 0; set < set_count; set++) rd(13, make_va(32'h131, 0, set));
+    for (int set = 0; set < set_count; set++) rd(13, make_va(32'h131, 1, set));
+    for (int set = 0; set < set_count; set++) rd(12, make_va(32'h121, 2, set));
+    for (int set = 0; set < set_count; set++) rd(12, make_va(32'h121, 4, set));
+    settle("flush unlink fill");
+    cfg(OP_FLUSH_ASID, 0, 12);
+    for (int set = 0; set < set_count; set++) rd(13, make_va(32'h131, 4, set));
+    settle("flush unlink new line");
+    for (int set = 0; set < set_count; set++) begin
+      rd(13, make_va(32'h131, 0, set));
+      rd(13, make_va(32'h131, 4, set));
+    end
+    settle("flush unlink re-read");
+    for (int set = 0; set < set_count; set++) begin
+      expect_requests(make_pline('h8400, 0, set), prior_p[set], 1,
+                      $sformatf("flush: line of macro 0 in set %0d after a per-ASID flush", set));
+      expect_requests(make_pline('h8400, 4, set), prior_y[set], 1,
+                      $sformatf("flush: new line in set %0d after a per-ASID flush", set));
+    end
+  endtask
 
   // flushes and allocation enable in mid-traffic
   task automatic test_flush();
@@ -1158,6 +1394,20 @@ module tl1_tb;
     for (int line = 0; line < 256; line++)
       expect_requests(checker_pa(line), prior_c[line], checker_asid(line) == 12,
                       $sformatf("flush: set %0d way %0d after the flush of ASID 12", line / 4, line % 4));
+
+    // flush everything and read every line once more
+    note("flush: flush all of every way of every set");
+    prior_c.delete();
+    for (int line = 0; line < 256; line++) prior_c.push_back(req_count(checker_pa(line)));
+    cfg(OP_FLUSH);
+    for (int line = 0; line < 256; line++) rd(checker_asid(line), checker_va(line));
+    settle("flush all checkerboard");
+    for (int line = 0; line < 256; line++)
+      expect_requests(checker_pa(line), prior_c[line], 1,
+                      $sformatf("flush: set %0d way %0d after flush all", line / 4, line % 4));
+
+    walk_unlinks_every_set();
+    replacement_every_set();
     check_no_dups("flush");
   endtask
 
@@ -1223,6 +1473,56 @@ module tl1_tb;
     foreach (pa[i])
       expect_requests(pa[i], prior[i], i < 24 ? 2 : 1,
                       $sformatf("inv_race: line %0d after the full invalidation queue", i));
+  endtask
+
+  // A new line unlinks its way at the probe. The old line of the way is invalidated while the new
+  // line waits for its translation, before its reverse-map sequence links the way again, and the
+  // new line must stay resident.
+  task automatic younger_line_every_set();
+    int prior[64];
+    int acc;
+    int target;
+    int k;
+
+    note("inv_race: invalidation of a replaced line while the new line waits, in every set");
+    cfg(OP_FLUSH);
+    mmu_map(6, 32'h6a, 'h9600);
+    mmu_map(6, 32'h6b, 'h9700);
+    for (int sub = 0; sub < ways; sub++)
+      for (int set = 0; set < set_count; set++) rd(6, make_va(32'h6a, sub, set));
+    for (int set = 0; set < set_count; set++) begin
+      rd(6, make_va(32'h6a, 0, set));
+      rd(6, make_va(32'h6a, 2, set));
+      rd(6, make_va(32'h6a, 1, set));
+    end
+    settle("inv_race younger every set");
+    for (int set = 0; set < set_count; set++) prior[set] = req_count(make_pline('h9700, 3, set));
+
+    // new lines take way 3 behind a held translation
+    mmu_hold = 1;
+    acc = accepted_total;
+    for (int set = 0; set < set_count; set++) rd(6, make_va(32'h6b, 3, set));
+    while (accepted_total < acc + set_count) @(negedge core_clk);
+    cycles(8);
+    target = inv_ack_total + inv_queue.size() + (inv_sent_total - inv_ack_total - inv_dropped_total) + set_count;
+    for (int set = 0; set < set_count; set++) void'(l2_change(make_pline('h9600, 3, set)));
+    k = 0;
+    while (inv_ack_total < target) begin
+      @(negedge core_clk);
+      k++;
+      if (k > 20000) fail("inv_race younger every set: invalidations not acknowledged");
+    end
+    mmu_hold = 0;
+    settle("inv_race younger every set");
+
+    for (int set = 0; set < set_count; set++) begin
+      rd(6, make_va(32'h6b, 3, set));
+      rd(6, make_va(32'h6a, 3, set));
+    end
+    settle("inv_race younger every set re-read");
+    for (int set = 0; set < set_count; set++)
+      expect_requests(make_pline('h9700, 3, set), prior[set], 1,
+                      $sformatf("inv_race: new line in set %0d after the old line's invalidation", set));
   endtask
 
   // invalidations racing fills, reverse-map sequences and synonyms
@@ -1449,8 +1749,28 @@ module tl1_tb;
     for (int line = 0; line < 256; line++)
       expect_requests(make_pline('h9400, line % 4, line / 4), prior[line], line % 4 < 2 ? 2 : 1,
                       $sformatf("inv_race: sector misses in the other ways of set %0d, way %0d", line / 4, line % 4));
+    younger_line_every_set();
     inv_queue_full();
     check_no_dups("inv_race");
+  endtask
+
+  // A faulting new line marks its sectors valid at the probe, so one-sector hits queued behind it
+  // read poison. Each way of every set takes a faulting line in turn, and a good line then fills
+  // the way and clears its poison.
+  task automatic poison_every_sector();
+    note("faults: poison of every sector of every way of every set");
+    cfg(OP_FLUSH);
+    mmu_unmap(8, 32'h85);
+    mmu_map(8, 32'h86, 'ha600);
+    for (int way = 0; way < ways; way++) begin
+      for (int set = 0; set < set_count; set++) begin
+        rd_expect(0, 8, make_va(32'h85, way, set), 4'hf, 1);
+        for (int k = 0; k < ways; k++) rd_expect(0, 8, make_va(32'h85, way, set), 4'(1 << k), 1);
+      end
+      settle("faults poison every sector");
+      for (int set = 0; set < set_count; set++) rd_expect(0, 8, make_va(32'h86, way, set), 4'hf, 0, 1);
+      settle("faults poison every sector fill");
+    end
   endtask
 
   // translation faults and lost requests
@@ -1524,6 +1844,7 @@ module tl1_tb;
       else rd(8, make_va(32'h90 + i % 4, i % 3, i % 16), 4'(i));
     end
     settle("faults mixed");
+    poison_every_sector();
     check_no_dups("faults");
   endtask
 
