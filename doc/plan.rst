@@ -1698,8 +1698,8 @@ the most that it reached of each limit, measured at the ports:
 The ``core_reset``, ``l2_reset``, ``inv_race`` and ``backpressure`` runs fail
 when they miss a limit that they are written to reach. The ``l2_reset`` run
 also sends an invalidation on the first edge after ``l2_link_up`` rises. The
-figures below are those of run 13, the sign-off command's design, bench,
-coverage and mutants checks on this testbench, whose twelve runs took 2.3 s
+figures below are those of run 20, the sign-off command's design, bench,
+coverage and mutants checks on this testbench, whose twelve runs took 10.5 s
 of simulation together.
 
 .. list-table::
@@ -1747,25 +1747,25 @@ of simulation together.
      - 4
      - 4
      - 1
-     - 53
-     - 554
-     - 0
+     - 60
+     - 427
+     - 10
      - 0
    * - ``random`` seed 2
      - 2
      - 4
      - 4
      - 1
-     - 60
-     - 332
-     - 0
+     - 71
+     - 523
+     - 9
      - 0
    * - ``core_reset``
      - 2
      - 3
      - 4
      - 1
-     - 36
+     - 129
      - 0
      - 12
      - 12
@@ -1774,13 +1774,13 @@ of simulation together.
      - 3
      - 4
      - 1
-     - 34
+     - 128
      - 0
      - 12
      - 0
    * - ``flush``
      - 1
-     - 1
+     - 2
      - 4
      - 1
      - 129
@@ -1801,7 +1801,7 @@ of simulation together.
      - 4
      - 4
      - 0
-     - 27
+     - 36
      - 0
      - 5
      - 0

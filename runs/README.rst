@@ -176,6 +176,14 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as run 18, the same layout
+   * - ``20_bench_1_1``
+     - 04ffed8
+     - the command's design, bench, coverage and mutant checks on release 1.1's RTL with the new bench: 12 of 12 runs, mutants 100% / 100% (90% / 70% in run 18)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``21_eco_stage``
      - 6406c79
      - release 1.2 ECO on the routed release 1.1: patched synthesis, one spare AO22 connected, 5 nets rerouted; frozen check 11 of 11, and the command's layout checks (20 of them) passed in a run without the bench
