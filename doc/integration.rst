@@ -10,22 +10,23 @@ need to place, connect, clock, test and power the slice. The ports and their
 protocols are specified in the Dolly-TL1 interface, and the design behind
 them in the Dolly-TL1 plan.
 
-Release 1.1 gates the clock of every register group that loads under an
-enable, cuts the hold and repair buffers at their causes and adds spare cells
-for a later metal-only change, on the same outline and with the same ports,
-function and limits as release 1.0.1 (commit ``55245d0``). Its layout passed
-the whole sign-off run in run 18 (SIGNOFF PASS, 29 checks passed). Setup
-slack at SS is +56.9 ps in the functional mode and +89.2 ps in the shift
-mode, and hold slack at FF is +6.9 ps. The rule deck found no marker outside
-the 13 rules that stock ASAP7 blocks also break, on the 99 of the die's 494
-windows that it checked. LVS is clean, traced from the GDS's metal and vias
-to the cells' pins, because the kit has no LVS deck. Release 1.1 is commit
-``82cef02``. Run 19, ``make signoff`` on it with the release bars from a
-fresh clone, passed on the same layout byte for byte (SIGNOFF PASS, 30
-checks passed) and built the hand-off views from the layout whose
-fingerprint begins ``1918d041``. A figure in this guide comes from run 18
-or run 19 unless it names another run. The port budget table still gives
-release 1.0.1's slow model (run 10).
+Release 1.2 is release 1.1 with one change made in metal alone: the
+allocation enable resets to 0, so each slice must be enabled after every core
+reset (section Bring-up). One spare cell was taken into use and five nets were
+rerouted. No cell was added, removed or moved, so the outline, pins, power
+grid, clock trees and scan chains are those of release 1.1, and so is the
+timing: setup slack at SS is +56.9 ps in the functional mode and +89.2 ps in
+the shift mode, and hold slack at FF is +6.9 ps. The rule deck found no marker
+outside the 13 rules that stock ASAP7 blocks also break, on the 99 of the
+die's 494 windows that it checked. LVS is clean, traced from the GDS's metal
+and vias to the cells' pins, because the kit has no LVS deck. Release 1.2 is
+commit ``{REL12}``, signed off in run 23 (``make signoff`` from a fresh clone
+with the release bars), which built the hand-off views from the ECO layout
+whose fingerprint begins ``{FP12}``. Release 1.1 (commit ``82cef02``) gated the
+clock of every register group that loads under an enable, cut the hold and
+repair buffers at their causes and added the spare cells. A figure in this
+guide comes from runs 22 and 23 unless it names another run. The port budget
+table still gives release 1.0.1's slow model (run 10).
 
 Hand-off views
 ==============
@@ -550,6 +551,30 @@ spares are left out of the placed count, the scan chains and the clock trees,
 and the project's floorplan check measures their reach. To use a spare flop,
 connect its clock to a leaf net of the right clock and check hold, because
 the tree was not balanced for it.
+
+Release 1.2 takes one spare cell into use, ``spare_28_ao``, the ``AO22x1`` of
+group 28 at (11.2, 115.8) um, 7.0 um and 5.7 um from the allocation enable's
+register. Its ``A1`` and ``A2`` pins take the enable's old next state and the
+inverse of the core reset, and its output drives the register's ``D`` pin, so
+it works as a two-input AND. ``B1`` and ``B2`` stay on the group's low tie.
+The other 559 spare cells, the rest of group 28 among them, are free.
+
+.. list-table:: Nets that release 1.2 rerouted
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Net
+     - Change
+   * - ``eco_u_cfg_alloc_enable_next``
+     - new, from ``spare_28_ao/Y`` to the enable register's ``D``
+   * - ``_051563_``
+     - the old next state, now to ``spare_28_ao/A1`` in place of the register
+   * - ``net37654``
+     - a buffered inverse of the core reset, which gained ``spare_28_ao/A2``
+   * - ``spare_28_low``
+     - group 28's low tie, which lost ``A1`` and ``A2``
+   * - ``_011096_``
+     - no change of pins; the router moved it beside the patch
 
 Power and IR drop
 =================

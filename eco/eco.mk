@@ -63,7 +63,7 @@ endef
 # Find the registers that the patch changes and map each change onto the nearest spare cells
 ECO_LIBS = $(filter-out $(MACRO_LIBS),$(SLOW_LIBS))
 
-$(ECO_STAMP_DIR)/plan.sha: FORCE | $(ECO_SYNTH_NETLIST)
+$(ECO_STAMP_DIR)/plan.sha: FORCE | $(ECO_SYNTH_NETLIST) $(FINAL_GDS)
 	$(call eco_stamp,$@,$(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_START_NETLIST) $(ECO_START_ODB:.odb=.def) eco/find_patch.py,$(ECO_LIBS))
 
 $(ECO_PLAN): $(ECO_STAMP_DIR)/plan.sha
@@ -106,7 +106,7 @@ ECO_IR_SWAPPED_RUN = $(ECO_DIR)/signoff_swapped
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # The views of the ECO layout are made by the release's rules, pointed at the ECO's files
-ECO_VIEW_VARS = FINAL_ODB=$(ECO_ODB) FINAL_GDS=$(ECO_GDS) VIEW_DIR=$(ECO_DIR)/views VIEW_KEEP_LAYOUT=1 \
+ECO_VIEW_VARS = VIEW_ODB=$(ECO_ODB) VIEW_GDS=$(ECO_GDS) VIEW_DIR=$(ECO_DIR)/views \
     VIEW_IR_RUN=$(ECO_SIGNOFF_RUN) IR_SWAPPED_RUN=$(ECO_IR_SWAPPED_RUN) VIEW_CONFIG=$(ECO_CONFIG) \
     VIEW_LIMITS=signoff/tl1_slice_eco.limits.toml VIEW_DESIGN=eco/design.json
 

@@ -6,7 +6,7 @@ VIEW_CORNERS = slow typical fast
 VIEW_MODES   = func shift
 VIEW_WORK   ?= $(VIEW_DIR)/work
 VIEW_RECORD  = $(PYTHON) scripts/view_record.py
-VIEW_LAYOUT  = $(FINAL_ODB) $(FINAL_ODB:.odb=.v) $(FINAL_ODB:.odb=.spef) $(FINAL_GDS)
+VIEW_LAYOUT  = $(VIEW_ODB) $(VIEW_ODB:.odb=.v) $(VIEW_ODB:.odb=.spef) $(VIEW_GDS)
 view_tag     = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 view_libs    = $(call cell_libs,$(call view_tag,$(1)),$(VT_FLAVOURS)) $(MACRO_LIBS)
 
@@ -29,7 +29,9 @@ ACTIVITY_MACROS    = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 # would belong to another grid.
 VIEW_IR_RUN ?= $(BUILD)/signoff/$(TOP)
 
-# Sign-off configuration and design file of the layout, which an ECO replaces with its own
+# Layout, sign-off configuration and design file, which an ECO replaces with its own
+VIEW_ODB    ?= $(FINAL_ODB)
+VIEW_GDS    ?= $(FINAL_GDS)
 VIEW_CONFIG ?= signoff/$(TOP).toml
 VIEW_LIMITS ?= signoff/$(TOP).limits.toml
 VIEW_DESIGN ?= design.json
@@ -61,7 +63,7 @@ $(VIEW_WORK)/abstract.lef $(VIEW_WORK)/power.rpt: .SHELLFLAGS := -o pipefail -c
 # Fingerprint the final layout
 # The views are redone when its content changes. VIEW_KEEP_LAYOUT=1 takes the layout as it stands,
 # without bringing the flow up to date first.
-$(VIEW_WORK)/layout.sha: FORCE | $(if $(filter 1,$(VIEW_KEEP_LAYOUT)),,$(FINAL_GDS))
+$(VIEW_WORK)/layout.sha: FORCE | $(if $(filter 1,$(VIEW_KEEP_LAYOUT)),,$(VIEW_GDS))
 	@mkdir -p $(dir $@) $(VIEW_DIR)
 	@for file in $(VIEW_LAYOUT); do test -f $$file || { echo "views: no $$file, build the layout first"; exit 1; }; done
 	@sha256sum $(VIEW_LAYOUT) > $@.new
@@ -69,15 +71,15 @@ $(VIEW_WORK)/layout.sha: FORCE | $(if $(filter 1,$(VIEW_KEEP_LAYOUT)),,$(FINAL_G
 
 # GDS and routed netlist
 $(VIEW_DIR)/$(TOP).gds: $(VIEW_WORK)/layout.sha
-	cp $(FINAL_GDS) $@
+	cp $(VIEW_GDS) $@
 
 $(VIEW_DIR)/$(TOP).v: $(VIEW_WORK)/layout.sha scripts/view_record.py
-	@$(VIEW_RECORD) stamp $(FINAL_ODB:.odb=.v) $@ --layout $< --note "Routed netlist of $(TOP), fill and decap cells left out"
+	@$(VIEW_RECORD) stamp $(VIEW_ODB:.odb=.v) $@ --layout $< --note "Routed netlist of $(TOP), fill and decap cells left out"
 
 # Abstract: size, pins on their edges, obstructions up to M8 and the M9 supply straps as pins
 $(VIEW_WORK)/abstract.lef: $(VIEW_WORK)/layout.sha flow/views.tcl
 	@echo "views: abstract, router log in $(VIEW_WORK)/abstract.log"
-	@VIEW_JOB=abstract VIEW_LIBS='$(call view_libs,slow)' FINAL_ODB=$(FINAL_ODB) VIEW_OUT=$@ \
+	@VIEW_JOB=abstract VIEW_LIBS='$(call view_libs,slow)' FINAL_ODB=$(VIEW_ODB) VIEW_OUT=$@ \
 	    $(call route,flow/views.tcl,$(VIEW_WORK)/abstract.log) \
 	    || { tail -n 20 $(VIEW_WORK)/abstract.log; exit 1; }
 
@@ -97,7 +99,7 @@ $(VIEW_WORK)/func_views.sdc: $(FUNC_SDC)
 $(VIEW_WORK)/%/model.lib: $(VIEW_WORK)/layout.sha $(VIEW_WORK)/func_views.sdc flow/views.tcl
 	@mkdir -p $(dir $@)
 	@echo "views: $* corner, router log in $(dir $@)model.log"
-	@VIEW_JOB=model VIEW_LIBS='$(call view_libs,$*)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_ODB:.odb=.spef) \
+	@VIEW_JOB=model VIEW_LIBS='$(call view_libs,$*)' FINAL_ODB=$(VIEW_ODB) FINAL_SPEF=$(VIEW_ODB:.odb=.spef) \
 	    VIEW_SDC=$(VIEW_WORK)/func_views.sdc VIEW_CORNER=$* VIEW_OUT=$@ VIEW_PORTS=$(dir $@)ports.tsv \
 	    VIEW_UNCOMPARED_PORTS='$(VIEW_UNCOMPARED_PORTS)' VIEW_PORT_CLOCKS='$(VIEW_PORT_CLOCKS)' \
 	    $(call route,flow/views.tcl,$(dir $@)model.log) \
@@ -123,14 +125,14 @@ $(VIEW_WORK)/model_check_fault.log: $(VIEW_WORK)/slow/model.lib $(VIEW_WORK)/fas
 
 # Parasitics of each corner
 $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_WORK)/layout.sha scripts/view_record.py
-	@$(VIEW_RECORD) stamp $(FINAL_ODB:.odb=.spef) $@ --layout $< \
+	@$(VIEW_RECORD) stamp $(VIEW_ODB:.odb=.spef) $@ --layout $< \
 	    --note "Parasitics of $(TOP) for the $* corner" \
 	    --note "The kit has one set of extraction rules, so every corner carries this same extraction"
 
 # Constraints of each mode, resolved against the layout's clock arrivals at the slow corner
 $(VIEW_WORK)/%.sdc: $(VIEW_WORK)/layout.sha constraints/%.sdc flow/views.tcl
 	@echo "views: $* constraints, router log in $(VIEW_WORK)/$*_sdc.log"
-	@VIEW_JOB=constraints VIEW_LIBS='$(call view_libs,slow)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_ODB:.odb=.spef) \
+	@VIEW_JOB=constraints VIEW_LIBS='$(call view_libs,slow)' FINAL_ODB=$(VIEW_ODB) FINAL_SPEF=$(VIEW_ODB:.odb=.spef) \
 	    VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ \
 	    $(call route,flow/views.tcl,$(VIEW_WORK)/$*_sdc.log) \
 	    || { tail -n 20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
@@ -142,7 +144,7 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_WORK)/%.sdc scripts/view_record.py
 # Switching activity of the power-virus run on the routed netlist
 $(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif: $(VIEW_WORK)/layout.sha scripts/activity.py tools/activity.mk $(VIEW_DESIGN) \
     $(wildcard tb/*.sv) $(ACTIVITY_MACROS)
-	@$(PYTHON) scripts/activity.py $(FINAL_ODB:.odb=.v) --design $(VIEW_DESIGN) --cell-models $(ACTIVITY_CELLS) \
+	@$(PYTHON) scripts/activity.py $(VIEW_ODB:.odb=.v) --design $(VIEW_DESIGN) --cell-models $(ACTIVITY_CELLS) \
 	    --macro-models $(ACTIVITY_MACROS) --test $(ACTIVITY_TEST) --seed $(ACTIVITY_SEED) --threads $(THREADS) \
 	    --memory-gb $(ACTIVITY_MEMORY_GB) --saif $(VIEW_WORK)/activity/$(ACTIVITY_TEST).saif \
 	    --work $(VIEW_WORK)/activity --json $(VIEW_WORK)/activity/activity.json
@@ -152,7 +154,7 @@ $(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif: $(VIEW_WORK)/layout.sha scripts/activi
 # Power at the typical corner with that activity, read through the views themselves
 $(VIEW_WORK)/power.rpt: $(VIEW_DIR)/$(TOP)_$(ACTIVITY_TEST).saif $(VIEW_DIR)/$(TOP)_typical.spef flow/views.tcl
 	@echo "views: power, router log in $(VIEW_WORK)/power.log"
-	@VIEW_JOB=power VIEW_LIBS='$(call view_libs,typical)' FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(VIEW_DIR)/$(TOP)_typical.spef \
+	@VIEW_JOB=power VIEW_LIBS='$(call view_libs,typical)' FINAL_ODB=$(VIEW_ODB) FINAL_SPEF=$(VIEW_DIR)/$(TOP)_typical.spef \
 	    VIEW_SDC=$(FUNC_SDC) VIEW_SAIF=$< VIEW_SAIF_SCOPE=tl1_tb/dut VIEW_OUT=$@ \
 	    $(call route,flow/views.tcl,$(VIEW_WORK)/power.log) \
 	    || { tail -n 20 $(VIEW_WORK)/power.log; exit 1; }
@@ -169,7 +171,7 @@ $(VIEW_DIR)/$(TOP)_power.rpt: $(VIEW_WORK)/power.rpt scripts/view_record.py
 IR_HISTORY = runs/09_power_grid.rst runs/09_ir_before.rst
 
 $(VIEW_WORK)/ir_swapped.sha: FORCE
-	$(call stamp,$@,$(FINAL_ODB:.odb=.def) $(VIEW_CONFIG) $(VIEW_LIMITS) $(POWER_SOURCES_SWAPPED) $(VIEW_DESIGN),)
+	$(call stamp,$@,$(VIEW_ODB:.odb=.def) $(VIEW_CONFIG) $(VIEW_LIMITS) $(POWER_SOURCES_SWAPPED) $(VIEW_DESIGN),)
 
 $(IR_SWAPPED_RUN)/report.json: $(VIEW_WORK)/ir_swapped.sha
 	@echo "views: power and IR checks with the swapped bump phase, log in $(VIEW_WORK)/ir_swapped.log"
@@ -179,7 +181,7 @@ $(IR_SWAPPED_RUN)/report.json: $(VIEW_WORK)/ir_swapped.sha
 
 $(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png drop_swapped_vdd.png drop_swapped_vss.png) &: \
     $(VIEW_WORK)/layout.sha $(IR_SWAPPED_RUN)/report.json scripts/ir_hotspots.py scripts/layout_maps.py $(IR_HISTORY)
-	@test $(VIEW_IR_RUN)/ir -nt $(FINAL_ODB) || { echo "views: $(VIEW_IR_RUN) is older than the layout"; exit 1; }
+	@test $(VIEW_IR_RUN)/ir -nt $(VIEW_ODB) || { echo "views: $(VIEW_IR_RUN) is older than the layout"; exit 1; }
 	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --out $(VIEW_DIR)/$(TOP)_ir.rst \
 	    --title "Bump phase of the integration guide, sign-off run"
 	@$(PYTHON) scripts/ir_hotspots.py $(IR_SWAPPED_RUN) --rst $(VIEW_WORK)/ir_swapped.rst --csv $(VIEW_WORK)/ir_swapped.csv \
