@@ -68,10 +68,12 @@ def overlaps(first, second):
 
 
 def figure(report, name):
+    # A report's own figures are plain numbers, a check's carry their value in a table
     try:
-        return report["figures"][name]["value"]
+        value = report["figures"][name]
     except (KeyError, TypeError):
         return None
+    return value.get("value") if isinstance(value, dict) else value
 
 
 def main():
