@@ -162,8 +162,9 @@ The test command is
 which checks its prerequisites and then runs the reference-model tests, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through placement with its gates, the equivalence of the placed netlist with
-the RTL, the early sign-off on the placed design, and the floorplan and scan
-check. It ends with a line `N passed, N failed`. `.ci/run` installs what it
+the RTL, the early sign-off on the placed design, the floorplan and scan
+check, and the lock, design and bench checks of release 1.2's configuration on
+the patched sources. It ends with a line `N passed, N failed`. `.ci/run` installs what it
 needs and calls it. A fresh clone of commit 9f99eaa with an empty build
 folder and an empty `HOME` passed all six steps in 8 minutes 9 seconds on 15
 cores (run 14).
@@ -179,7 +180,10 @@ cores (run 14).
 | `make feed-placements` | the supplies' feed points of every bump placement that the integration guide allows, checked against the two that sign-off reads |
 | `make ir`, `make ir-layers` | hot spots, drop maps and the drop of each layer group, from a sign-off run |
 | `make pictures` | the layout and placement density pictures in `runs/` |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views |
+| `make eco-final` | release 1.2: the patched sources, their synthesis, the spare-cell plan and the metal-only ECO on release 1.1's routed layout, to GDS, in `build/eco/` |
+| `make eco-signoff`, `make eco-checks`, `make eco-views` | release 1.2: the whole sign-off run of `signoff/tl1_slice_eco.toml`, the ECO's own targets, and the hand-off views of the ECO layout in `build/eco/views/` |
+| `make eco-equivalence`, `make eco-picture` | release 1.2: the patched synthesis proved equal to the patched RTL, and the picture of the rerouted nets |
+| `make signoff` | everything from a clean checkout: release 1.1 to GDS, its whole sign-off run, power at three workloads and own checks, then the ECO to GDS, its whole sign-off run, its views and its own targets; the time of each step goes into `build/signoff_times.txt` |
 | `make model` | the Murphi protocol models (outside CI, about ten minutes) |
 
 Each stage is redone only when the content of its inputs changes. Make
@@ -215,7 +219,8 @@ beyond the machine's tools.
 | `constraints/` | the SDC of each mode, `func` and `shift` |
 | `flow/` | the layout stages and the floorplan, power grid, pin, scan and gate scripts |
 | `scripts/`, `tests/` | the project's own checks and analyses, and their test benches |
-| `signoff/` | the sign-off configuration, the locked limits, the feed points and the pending list |
+| `eco/` | release 1.2: the RTL and bench patches, the ECO's design file, make rules, spare-cell plan, routing script and own checks |
+| `signoff/` | the sign-off configurations of releases 1.1 and 1.2, the locked limits, the feed points and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, pictures and the sign-off record |
 | `tools/` | everything that names the team tools |
 | `ci/`, `.ci/` | the CI steps |
