@@ -19,10 +19,11 @@ timing: setup slack at SS is +56.9 ps in the functional mode and +89.2 ps in
 the shift mode, and hold slack at FF is +6.9 ps. The rule deck found no marker
 outside the 13 rules that stock ASAP7 blocks also break, on the 99 of the
 die's 494 windows that it checked. LVS is clean, traced from the GDS's metal
-and vias to the cells' pins, because the kit has no LVS deck. Release 1.2 is
-commit ``{REL12}``, signed off in run 23 (``make signoff`` from a fresh clone
-with the release bars), which built the hand-off views from the ECO layout
-whose fingerprint begins ``{FP12}``. Release 1.1 (commit ``82cef02``) gated the
+and vias to the cells' pins, because the kit has no LVS deck. The ECO's
+configuration passed its first whole sign-off run in run 22 (SIGNOFF PASS, 30
+checks passed). The README names the commit of release 1.2 and the run that
+signed it off from a fresh clone with the release bars, and the views'
+manifest gives the fingerprint of the layout that they were built from. Release 1.1 (commit ``82cef02``) gated the
 clock of every register group that loads under an enable, cut the hold and
 repair buffers at their causes and added the spare cells. A figure in this
 guide comes from runs 22 and 23 unless it names another run. The port budget

@@ -12,35 +12,98 @@ macros hold the tags, the miss FIFO, the reverse map and the data.
 
 ## Status
 
-Release 1.1 is commit 82cef02, and the slice is **signed off** by the
-machine's sign-off command. `make signoff` on that commit, from a fresh clone
-with an empty build folder (run 19 in `runs/`), rebuilt the design from
-synthesis to GDS, and its whole `signoff run` with the release bars ended in
-**SIGNOFF PASS** with 30 checks passed, the lock and the record among them.
-The power at three workloads, the project's own checks and every hand-off
-view followed in the same call, and the own checks passed with the three
-clock-tree rows below listed. The layout equals that of run 18, the whole
-sign-off run with `--record` whose figures the tables give, byte for byte.
+Release 1.2 is release 1.1 with one functional change
+made in metal alone: the allocation enable now resets to 0, so that every
+read after a core reset is a no-allocate miss until a `SET_ENABLE` with
+`req_addr[0]` = 1 is taken (the interface, section Configuration packets;
+the integration guide, section Bring-up). Release 1.1's RTL, bench and
+scripts stay as they are, and `make` still rebuilds release 1.1's database
+byte for byte. The change is a patch in `eco/` applied to a copy of the
+sources in the build folder, and a scripted ECO stage on release 1.1's routed
+database connects one spare cell and reroutes the touched nets.
 
-Release 1.1 recovers power and cells on the frozen outline: clock gates on
-every register group that loads under an enable, hold and repair buffers cut
-at their causes, and spare cells for a later metal-only change. Every
-recovery target of the release is met.
+The ECO's configuration `tl1_slice_eco` passed its first whole sign-off run
+(run 22 in `runs/`, with `--record`): **SIGNOFF PASS**, 30 checks passed, the
+frozen check among them, and the ECO's own targets are all met (`make
+eco-checks`). Release 1.1's configuration with the new bench passed the
+bench, coverage and mutant checks (run 20). `make signoff` from a fresh clone
+with the release bars on both configurations is run 23, which the table below
+names once it has run; until then the release is not signed off from a
+clean checkout.
 
 | release | commit | sign-off |
 |---|---|---|
+| 1.2 | this commit | run 22, the ECO with `--record`: SIGNOFF PASS; run 23 from a fresh clone with `--release` to follow |
 | 1.1 | 82cef02 | run 19, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS; run 18, the same layout with `--record` |
 | 1.0.1 | 55245d0 | run 15, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS |
 | 1.0 | 6fbc791 (tagged `v1.0` where it was made) | run 10 (commit c359085, `make signoff` from a fresh clone) and run 11 (commit 7baf15e, `--release`): SIGNOFF PASS |
 
 A clone does not always carry the tags, so each release is named by its
-commit. Release 1.0.1 stays buildable from its commit. After 82cef02 the
-commits add records and documents, and move the router's own repair command
-of the ECO stage into `tools/`. The flow rebuilt from that stage gave the
-same `6_final.def` byte for byte; no whole sign-off run was made on the
-later commits.
+commit. Releases 1.1 and 1.0.1 stay buildable from their commits. The bench
+of release 1.2's commit is that of release 1.1 with new cases (run 20), and
+`eco/bench.patch` adds the cases of the new reset value.
 
-Release 1.1 against release 1.0.1, from runs 15 and 16 and runs 17 and 18:
+Release 1.2 against release 1.1, from runs 18, 20, 21 and 22:
+
+| figure | 1.1 | 1.2 |
+|---|---|---|
+| cells added, removed, moved (sign-off frozen check) | not applicable | 0, 0, 0 |
+| spare cells used, left | 0, 560 | 1 (`spare_28_ao`, an AO22 as a two-input AND), 559 |
+| nets rerouted | not applicable | 5: 4 of the patch, 1 neighbour (`_011096_`) |
+| setup slack at SS, `func` / `shift` | +56.9 / +89.2 ps | +56.9 / +89.2 ps |
+| hold slack at FF, `func` and `shift` | +6.9 ps | +6.9 ps |
+| power at the power virus (sign-off) | 116.6 mW | 116.6 mW |
+| static drop VDD / VSS, table's / swapped bump phase | 6.77 / 14.6, 13.7 / 6.5 mV | 6.77 / 14.6, 13.7 / 6.5 mV |
+| wire length | 867,119 um | 867,153 um |
+| DRC, LVS | 0 markers beyond the stock ones; clean | the same |
+| bench: runs, simulation | 12 runs, 7.5 s (run 18), 10.5 s with the new bench (run 20) | 12 runs, 9.7 s (patched bench) |
+| bench figures | 128 GB/s, 4 cycles, 0.994, 0.981, 0.309 | 128 GB/s, 4 cycles, 0.995, 0.982, 0.309 (patched bench) |
+| mutants, all / control (sign-off) | 90% / 70% (run 18), 100% / 100% with the new bench (run 20) | 100% / 100% |
+| synthesized cells (the patched RTL's own synthesis) | 51,831 | 51,476 |
+
+The synthesized count of release 1.2 is that of the patched RTL synthesized
+afresh, which the equivalence check compares with the layout; the layout
+keeps release 1.1's cells.
+
+Open, as the project's own rows in `signoff/pending`, for both releases,
+which share the clock trees:
+
+- **Clock-tree targets**: the latest `core_clk` register is clocked at 267 ps
+  and the skew is 54 ps, against the plan's 250 ps and 50 ps. The latest
+  `l2_clk` register, behind a fill beat gate, is clocked at 263 ps against
+  250 ps. The caps of 350 ps and 80 ps hold. A trial that let the tree
+  builder copy the clock gates did not finish its tree (run 17).
+
+Known weaknesses, each with its record:
+
+- A slice left disabled after a core reset answers every read correctly at
+  the fill rate, about 40 GB/s, and nothing at its ports shows it (review
+  finding 37). The interface and the integration guide ask for `FLUSH_ALL`
+  and `SET_ENABLE` 1 after every core reset.
+- The equivalence checker of the team found no answer on the routed ECO
+  netlist within 900 s, with either synthesis's stages as hints (run 21). It
+  proves the patched synthesis equal to the patched RTL, and the sign-off
+  command's equivalence check proves the routed ECO netlist equal to that
+  synthesis.
+- Four lines of the translation cache stay uncovered. Reading the RTL shows
+  that no input reaches them (a wait on a fallen MMU link, and a state code
+  never held); no proof was run (run 20).
+- The resets inside the random runs make the scoreboard accept error
+  responses around each drop (446 of 3,289 responses on seed 1), so data near
+  a drop is checked less closely (run 20).
+- The inverters behind QN stay: three attempts to fold them into the kit's
+  fractional inverting gates added more repair buffers than they removed
+  (run 17).
+- The worst drop is 14.6 mV on VSS in the bump phase of the integration guide's table and 13.7 mV on VDD in the swapped phase against 16.8 mV (run 22 and its swapped-phase run). The 20 um bump
+  pad is an assumption until the package drawing gives it, and a placement
+  off the bump sites needs its own IR run.
+- The finding-17 case sends its sector miss at 12 offsets, and nothing at
+  the ports shows which offset met the error retire; only the fault run shows
+  that one does.
+- The scan shift simulation covers the cells on the chains (about 17,000 of
+  69,000 instances), not capture.
+
+Release 1.1 against release 1.0.1, from runs 15 to 18:
 
 | figure | 1.0.1 | 1.1 |
 |---|---|---|
@@ -71,45 +134,17 @@ project's own and are judged by `make checks` (`scripts/recovery_check.py`),
 not by the sign-off command, whose verdict stays on the specification's
 limits.
 
-Open, as the project's own rows in `signoff/pending`:
-
-- **Clock-tree targets**: the latest `core_clk` register is clocked at 267 ps
-  and the skew is 54 ps, against the plan's 250 ps and 50 ps. The latest
-  `l2_clk` register, behind a fill beat gate, is clocked at 263 ps, 20 ps
-  later than in release 1.0.1, against 250 ps. The caps of 350 ps and 80 ps
-  hold. A trial that let the tree builder copy the clock gates did not finish
-  its tree (run 17).
-
-Known weaknesses, each with its record:
-
-- Nine mutants of the new gate enables and gated state survive the locked
-  bench (run 18): the bars hold at 90% and 70%, the control share exactly at
-  its bar. Each lies in a single set or line group whose fault the bench's
-  traffic does not show at the ports.
-- The inverters behind QN stay: three attempts to fold them into the kit's
-  fractional inverting gates added more repair buffers than they removed
-  (run 17).
-- The worst drop is 14.6 mV on VSS in the bump phase of the integration
-  guide's table and 13.7 mV on VDD in the swapped phase, against 16.8 mV
-  (runs 18 and 19). The 20 um bump pad is an assumption until the package
-  drawing gives it, and a placement off the bump sites needs its own IR run.
-- The finding-17 case sends its sector miss at 12 offsets, and nothing at
-  the ports shows which offset met the error retire; only the fault run shows
-  that one does. No run overlaps a core reset with an L2 reset, the random
-  runs reset no link, and coverage misses four lines of the translation cache
-  (run 13).
-- The scan shift simulation covers the cells on the chains (about 17,000 of
-  69,000 instances), not capture.
 ## Targets and results
 
-Measured in run 18, the whole sign-off run of the release 1.1 layout, unless
-the row says otherwise.
+Measured in run 22, the whole sign-off run of the release 1.2 layout, unless
+the row says otherwise. Rows from run 18 (release 1.1) hold for release 1.2,
+whose layout differs only in five nets.
 
 | target | limit | measured |
 |---|---|---|
 | hit bandwidth | at least 128 GB/s | 128 GB/s (bench `workload`) |
 | hit latency | at most 6 cycles | 4 cycles (bench `workload`) |
-| power-virus bank duty, fill rate | every bank every cycle, one beat per L2 cycle | 0.994, 0.981 beats per L2 cycle (bench `power_virus`) |
+| power-virus bank duty, fill rate | every bank every cycle, one beat per L2 cycle | 0.995, 0.982 beats per L2 cycle (bench `power_virus`) |
 | setup slack at SS, func / shift | at least 0 | +56.9 / +89.2 ps, TNS 0 |
 | hold slack at FF, func and shift | at least 0 | +6.9 ps |
 | clock insertion, `core_clk` / `l2_clk` | target 250 ps, cap 350 ps | 230 / 249 ps mean, **267** / **263** ps latest (`make checks`) |
@@ -118,7 +153,7 @@ the row says otherwise.
 | port registers from the mean arrival | within 30 ps | -17.3 to +8.8 / -25.9 to +2.6 ps (`make checks`) |
 | clock slew | at most 60 ps | 36.1 ps (sign-off) |
 | SLVT share | at most 35% | 4.4% (`make checks`) |
-| static IR drop, VDD / VSS, at the workload's power (116.6 mW) | at most 2.4% | 0.97% / 2.09% (6.77 / 14.6 mV); swapped bump phase 1.95% / 0.93% (13.7 / 6.5 mV, run 19) |
+| static IR drop, VDD / VSS, at the workload's power (116.6 mW) | at most 2.4% | 0.97% / 2.09% (6.77 / 14.6 mV); swapped bump phase 1.95% / 0.93% (13.7 / 6.5 mV) |
 | the same at 1.25 times the power | at most 3% | 1.21% / 2.62%; swapped phase 2.44% / 1.16% |
 | IR hot spots before and after the grid and clock-buffer changes | listed | run 09 (181.2 / 170.0 mV before) |
 | DRC, LVS | no marker beyond a stock block's; clean | 0 markers; clean |
@@ -129,10 +164,11 @@ the row says otherwise.
 | scan | chains balanced within each domain, longest at most 1.10 times the shortest | 13 x 700 or 701 (`core_clk`) and 7 x 680 or 681 (`l2_clk`), 1.031 (`make floorplan-check`) |
 | scan shift simulation | every chain shifts its pattern | 20 of 20 chains, lengths and polarity right, 382 clock gates open (`make checks`) |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs in 124 core and 148 L2 cycles (`make checks`) |
-| mutants (sign-off) | 85% of all, 70% of control | 90%, 70% (27 of 30, 14 of 20) |
+| mutants (sign-off) | 85% of all, 70% of control | 100%, 100% (30 of 30, 20 of 20), release 1.1 with the new bench 100%, 100% (run 20) |
 | bench at the interface's limits | every credit and depth reached | 8 of 8 invalidation credits for 473 `l2_clk` cycles in a row, 128 misses queued, partner traffic on the 12th edge of a drop (run 13) |
 | coverage | the command's bars | passed |
-| release 1.1's recovery targets | the project's own (`make check-recovery`) | all met, see section Status |
+| release 1.1's recovery targets | the project's own (`make check-recovery`) | all met (run 18) |
+| release 1.2's ECO targets | no cell added, removed or moved; rerouted nets listed; setup at SS in `func` at least +50 ps; hold met at FF in both modes; IR within the limit at both bump phases; scan chains as in 1.1 | all met (`make eco-checks` on run 22): 0 / 0 / 0 cells, 5 nets, +56.9 ps, +6.9 ps, 2.09% and 1.95%, 20 chains |
 
 ## Hand-off
 
