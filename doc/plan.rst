@@ -778,7 +778,8 @@ order with reads, and reads behind a packet wait until it is done.
 
 ``SET_ENABLE`` takes one cycle. Each read uses the enable value of the last
 ``SET_ENABLE`` ahead of it in request order, so the value travels with the
-read from P0. With allocation disabled, every read is a no-allocate miss. It
+read from P0. A core reset clears the enable (release 1.2; release 1.1 set
+it), and an L2 reset leaves it. With allocation disabled, every read is a no-allocate miss. It
 does not read or change tags, valid bits, LRU bits or links. It is translated
 and sent to L2 and returns the fill's sectors, and its fill is not written
 into the banks and changes no poison bit.
@@ -1669,6 +1670,30 @@ state, and their clock enables, at the ports.
      - ``backpressure``
    * - lost fill behind held responses
      - ``stalled_drop``
+
+Release 1.2's bench is the patched copy that ``eco/bench.patch`` makes. It
+sends ``SET_ENABLE`` 1 after the power-on reset and after every core reset,
+except where a case needs the enable clear, and its scoreboard clears its own
+enable with the design's on a core reset. It adds these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case of release 1.2
+     - Run
+   * - reads after the power-on reset miss without allocating, a second read
+       of a line included, until ``SET_ENABLE`` 1, and the first read after it
+       allocates
+     - ``core_reset``
+   * - a core reset in mid-traffic clears the enable again, with the same
+       checks after it
+     - ``core_reset``
+   * - a line allocated before a core reset misses once after the following
+       ``SET_ENABLE`` 1
+     - ``core_reset``
+   * - an L2 reset alone leaves the enable as it was, set and clear
+     - ``l2_reset``
 
 The two translation-cache branches for a link that falls while a
 translation waits, and for an unused state code, are not reached. The MMU
