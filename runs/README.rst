@@ -192,3 +192,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - 24,008, 52.9%, no cell added, removed or moved
+   * - ``22_signoff_eco_record``
+     - 86d40e6
+     - whole sign-off of the ECO's configuration with ``--record``: SIGNOFF PASS, 30 passed; frozen 0 cells added, removed or moved, 5 nets rerouted; ECO targets 6 of 6
+     - +56.9 / 0 (func), +89.2 / 0 (shift)
+     - +6.9 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - as run 21
