@@ -645,7 +645,9 @@ Open items
 Run 10 closed every item that was open after run 05, and release 1.0.1
 brought the testbench to every limit of the interface and analysed the drop
 at every allowed bump placement (runs 12, 13 and 15). Release 1.1 met each of
-its recovery targets (run 18). The project's clock check reports three of the
+its recovery targets (run 18). Release 1.2's bench kills every mutant of the
+sign-off draw and overlaps core and L2 resets (runs 20 and 22), and the ECO
+met each of its own targets (run 22). The project's clock check reports three of the
 plan's targets missed, and the verification and the IR analysis have the
 limits below.
 
@@ -672,22 +674,27 @@ limits below.
      - 263 ps at the latest register, behind a fill beat gate, against the
        250 ps target. The mean is 249 ps and the cap is met.
      - You have 87 ps to the cap. The port budgets count from the mean.
-   * - surviving mutants
-     - Nine mutants of the new gate enables and gated state survive the
-       locked bench, with the sign-off bars met at 90% and 70% (run 18).
-     - Cover per-set and per-line updates in your own simulation of the GPU.
+   * - allocation enable after a core reset
+     - A slice that is not sent ``SET_ENABLE`` 1 after a core reset answers
+       every read as a no-allocate miss, about 40 GB/s, and nothing at its
+       ports shows it (review finding 37).
+     - Send ``FLUSH_ALL`` and ``SET_ENABLE`` 1 after every core reset
+       (section Bring-up).
    * - drop margin
      - 14.6 mV on VSS (phase of the table, run 18) and 13.7 mV on VDD
        (swapped phase, run 19) against 16.8 mV, with the 20 um pad
        assumed
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.
-   * - resets and finding 17
-     - No bench run overlaps a core reset with an L2 reset, and the random
-       runs reset no link. The finding-17 case sends its sector miss at 12
-       offsets from the error retire, and only the fault run shows that one
-       offset meets it.
-     - Include overlapping resets in your own simulation of the GPU.
+   * - finding 17
+     - The finding-17 case sends its sector miss at 12 offsets from the
+       error retire, and only the fault run shows that one offset meets it.
+     - none
+   * - translation-cache lines
+     - Four lines of the translation cache are not reached by the bench.
+       Reading the RTL shows that no input reaches them; no proof was run
+       (run 20).
+     - none
    * - scan capture
      - The scan shift simulation covers the cells on the chains (about
        17,000 of 69,000 instances), not capture.

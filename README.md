@@ -202,8 +202,10 @@ the RTL, the early sign-off on the placed design, the floorplan and scan
 check, and the lock, design and bench checks of release 1.2's configuration on
 the patched sources. It ends with a line `N passed, N failed`. `.ci/run` installs what it
 needs and calls it. A fresh clone of commit 9f99eaa with an empty build
-folder and an empty `HOME` passed all six steps in 8 minutes 9 seconds on 15
-cores (run 14).
+folder and an empty `HOME` passed the six steps of that time in 8 minutes 9
+seconds on 15 cores (run 14). The seventh step, the bench of release 1.2's
+configuration, starts once the early sign-off is done and passed in 238 s on
+its own (run 22); the whole CI of release 1.2 was not timed here.
 
 | command | what it builds |
 |---|---|
