@@ -11,10 +11,10 @@ ECO_STAMP_DIR   = $(ECO_DIR)/stamps
 ECO_WORK_DIR    = $(ECO_DIR)/work
 ECO_RTL_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
 
-# Databases of the ECO
+# Databases of the ECO, named apart from the flow's own timing ECO stage (ECO_ODB)
 ECO_SYNTH_NETLIST = $(ECO_DIR)/1_synth.v
 ECO_PLAN          = $(ECO_DIR)/eco_plan.json
-ECO_ODB           = $(ECO_DIR)/6_final.odb
+ECO_FINAL_ODB           = $(ECO_DIR)/6_final.odb
 ECO_GDS           = $(ECO_DIR)/6_final.gds
 
 # The start: release 1.1's routed database and netlists
@@ -73,14 +73,13 @@ $(ECO_PLAN): $(ECO_STAMP_DIR)/plan.sha
 	    --plan $@ --tcl $(ECO_WORK_DIR)/eco_plan.tcl | tee $(ECO_LOG_DIR)/2_plan.log
 
 # Connect the spares on the routed release, route the touched nets, extract and report
-ECO_ODB_STAGE = $(ECO_ODB)
-$(ECO_ODB_STAGE): SHELL := /bin/bash
-$(ECO_ODB_STAGE): .SHELLFLAGS := -o pipefail -c
+$(ECO_FINAL_ODB): SHELL := /bin/bash
+$(ECO_FINAL_ODB): .SHELLFLAGS := -o pipefail -c
 
 $(ECO_STAMP_DIR)/route.sha: FORCE | $(ECO_PLAN)
 	$(call eco_stamp,$@,$(ECO_PLAN) $(ECO_START_ODB) eco/spare_eco.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_SETTINGS))
 
-$(ECO_ODB): $(ECO_STAMP_DIR)/route.sha
+$(ECO_FINAL_ODB): $(ECO_STAMP_DIR)/route.sha
 	@echo "eco: router log in $(ECO_LOG_DIR)/3_route.log"
 	@START_ODB=$(ECO_START_ODB) ECO_PLAN_TCL=$(ECO_WORK_DIR)/eco_plan.tcl FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) CLOCK_REPORT_TCL=flow/clock_report.tcl \
@@ -92,8 +91,8 @@ $(ECO_ODB): $(ECO_STAMP_DIR)/route.sha
 	    || { tail -n 20 $(ECO_LOG_DIR)/3_route.log; exit 1; }
 
 # Merge the cell layouts into the ECO's routed design
-$(ECO_GDS): $(ECO_ODB) flow/merge_gds.py
-	$(GDS_PYTHON) flow/merge_gds.py $(ECO_ODB:.odb=.def) $@ --top $(TOP) --technology $(KLAYOUT_TECH) \
+$(ECO_GDS): $(ECO_FINAL_ODB) flow/merge_gds.py
+	$(GDS_PYTHON) flow/merge_gds.py $(ECO_FINAL_ODB:.odb=.def) $@ --top $(TOP) --technology $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(BLACK_BOXES) \
 	    > $(ECO_LOG_DIR)/4_gds.log 2>&1 || { tail -n 20 $(ECO_LOG_DIR)/4_gds.log; exit 1; }
 	@grep "^merge:" $(ECO_LOG_DIR)/4_gds.log
@@ -106,7 +105,7 @@ ECO_IR_SWAPPED_RUN = $(ECO_DIR)/signoff_swapped
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # The views of the ECO layout are made by the release's rules, pointed at the ECO's files
-ECO_VIEW_VARS = VIEW_ODB=$(ECO_ODB) VIEW_GDS=$(ECO_GDS) VIEW_DIR=$(ECO_DIR)/views \
+ECO_VIEW_VARS = VIEW_ODB=$(ECO_FINAL_ODB) VIEW_GDS=$(ECO_GDS) VIEW_DIR=$(ECO_DIR)/views \
     VIEW_IR_RUN=$(ECO_SIGNOFF_RUN) IR_SWAPPED_RUN=$(ECO_IR_SWAPPED_RUN) VIEW_CONFIG=$(ECO_CONFIG) \
     VIEW_LIMITS=signoff/tl1_slice_eco.limits.toml VIEW_DESIGN=eco/design.json
 
@@ -122,11 +121,11 @@ eco-views: $(ECO_GDS)
 eco-checks: $(ECO_GDS)
 	@mkdir -p $(ECO_CHECK_DIR)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_IR_SWAPPED_RUN)/report.json $(ECO_VIEW_VARS)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan SCAN_NETLIST=$(ECO_ODB:.odb=.v) \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan SCAN_NETLIST=$(ECO_FINAL_ODB:.odb=.v) \
 	    CHECK_DIR=$(ECO_CHECK_DIR)
 	@test -f $(CHECK_DIR)/scan_shift.json || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
 	    SCAN_NETLIST=$(ECO_START_NETLIST)
-	@$(PYTHON) eco/check_eco.py --start-def $(ECO_START_ODB:.odb=.def) --eco-def $(ECO_ODB:.odb=.def) --plan $(ECO_PLAN) \
+	@$(PYTHON) eco/check_eco.py --start-def $(ECO_START_ODB:.odb=.def) --eco-def $(ECO_FINAL_ODB:.odb=.def) --plan $(ECO_PLAN) \
 	    --touched $(ECO_REPORT_DIR)/route/touched_nets.txt --signoff-report $(ECO_SIGNOFF_RUN)/report.json \
 	    --swapped-report $(ECO_IR_SWAPPED_RUN)/report.json --scan $(ECO_CHECK_DIR)/scan_shift.json \
 	    --release-scan $(CHECK_DIR)/scan_shift.json --limits signoff/tl1_slice_eco.limits.toml \
@@ -177,7 +176,7 @@ ECO_PICTURE_PNG = runs/tl1_slice_eco_nets.png
 .PHONY: eco-picture
 eco-picture:
 	@test -f $(ECO_CHECK_DIR)/eco_rerouted_nets.txt || { echo "eco-picture: no list of rerouted nets, run make eco-checks"; exit 1; }
-	@PICTURE_DEF=$(ECO_ODB:.odb=.def) RE_ROUTED=$(ECO_CHECK_DIR)/eco_rerouted_nets.txt PICTURE_PNG=$(abspath $(ECO_PICTURE_PNG)) \
+	@PICTURE_DEF=$(ECO_FINAL_ODB:.odb=.def) RE_ROUTED=$(ECO_CHECK_DIR)/eco_rerouted_nets.txt PICTURE_PNG=$(abspath $(ECO_PICTURE_PNG)) \
 	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_splash -gui eco/picture.tcl > $(ECO_WORK_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(ECO_WORK_DIR)/picture.log; exit 1; }
 	@grep "^picture:" $(ECO_WORK_DIR)/picture.log
