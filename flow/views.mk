@@ -182,9 +182,9 @@ $(IR_SWAPPED_RUN)/report.json: $(VIEW_WORK)/ir_swapped.sha
 $(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png drop_swapped_vdd.png drop_swapped_vss.png) &: \
     $(VIEW_WORK)/layout.sha $(IR_SWAPPED_RUN)/report.json scripts/ir_hotspots.py scripts/layout_maps.py $(IR_HISTORY)
 	@test $(VIEW_IR_RUN)/ir -nt $(VIEW_ODB) || { echo "views: $(VIEW_IR_RUN) is older than the layout"; exit 1; }
-	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --out $(VIEW_DIR)/$(TOP)_ir.rst \
+	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --limits $(VIEW_LIMITS) --out $(VIEW_DIR)/$(TOP)_ir.rst \
 	    --title "Bump phase of the integration guide, sign-off run"
-	@$(PYTHON) scripts/ir_hotspots.py $(IR_SWAPPED_RUN) --rst $(VIEW_WORK)/ir_swapped.rst --csv $(VIEW_WORK)/ir_swapped.csv \
+	@$(PYTHON) scripts/ir_hotspots.py $(IR_SWAPPED_RUN) --limits $(VIEW_LIMITS) --rst $(VIEW_WORK)/ir_swapped.rst --csv $(VIEW_WORK)/ir_swapped.csv \
 	    --title "Swapped bump phase, power and IR checks with $(POWER_SOURCES_SWAPPED)"
 	@{ printf '\n'; cat $(VIEW_WORK)/ir_swapped.rst; } >> $(VIEW_DIR)/$(TOP)_ir.rst
 	@{ printf '\nBefore and after the grid and clock-buffer changes\n==================================================\n\n'; \
