@@ -32,11 +32,15 @@ table still gives release 1.0.1's slow model (run 10).
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views/``, and ``make signoff``
-builds them after the sign-off run. Each text view starts with a header that
-names the commit it was built from and the fingerprint of the layout, and
-``tl1_slice.manifest`` lists every view with its SHA-256. In run 19 the
-manifest lists 20 views, all built from commit ``82cef02``.
+``make eco-views`` writes the views of release 1.2 into ``build/eco/views/``,
+and ``make signoff`` builds them after the ECO's sign-off run. ``make views``
+writes those of release 1.1 into ``build/views/``. Each text view starts with a
+header that names the commit it was built from and the fingerprint of the
+layout, and ``tl1_slice.manifest`` lists every view with its SHA-256. In run
+23 the manifest lists 20 views of the layout whose fingerprint begins
+``0f72e3fc``. They were built from commit ``22a65eb``, except the IR report
+and the manifest, which were built again from ``8973a6e`` after the first
+call stopped at the IR report (run 23).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +85,7 @@ manifest lists 20 views, all built from commit ``82cef02``.
        ``signoff/power_sources_swapped.toml``.
 
 Before a timing model is handed off, it is compared with the routed design's
-own port paths at the same corner. In run 19 every one of the 5,964 setup,
+own port paths at the same corner. In run 23 every one of the 5,964 setup,
 hold and clock-to-output figures of 1,491 ports agreed within 0.65 ps at SS
 and 0.35 ps at FF. The check fails, as it must, when the slow model is
 compared with the fast corner's paths (5,732 figures differ by more than 3 ps
@@ -267,7 +271,8 @@ the sign-off command's power and IR checks.
      - 6.5 mV, 0.93% (1.16%)
 
 The first row is run 18, the whole sign-off run of release 1.1. The second
-is run 19's power and IR checks with ``signoff/power_sources_swapped.toml``.
+is the power and IR checks with ``signoff/power_sources_swapped.toml`` in
+runs 19 (release 1.1) and 23 (release 1.2), which gave the same drop.
 The limit is 2.4% at the workload's power and 3% at 1.25 times, so each
 placement keeps at least 2.2 mV of margin. Release 1.0.1 gave 15.0 and
 14.0 mV at the worst points (runs 10 and 12). ``make feed-placements`` writes the feed points of all
@@ -612,7 +617,7 @@ Power and IR drop
      - run 18, scaled linearly
    * - static IR drop with the swapped bump phase
      - 13.7 mV (1.95%) and 6.5 mV (0.93%); 2.44% and 1.16% at 1.25 times
-     - power and IR checks of run 19's views
+     - power and IR checks of runs 19 and 23
 
 At idle, with both clocks running, both links up and no traffic, the clock
 gates hold nearly every register, and the standard cells draw 4.7 mW. The
@@ -620,11 +625,11 @@ macros' views charge each clock edge whatever the enables, so the macros'
 34.97 mW at idle is an upper bound that the real memories may undercut.
 
 The IR report views hold the hot spots and drop maps of both bump phases,
-from the sign-off run of run 19 and from the power and IR checks that its
-``make views`` ran with the swapped phase. The macros' share of power and
+from the ECO's sign-off run in run 23 and from the power and IR checks that
+its views step ran with the swapped phase. The macros' share of power and
 drop is an estimate, because their views are typical-only abstracts. The
 activity file ``tl1_slice_power_virus.saif`` came from the bench run on the
-routed netlist in run 19, and ``tl1_slice_power.rpt`` gives the power of
+routed ECO netlist in run 23, and ``tl1_slice_power.rpt`` gives the power of
 that activity with the macros' Liberty power alone, while sign-off also
 counts the plan's figure for each macro.
 
@@ -682,7 +687,7 @@ limits below.
        (section Bring-up).
    * - drop margin
      - 14.6 mV on VSS (phase of the table, run 18) and 13.7 mV on VDD
-       (swapped phase, run 19) against 16.8 mV, with the 20 um pad
+       (swapped phase, runs 19 and 23) against 16.8 mV, with the 20 um pad
        assumed
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.

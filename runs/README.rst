@@ -200,3 +200,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as run 21
+   * - ``23_release_1_2``
+     - 22a65eb, views finished on 8973a6e
+     - ``make signoff`` from a fresh clone, both configurations with the release bars: SIGNOFF PASS and SIGNOFF PASS; ECO targets 6 of 6; 131 minutes
+     - +56.9 / 0 (func), +89.2 / 0 (shift)
+     - +6.9 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - as runs 18 and 22, the same layouts

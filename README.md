@@ -12,7 +12,7 @@ macros hold the tags, the miss FIFO, the reverse map and the data.
 
 ## Status
 
-Release 1.2 is release 1.1 with one functional change
+Release 1.2 is commit 8973a6e, release 1.1 with one functional change
 made in metal alone: the allocation enable now resets to 0, so that every
 read after a core reset is a no-allocate miss until a `SET_ENABLE` with
 `req_addr[0]` = 1 is taken (the interface, section Configuration packets;
@@ -22,24 +22,31 @@ byte for byte. The change is a patch in `eco/` applied to a copy of the
 sources in the build folder, and a scripted ECO stage on release 1.1's routed
 database connects one spare cell and reroutes the touched nets.
 
-The ECO's configuration `tl1_slice_eco` passed its first whole sign-off run
-(run 22 in `runs/`, with `--record`): **SIGNOFF PASS**, 30 checks passed, the
-frozen check among them, and the ECO's own targets are all met (`make
-eco-checks`). Release 1.1's configuration with the new bench passed the
-bench, coverage and mutant checks (run 20). `make signoff` from a fresh clone
-with the release bars on both configurations is run 23, which the table below
-names once it has run; until then the release is not signed off from a
-clean checkout.
+Both configurations are **signed off** by the machine's sign-off command.
+`make signoff` on commit 22a65eb, from a fresh clone with an empty build
+folder (run 23 in `runs/`), built release 1.1 and then the ECO to GDS, and
+ran the whole `signoff run` with the release bars on each: **SIGNOFF PASS**
+for `tl1_slice` (release 1.1 with the new bench, 30 checks passed, the record
+among them) and for `tl1_slice_eco` (release 1.2, 31 checks passed, the
+frozen check and the record among them). The project's own checks passed with
+the three clock-tree rows below listed, and every ECO target was met. The
+call's views step stopped at the IR report, because the report's script
+would not choose between the two limits files in `signoff/`. Commit 8973a6e
+gives it the limits file, which changes nothing else, and `make eco-views`
+then finished the 20 hand-off views of the ECO layout in the same build folder.
+Both layouts' DEF files equal those of runs 18 and 22 byte for byte. The ECO
+configuration's first whole run, with `--record`, was run 22.
 
 | release | commit | sign-off |
 |---|---|---|
-| 1.2 | this commit | run 22, the ECO with `--record`: SIGNOFF PASS; run 23 from a fresh clone with `--release` to follow |
+| 1.2 | 8973a6e | run 23, `make signoff` on 22a65eb from a fresh clone with `--release` on both configurations: SIGNOFF PASS, views finished on 8973a6e; run 22, the ECO with `--record` |
 | 1.1 | 82cef02 | run 19, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS; run 18, the same layout with `--record` |
 | 1.0.1 | 55245d0 | run 15, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS |
 | 1.0 | 6fbc791 (tagged `v1.0` where it was made) | run 10 (commit c359085, `make signoff` from a fresh clone) and run 11 (commit 7baf15e, `--release`): SIGNOFF PASS |
 
 A clone does not always carry the tags, so each release is named by its
-commit. Releases 1.1 and 1.0.1 stay buildable from their commits. The bench
+commit. Releases 1.1 and 1.0.1 stay buildable from their commits. After
+8973a6e the commits add records and documents only. The bench
 of release 1.2's commit is that of release 1.1 with new cases (run 20), and
 `eco/bench.patch` adds the cases of the new reset value.
 
