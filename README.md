@@ -109,6 +109,10 @@ Known weaknesses, each with its record:
   that one does.
 - The scan shift simulation covers the cells on the chains (about 17,000 of
   69,000 instances), not capture.
+- The CI with its new seventh step, the bench of release 1.2's configuration,
+  was not run from a fresh clone in this session; the step passed on its own
+  in 238 s. No whole `make signoff` was run again on 8973a6e, whose only
+  change to 22a65eb lets the IR report views name their limits file (run 23).
 
 Release 1.1 against release 1.0.1, from runs 15 to 18:
 
@@ -179,8 +183,10 @@ whose layout differs only in five nets.
 
 ## Hand-off
 
-`make views` writes the hand-off views into `build/views/` from the final
-layout, and `make signoff` builds them after the sign-off run: the merged GDS,
+`make eco-views` writes the hand-off views of release 1.2 into
+`build/eco/views/` from the ECO layout, and `make signoff` builds them after
+the ECO's sign-off run (`make views` writes release 1.1's into
+`build/views/`): the merged GDS,
 an abstract LEF with the VDD and VSS M9 straps as supply pins, Liberty timing
 models for the slow, typical and fast corners (each written in a session with
 that corner alone, from constraints without driving cells, and checked
@@ -193,8 +199,8 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 The integration guide in `doc/` tells how to place the slice on the GPU.
 
 The locked limits give drivers and loads only to the interface ports in the
-functional mode, so the sign-off configuration adds the same driver and load
-for the clock, reset and scan ports.
+functional mode, so both sign-off configurations add the same driver and
+load for the clock, reset and scan ports.
 
 ## Using the repository
 
