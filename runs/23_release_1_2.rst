@@ -118,7 +118,19 @@ ECO targets
 Not run
 =======
 
-No whole ``make signoff`` was run again on 8973a6e. The CI was not run from
-a fresh clone in this session. Its new step, the
-lock, design and bench checks of release 1.2's configuration, passed on its
-own in 238 s beside run 22.
+No whole ``make signoff`` was run again on 8973a6e.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of commit ce53326, with an empty build folder
+and an empty ``HOME``, passed all seven steps in 627 s::
+
+   ci:   model-tests      passed        1 s
+   ci:   signoff-bench    passed      432 s
+   ci:   place-gates      passed       67 s
+   ci:   equivalence      passed       27 s
+   ci:   signoff-early    passed      409 s
+   ci:   floorplan-check  passed       12 s
+   ci:   eco-bench        passed      151 s
+   7 passed, 0 failed

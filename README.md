@@ -109,10 +109,8 @@ Known weaknesses, each with its record:
   that one does.
 - The scan shift simulation covers the cells on the chains (about 17,000 of
   69,000 instances), not capture.
-- The CI with its new seventh step, the bench of release 1.2's configuration,
-  was not run from a fresh clone in this session; the step passed on its own
-  in 238 s. No whole `make signoff` was run again on 8973a6e, whose only
-  change to 22a65eb lets the IR report views name their limits file (run 23).
+- No whole `make signoff` was run again on 8973a6e, whose only change to
+  22a65eb lets the IR report views name their limits file (run 23).
 
 Release 1.1 against release 1.0.1, from runs 15 to 18:
 
@@ -216,9 +214,10 @@ check, and the lock, design and bench checks of release 1.2's configuration on
 the patched sources. It ends with a line `N passed, N failed`. `.ci/run` installs what it
 needs and calls it. A fresh clone of commit 9f99eaa with an empty build
 folder and an empty `HOME` passed the six steps of that time in 8 minutes 9
-seconds on 15 cores (run 14). The seventh step, the bench of release 1.2's
-configuration, starts once the early sign-off is done and passed in 238 s on
-its own (run 22); the whole CI of release 1.2 was not timed here.
+seconds on 15 cores (run 14). With the seventh step, the bench of release
+1.2's configuration, a fresh clone of commit ce53326 with an empty build
+folder and an empty `HOME` passed all seven steps in 10 minutes 27 seconds
+(run 23).
 
 | command | what it builds |
 |---|---|
