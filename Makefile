@@ -19,3 +19,4 @@ include scripts/baseline.mk
 include scripts/ir.mk
 include scripts/power.mk
 include eco/eco.mk
+include scripts/grade.mk
