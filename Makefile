@@ -20,3 +20,5 @@ include scripts/ir.mk
 include scripts/power.mk
 include eco/eco.mk
 include scripts/grade.mk
+include scripts/wire.mk
+include formal/formal.mk
