@@ -1,0 +1,26 @@
+# Formal checks
+
+PYTHON         ?= python3
+FORMAL_DIR     = $(BUILD)/formal
+FORMAL_TLB_RTL ?= rtl/tl1_tlb.sv
+FORMAL_TIMEOUT ?= 900
+
+.PHONY: formal-tlb
+
+# Decide the translation sequencer lines that simulation never reaches
+# The source paths of the sby file are relative to its folder, so sby runs there. sby exits
+# non-zero whenever a cover is unreached or an assertion fails, so its status is left to the
+# comparison with the expected results that follows. sby can hang after a task times out, so the
+# whole run is bounded to three rounds of four tasks.
+formal-tlb: SHELL := /bin/bash
+formal-tlb: .SHELLFLAGS := -o pipefail -c
+formal-tlb:
+	@rm -rf $(FORMAL_DIR)/tl1_tlb_cover $(FORMAL_DIR)/tl1_tlb_cover_*
+	@mkdir -p $(FORMAL_DIR)
+	@echo "formal: tl1_tlb from $(FORMAL_TLB_RTL)"
+	@{ cd formal && TLB_RTL=$(abspath $(FORMAL_TLB_RTL)) FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) \
+	    timeout --kill-after=10 $$((3 * $(FORMAL_TIMEOUT) + 60)) \
+	    sby -f -j $(THREADS) --prefix $(abspath $(FORMAL_DIR))/tl1_tlb_cover tl1_tlb_cover.sby \
+	    || true; } 2>&1 | tee $(FORMAL_DIR)/tl1_tlb_cover.log | { grep --line-buffered -E '\] (DONE|ERROR)' || true; }
+	@$(PYTHON) formal/sby_results.py formal/tl1_tlb_cover.expect $(FORMAL_DIR)/tl1_tlb_cover \
+	    --report $(FORMAL_DIR)/tl1_tlb_cover_results.txt
