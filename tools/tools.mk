@@ -63,7 +63,7 @@ include tools/eqcheck.mk
 # Prerequisites of the long targets
 # Each long target checks its commands and Python packages first, so that a missing one stops it in
 # seconds and not an hour in. Every module is checked in the interpreter that imports it.
-PREREQ_COMMANDS_ci      = signoff $(SYNTHESIS) $(ROUTER) eqcheck verilator yosys openroad
+PREREQ_COMMANDS_ci      = signoff $(SYNTHESIS) $(ROUTER) eqcheck verilator yosys sby openroad
 PREREQ_COMMANDS_signoff = signoff $(SYNTHESIS) $(ROUTER) poppy verilator yosys openroad klayout
 PREREQ_MODULES_ci       = $(PYTHON):pytest $(PYTHON):tomllib
 PREREQ_MODULES_signoff  = $(PYTHON):tomllib $(GDS_PYTHON):klayout $(MAP_PYTHON):numpy $(MAP_PYTHON):matplotlib
