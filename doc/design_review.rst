@@ -19,7 +19,8 @@ buffers, spare cells) against the requirements and release 1.0.1. Findings 35
 to 37 come from a review, by a reviewer with no part in it, of the plan for
 release 1.2 (the bench on release 1.1, and the allocation enable's reset value
 changed by a metal-only ECO) against the requirements, release 1.1 and the
-bench.
+bench. Finding 38 comes from a trial of the bench at the core period of the
+1.1 GHz speed grade.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -430,3 +431,13 @@ pipeline cycle by cycle).
      - the interface (section Configuration packets) and the integration
        guide (section Bring-up), and the bench's case of a core reset in
        mid-traffic (runs 22 and 23)
+   * - 38
+     - The power virus fixed its miss share for a 1.0 GHz core against the
+       1.2 GHz L2. At a core period of 0.909 ns the L2 returns at most 0.273
+       lines a core cycle, so the request port stalls, the bank duty is 0.921
+       and the bench fails, and the grade's power and IR cannot be measured.
+     - high
+     - The virus derives its miss share from the two clock periods, and the
+       bench's other waits, windows and watchdogs follow the periods. At the
+       specification's clocks the request sequence is unchanged.
+     - the power virus run of the 1.1 GHz configuration (run 24)

@@ -113,7 +113,7 @@ diff -ruN a/model/tl1_ref.py b/model/tl1_ref.py
 diff -ruN a/tb/tl1_tb.sv b/tb/tl1_tb.sv
 --- a/tb/tl1_tb.sv
 +++ b/tb/tl1_tb.sv
-@@ -318,8 +318,17 @@
+@@ -337,8 +337,17 @@
        fail($sformatf("%s: %0d L2 requests for line %h, expected %0d", what, req_count(p) - prior, p, n));
    endtask
  
@@ -131,7 +131,7 @@ diff -ruN a/tb/tl1_tb.sv b/tb/tl1_tb.sv
    endtask
  
    task automatic core_reset_pulse(int n);
-@@ -825,6 +834,50 @@
+@@ -858,6 +867,50 @@
      end
    endtask
  
@@ -182,7 +182,7 @@ diff -ruN a/tb/tl1_tb.sv b/tb/tl1_tb.sv
    // core reset alone in mid-traffic
    task automatic test_core_reset();
      int          pulses[6] = '{1, 2, 3, LINK_HOLD, 1, 2};
-@@ -845,6 +898,10 @@
+@@ -878,6 +931,10 @@
      l2_credit_delay = 6;
      l2_react        = DROP_LATENCY;
  
@@ -193,7 +193,7 @@ diff -ruN a/tb/tl1_tb.sv b/tb/tl1_tb.sv
      foreach (pulses[p]) begin
        note($sformatf("core_reset: pulse of %0d core cycles", pulses[p]));
        for (int i = 0; i < 40; i++) begin
-@@ -910,6 +967,7 @@
+@@ -943,6 +1000,7 @@
      reread_every_line(1, 32'h188, 'h6700, prior_all, "core_reset: line read after the reset");
  
      overlapped_resets();
@@ -201,7 +201,7 @@ diff -ruN a/tb/tl1_tb.sv b/tb/tl1_tb.sv
      check_no_dups("core_reset");
    endtask
  
-@@ -1082,6 +1140,25 @@
+@@ -1115,6 +1173,25 @@
      wait_links("l2_reset every line");
      reread_every_line(2, 32'h28, 'h7400, all_prior, "l2_reset: line read after the reset");
  
@@ -227,7 +227,7 @@ diff -ruN a/tb/tl1_tb.sv b/tb/tl1_tb.sv
      note("l2_reset: sector miss beside an error retire after the reset");
      for (int offset = 0; offset < 12; offset++) sector_miss_beside_error(offset);
      check_no_dups("l2_reset");
-@@ -2084,6 +2161,7 @@
+@@ -2122,6 +2199,7 @@
      core_rst_n = 1;
      reset_applied = 1;
      wait_links("power-on");

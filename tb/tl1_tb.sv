@@ -148,13 +148,27 @@ module tl1_tb;
   );
 
   // request driver
-  op_t req_q[$];
-  bit  presenting;
-  int  gap_left = -1;
+  op_t             req_q[$];
+  bit              presenting;
+  int              gap_left = -1;
+  longint unsigned accept_digest;
+  int              accept_count;
+
+  // fold an accepted request into the digest (FNV-1a over its bytes)
+  function automatic void fold_accepted(op_t o);
+    logic [103:0] bytes = {6'd0, o.op, o.asid, o.addr, 4'd0, o.mask, 32'(o.gap)};
+    for (int i = 0; i < 13; i++) accept_digest = (accept_digest ^ 64'(bytes[8*i +: 8])) * 64'h100000001b3;
+    accept_count++;
+  endfunction
+
+  function automatic void restart_digest();
+    accept_digest = 64'hcbf29ce484222325;
+    accept_count  = 0;
+  endfunction
 
   always @(posedge core_clk) begin
     if (req_valid === 1'b1 && req_ready === 1'b1) begin
-      void'(req_q.pop_front());
+      fold_accepted(req_q.pop_front());
       presenting = 0;
     end
     if (!presenting && req_q.size() > 0) begin
@@ -184,7 +198,12 @@ module tl1_tb;
   // run control
   string test_name;
   int    seed = 1;
-  real   watchdog_ns = 200000.0;
+  real   watchdog_ns;
+
+  // The watchdog counts cycles of the slower clock, because a run may be paced by either domain
+  function automatic void set_watchdog(int n);
+    watchdog_ns = n * ((core_period > l2_period) ? core_period : l2_period);
+  endfunction
 
   task automatic push(op_t o);
     req_q.push_back(o);
@@ -385,8 +404,9 @@ module tl1_tb;
     int          a;
     int          b;
     real         gbps;
+    real         line_rate = 128.0 / core_period;
 
-    watchdog_ns = 40000.0;
+    set_watchdog(40000);
     note("workload: warming 128 lines");
     mmu_map(1, 32'h100, 'h2100);
     for (int set = 0; set < 64; set++)
@@ -416,7 +436,7 @@ module tl1_tb;
     gbps = (b - a) * 128.0 / (rsp_times[b] - rsp_times[a]);
     $display("FIGURE hit_gbps %0.2f", gbps);
     $display("FIGURE hit_latency_cycles %0d", lat_max);
-    if (gbps < 128.0 - 1.0e-6) fail($sformatf("hit bandwidth %0.2f bytes/ns is below 128", gbps));
+    if (gbps < line_rate - 1.0e-6) fail($sformatf("hit bandwidth %0.2f bytes/ns is below %0g", gbps, line_rate));
     if (lat_max > 6) fail($sformatf("hit latency %0d cycles is above 6", lat_max));
     check_no_dups("workload");
   endtask
@@ -431,9 +451,10 @@ module tl1_tb;
     int          u;
     bit          last_pattern;
     int          next_set;
-    logic [47:0] seq[4];
+    logic [47:0] pair[2];
     real         acc;
-    real         ratio = 1.0 / 0.296;
+    real         share;
+    real         ratio;
     int          base_rsp;
     int          total;
     int          a;
@@ -447,8 +468,19 @@ module tl1_tb;
     real         duty;
     real         fill;
 
-    watchdog_ns = 40000.0;
+    set_watchdog(40000);
     pattern_mode = 1;
+
+    // Miss a little under the L2's line rate, so that its queue never fills and stalls the request
+    // port, and hit in the remaining cycles. The share is rounded down to a whole thousandth, which
+    // keeps 0.296 and the request sequence of earlier releases at the specification's clocks.
+    share = $floor(1000.0 * 0.987 * core_period / (4.0 * l2_period)) / 1000.0;
+
+    // A group needs the two reads behind its miss, so at most one request in three misses. A core
+    // clock slow enough for the L2 to deliver more leaves the fill rate short, and its check fails.
+    if (share > 0.333) share = 0.333;
+    ratio = 1.0 / share;
+
     for (int k = 0; k < 4; k++) mmu_map(1, 32'h200 + k, 'h3200 + k);
 
     // warm one line in every set
@@ -459,6 +491,7 @@ module tl1_tb;
     end
     settle("power_virus warm-up");
     l2_inv_flood = 1;
+    restart_digest();
 
     // Each group misses one new line of a set and then reads that set's newest two lines in turn.
     // The miss leads its group, so the read two places behind it, which meets its tag write, is of
@@ -476,11 +509,9 @@ module tl1_tb;
       u   = visit[set];
       n   = int'($floor(acc + ratio)) - int'($floor(acc));
       acc = acc + ratio;
-      seq[0] = make_va(32'h200 + u / 8, u % 8, set);
-      seq[1] = make_va(32'h200 + (u - 1) / 8, (u - 1) % 8, set);
-      seq[2] = seq[0];
-      seq[3] = seq[1];
-      for (int i = 0; i < n; i++) rd(1, seq[i]);
+      pair[0] = make_va(32'h200 + u / 8, u % 8, set);
+      pair[1] = make_va(32'h200 + (u - 1) / 8, (u - 1) % 8, set);
+      for (int i = 0; i < n; i++) rd(1, pair[i % 2]);
       last_pattern = (n % 2 == 1) ? u[0] : !u[0];
       visit[set]++;
       ops += n;
@@ -503,6 +534,8 @@ module tl1_tb;
     t_b     = $realtime;
     drain("power_virus");
     l2_inv_flood = 0;
+    note($sformatf("power_virus: miss share %0.3f, %0d requests accepted, digest 0x%016h", share, accept_count,
+                   accept_digest));
 
     duty = (b - a) / ((t_b - t_a) / core_period);
     fill = real'(beats_b - beats_a) / real'(edge_b - edge_a);
@@ -534,7 +567,7 @@ module tl1_tb;
     real    fill;
     real    req_rate;
 
-    watchdog_ns = 40000.0;
+    set_watchdog(40000);
     for (int k = 0; k < 8; k++) mmu_map(1, 32'h300 + k, 'h4300 + k);
     for (int k = 0; k < 8; k++) rd(1, make_va(32'h300 + k, 7, 63));
     settle("fill_rate warm-up");
@@ -635,7 +668,7 @@ module tl1_tb;
     int          set;
     logic [3:0]  mask;
 
-    watchdog_ns = 150000.0;
+    set_watchdog(150000);
     for (int a = 1; a <= 3; a++)
       for (int v = 0; v < 2; v++) begin
         pg.asid = a;
@@ -834,7 +867,7 @@ module tl1_tb;
     int          base;
     int          prior_all[256];
 
-    watchdog_ns = 60000.0;
+    set_watchdog(60000);
     for (int k = 0; k < 128; k++) mmu_map(1, 32'h100 + k, 'h6000 + k * 5);
     mmu_lat_min     = 6;
     mmu_lat_max     = 20;
@@ -985,7 +1018,7 @@ module tl1_tb;
     int          n;
     int          all_prior[256];
 
-    watchdog_ns = 120000.0;
+    set_watchdog(120000);
     for (int k = 0; k < 8; k++) mmu_map(2, 32'h20 + k, 'h7000 + k * 3);
     for (int k = 0; k < 8; k++) mmu_map(2, 32'h30 + k, 'h7100 + k * 3);
     for (int i = 0; i < 16; i++) begin
@@ -1255,7 +1288,7 @@ module tl1_tb;
     int          ppn;
     int          prior_c[$];
 
-    watchdog_ns = 80000.0;
+    set_watchdog(80000);
     mmu_map(3, 32'h30, 'h8000);
     mmu_map(3, 32'h31, 'h8010);
     mmu_map(4, 32'h30, 'h8020);
@@ -1455,8 +1488,9 @@ module tl1_tb;
     foreach (va[i]) rd(6, va[i]);
     for (int i = 0; i < 24; i++) wait_req(pa[i], prior[i] + 1, "inv_race full queue");
     for (int i = 0; i < 24; i++) void'(l2_change(pa[i]));
+    // flood for 480 l2 cycles, rounded up to whole core cycles
     l2_inv_flood = 1;
-    cycles(400);
+    cycles(int'($ceil(480 * l2_period / core_period)));
     l2_inv_flood = 0;
     cycles(20);
     watching = 0;
@@ -1545,7 +1579,7 @@ module tl1_tb;
     pline_t      e_pa;
     int          prior[$];
 
-    watchdog_ns = 120000.0;
+    set_watchdog(120000);
     for (int k = 0; k < 4; k++) mmu_map(6, 32'h60 + k, 'h9000 + k * 16);
     mmu_map(7, 32'h70, 'h9000);
     mmu_map(6, 32'h64, 'h9000);
@@ -1778,7 +1812,7 @@ module tl1_tb;
     pline_t x_pa;
     int     base;
 
-    watchdog_ns = 80000.0;
+    set_watchdog(80000);
     mmu_map(8, 32'h81, 'ha100);
     mmu_map(8, 32'h82, 'ha200);
     for (int k = 0; k < 8; k++) mmu_map(8, 32'h90 + k, 'ha300 + k * 2);
@@ -1864,7 +1898,7 @@ module tl1_tb;
     int     k;
     int     held;
 
-    watchdog_ns = 120000.0;
+    set_watchdog(120000);
     for (int k = 0; k < 8; k++) mmu_map(9, 32'h90 + k, backpressure_ppn(k));
 
     // hold the response port low far longer than the queues
@@ -1987,7 +2021,7 @@ module tl1_tb;
     logic [3:0]  mask;
     logic [47:0] near[2];
 
-    watchdog_ns = 150000.0;
+    set_watchdog(150000);
     for (int k = 0; k < 4; k++) mmu_map(10, 32'ha0 + k, 'hc000 + k * 4);
     for (int k = 0; k < 4; k++) ahead[k] = make_va(32'ha0, 1, 20 + k);
 
@@ -2059,14 +2093,18 @@ module tl1_tb;
   // clocks, power-on reset and the selected run
   initial begin
     real l2_phase;
+    int  phase_steps;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     verbose = $test$plusargs("verbose");
     l2_period = 0.8333;
     rng_seed(seed);
-    l2_phase = (rnd() % 8333) * 1.0e-4;
+    // start the L2 clock at a random phase within its period, in steps of 0.1 ps
+    phase_steps = int'(l2_period * 1.0e4);
+    l2_phase = (rnd() % phase_steps) * 1.0e-4;
     set_defaults();
+    set_watchdog(200000);
     $display("tl1_tb: test %s seed %0d core period %0.4f ns l2 period %0.4f ns phase %0.4f ns",
              test_name, seed, core_period, l2_period, l2_phase);
 

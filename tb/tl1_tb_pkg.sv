@@ -358,8 +358,7 @@ package tl1_tb_pkg;
     real        t_anchor;
   } dup_t;
 
-  localparam int  HIST_DEPTH = 64;
-  localparam real DUP_MARGIN = 20.0;
+  localparam int HIST_DEPTH = 64;
 
   done_t  set_hist[64][$];
   real    ev_quiet[64];
@@ -370,6 +369,12 @@ package tl1_tb_pkg;
   bit     cfg_waiting;
   int     dup_count;
   dup_t   dup_rec[pline_t];
+
+  // An event less than 20 core cycles or 24 l2 cycles, whichever is longer, before a line's first
+  // request may still have displaced the line
+  function automatic real dup_margin();
+    return (20.0 * core_period > 24.0 * l2_period) ? 20.0 * core_period : 24.0 * l2_period;
+  endfunction
 
   function automatic void global_disturb();
     if ($realtime > gquiet) gquiet = $realtime;
@@ -439,8 +444,8 @@ package tl1_tb_pkg;
     bit  quiet;
     bit  seen;
     if (dup_rec.exists(p) && dup_rec[p].usable) begin
-      quiet = ev_quiet[set] < dup_rec[p].t0 - DUP_MARGIN &&
-              gquiet < dup_rec[p].t0 - DUP_MARGIN &&
+      quiet = ev_quiet[set] < dup_rec[p].t0 - dup_margin() &&
+              gquiet < dup_rec[p].t0 - dup_margin() &&
               inv_inflight[set] == 0 && noalloc_pending == 0 && post_cfg_pending == 0 && !cfg_waiting &&
               !error_pending(set) && !set_disturbed(set, p[7:0], dup_rec[p].key, dup_rec[p].t_anchor);
       if (quiet && (m & ~dup_rec[p].m) == 4'd0) begin
