@@ -1965,3 +1965,119 @@ targets in this plan: utilization, keep-outs, pin sides, macro orientation,
 chains and routing layers. The project's size check holds the routed design to
 the planned count of section Size within 1,500 instances, the spread between
 two routed runs of the same RTL, and judges utilization at placement.
+
+Speed grade at 1.1 GHz
+======================
+
+The 1.1 GHz grade is the same slice closed for a core period of 0.909 ns at
+SS in the frozen outline, as release 2.0. Its limits are the slice's with the
+core period at 0.909 ns, the macros' power for IR at 1.1 times (5.5 and
+3.3 mW), and sustained hits of at least 140.8 GB/s. The port budgets stay in
+picoseconds, because the neighbours' paths run on the same silicon at the same
+corner, so the slice's own share of each port path shrinks by 91 ps. The
+L2 clock stays at 1.2 GHz.
+
+Release 1.2's layout, timed at the grade's period, misses setup by 34.1 ps at
+SS in ``func``, with 472 failing endpoints and a TNS of -4.39 ns (run 25).
+Hold is unchanged. The bench already reaches the grade's figures on release
+1.2's RTL: 140.81 GB/s at a hit latency of 4 cycles, and a power virus with a
+bank duty of 0.997 (run 24). The figures below are estimates from run 25, and
+nothing here has been built.
+
+Failing cones
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 30 30
+
+   * - Cone
+     - Endpoints
+     - Slack, routed / synthesis (ps)
+     - Cause
+     - What the grade takes
+   * - ``u_rmap.compare_set`` to the set state's link and valid bits and
+       their clock gates
+     - 431
+     - -29.6 / +28.5
+     - 23 to 26 levels: a 64-to-1 select of the compared set's link and valid
+       bits, the kill decision, and a 6-to-64 decode back into every set.
+       Ideal clocks leave only 20 to 30 ps, which the skew takes.
+     - RTL: a one-hot copy of ``compare_set``, loaded from the same next-set
+       select a cycle ahead, takes the decode off the path (about 3 levels,
+       40 to 60 ps). It adds 64 flops and no cycle to any read or
+       invalidation.
+   * - ``u_retire.head_valid`` to the retire stage's bank select and error
+     - 5
+     - -22.4 / -34.4
+     - The choice between the retire queue's head and the probe's entry
+       comes first, and the bank select and error are decoded behind it.
+     - RTL: decode both candidates' selects in parallel and choose with
+       ``head_valid`` last. The hit path keeps its 4 cycles. A register here
+       instead would make it 5, still within the limit of 6.
+   * - ``u_req_in.entry_line`` to ``u_tag_probe.p1_state``
+     - 13
+     - -34.1 / +241.8
+     - The launch register is clocked 37 ps after the capture register, and
+       nine of the 14 cells are RVT.
+     - Placement of the skid buffer beside the tag probe, LVT on the path,
+       and useful skew (the capture register's leaf later by 30 to 40 ps, if
+       the paths that leave ``p1_state`` have that slack, which run 25 did not
+       read).
+   * - ``u_tag_probe.p1_line`` to ``p2_mq_valid``, and the set state's link
+       bits to themselves and to their gates
+     - 22
+     - -18.4 to -4.9 / +179 to +281
+     - Wires and repair buffers; the gates are clocked a level ahead of their
+       leaves (60 to 81 ps of skew).
+     - Vt on the R-heavy paths (0 of 14 cells SLVT on the first), and the set
+       state's clock gates on the leaf level of their registers.
+   * - ``u_l2_core`` fill pointer synchronizer to ``u_retire.rq_space``
+     - 1
+     - -3.3 / +179.2
+     - Wires.
+     - Placement.
+
+No port path fails. ``rsp_data`` keeps 5.6 ps and ``rsp_ready`` 18.8 ps, so
+the response register and the response buffer's clock gate must stay at the
+east edge, and nothing may be added behind them.
+
+The SLVT share is 4.4% against the cap of 35%. The worst cone already holds
+18 SLVT cells of 27, so Vt alone cannot close it. On the other cones, LVT and
+SLVT on the worst paths are estimated at 10 to 20 ps each. The leakage of
+the whole slice is 1.6 mW at TT, and those cells' share of it grows with
+each step down in threshold.
+
+Wire length
+-----------
+
+The chains are stitched in clock-gate order since release 1.1, which cost
+54,836 um of routed wire against the y order (run 26), mainly around the fill
+beat registers of ``u_l2_link``, which no failing cone touches. The order saves
+about 2,200 hold buffers and stays.
+
+Power and IR drop
+-----------------
+
+At the grade's clock the power virus draws 126.3 mW, against 116.6 mW at
+1.0 GHz. The worst static drop is 16.1 mV (2.30%) on VSS in the bump phase of
+the integration guide's table and 15.0 mV (2.14%) on VDD in the swapped
+phase, against 16.8 mV, with 2.87% against 3% at 1.25 times the power (run
+25). The worst places are those of release 1.2, beside the miss FIFO macro in
+the north-west corner, 50 to 55 um from the nearest VSS bumps. The 0.7 mV left
+is about 4% of the drop, so the grid can stay only if release 2.0 adds less
+than about 4% to the current drawn in that corner. The one-hot set copy and
+the parallel retire decode lie elsewhere. Vt changes in the corner's clock
+leaves and TLB registers, or more logic there, would need a wider VSS strap on
+M8 and M9 over the corner or the clock leaves moved off it, decided by an IR
+run at placement.
+
+Translation cache
+-----------------
+
+Four lines of ``tl1_tlb.sv`` are proven unreachable in the slice (run 27):
+the return to ``SEND`` on a fallen MMU link while waiting, and the default arm
+of the state register. Release 2.0 removes them. Synthesis of the unit alone
+saves about five word-level cells, and the two branch arms stop counting as
+misses in coverage. The unit then relies on the MMU link falling only in a
+core reset, which the proof's assumption states.

@@ -208,3 +208,27 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as runs 18 and 22, the same layouts
+   * - ``25_grade_baseline``
+     - 20ef1dc (timing), 9e47ea9 (power, IR), 6fee481 (cones)
+     - release 1.2's layout under the 1.1 GHz grade's configuration: ``--only timing`` (FAIL, setup), ``--only power,ir`` at both bump phases (pass), cones of the failing endpoints
+     - -34.1 / -4,392 (func, 909 ps)
+     - +6.9 (func, FF)
+     - not run
+     - not run
+     - as run 22, the same layout
+   * - ``26_wire_length``
+     - 008a15b
+     - wire length by net class of releases 1.0.1, 1.1 and 1.2, and a routed trial of 1.1 with y-ordered chains
+     - not read
+     - not read
+     - not read
+     - not run
+     - trial 812,283 um of wire against 867,119 um
+   * - ``27_tlb_proof``
+     - 8abe906
+     - proof of the four translation-sequencer lines, ``make formal-tlb``: 20 of 20 results as expected
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
