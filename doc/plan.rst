@@ -1671,6 +1671,53 @@ state, and their clock enables, at the ports.
    * - lost fill behind held responses
      - ``stalled_drop``
 
+Errors and missing responses after a reset
+------------------------------------------
+
+The scoreboard accepts ``rsp_error`` or a missing response only where the
+interface allows it, and checks every other response in full. It matches
+each L2 request at the pins to the reads that may have sent it, in read order
+with the read's own line and mask, and it places the core's view of an L2 link
+drop on the third core edge after ``l2_link_up`` falls at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Read
+     - Accepted outcome
+   * - outstanding when the core domain enters reset (interface, section
+       Core reset)
+     - no response
+   * - sent the only request for its line and mask, and that request
+       reached the pins before a drop (interface, sections Reads and L2 reset)
+     - ``rsp_error`` or its own fill, exact in line and version. Data is a
+       failure when the fill did not reach the slice whole.
+   * - outstanding at a drop with no request at the pins yet (interface,
+       section L2 reset)
+     - ``rsp_error`` for at most ``REQ_DEPTH`` reads a drop, and only for
+       reads ahead of the first request sent after the link returns
+   * - allocating hit on a sector of such a lost miss, accepted no later than
+       three core cycles after the fall (interface, section Reads)
+     - ``rsp_error``
+   * - every other read, after any reset
+     - data, or ``rsp_error`` only for its own translation fault, which takes
+       one fault of its page looked up after the read was accepted
+
+The interface leaves three cases open, and the scoreboard takes these rules:
+
+* A request with more than one candidate read (two reads of one line with one
+  mask, one a hit) may be lost for each of them, because the pins do not show
+  which read sent it.
+* A read accepted in the third core cycle after the fall may be ordered before
+  or after the drop. The interface speaks of a two-flop synchronizer, and a
+  user of a synchronizer expects one cycle of uncertainty, as for the resets.
+* A hit can read poison only until the drop's clear or the miss's error retire,
+  because after either the line is invalid and the read misses. A user expects
+  poison to follow the miss that set it, not to outlive the line.
+
+Each run prints these figures as lines that begin with ``resets:``.
+
 Release 1.2's bench is the patched copy that ``eco/bench.patch`` makes. It
 sends ``SET_ENABLE`` 1 after the power-on reset and after every core reset,
 except where a case needs the enable clear, and its scoreboard clears its own

@@ -238,21 +238,21 @@ diff -ruN a/tb/tl1_tb.sv b/tb/tl1_tb.sv
 diff -ruN a/tb/tl1_tb_scoreboard.sv b/tb/tl1_tb_scoreboard.sv
 --- a/tb/tl1_tb_scoreboard.sv
 +++ b/tb/tl1_tb_scoreboard.sv
-@@ -27,7 +27,7 @@
+@@ -29,7 +29,7 @@
  
-   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+   typedef logic [50:0] sector_key_t;
  
 -  bit         enable = 1;
 +  bit         enable = 0;
    bit         cfg_pending;
-   logic [3:0] taint[line_key_t];
    bit         line_read[line_key_t];
-@@ -296,7 +296,7 @@
+ 
+@@ -381,7 +381,7 @@
        noalloc_pending  = 0;
        post_cfg_pending = 0;
        cfg_waiting      = 0;
 -      enable          = 1;
 +      enable          = 0;
        cfg_pending     = 0;
-       taint.delete();
-       clr_all_t = $realtime;
+       poison_until.delete();
+       poison_by_drop.delete();

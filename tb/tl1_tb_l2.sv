@@ -21,6 +21,7 @@ module tl1_tb_l2
   typedef struct {
     pline_t     line;
     logic [3:0] mask;
+    int         id;
   } l2_req_t;
 
   l2_req_t     req_q[$];
@@ -33,6 +34,7 @@ module tl1_tb_l2
   bit          active;
   pline_t      cur_line;
   int unsigned cur_ver;
+  int          cur_id;
   int          cur_beat;
   int          flood_next;
   int          ignored;
@@ -103,6 +105,7 @@ module tl1_tb_l2
       if (up_pin && seen_up) begin
         r.line = l2_req_line;
         r.mask = l2_req_mask;
+        r.id   = l2_request_seen(r.line, r.mask);
         req_q.push_back(r);
         l2_reqs_total++;
         l2_outstanding++;
@@ -151,7 +154,9 @@ module tl1_tb_l2
         active   = 1;
         cur_line = r.line;
         cur_ver  = version_now(r.line);
+        cur_id   = r.id;
         cur_beat = 0;
+        l2_reqs[cur_id].ver = cur_ver;
         fill_credits--;
         if (FILL_DEPTH - fill_credits > reach_fill_credits) reach_fill_credits = FILL_DEPTH - fill_credits;
         l2_serves++;
@@ -166,7 +171,12 @@ module tl1_tb_l2
         l2_fill_data  <= sector_data(cur_line, cur_ver, cur_beat);
         l2_beats++;
         cur_beat++;
-        if (cur_beat == 4) active = 0;
+
+        // note when the whole line went out with the link up
+        if (cur_beat == 4) begin
+          active = 0;
+          if (up_pin) l2_reqs[cur_id].t_fill = $realtime;
+        end
       end
     end
     l2_fill_active = active;

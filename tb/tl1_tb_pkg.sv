@@ -55,6 +55,10 @@ package tl1_tb_pkg;
     int          exact_version;
     int          same_as;
     bit          first_read;
+    int          req_epoch;
+    int          req_id;
+    int          lost_drop;
+    int          unsent_drop;
   } rd_t;
 
   typedef struct {
@@ -66,6 +70,7 @@ package tl1_tb_pkg;
     real t;
     bit  fault;
     int  ppn;
+    bit  used;
   } lookup_t;
 
   typedef struct {
@@ -225,6 +230,7 @@ package tl1_tb_pkg;
     r.t     = $realtime;
     r.ppn   = page_table.exists(key) ? page_table[key] : -1;
     r.fault = r.ppn < 0;
+    r.used  = 0;
     mmu_log[key].push_back(r);
     mmu_lookups++;
     if (r.fault) begin
@@ -402,10 +408,127 @@ package tl1_tb_pkg;
     return 0;
   endfunction
 
+  // A READ whose own translation faulted owns one fault of its page, looked up after it was accepted.
+  // READs answer in order, so each takes the oldest fault that no earlier READ took.
+  function automatic bit own_fault(rd_t r, bit take);
+    page_key_t key = page_key(r.asid, r.va[47:16]);
+    if (!mmu_log.exists(key)) return 0;
+    for (int i = 0; i < mmu_log[key].size(); i++)
+      if (mmu_log[key][i].fault && !mmu_log[key][i].used && mmu_log[key][i].t > r.t_acc) begin
+        if (take) mmu_log[key][i].used = 1;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic bit l2_loss_window(real t_acc, real t_end);
     real m = 8.0 * core_period + 4.0 * l2_period;
     foreach (l2_fall_t[i]) if (t_acc < l2_fall_t[i] + m && t_end > l2_fall_t[i] - m) return 1;
     return 0;
+  endfunction
+
+  // L2 requests at the pins and the READs that may have sent them
+  // Requests leave in READ order, each with its READ's own mask, so a request belongs to a READ
+  // after the sender of the one before. The first candidate bounds the next search. A request with
+  // more than one candidate is marked on each of them, and is owned by none.
+  typedef struct {
+    pline_t      line;
+    logic [3:0]  mask;
+    real         t;
+    int          epoch;
+    int unsigned ver;
+    real         t_fill;
+  } l2_req_rec_t;
+
+  localparam real NOT_FILLED = 1.0e18;
+
+  // The plan's request FIFO depth, which bounds the misses that a drop can lose before they reach the pins
+  localparam int REQ_DEPTH = 4;
+
+  l2_req_rec_t l2_reqs[$];
+  int          epoch_first;
+  int          l2_epoch;
+  int          req_cursor = -1;
+  int          req_shared;
+  bit          core_drop_pending;
+  real         drop_t[$];
+  int          drop_unsent[$];
+
+  function automatic bit may_translate(rd_t r, logic [23:0] ppn);
+    page_key_t key = page_key(r.asid, r.va[47:16]);
+    if (!mmu_log.exists(key)) return 0;
+    for (int i = 0; i < mmu_log[key].size(); i++)
+      if (!mmu_log[key][i].fault && mmu_log[key][i].t >= r.t_clear && mmu_log[key][i].ppn[23:0] == ppn) return 1;
+    return 0;
+  endfunction
+
+  function automatic int l2_request_seen(pline_t line, logic [3:0] mask);
+    l2_req_rec_t q;
+    int          first = -1;
+    int          last = -1;
+    int          count = 0;
+    int          id = l2_reqs.size();
+    q.line   = line;
+    q.mask   = mask;
+    q.t      = $realtime;
+    q.epoch  = l2_epoch;
+    q.ver    = 0;
+    q.t_fill = NOT_FILLED;
+    l2_reqs.push_back(q);
+
+    // mark every READ that may have sent it
+    for (int i = 0; i < pend.size(); i++) begin
+      if (pend[i].seq <= req_cursor || eff_mask(pend[i].mask) != mask || pend[i].va[15:7] != line[8:0]) continue;
+      if (!may_translate(pend[i], line[32:9])) continue;
+      if (first < 0) first = i;
+      last = pend[i].seq;
+      count++;
+      pend[i].req_epoch = l2_epoch;
+    end
+    if (first < 0) begin
+      // a core reset drops the READs of requests still crossing
+      if (!core_drop_pending)
+        fail($sformatf("L2 request for line %h mask %b that no outstanding READ could have sent", line, mask));
+      return id;
+    end
+    req_cursor = pend[first].seq;
+    if (count == 1) pend[first].req_id = id;
+    else req_shared++;
+
+    // Requests queued at a drop never reach the pins, so this one was issued after every earlier
+    // drop, and so was each READ after its sender
+    for (int i = 0; i < pend.size(); i++)
+      if (pend[i].unsent_drop >= 0 && pend[i].seq >= ((count == 1) ? req_cursor : last + 1)) pend[i].unsent_drop = -1;
+    return id;
+  endfunction
+
+  // The core acts on a drop at the third core edge after the fall at the pin (two synchronizer flops,
+  // then the clear), and a READ accepted before that edge is ordered before the drop. One more edge
+  // is allowed for the synchronizer, so a READ accepted up to three core cycles after the fall may
+  // still be ordered before it, and every later READ is ordered after it.
+  function automatic real drop_order_end(int d);
+    return drop_t[d] + 3.0 * core_period + 0.001;
+  endfunction
+
+  function automatic void l2_link_fell();
+    real f = $realtime;
+    int  d = drop_t.size();
+    drop_t.push_back(f);
+    drop_unsent.push_back(0);
+    global_clear.push_back(drop_order_end(d));
+
+    // A beat is taken only while the link stays up for two more edges, so a fill that ended later is lost
+    for (int i = epoch_first; i < l2_reqs.size(); i++)
+      if (l2_reqs[i].t_fill > f - 1.5 * l2_period) l2_reqs[i].t_fill = NOT_FILLED;
+
+    // mark the READs whose request may be lost, seen at the pins or not
+    for (int i = 0; i < pend.size(); i++) begin
+      if (pend[i].req_epoch == l2_epoch) pend[i].lost_drop = d;
+      if (pend[i].seq > req_cursor) pend[i].unsent_drop = d;
+    end
+    l2_epoch++;
+    epoch_first = l2_reqs.size();
+    core_drop_pending = 0;
   endfunction
 
   function automatic bit error_pending(int set);
@@ -499,7 +622,27 @@ package tl1_tb_pkg;
   int reads_in_flight;
   int misses_in_flight;
 
+  // Responses that a reset let take rsp_error, and those that had to be exact
+  int allow_drop;
+  int taken_lost;
+  int taken_unsent;
+  int taken_poison;
+  int allow_fault;
+  int taken_fault;
+  int rsp_exact;
+  int rsp_dropped;
+
+  function automatic void report_resets();
+    $display("resets: %0d responses, %0d checked exactly, %0d falls of l2_link_up, %0d READs dropped unanswered by core resets",
+             rsp_total, rsp_exact, drop_t.size(), rsp_dropped);
+    $display("resets: %0d responses could take rsp_error through an L2 link drop and %0d did (%0d own request lost, %0d lost before the pins, %0d poisoned sector)",
+             allow_drop, taken_lost + taken_unsent + taken_poison, taken_lost, taken_unsent, taken_poison);
+    $display("resets: %0d more could take rsp_error only through a translation fault, %0d errors came from faults, %0d of %0d L2 requests had more than one candidate READ",
+             allow_fault, taken_fault, req_shared, l2_reqs.size());
+  endfunction
+
   function automatic void report_reach();
+    report_resets();
     $display("reach mmu_credits %0d of %0d", reach_mmu_credits, MMU_CREDITS);
     $display("reach l2_req_credits %0d of %0d", reach_l2_credits, L2_REQ_CREDITS);
     $display("reach fill_credits %0d of %0d", reach_fill_credits, FILL_DEPTH);

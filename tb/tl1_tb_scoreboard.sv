@@ -27,10 +27,16 @@ module tl1_tb_scoreboard
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  typedef logic [50:0] sector_key_t;
+
   bit         enable = 1;
   bit         cfg_pending;
-  logic [3:0] taint[line_key_t];
   bit         line_read[line_key_t];
+
+  // Poisoned sectors of a line, each with the time before which a READ may still hit it and
+  // whether an L2 link drop or a fault put it there
+  real        poison_until[sector_key_t];
+  bit         poison_by_drop[sector_key_t];
   int         rsp_hold_run;
   int         req_hold_run;
 
@@ -72,6 +78,10 @@ module tl1_tb_scoreboard
       if (!mmu_log[key][i].fault && mmu_log[key][i].t >= r.t_clear) ppns.push_back(mmu_log[key][i].ppn);
   endfunction
 
+  function automatic sector_key_t sector_key(line_key_t key, int k);
+    return {key, k[1:0]};
+  endfunction
+
   function automatic void check_response(rd_t r, logic [1023:0] data, logic [3:0] mask, logic err);
     logic [3:0]   m = eff_mask(r.mask);
     line_key_t    key = line_key(r.asid, r.va);
@@ -82,22 +92,74 @@ module tl1_tb_scoreboard
     int unsigned  lo;
     int unsigned  hi;
     bit           ok;
-    bit           may_fail;
+    bit           fault;
+    bit           lost;
+    bit           unsent;
+    bit           poison;
+    bit           poison_drop;
+    real          deadline;
+    l2_req_rec_t  q;
 
     if (mask !== m)
       fail($sformatf("%s: rsp_mask %b, expected %b", describe(r), mask, m));
+
+    // find what may excuse an error
+    fault  = own_fault(r, 0);
+    lost   = r.lost_drop >= 0;
+    unsent = r.unsent_drop >= 0;
+
+    // A READ that owns a request at the pins is a translated miss issued then, so only the drop
+    // after that request counts
+    if (r.req_id >= 0) begin
+      q      = l2_reqs[r.req_id];
+      fault  = 0;
+      lost   = r.lost_drop == q.epoch;
+      unsent = 0;
+    end
+    poison = 0;
+    poison_drop = 0;
+    if (r.alloc)
+      for (int k = 0; k < 4; k++)
+        if (m[k] && poison_until.exists(sector_key(key, k)) && r.t_acc < poison_until[sector_key(key, k)]) begin
+          poison = 1;
+          if (poison_by_drop[sector_key(key, k)]) poison_drop = 1;
+        end
+    if (r.must_good || !(fault || lost || unsent || poison)) rsp_exact++;
+    else if (lost || unsent || poison_drop) allow_drop++;
+    else allow_fault++;
 
     // check an error response
     if (err === 1'b1) begin
       if (data !== '0) fail($sformatf("%s: rsp_error with nonzero data", describe(r)));
       if (r.must_good) fail($sformatf("%s: rsp_error where data is required", describe(r)));
-      may_fail = r.must_error || fault_seen_since(r.asid, r.va[47:16], r.t_acc) ||
-                 l2_loss_window(r.t_acc, $realtime) ||
-                 (taint.exists(key) && (taint[key] & m) != 4'd0);
-      if (!may_fail) fail($sformatf("%s: rsp_error with no fault, L2 loss or poison possible", describe(r)));
+      if (poison && !poison_drop) begin
+        taken_fault++;
+      end else if (poison) begin
+        taken_poison++;
+      end else if (lost) begin
+        taken_lost++;
+      end else if (fault) begin
+        void'(own_fault(r, 1));
+        taken_fault++;
+      end else if (unsent) begin
+        taken_unsent++;
+        drop_unsent[r.unsent_drop]++;
+        if (drop_unsent[r.unsent_drop] > REQ_DEPTH)
+          fail($sformatf("%s: rsp_error for more misses than the request FIFO holds at the L2 link drop at %0.1f ns",
+                         describe(r), drop_t[r.unsent_drop]));
+      end else begin
+        fail($sformatf("%s: rsp_error with no fault, lost L2 request or poisoned sector to explain it", describe(r)));
+      end
       rsp_errors++;
     end else if (err === 1'b0) begin
       if (r.must_error) fail($sformatf("%s: data returned where rsp_error is required", describe(r)));
+
+      // a miss returns its own fill, so the fill must have reached the slice whole
+      if (r.req_id >= 0) begin
+        if (q.t_fill >= $realtime)
+          fail($sformatf("%s: data returned, but the fill of its L2 request (line %h, %0.1f ns) was lost to a link drop",
+                         describe(r), q.line, q.t));
+      end
       allowed_ppns(r, ppns);
       for (int k = 0; k < 4; k++) begin
         sec = data[256*k +: 256];
@@ -130,6 +192,9 @@ module tl1_tb_scoreboard
                          describe(r), k, v, p, hi));
         if (r.exact_version >= 0 && v != r.exact_version)
           fail($sformatf("%s: sector %0d is version %0d, expected %0d", describe(r), k, v, r.exact_version));
+        if (r.req_id >= 0 && (p !== q.line || v != q.ver))
+          fail($sformatf("%s: sector %0d is version %0d of line %h, not its own fill (version %0d of line %h)",
+                         describe(r), k, v, p, q.ver, q.line));
       end
       if (r.same_as > 0) begin
         if (!rsp_by_id.exists(r.same_as))
@@ -143,11 +208,24 @@ module tl1_tb_scoreboard
 
     if (r.id > 0) rsp_by_id[r.id] = data;
 
-    // track the poison later hits may see
+    // An allocating miss that retires with an error poisons its sectors. Hits after a drop's clear,
+    // or after the retire, miss instead, so each poison has a deadline for the READs it reaches.
+    // An error that only poison explains came from a hit, which leaves the poison as it is.
     if (r.alloc) begin
-      if (!taint.exists(key)) taint[key] = 4'd0;
-      if (err === 1'b1) taint[key] |= m;
-      else taint[key] &= ~m;
+      deadline = -1.0;
+      if (fault) deadline = $realtime;
+      if (lost && drop_order_end(r.lost_drop) > deadline) deadline = drop_order_end(r.lost_drop);
+      if (unsent && drop_order_end(r.unsent_drop) > deadline) deadline = drop_order_end(r.unsent_drop);
+      for (int k = 0; k < 4; k++) begin
+        if (!m[k]) continue;
+        if (err !== 1'b1) begin
+          poison_until.delete(sector_key(key, k));
+          poison_by_drop.delete(sector_key(key, k));
+        end else if (deadline >= 0.0) begin
+          poison_until[sector_key(key, k)]   = deadline;
+          poison_by_drop[sector_key(key, k)] = !fault;
+        end
+      end
     end
   endfunction
 
@@ -252,6 +330,10 @@ module tl1_tb_scoreboard
           r.exact_version = meta.exact_version;
           r.same_as       = meta.same_as;
           r.first_read    = !enable || !line_read.exists(line_key(req_asid, req_addr));
+          r.req_epoch     = -1;
+          r.req_id        = -1;
+          r.lost_drop     = -1;
+          r.unsent_drop   = -1;
           line_read[line_key(req_asid, req_addr)] = 1;
           cfg_pending     = 0;
           pend.push_back(r);
@@ -289,7 +371,10 @@ module tl1_tb_scoreboard
 
     // drop everything in flight when the core logic resets
     if (in_reset && c_hist[CORE_SYNC+1] == 1'b1) begin
+      rsp_dropped += pend.size();
       pend.delete();
+      req_cursor        = rd_seq - 1;
+      core_drop_pending = 1;
       line_read.delete();
       reads_in_flight  = 0;
       misses_in_flight = 0;
@@ -298,7 +383,8 @@ module tl1_tb_scoreboard
       cfg_waiting      = 0;
       enable          = 1;
       cfg_pending     = 0;
-      taint.delete();
+      poison_until.delete();
+      poison_by_drop.delete();
       clr_all_t = $realtime;
       global_clear.push_back($realtime);
       global_disturb();
@@ -340,7 +426,6 @@ module tl1_tb_scoreboard
       if (l2_prev && l2_link_up === 1'b0) begin
         if (!may_fall) fail("l2_link_up fell without a reset");
         l2_fall_t.push_back($realtime);
-        global_clear.push_back($realtime + 8.0 * core_period + 4.0 * l2_period);
         global_disturb();
       end
       if (!l2_prev && l2_link_up === 1'b1) begin
@@ -357,5 +442,9 @@ module tl1_tb_scoreboard
     end
     l2_prev = (l2_link_up === 1'b1);
   end
+
+  // mark the READs that an L2 link drop may fail, at the edge that drives the pin low
+  always @(negedge l2_link_up) if (reset_applied) l2_link_fell();
+  always @(posedge l2_link_up) core_drop_pending = 0;
 
 endmodule
