@@ -208,6 +208,14 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as runs 18 and 22, the same layouts
+   * - ``24_bench_grade``
+     - 20ef1dc (the failing case), 5eb1826
+     - ``--only design,bench,coverage,mutants`` on ``tl1_slice``, ``tl1_slice_eco`` and ``tl1_slice_1100mhz``: 4 passed on each; mutants 100% / 100%, no survivor; 140.81 GB/s and bank duty 0.997 at 0.909 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``25_grade_baseline``
      - 20ef1dc (timing), 9e47ea9 (power, IR), 6fee481 (cones)
      - release 1.2's layout under the 1.1 GHz grade's configuration: ``--only timing`` (FAIL, setup), ``--only power,ir`` at both bump phases (pass), cones of the failing endpoints
