@@ -20,7 +20,7 @@ CI_EARLY_THREADS  ?= 4
 CI_JOBS           ?= 4
 CI_EQ_BUDGET      ?= 600
 
-CI_STEPS   = model-tests signoff-bench place-gates equivalence signoff-early floorplan-check eco-bench
+CI_STEPS   = model-tests formal signoff-bench place-gates equivalence signoff-early floorplan-check eco-bench
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 
 # Gates on the placed design: constraints of both modes, macros and supplies
@@ -45,6 +45,9 @@ ci-model-tests: CI_COMMAND = \
     python3 -m pytest -q -p no:cacheprovider model; status=$$?; \
     [ $$status -eq 5 ] && exit 77; exit $$status
 
+ci-formal: CI_COMMAND = \
+    $(MAKE) --no-print-directory formal-tlb THREADS=$(CI_EARLY_THREADS)
+
 ci-signoff-bench: CI_COMMAND = \
     signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/signoff_bench -j $(CI_BENCH_THREADS)
 
@@ -67,10 +70,13 @@ ci-floorplan-check: CI_COMMAND = \
     $(ci_need_placement) \
     $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
 
-# The ECO's patched sources and bench, on the release 1.2 configuration
+# The ECO's patched sources and bench, on the release 1.2 configuration and at the 1.1 GHz grade
 ci-eco-bench: CI_COMMAND = \
     $(MAKE) --no-print-directory eco-src \
     && signoff run signoff/tl1_slice_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_bench \
+        -j $(CI_EARLY_THREADS) \
+    && $(MAKE) --no-print-directory grade-constraints-check \
+    && signoff run signoff/tl1_slice_1100mhz.toml --only design,bench --out $(CI_DIR)/signoff_grade_bench \
         -j $(CI_EARLY_THREADS)
 
 ci_need_placement = \
@@ -81,6 +87,9 @@ ci-equivalence ci-signoff-early ci-floorplan-check: ci-place-gates
 
 # The ECO's bench waits for the early sign-off, so that no more than the machine's cores are asked for
 ci-eco-bench: ci-signoff-early
+
+# The formal step is short, and waits for the model tests
+ci-formal: ci-model-tests
 
 # Run one step
 # Its output goes into its log and to the screen behind its name. The verdict goes into a file, and
