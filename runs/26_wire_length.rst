@@ -136,7 +136,10 @@ and before the timing-driven placement, which then pulls flops along them. To
 measure this alone, release 1.1's sources were built to a routed layout with
 only the stitcher's y order put back (the gate order of commit 9a38bd9 undone
 in a local copy of ``flow/scan_stitch.tcl``, not committed). The trial routed
-812,283 um, so the gate order costs 54,836 um, 45% of the growth.
+812,283 um, so the gate order costs 54,836 um, 45% of the growth. To make sure
+that the trial differs from release 1.1 only in that order, release 1.1 was
+rebuilt from commit 20ef1dc with the same four threads, and its
+``3_place.def`` and ``6_final.def`` equal the release's byte for byte.
 
 .. list-table:: Scan hops, from each flop's QN to the next flop's SI
    :header-rows: 1

@@ -45,10 +45,40 @@ configuration's first whole run, with `--record`, was run 22.
 | 1.0 | 6fbc791 (tagged `v1.0` where it was made) | run 10 (commit c359085, `make signoff` from a fresh clone) and run 11 (commit 7baf15e, `--release`): SIGNOFF PASS |
 
 A clone does not always carry the tags, so each release is named by its
-commit. Releases 1.1 and 1.0.1 stay buildable from their commits. After
-8973a6e the commits add records and documents only. The bench
+commit. Releases 1.1 and 1.0.1 stay buildable from their commits. The bench
 of release 1.2's commit is that of release 1.1 with new cases (run 20), and
-`eco/bench.patch` adds the cases of the new reset value.
+`eco/bench.patch` adds the cases of the new reset value. After 8973a6e the
+commits change no RTL, flow script or layout. A rebuild of release 1.1 on
+commit 20ef1dc gave its placed and routed DEF files byte for byte (run 26),
+and the ECO's stages take the patched RTL alone, which did not change. The
+commits change the bench (run 24), so that
+it runs at any core clock and checks every response around a reset exactly,
+and they add the 1.1 GHz grade's configuration and its baseline (run 25).
+
+### The 1.1 GHz grade
+
+Release 2.0 is to close the same slice for a core clock of 1.1 GHz at SS
+(0.909 ns) in the frozen outline, signed off under `tl1_slice` and under
+`tl1_slice_1100mhz`, whose locked limits are the slice's with the core period
+at 0.909 ns, the macros' power for IR at 1.1 times and sustained hits of at
+least 140.8 GB/s. Until then `signoff/tl1_slice_1100mhz.toml` judges
+release 1.2's layout, and **its setup check fails**. The miss stands in
+`signoff/pending` with its figure. Only the timing, power, IR, design, bench,
+coverage and mutant checks of that configuration were run, not a whole run.
+The measurements of run 25, on release 1.2's layout:
+
+| figure | limit | release 1.2 at 0.909 ns |
+|---|---|---|
+| setup at SS, `func` | at least 0 | **-34.1 ps**, TNS -4.39 ns, 472 of 29,563 endpoints (431 of them behind the reverse map's set select) |
+| same, synthesis alone at 909 ps with ideal clocks | | -34.4 ps, 5 endpoints (the retire head's select) |
+| hold at FF | at least 0 | +6.9 ps (unchanged) |
+| port paths | budgets in ps, as at 1.0 GHz | all met, `rsp_data` +5.6 ps the narrowest |
+| power at the power virus | | 126.3 mW (116.6 mW at 1.0 GHz) |
+| static drop, table's / swapped bump phase | at most 2.4% | VSS 2.30% (16.1 mV) / VDD 2.14% (15.0 mV); 2.87% / 2.68% at 1.25 times, limit 3% |
+| bench (run 24) | 140.8 GB/s, bank duty and fill rate at least 0.95 | 140.81 GB/s at 4 cycles, bank duty 0.997, 0.983 fill beats per L2 cycle; mutants 100% / 100% |
+
+The plan's section Speed grade at 1.1 GHz says, cone by cone, what the grade
+will take. Those are estimates, and nothing was changed for them.
 
 Release 1.2 against release 1.1, from runs 18, 20, 21 and 22:
 
@@ -92,12 +122,15 @@ Known weaknesses, each with its record:
   proves the patched synthesis equal to the patched RTL, and the sign-off
   command's equivalence check proves the routed ECO netlist equal to that
   synthesis.
-- Four lines of the translation cache stay uncovered. Reading the RTL shows
-  that no input reaches them (a wait on a fallen MMU link, and a state code
-  never held); no proof was run (run 20).
-- The resets inside the random runs make the scoreboard accept error
-  responses around each drop (446 of 3,289 responses on seed 1), so data near
-  a drop is checked less closely (run 20).
+- Four lines of the translation cache stay uncovered. They are proven
+  unreachable in the slice (run 27) under the assumption that the MMU link
+  falls only in a core reset, and release 2.0 removes them.
+- Around a reset the scoreboard now accepts an error only where the interface
+  allows it (105 of 3,289 responses on seed 1, against 657 before; run 24).
+  Three cases stay looser than exact: where two outstanding reads share a
+  line and mask, either may take the error of a lost request; for requests
+  lost before they reach the pins only the count of errors a drop is bounded;
+  and hits and shared misses are checked against a range of versions.
 - The inverters behind QN stay: three attempts to fold them into the kit's
   fractional inverting gates added more repair buffers than they removed
   (run 17).
@@ -110,7 +143,13 @@ Known weaknesses, each with its record:
 - The scan shift simulation covers the cells on the chains (about 17,000 of
   69,000 instances), not capture.
 - No whole `make signoff` was run again on 8973a6e, whose only change to
-  22a65eb lets the IR report views name their limits file (run 23).
+  22a65eb lets the IR report views name their limits file (run 23), nor
+  since. WHOLE_RUNS
+- At the 1.1 GHz grade's clock the IR drop keeps 0.7 mV of the limit, in the
+  north-west corner beside the miss FIFO (run 25).
+- The scan chains' clock-gate order costs 54,836 um of routed wire against a
+  y order, 45% of the growth from release 1.0.1 to 1.1; the rest of that
+  growth was not split among its causes (run 26).
 
 Release 1.1 against release 1.0.1, from runs 15 to 18:
 
@@ -207,11 +246,13 @@ The test command is
     make ci
 
 which checks its prerequisites and then runs the reference-model tests, the
-sign-off command's lock, design, bench, coverage and mutant checks, the flow
-through placement with its gates, the equivalence of the placed netlist with
-the RTL, the early sign-off on the placed design, the floorplan and scan
-check, and the lock, design and bench checks of release 1.2's configuration on
-the patched sources. It ends with a line `N passed, N failed`. `.ci/run` installs what it
+translation sequencer's proof, the sign-off command's lock, design, bench,
+coverage and mutant checks, the flow through placement with its gates, the
+equivalence of the placed netlist with the RTL, the early sign-off on the
+placed design, the floorplan and scan check, and the lock, design and bench
+checks of release 1.2's configuration on the patched sources, then the design
+and bench checks of the 1.1 GHz grade's. It ends with a line `N passed, N
+failed`. `.ci/run` installs what it
 needs and calls it. A fresh clone of commit 9f99eaa with an empty build
 folder and an empty `HOME` passed the six steps of that time in 8 minutes 9
 seconds on 15 cores (run 14). With the seventh step, the bench of release
@@ -234,6 +275,10 @@ folder and an empty `HOME` passed all seven steps in 10 minutes 27 seconds
 | `make eco-signoff`, `make eco-checks`, `make eco-views` | release 1.2: the whole sign-off run of `signoff/tl1_slice_eco.toml`, the ECO's own targets, and the hand-off views of the ECO layout in `build/eco/views/` |
 | `make eco-equivalence`, `make eco-picture` | release 1.2: the patched synthesis proved equal to the patched RTL, and the picture of the rerouted nets |
 | `make signoff` | everything from a clean checkout: release 1.1 to GDS, its whole sign-off run, power at three workloads and own checks, then the ECO to GDS, its whole sign-off run, its views and its own targets; the time of each step goes into `build/signoff_times.txt` |
+| `make grade-constraints` | the 1.1 GHz grade's functional constraints, written from `constraints/func.sdc` (`make grade-constraints-check` compares) |
+| `make grade-timing`, `make grade-synth-timing` | the grade's failing endpoints on release 1.2's routed layout, grouped by cone, and the same cones in a synthesis at 909 ps, in `build/grade/` (run 25) |
+| `make wire-classes` | routed wire length by net class, of one layout or of two side by side, in `build/wire/` (run 26) |
+| `make formal-tlb` | the proof of the translation sequencer's four uncovered lines (run 27) |
 | `make model` | the Murphi protocol models (outside CI, about ten minutes) |
 
 Each stage is redone only when the content of its inputs changes. Make
@@ -243,7 +288,7 @@ checkout.
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the block off. It also needs the team's synthesis,
 place-and-route, four-state simulation and equivalence tools, Verilator,
-Yosys, OpenROAD and KLayout on `PATH`, rumur for the models, and the ASAP7
+Yosys, SymbiYosys, OpenROAD and KLayout on `PATH`, rumur for the models, and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `tools/README.rst`
 lists the versions and which tool runs each step. The Python packages go
 into the interpreter that uses them:
@@ -266,11 +311,12 @@ beyond the machine's tools.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench and the macro models |
 | `model/` | the Murphi models and the Python reference model |
-| `constraints/` | the SDC of each mode, `func` and `shift` |
+| `constraints/` | the SDC of each mode, `func` and `shift`, and `func` at the 1.1 GHz grade's period |
 | `flow/` | the layout stages and the floorplan, power grid, pin, scan and gate scripts |
 | `scripts/`, `tests/` | the project's own checks and analyses, and their test benches |
-| `eco/` | release 1.2: the RTL and bench patches, the ECO's design file, make rules, spare-cell plan, routing script and own checks |
-| `signoff/` | the sign-off configurations of releases 1.1 and 1.2, the locked limits, the feed points and the pending list |
+| `eco/` | release 1.2: the RTL and bench patches, the ECO's design files at 1.0 GHz and at the 1.1 GHz grade, make rules, spare-cell plan, routing script and own checks |
+| `formal/` | the translation sequencer's proof and its expected results |
+| `signoff/` | the sign-off configurations of releases 1.1 and 1.2 and of the 1.1 GHz grade, the locked limits, the feed points and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, pictures and the sign-off record |
 | `tools/` | everything that names the team tools |
 | `ci/`, `.ci/` | the CI steps |
