@@ -211,7 +211,7 @@ activity.
     figures: power_mw=126.34
 
 .. list-table:: Worst static drop of each rail at 126.3 mW (limit 2.4%, 16.8 mV;
-                3% at 1.25 times)
+                3% at 1.25 times), with the margin to the limit
    :header-rows: 1
 
    * - Bump phase
@@ -219,12 +219,12 @@ activity.
      - VSS
      - At 1.25 times, VDD / VSS
    * - the integration guide's table
-     - 7.3 mV, 1.05%
-     - 16.1 mV, 2.30%
+     - 7.3 mV, 1.05%, 9.5 mV left
+     - 16.1 mV, 2.30%, 0.7 mV left
      - 1.31% / 2.87%
    * - swapped
-     - 15.0 mV, 2.14%
-     - 6.8 mV, 0.97%
+     - 15.0 mV, 2.14%, 1.8 mV left
+     - 6.8 mV, 0.97%, 10.0 mV left
      - 2.68% / 1.22%
 
 Power rose from 116.6 to 126.3 mW (macros 90.0 to 99.1 mW, clock 4.09 to
@@ -281,8 +281,10 @@ macro, 50 to 55 um from the nearest VSS bumps:
      - ``u_miss_fifo.write_ptr[5]``
      - 12.0
 
-The ten worst of each rail and phase were written by ``make ir-hotspots``
-with the grade's limits file, from each run's output folder.
+The ten worst of each rail and phase, at least 10 um apart, are in
+``25_ir_hotspots_table_phase.csv`` and ``25_ir_hotspots_swapped_phase.csv``,
+written by ``make ir-hotspots`` with the grade's limits file from each run's
+output folder (``IR_RUN``, ``IR_LIMITS``) and committed as generated.
 
 Not run
 =======
