@@ -240,3 +240,11 @@ its code stands in commit 34d052e.
      - not run
      - not run
      - not run
+   * - ``28_signoff_new_bench``
+     - c04e111 (``tl1_slice_eco``), 6eb243f (``tl1_slice``, CI)
+     - whole sign-off runs with the new bench: SIGNOFF PASS (31 passed) and SIGNOFF PASS (30 passed), record 20 of 20 on each; CI 8 of 8 in 861 s
+     - +56.9 / 0 (func), +89.2 / 0 (shift)
+     - +6.9 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - as runs 18 and 22, the same layouts

@@ -144,7 +144,8 @@ Known weaknesses, each with its record:
   69,000 instances), not capture.
 - No whole `make signoff` was run again on 8973a6e, whose only change to
   22a65eb lets the IR report views name their limits file (run 23), nor
-  since. WHOLE_RUNS
+  since. With the new bench, whole sign-off runs of both configurations
+  without the release bars gave SIGNOFF PASS on the same layouts (run 28).
 - At the 1.1 GHz grade's clock the IR drop keeps 0.7 mV of the limit, in the
   north-west corner beside the miss FIFO (run 25).
 - The scan chains' clock-gate order costs 54,836 um of routed wire against a
@@ -258,7 +259,9 @@ folder and an empty `HOME` passed the six steps of that time in 8 minutes 9
 seconds on 15 cores (run 14). With the seventh step, the bench of release
 1.2's configuration, a fresh clone of commit ce53326 with an empty build
 folder and an empty `HOME` passed all seven steps in 10 minutes 27 seconds
-(run 23).
+(run 23). With the proof as an eighth step and the grade's checks in the
+seventh, a fresh clone of commit 6eb243f with an empty build folder and an
+empty `HOME` passed all eight steps in 14 minutes 21 seconds (run 28).
 
 | command | what it builds |
 |---|---|
