@@ -21,8 +21,10 @@ def line_of(ppn, address):
 class Bench:
     """MMU page table and L2 memory around one slice."""
 
-    def __init__(self):
+    def __init__(self, enable=True):
         self.slice = Slice()
+        if enable:
+            self.slice.set_enable(1)
         self.pages = {}
         self.memory = {}
         self.mmu_done = 0
@@ -69,8 +71,18 @@ class Bench:
         self.l2_done = len(self.slice.l2_requests)
         self.slice.l2_link_up()
 
+    def core_reset(self, enable=True):
+        self.slice.core_reset()
+        self.mmu_done = len(self.slice.mmu_requests)
+        self.l2_done = len(self.slice.l2_requests)
+        if enable:
+            self.slice.set_enable(1)
+
     def read(self, address, asid=1, mask=ALL):
         self.slice.read(address, asid, mask)
+
+    def requests(self, pa_line):
+        return [line for line, _ in self.slice.l2_requests].count(pa_line)
 
     @property
     def responses(self):
@@ -360,3 +372,64 @@ def test_read_after_core_reset_has_no_error():
     bench.read(a)
     bench.serve()
     assert bench.responses == [(bench.expect(line_of(0xF0, a)), ALL, False)]
+
+
+# Allocation enable after a core reset
+
+def test_reads_after_power_on_do_not_allocate():
+    bench = Bench(enable=False)
+    a = va(3, 0, vpn=1)
+    bench.map(1, a, 0x20)
+    pa_line = line_of(0x20, a)
+    for _ in range(2):
+        bench.read(a)
+        bench.serve()
+    assert bench.requests(pa_line) == 2
+    bench.slice.set_enable(1)
+    for _ in range(2):
+        bench.read(a)
+        bench.serve()
+    assert bench.requests(pa_line) == 3
+    assert bench.responses == [(bench.expect(pa_line), ALL, False)] * 4
+
+
+def test_line_allocated_before_core_reset_misses_after_enable():
+    bench = Bench()
+    [pa_line] = fill_set(bench, 7, [1])
+    bench.core_reset(enable=False)
+    bench.read(va(7, 0, vpn=1))
+    bench.serve()
+    assert bench.requests(pa_line) == 2
+    bench.slice.set_enable(1)
+    for _ in range(2):
+        bench.read(va(7, 0, vpn=1))
+        bench.serve()
+    assert bench.requests(pa_line) == 3
+
+
+def test_core_reset_in_mid_traffic_clears_enable():
+    bench = Bench()
+    a = va(8, 1, vpn=2)
+    b = va(8, 2, vpn=2)
+    bench.map(1, a, 0x30)
+    bench.read(a)
+    bench.answer_mmu()
+    bench.core_reset(enable=False)
+    for _ in range(2):
+        bench.read(b)
+        bench.serve()
+    assert bench.requests(line_of(0x30, b)) == 2
+    assert len(bench.responses) == 2
+
+
+@pytest.mark.parametrize("enable", [0, 1])
+def test_l2_reset_keeps_enable(enable):
+    bench = Bench()
+    a = va(9, 3, vpn=4)
+    bench.map(1, a, 0x40)
+    bench.slice.set_enable(enable)
+    bench.l2_reset()
+    for _ in range(2):
+        bench.read(a)
+        bench.serve()
+    assert bench.requests(line_of(0x40, a)) == 2 - enable

@@ -71,7 +71,7 @@ class Slice:
         self.lru = [0] * SETS
         self.tlb = [None] * self.tlb_entries
         self.tlb_next = 0
-        self.enable = True
+        self.enable = False
         self.inbox = deque()
         self.retire_queue = deque()
         self.issue_queue = deque()

@@ -29,7 +29,7 @@ module tl1_tb_scoreboard
 
   typedef logic [50:0] sector_key_t;
 
-  bit         enable = 1;
+  bit         enable = 0;
   bit         cfg_pending;
   bit         line_read[line_key_t];
 
@@ -381,7 +381,7 @@ module tl1_tb_scoreboard
       noalloc_pending  = 0;
       post_cfg_pending = 0;
       cfg_waiting      = 0;
-      enable          = 1;
+      enable          = 0;
       cfg_pending     = 0;
       poison_until.delete();
       poison_by_drop.delete();
