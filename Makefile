@@ -19,6 +19,7 @@ include scripts/baseline.mk
 include scripts/ir.mk
 include scripts/power.mk
 include eco/eco.mk
+include scripts/release.mk
 include scripts/grade.mk
 include scripts/wire.mk
 include formal/formal.mk

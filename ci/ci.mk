@@ -20,7 +20,7 @@ CI_EARLY_THREADS  ?= 4
 CI_JOBS           ?= 4
 CI_EQ_BUDGET      ?= 600
 
-CI_STEPS   = model-tests formal signoff-bench place-gates equivalence signoff-early floorplan-check eco-bench
+CI_STEPS   = model-tests formal signoff-bench place-gates equivalence signoff-early floorplan-check grade-bench
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 
 # Gates on the placed design: constraints of both modes, macros and supplies
@@ -63,19 +63,16 @@ ci-equivalence: CI_COMMAND = \
 
 ci-signoff-early: CI_COMMAND = \
     $(ci_need_placement) \
-    signoff run signoff/$(TOP).toml --early $(CI_FLOW_DIR)/3_place.def --out $(CI_DIR)/signoff_early \
+    signoff run signoff/$(TOP)_1100mhz.toml --early $(CI_FLOW_DIR)/3_place.def --out $(CI_DIR)/signoff_early \
         -j $(CI_EARLY_THREADS)
 
 ci-floorplan-check: CI_COMMAND = \
     $(ci_need_placement) \
     $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
 
-# The ECO's patched sources and bench, on the release 1.2 configuration and at the 1.1 GHz grade
-ci-eco-bench: CI_COMMAND = \
-    $(MAKE) --no-print-directory eco-src \
-    && signoff run signoff/tl1_slice_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_bench \
-        -j $(CI_EARLY_THREADS) \
-    && $(MAKE) --no-print-directory grade-constraints-check \
+# The 1.1 GHz grade's constraints and bench
+ci-grade-bench: CI_COMMAND = \
+    $(MAKE) --no-print-directory grade-constraints-check \
     && signoff run signoff/tl1_slice_1100mhz.toml --only design,bench --out $(CI_DIR)/signoff_grade_bench \
         -j $(CI_EARLY_THREADS)
 
@@ -85,8 +82,8 @@ ci_need_placement = \
 # Order of the steps
 ci-equivalence ci-signoff-early ci-floorplan-check: ci-place-gates
 
-# The ECO's bench waits for the early sign-off, so that no more than the machine's cores are asked for
-ci-eco-bench: ci-signoff-early
+# The grade's bench waits for the early sign-off, so that no more than the machine's cores are asked for
+ci-grade-bench: ci-signoff-early
 
 # The formal step is short, and waits for the model tests
 ci-formal: ci-model-tests

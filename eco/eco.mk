@@ -1,10 +1,15 @@
-# Release 1.2: metal-only functional ECO on the routed release 1.1 layout
+# Metal-only functional ECO on the routed layout
 
-# The patches change a copy of the RTL, the reference model and the testbench in the build folder,
-# so that the committed sources keep building release 1.1.
+# The next functional change in metal alone comes as patches, which change a copy of the RTL, the
+# reference model and the testbench in the build folder, so that the committed sources keep
+# building the released layout. Name them with ECO_PATCHES, and the change's own sign-off
+# configuration and design file, which read the copy, with ECO_CONFIG and ECO_DESIGN.
 ECO_DIR         = $(BUILD)/eco
 ECO_SRC         = $(ECO_DIR)/src
-ECO_PATCHES     = eco/rtl.patch eco/bench.patch
+ECO_PATCHES    ?=
+ECO_CONFIG     ?= signoff/tl1_slice_eco.toml
+ECO_DESIGN     ?= eco/design.json
+ECO_LIMITS     ?= signoff/tl1_slice.limits.toml
 ECO_LOG_DIR     = $(ECO_DIR)/logs
 ECO_REPORT_DIR  = $(ECO_DIR)/reports
 ECO_STAMP_DIR   = $(ECO_DIR)/stamps
@@ -17,7 +22,7 @@ ECO_PLAN          = $(ECO_DIR)/eco_plan.json
 ECO_FINAL_ODB           = $(ECO_DIR)/6_final.odb
 ECO_GDS           = $(ECO_DIR)/6_final.gds
 
-# The start: release 1.1's routed database and netlists
+# The start: the released routed database and netlists
 ECO_START_ODB     = $(FINAL_ODB)
 ECO_START_NETLIST = $(FINAL_ODB:.odb=.v)
 
@@ -31,6 +36,7 @@ eco-route eco-final: $(ECO_GDS)
 # Copy the sources and apply the patches
 # The copy is redone only when a source or a patch changes its content.
 $(ECO_STAMP_DIR)/src.sha: FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no change, name its patches with ECO_PATCHES"; exit 1; }
 	@mkdir -p $(ECO_STAMP_DIR)
 	@{ sha256sum $(ECO_PATCHES) $$(git ls-files rtl tb model 2> /dev/null || find rtl tb model -type f | sort); } \
 	    | sha256sum > $@.new
@@ -98,8 +104,7 @@ $(ECO_GDS): $(ECO_FINAL_ODB) flow/merge_gds.py
 	@grep "^merge:" $(ECO_LOG_DIR)/4_gds.log
 
 # Sign-off of the ECO, its views and its own targets
-ECO_CONFIG         = signoff/tl1_slice_eco.toml
-ECO_SIGNOFF_RUN    = $(BUILD)/signoff/tl1_slice_eco
+ECO_SIGNOFF_RUN    = $(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG)))
 ECO_CHECK_DIR      = $(ECO_DIR)/checks
 ECO_IR_SWAPPED_RUN = $(ECO_DIR)/signoff_swapped
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
@@ -107,7 +112,7 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The views of the ECO layout are made by the release's rules, pointed at the ECO's files
 ECO_VIEW_VARS = VIEW_ODB=$(ECO_FINAL_ODB) VIEW_GDS=$(ECO_GDS) VIEW_DIR=$(ECO_DIR)/views \
     VIEW_IR_RUN=$(ECO_SIGNOFF_RUN) IR_SWAPPED_RUN=$(ECO_IR_SWAPPED_RUN) VIEW_CONFIG=$(ECO_CONFIG) \
-    VIEW_LIMITS=signoff/tl1_slice_eco.limits.toml VIEW_DESIGN=eco/design.json
+    VIEW_LIMITS=$(ECO_LIMITS) VIEW_DESIGN=$(ECO_DESIGN)
 
 .PHONY: eco-signoff eco-views eco-checks eco-equivalence
 
@@ -128,38 +133,8 @@ eco-checks: $(ECO_GDS)
 	@$(PYTHON) eco/check_eco.py --start-def $(ECO_START_ODB:.odb=.def) --eco-def $(ECO_FINAL_ODB:.odb=.def) --plan $(ECO_PLAN) \
 	    --touched $(ECO_REPORT_DIR)/route/touched_nets.txt --signoff-report $(ECO_SIGNOFF_RUN)/report.json \
 	    --swapped-report $(ECO_IR_SWAPPED_RUN)/report.json --scan $(ECO_CHECK_DIR)/scan_shift.json \
-	    --release-scan $(CHECK_DIR)/scan_shift.json --limits signoff/tl1_slice_eco.limits.toml \
+	    --release-scan $(CHECK_DIR)/scan_shift.json --limits $(ECO_LIMITS) \
 	    --pending signoff/pending --json $(ECO_CHECK_DIR)/eco.json
-
-# Sign-off from a clean build: release 1.1, then the ECO
-# Each step runs even where an earlier one fails, so that one call gives every open item, except
-# that a layout that does not build stops the steps that judge it. The time of each step is kept
-# for planning. SLICE_SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS pass options such as --release or --record.
-SLICE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_TIMES        = $(BUILD)/signoff_times.txt
-SLICE_STEPS          = slice-signoff power-workloads checks
-ECO_STEPS            = eco-signoff eco-views eco-checks
-
-.PHONY: signoff slice-signoff
-slice-signoff: $(FINAL_GDS)
-	signoff run -j $(THREADS) signoff/$(TOP).toml $(SLICE_SIGNOFF_FLAGS)
-
-signoff:
-	@$(call prereqs,signoff)
-	@mkdir -p $(BUILD)
-	@rm -f $(SIGNOFF_TIMES)
-	@status=0; \
-	run_step() { \
-	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$1 || { status=1; result=failed; }; \
-	    echo "$$1 $$(( $$(date +%s) - start )) s $${result:-passed}" >> $(SIGNOFF_TIMES); result=; \
-	}; \
-	run_step $(FINAL_GDS); \
-	if [ $$status -eq 0 ]; then for step in $(SLICE_STEPS); do run_step $$step; done; fi; \
-	run_step $(ECO_GDS); \
-	if [ -f $(ECO_GDS) ]; then for step in $(ECO_STEPS); do run_step $$step; done; fi; \
-	echo "signoff: step times in $(SIGNOFF_TIMES)"; cat $(SIGNOFF_TIMES); \
-	exit $$status
 
 # Equivalence of the patched synthesis and the patched RTL
 # The sign-off command's equivalence check then proves the ECO's routed netlist equal to this
@@ -171,7 +146,7 @@ eco-equivalence: $(ECO_SYNTH_NETLIST)
 	    EQ_HINTS=$(ECO_REPORT_DIR)/synth/stages EQ_DIR=$(ECO_DIR)/equivalence RTL_SOURCES="$(ECO_RTL_SOURCES)"
 
 # Picture of the rerouted nets: the patch's in one colour, the router's other moves in another
-ECO_PICTURE_PNG = runs/tl1_slice_eco_nets.png
+ECO_PICTURE_PNG ?= $(ECO_DIR)/eco_nets.png
 
 .PHONY: eco-picture
 eco-picture:

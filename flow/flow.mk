@@ -5,8 +5,12 @@ FLOW_DIR = $(BUILD)/flow
 PYTHON  ?= python3
 
 RTL_SOURCES = rtl/tl1_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC    = constraints/func.sdc
 SHIFT_SDC   = constraints/shift.sdc
+
+# The layout is built at the 1.1 GHz grade's core period, and the functional mode at 1.0 GHz signs
+# off the same layout
+FUNC_SDC    = constraints/func_1100mhz.sdc
+SLICE_SDC   = constraints/func.sdc
 
 # The port budget helper beside the sign-off command, which the constraints source in other sessions
 SIGNOFF_HELPER ?= $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)

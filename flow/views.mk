@@ -3,7 +3,7 @@
 include tools/activity.mk
 
 VIEW_CORNERS = slow typical fast
-VIEW_MODES   = func shift
+VIEW_MODES   = func func_1100mhz shift
 VIEW_WORK   ?= $(VIEW_DIR)/work
 VIEW_RECORD  = $(PYTHON) scripts/view_record.py
 VIEW_LAYOUT  = $(VIEW_ODB) $(VIEW_ODB:.odb=.v) $(VIEW_ODB:.odb=.spef) $(VIEW_GDS)
@@ -24,17 +24,18 @@ ACTIVITY_MEMORY_GB = 12
 ACTIVITY_CELLS     = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_*.v))
 ACTIVITY_MACROS    = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
-# IR report: hot spots and drop maps of a sign-off run with the power and ir checks
+# IR report: hot spots and drop maps of a sign-off run with the power and ir checks, at the 1.1 GHz
+# grade's power
 # It joins the views once that run exists, and the run must be newer than the layout, or its drop
 # would belong to another grid.
-VIEW_IR_RUN ?= $(BUILD)/signoff/$(TOP)
+VIEW_IR_RUN ?= $(BUILD)/signoff/$(TOP)_1100mhz
 
 # Layout, sign-off configuration and design file, which an ECO replaces with its own
 VIEW_ODB    ?= $(FINAL_ODB)
 VIEW_GDS    ?= $(FINAL_GDS)
-VIEW_CONFIG ?= signoff/$(TOP).toml
-VIEW_LIMITS ?= signoff/$(TOP).limits.toml
-VIEW_DESIGN ?= design.json
+VIEW_CONFIG ?= signoff/$(TOP)_1100mhz.toml
+VIEW_LIMITS ?= signoff/$(TOP)_1100mhz.limits.toml
+VIEW_DESIGN ?= design_1100mhz.json
 VIEW_IR      = $(if $(wildcard $(VIEW_IR_RUN)/ir),$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png \
     drop_swapped_vdd.png drop_swapped_vss.png))
 
@@ -111,7 +112,7 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_WORK)/%/model.lib scripts/check_timing_model.py
 	    --report $(VIEW_WORK)/$*/model_check.txt | tee $(VIEW_WORK)/$*/model_check.log
 	@grep -q "^timing model: pass" $(VIEW_WORK)/$*/model_check.log
 	@$(VIEW_RECORD) stamp $< $@ --layout $(VIEW_WORK)/layout.sha \
-	    --note "Timing model of $(TOP) at the $* corner ($(call view_tag,$*)), func mode" \
+	    --note "Timing model of $(TOP) at the $* corner ($(call view_tag,$*)), func mode at the core period of $(FUNC_SDC)" \
 	    --note "Setup and hold include the slice's 5% derates; clock-to-output leaves them to the top" \
 	    --note "$$(sed -n 's/.*, \([0-9]*\) with a macro as their register/\1/p' $(VIEW_WORK)/$*/model_check.log) of the checked port paths start or end at an SRAM macro." \
 	    --note "The macros have typical views only, so any figure through them at this corner is an estimate."

@@ -1,22 +1,22 @@
-# The 1.1 GHz speed grade, measured on release 1.2's layout
+# The 1.1 GHz speed grade
 
 GRADE_PERIOD_PS = 909
-GRADE_SDC       = constraints/func_1100mhz.sdc
+GRADE_SDC       = $(FUNC_SDC)
 
 .PHONY: grade-constraints grade-constraints-check
 
-# Write the grade's functional constraints from the release's
+# Write the grade's functional constraints from those at 1.0 GHz
 grade-constraints:
-	@$(PYTHON) scripts/grade_sdc.py --sdc $(FUNC_SDC) --period-ps $(GRADE_PERIOD_PS) --out $(GRADE_SDC)
+	@$(PYTHON) scripts/grade_sdc.py --sdc $(SLICE_SDC) --period-ps $(GRADE_PERIOD_PS) --out $(GRADE_SDC)
 
 grade-constraints-check:
-	@$(PYTHON) scripts/grade_sdc.py --sdc $(FUNC_SDC) --period-ps $(GRADE_PERIOD_PS) --out $(GRADE_SDC) --check
+	@$(PYTHON) scripts/grade_sdc.py --sdc $(SLICE_SDC) --period-ps $(GRADE_PERIOD_PS) --out $(GRADE_SDC) --check
 
-# Inputs of the grade's timing, by default this build's release 1.2
+# Inputs of the grade's timing, by default this build's layout and its grade sign-off run
 GRADE_DIR           = $(BUILD)/grade
-GRADE_ROUTED_DEF   ?= $(ECO_DIR)/6_final.def
-GRADE_SPEF         ?= $(BUILD)/signoff/tl1_slice_eco/parasitics/SS.spef
-GRADE_SRC          ?= $(ECO_SRC)
+GRADE_ROUTED_DEF   ?= $(FINAL_ODB:.odb=.def)
+GRADE_SPEF         ?= $(BUILD)/signoff/tl1_slice_1100mhz/parasitics/SS.spef
+GRADE_SRC          ?= .
 GRADE_RTL_SOURCES   = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_SOURCES))
 GRADE_SYNTH_NETLIST = $(GRADE_DIR)/1_synth.v
 GRADE_STAMP_DIR     = $(GRADE_DIR)/stamps
@@ -25,10 +25,10 @@ GRADE_STAMP_DIR     = $(GRADE_DIR)/stamps
 
 grade-synth: $(GRADE_SYNTH_NETLIST)
 
-# Synthesize release 1.2's RTL at the grade's period
-# The sources are patched first when they are this build's own copy. The stamp takes their
-# content, so that a new copy of the same sources does not synthesize again.
-$(GRADE_STAMP_DIR)/synth.sha: FORCE $(if $(filter $(ECO_SRC),$(GRADE_SRC)),$(ECO_STAMP_DIR)/src.sha)
+# Synthesize the RTL of GRADE_SRC at the grade's period
+# The stamp takes the sources' content, so that a new copy of the same sources does not synthesize
+# again.
+$(GRADE_STAMP_DIR)/synth.sha: FORCE
 	@mkdir -p $(GRADE_STAMP_DIR)
 	@{ sha256sum $(GRADE_RTL_SOURCES) tools/synth.tcl $(GRADE_SDC); echo '$(strip $(SYNTH_LIBS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade: synthesis inputs changed"; fi
@@ -41,7 +41,7 @@ $(GRADE_SYNTH_NETLIST): $(GRADE_STAMP_DIR)/synth.sha
 
 # Timing of the routed release at the slow corner, and of the synthesis alone
 OPENROAD            ?= openroad
-GRADE_SIGNOFF_REPORT ?= $(BUILD)/signoff/tl1_slice_eco/report.json
+GRADE_SIGNOFF_REPORT ?= $(BUILD)/signoff/tl1_slice_1100mhz/report.json
 GRADE_ROUTED_DUMP    = $(GRADE_DIR)/routed_paths.tsv
 GRADE_CHECK_DUMP     = $(GRADE_DIR)/routed_paths_func.tsv
 GRADE_SYNTH_DUMP     = $(GRADE_DIR)/synth_paths.tsv
@@ -58,14 +58,14 @@ grade_paths = GRADE_STAGE=$(1) GRADE_DESIGN=$(2) GRADE_SPEF=$(3) GRADE_TIMING_SD
 $(GRADE_ROUTED_DUMP) $(GRADE_CHECK_DUMP) $(GRADE_SYNTH_DUMP): SHELL := /bin/bash
 $(GRADE_ROUTED_DUMP) $(GRADE_CHECK_DUMP) $(GRADE_SYNTH_DUMP): .SHELLFLAGS := -o pipefail -c
 
-# Failing paths of the routed release at the grade's period, and the release's own period as a check
+# Failing paths of the routed layout at the grade's period, and at 1.0 GHz as a check
 $(GRADE_ROUTED_DUMP): $(GRADE_ROUTED_DEF) $(GRADE_SPEF) $(GRADE_SDC) scripts/grade_paths.tcl
 	@mkdir -p $(GRADE_DIR)
 	@$(call grade_paths,routed,$(GRADE_ROUTED_DEF),$(GRADE_SPEF),$(GRADE_SDC),$@,)
 
-$(GRADE_CHECK_DUMP): $(GRADE_ROUTED_DEF) $(GRADE_SPEF) $(FUNC_SDC) scripts/grade_paths.tcl
+$(GRADE_CHECK_DUMP): $(GRADE_ROUTED_DEF) $(GRADE_SPEF) $(SLICE_SDC) scripts/grade_paths.tcl
 	@mkdir -p $(GRADE_DIR)
-	@$(call grade_paths,routed,$(GRADE_ROUTED_DEF),$(GRADE_SPEF),$(FUNC_SDC),$@,)
+	@$(call grade_paths,routed,$(GRADE_ROUTED_DEF),$(GRADE_SPEF),$(SLICE_SDC),$@,)
 
 # Group the routed failures into cones, each a start and an end register group
 $(GRADE_CONES): $(GRADE_ROUTED_DUMP) scripts/grade_cones.py

@@ -1,23 +1,19 @@
-# Sign-off configuration of the 1.1 GHz speed grade, judging release 1.2's routed slice
-
-# Release 2.0 is to close this grade in a new layout. Until then this configuration measures
-# release 1.2 at a core period of 0.909 ns, and its setup check fails. The patched RTL, reference
-# model and testbench are release 1.2's copies in the build folder, which eco/eco.mk makes.
+# Sign-off configuration of the 1.1 GHz speed grade, judging the layout that the flow in flow/ builds
 
 # The supplies' feed points under the bump pads are written by the floorplan stage. The other phase
 # of the bump checkerboard is judged with -D feed=signoff/power_sources_swapped.toml.
 include = ["signoff/tl1_slice_1100mhz.limits.toml", "$feed"]
 name = "tl1_slice_1100mhz"
-design = "eco/design_1100mhz.json"
+design = "design_1100mhz.json"
 patience = 3
 
 [vars]
 feed = "signoff/power_sources.toml"
 
 [files]
-synth = "build/eco/1_synth.v"
-def = "build/eco/6_final.def"
-gds = "build/eco/6_final.gds"
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # Macros: the kit's views, with the project's own behavioural models
 [[macro]]
@@ -89,8 +85,7 @@ scheme = "qualified"
 from = ["u_l2_core.g_req_slot[*].req_word", "u_l2_link.g_inv_slot[*].inv_word", "u_l2_link.g_beat[*].beat_data"]
 reason = "FIFO words written before their Gray write pointer moves and read only at slots that the synchronized pointer shows full"
 
-# Faults special to the slice, planted in the committed RTL and copied into the patched sources
+# Faults special to the slice
 [[fault]]
 patch = "tests/faults/finding17_skip.patch"
-build = "make eco-src"
 fails = "bench:run/test=l2_reset"

@@ -1,102 +1,0 @@
-# Sign-off configuration of release 1.2, the metal-only ECO of release 1.1's routed slice
-
-# The patched RTL, reference model and testbench are copies in the build folder that eco/eco.mk
-# makes from the committed sources and the patches in eco/.
-
-# The supplies' feed points under the bump pads are written by the floorplan stage. The other phase
-# of the bump checkerboard is judged with -D feed=signoff/power_sources_swapped.toml.
-include = ["signoff/tl1_slice_eco.limits.toml", "$feed"]
-name = "tl1_slice_eco"
-design = "eco/design.json"
-patience = 3
-
-[vars]
-feed = "signoff/power_sources.toml"
-
-[files]
-synth = "build/eco/1_synth.v"
-def = "build/eco/6_final.def"
-gds = "build/eco/6_final.gds"
-
-# Only metal of M1 to M7 may change from the routed release
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.2 is a metal-only change of release 1.1 on its spare cells"
-
-# Macros: the kit's views, with the project's own behavioural models
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-# Power feed: the VDD and VSS bumps of the 50 um checkerboard, each on its own M9 strap
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Drivers and loads of the ports that no interface entry names (clocks, resets, scan)
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 8
-
-# Request address bits below the line
-[[allow]]
-what = "unread_input"
-names = ["req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "req_addr[6]"]
-reason = "a read names a 128-byte line, so VA[6:0] carries nothing; bit 0 is read only as the allocation enable of a SET_ENABLE packet"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "l2_rst_n"]
-reason = "outside pins, each sampled by its own two-flop reset synchronizer in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_l2_core.core_link_up", "u_l2_link.l2_link_up", "u_l2_core.req_wptr_gray", "u_l2_core.fill_rptr_gray", "u_l2_core.inv_rptr_gray", "u_l2_link.req_rptr_gray", "u_l2_link.fill_wptr_gray", "u_l2_link.inv_wptr_gray"]
-reason = "link state through two flops, Gray-coded FIFO pointers through three"
-
-[[crossing]]
-scheme = "other"
-from = ["u_l2_link.g_beat[*].beat_data", "u_l2_link.fill_data_in"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "in functional mode scan_out only shows the last flop of each L2 chain (fill beat and fill input registers, where the stitcher ends them), which no receiver samples; the shift mode times each chain on its own clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_l2_core.g_req_slot[*].req_word", "u_l2_link.g_inv_slot[*].inv_word", "u_l2_link.g_beat[*].beat_data"]
-reason = "FIFO words written before their Gray write pointer moves and read only at slots that the synchronized pointer shows full"
-
-# Faults special to the slice, planted in the committed RTL and copied into the patched sources
-[[fault]]
-patch = "tests/faults/finding17_skip.patch"
-build = "make eco-src"
-fails = "bench:run/test=l2_reset"
