@@ -45,8 +45,10 @@ module tl1_tlb_cover (
   end
 
   // Branch conditions and their effect one cycle later
-  // Lines 148 and 157 are the branch conditions in their state. Lines 149 and 158 are the
-  // assignments in those arms, seen as the state change that only they can make.
+  // The names keep the line numbers of release 1.2's sequencer, whose lines 148 and 157 tested a
+  // fallen link while waiting and the unused state code, and whose lines 149 and 158 left them for
+  // SEND and IDLE. Those arms are gone, so the checks now state the link rule that the sequencer
+  // relies on and that no change leads out of WAIT or into the unused code but the listed ones.
   assign wait_link_down = !rst && state == WAIT && !link_up;
   assign wait_to_send = started && !rst_last && state_last == WAIT && state == SEND;
   assign unused_code = !rst && state == UNUSED;

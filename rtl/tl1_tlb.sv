@@ -144,18 +144,15 @@ module tl1_tlb
             state <= WAIT;
           end
         end
+        // The MMU link falls only in a core reset, which also clears this state, so the
+        // response that is waited for is never lost here.
         WAIT: begin
-          if (!link_up) begin
-            state <= SEND;
-          end else if (rsp_take) begin
+          if (rsp_take) begin
             tr_done <= 1'b1;
             tr_fault <= rsp_fault_in;
             tr_ppn <= rsp_ppn_in;
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
