@@ -10,6 +10,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from gate_netlist import bare, read_verilog  # noqa: E402
 from size_breakdown import Unreadable, read_def, read_lefs, shown  # noqa: E402
 
 # Instance names that the flow gives the cells it adds
@@ -44,90 +45,11 @@ def say(message):
     print(f"baseline: {message}", flush=True)
 
 
-def bare(name):
-    return name.replace("\\", "")
-
-
 def write_request(path, lines):
     """Write a request file only when its content changes, so that make reruns no timing for a new trace alone"""
     text = "".join(line + "\n" for line in lines)
     if not path.is_file() or path.read_text() != text:
         path.write_text(text)
-
-
-class Netlist:
-    def __init__(self, path):
-        self.path = path
-        self.masters = {}
-        self.pins = defaultdict(dict)
-        self.driver = {}
-        self.loads = defaultdict(list)
-        self.ports = {}
-
-
-def read_verilog(path, masters):
-    """Ports, instances and connections of a flat Verilog netlist"""
-    if not Path(path).is_file():
-        raise Unreadable(f"{path}: no such netlist")
-    netlist = Netlist(path)
-    text = Path(path).read_text()
-    if "endmodule" not in text:
-        raise Unreadable(f"{path}: no endmodule, the netlist is cut")
-    name_pattern = r"(\\\S+|[A-Za-z_][\w$]*)"
-    for statement in text.split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        head = words[0]
-        if head in ("module", "endmodule", "wire"):
-            continue
-        if head in ("input", "output", "inout"):
-            match = re.match(r"\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*" + name_pattern + r"\s*$", statement)
-            if not match:
-                raise Unreadable(f"{path}: unparsed declaration: {statement.strip()[:80]}")
-            name = bare(match.group(5))
-            if match.group(2):
-                high, low = int(match.group(3)), int(match.group(4))
-                for bit in range(min(high, low), max(high, low) + 1):
-                    netlist.ports[f"{name}[{bit}]"] = match.group(1)
-            else:
-                netlist.ports[name] = match.group(1)
-            continue
-        if head == "assign":
-            raise Unreadable(f"{path}: assign statements are not read: {statement.strip()[:80]}")
-        match = re.match(r"\s*([A-Za-z_]\w*)\s+" + name_pattern + r"\s*\((.*)\)\s*$", statement, re.S)
-        if not match:
-            raise Unreadable(f"{path}: unparsed statement: {statement.strip()[:80]}")
-        master_name, instance = match.group(1), bare(match.group(2))
-        master = masters.get(master_name)
-        if master is None:
-            raise Unreadable(f"{path}: {instance} is a {master_name}, which no LEF given holds")
-        netlist.masters[instance] = master
-        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^\s()]*)\s*\)", match.group(3)):
-            if not nets:
-                continue
-
-            # Split a bus pin's concatenation, most significant bit first
-            if nets.startswith("{"):
-                bits = [bit.strip() for bit in nets[1:-1].split(",")]
-                connections = [(f"{pin}[{len(bits) - 1 - index}]", bit) for index, bit in enumerate(bits)]
-            else:
-                connections = [(pin, nets)]
-            for bit_pin, net in connections:
-                if re.match(r"^\d+'[bh]", net):
-                    continue
-                net = bare(net)
-                netlist.pins[instance][bit_pin] = net
-                if pin in master.outputs:
-                    netlist.driver[net] = (instance, bit_pin)
-                else:
-                    netlist.loads[net].append((instance, bit_pin))
-    if not netlist.masters:
-        raise Unreadable(f"{path}: no instance read")
-    for port, direction in netlist.ports.items():
-        if direction == "input":
-            netlist.driver[port] = ("PORT", port)
-    return netlist
 
 
 def kind_of(master):
@@ -646,7 +568,9 @@ def trace(arguments):
     say(f"reading {len(lefs)} LEFs")
     masters, sites = read_lefs(lefs)
     say(f"reading {shown(arguments.netlist)}")
-    netlist = read_verilog(arguments.netlist, masters)
+
+    # Take the bits of a macro's output bus as loads, which leaves those nets undriven in the trace
+    netlist = read_verilog(arguments.netlist, masters, bus_bits=False)
     say(f"{len(netlist.masters)} instances, {len(netlist.ports)} port bits")
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)

@@ -10,6 +10,10 @@ import sys
 from collections import Counter, defaultdict, deque
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from gate_netlist import bare, read_verilog  # noqa: E402
+from size_breakdown import Unreadable  # noqa: E402
+
 LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 
 # Names that the flow gives the cells it adds, with the class of wire they stand for
@@ -38,16 +42,8 @@ UNIT_WALK_DEPTH = 6
 ACCESS_REACH = 1.0
 
 
-class Unreadable(Exception):
-    pass
-
-
 def say(message):
     print(f"wire: {message}", flush=True)
-
-
-def bare(name):
-    return name.replace("\\", "")
 
 
 def shown(path):
@@ -141,91 +137,6 @@ def read_lefs(paths):
     if not masters:
         raise Unreadable("no LEF macro read")
     return masters
-
-
-# Netlist
-
-class Netlist:
-    def __init__(self, path):
-        self.path = path
-        self.masters = {}
-        self.pins = defaultdict(dict)
-        self.driver = {}
-        self.loads = defaultdict(list)
-        self.ports = {}
-
-
-def read_verilog(path, masters):
-    """Ports, instances and connections of a flat netlist"""
-    if not Path(path).is_file():
-        raise Unreadable(f"{path}: no such netlist")
-    text = Path(path).read_text()
-    if not re.search(r"\bendmodule\b", text):
-        raise Unreadable(f"{path}: no endmodule, the netlist is cut")
-    netlist = Netlist(path)
-    name_pattern = r"(\\\S+|[A-Za-z_][\w$]*)"
-    modules = 0
-    for statement in text.split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        head = words[0]
-        if head == "module":
-            modules += 1
-            continue
-        if head in ("endmodule", "wire"):
-            continue
-        if head in ("input", "output", "inout"):
-            match = re.match(r"\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*" + name_pattern + r"\s*$", statement)
-            if not match:
-                raise Unreadable(f"{path}: unparsed declaration: {statement.strip()[:80]}")
-            name = bare(match.group(5))
-            if match.group(2):
-                high, low = int(match.group(3)), int(match.group(4))
-                for bit in range(min(high, low), max(high, low) + 1):
-                    netlist.ports[f"{name}[{bit}]"] = match.group(1)
-            else:
-                netlist.ports[name] = match.group(1)
-            continue
-        if head == "assign":
-            raise Unreadable(f"{path}: assign statements are not read: {statement.strip()[:80]}")
-        match = re.match(r"\s*([A-Za-z_]\w*)\s+" + name_pattern + r"\s*\((.*)\)\s*$", statement, re.S)
-        if not match:
-            raise Unreadable(f"{path}: unparsed statement: {statement.strip()[:80]}")
-        master_name, instance = match.group(1), bare(match.group(2))
-        master = masters.get(master_name)
-        if master is None:
-            raise Unreadable(f"{path}: {instance} is a {master_name}, which no LEF given holds")
-        netlist.masters[instance] = master
-        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^\s()]*)\s*\)", match.group(3)):
-            if not nets:
-                continue
-
-            # Split a bus pin's concatenation, most significant bit first
-            if nets.startswith("{"):
-                bits = [bit.strip() for bit in nets[1:-1].split(",")]
-                connections = [(f"{pin}[{len(bits) - 1 - index}]", bit) for index, bit in enumerate(bits)]
-            else:
-                connections = [(pin, nets)]
-            for bit_pin, net in connections:
-                if re.match(r"^\d+'[bh]", net):
-                    continue
-                net = bare(net)
-                netlist.pins[instance][bit_pin] = net
-                if bit_pin in master.outputs:
-                    netlist.driver[net] = (instance, bit_pin)
-                else:
-                    netlist.loads[net].append((instance, bit_pin))
-    if modules != 1:
-        raise Unreadable(f"{path}: {modules} modules, a flat netlist has one")
-    if not netlist.masters:
-        raise Unreadable(f"{path}: no instance read")
-    for port, direction in netlist.ports.items():
-        if direction == "input":
-            netlist.driver[port] = ("PORT", port)
-        else:
-            netlist.loads[port].append(("PORT", port))
-    return netlist
 
 
 # Layout
@@ -808,7 +719,7 @@ def measure(args, index, masters):
     name = args.name[index]
     expected = signoff_length(args.signoff[index]) if args.signoff else None
     say(f"{name}: reading {shown(args.netlist[index])}")
-    netlist = read_verilog(args.netlist[index], masters)
+    netlist = read_verilog(args.netlist[index], masters, port_loads=True)
     say(f"{name}: {len(netlist.masters)} instances, {len(netlist.ports)} port bits")
     prefixes, unknown = flow_prefixes(netlist)
     if unknown:
