@@ -83,3 +83,33 @@ grade-synth-timing: $(GRADE_ROUTED_DUMP) $(GRADE_CHECK_DUMP) $(GRADE_SYNTH_DUMP)
 	@$(PYTHON) scripts/grade_cones.py report --routed $(GRADE_ROUTED_DUMP) --check $(GRADE_CHECK_DUMP) \
 	    --synth $(GRADE_SYNTH_DUMP) --signoff-report $(GRADE_SIGNOFF_REPORT) --period-ps $(GRADE_PERIOD_PS) \
 	    --out $(GRADE_DIR)
+
+# Each cone's worst path at placement with ideal clocks, after the tree with propagated clocks, and
+# routed, for the grade's freeze
+GRADE_STAGE_CONES ?= runs/25_grade_cones.txt
+GRADE_STAGE_DIR    = $(GRADE_DIR)/stages
+GRADE_STAGE_DUMPS  = $(addprefix $(GRADE_STAGE_DIR)/,placed.tsv tree.tsv routed.tsv)
+GRADE_PLACED_DEF  ?= $(PLACE_ODB:.odb=.def)
+GRADE_TREE_DEF    ?= $(CTS_ODB:.odb=.def)
+
+.PHONY: grade-stages
+
+$(GRADE_STAGE_DUMPS): SHELL := /bin/bash
+$(GRADE_STAGE_DUMPS): .SHELLFLAGS := -o pipefail -c
+$(GRADE_STAGE_DUMPS): export CLOCK_WIRE_LAYER := $(CLOCK_WIRE_LAYER)
+
+$(GRADE_STAGE_DIR)/placed.tsv: $(GRADE_PLACED_DEF) $(GRADE_SDC) $(GRADE_STAGE_CONES) scripts/grade_paths.tcl
+	@mkdir -p $(GRADE_STAGE_DIR)
+	@$(call grade_paths,placed,$(GRADE_PLACED_DEF),,$(GRADE_SDC),$@,$(GRADE_STAGE_CONES))
+
+$(GRADE_STAGE_DIR)/tree.tsv: $(GRADE_TREE_DEF) $(GRADE_SDC) $(GRADE_STAGE_CONES) scripts/grade_paths.tcl
+	@mkdir -p $(GRADE_STAGE_DIR)
+	@$(call grade_paths,tree,$(GRADE_TREE_DEF),,$(GRADE_SDC),$@,$(GRADE_STAGE_CONES))
+
+$(GRADE_STAGE_DIR)/routed.tsv: $(GRADE_ROUTED_DEF) $(GRADE_SPEF) $(GRADE_SDC) $(GRADE_STAGE_CONES) scripts/grade_paths.tcl
+	@mkdir -p $(GRADE_STAGE_DIR)
+	@$(call grade_paths,routed,$(GRADE_ROUTED_DEF),$(GRADE_SPEF),$(GRADE_SDC),$@,$(GRADE_STAGE_CONES))
+
+grade-stages: $(GRADE_STAGE_DUMPS)
+	@$(PYTHON) scripts/grade_cones.py stages --dump $(foreach dump,$(GRADE_STAGE_DUMPS),$(basename $(notdir $(dump)))=$(dump)) \
+	    --cones $(GRADE_STAGE_CONES) --out $(GRADE_STAGE_DIR)

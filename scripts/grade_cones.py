@@ -488,6 +488,56 @@ def report(args):
     print(f"grade cones: wrote {out / 'cones.rst'} and {out / 'cones.csv'}")
 
 
+def stages(args):
+    dumps = []
+    for given in args.dump:
+        if "=" not in given:
+            fail(f"--dump {given}: give NAME=PATH")
+        name, path = given.split("=", 1)
+        dumps.append((name, Dump(path)))
+    keys = [line.split("\t")[0] for line in Path(args.cones).read_text().splitlines()
+            if line.strip() and not line.startswith("#")]
+    if not keys:
+        fail(f"no cone in {args.cones}")
+
+    # One row a cone: its worst path's slack and skew at each stage
+    rows = []
+    for key in keys:
+        row = {"cone": key}
+        for name, dump in dumps:
+            found = dump.cones().get(key)
+            if found is None and key not in dump.missing:
+                fail(f"{dump.name}: cone {key} is neither timed nor listed as missing")
+            details = figures(found) if found else None
+            row[f"{name}_slack_ps"] = None if found is None else found.slack
+            row[f"{name}_skew_ps"] = None if details is None else details["skew"]
+            row[f"{name}_depth"] = None if details is None else details["depth"]
+        rows.append(row)
+    print(f"grade cones: {len(rows)} cones over {len(dumps)} stages")
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "stages.csv", "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0].keys()))
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({key: "" if value is None else value for key, value in row.items()})
+    summary = [[name, dump.sdc, fmt(dump.summary["setup_wns"], 2), fmt(dump.summary["setup_tns"], 1),
+                int(dump.summary["setup_failing"]),
+                fmt(dump.summary["hold_wns"], 2) if name != "synth" else "-"] for name, dump in dumps]
+    sections = [rst_table("Slow corner, functional mode, by stage",
+                          ["Stage", "Constraints", "WNS (ps)", "TNS (ps)", "Failing", "Hold WNS (ps)"], summary)]
+    header = ["Cone"] + [f"{name} slack (ps)" for name, _ in dumps] + [f"{name} skew (ps)" for name, _ in dumps]
+    cells = [[f"``{row['cone']}``"] + [fmt(row[f"{name}_slack_ps"]) for name, _ in dumps]
+             + [fmt(row[f"{name}_skew_ps"]) for name, _ in dumps] for row in rows]
+    sections.append(rst_table("Cones, worst path at each stage", header, cells))
+    sections.append("A cone that a stage does not time is shown as -, where its start or end registers are "
+                    "gone from the design. Skew is the capture clock arrival less the launch clock arrival on "
+                    "the cone's worst path, zero with ideal clocks.\n")
+    (out / "stages.rst").write_text("\n".join(sections))
+    print(f"grade cones: wrote {out / 'stages.rst'} and {out / 'stages.csv'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -502,9 +552,15 @@ def main():
     tables.add_argument("--period-ps", type=int, required=True)
     tables.add_argument("--tolerance-ps", type=float, default=3.0)
     tables.add_argument("--out", required=True)
+    by_stage = commands.add_parser("stages", help="write each cone's slack at each stage")
+    by_stage.add_argument("--dump", nargs="+", required=True, help="NAME=PATH of each stage's dump, in order")
+    by_stage.add_argument("--cones", required=True, help="the cone requests that the dumps timed")
+    by_stage.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "requests":
         requests(args)
+    elif args.command == "stages":
+        stages(args)
     else:
         report(args)
 

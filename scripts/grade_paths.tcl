@@ -21,8 +21,15 @@ foreach name {GRADE_DESIGN GRADE_LIBS GRADE_TIMING_SDC TECH_LEF CELL_LEFS MACRO_
     }
 }
 set stage $::env(GRADE_STAGE)
-if {$stage ni {routed synth}} {
+if {$stage ni {routed tree placed synth}} {
     give_up "unknown stage $stage"
+}
+if {$stage in {tree placed}} {
+    foreach name {RC_TCL CLOCK_WIRE_LAYER} {
+        if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+            give_up "$name is not set"
+        }
+    }
 }
 set spef ""
 if {$stage eq "routed"} {
@@ -49,7 +56,7 @@ if {[catch {
     foreach lib $::env(GRADE_LIBS) {
         read_liberty $lib
     }
-    if {$stage eq "routed"} {
+    if {$stage in {routed placed tree}} {
         read_def $::env(GRADE_DESIGN)
     } else {
         read_verilog $::env(GRADE_DESIGN)
@@ -60,8 +67,10 @@ if {[catch {
 }
 
 # Parasitics and constraints
-# The routed design is timed on its sign-off extraction with propagated clocks. The synthesized
-# netlist has ideal clocks and no wires, so each net loads its driver with its pins alone.
+# The routed design is timed on its sign-off extraction with propagated clocks, and a placed design
+# on wires estimated from placement, with ideal clocks before the tree and propagated ones after
+# it (the clock wires on the layer that the tree stage assumes). The synthesized netlist has ideal
+# clocks and no wires, so each net loads its driver with its pins alone.
 # Synthesis leaves the buffering of its many-pin nets to layout, and an unbuffered driver of 140
 # flops takes some 400 ps at the slow corner, so the drivers that break the libraries' slew and
 # capacitance limits are repaired first, as placement would.
@@ -71,6 +80,12 @@ if {[catch {
         read_spef $spef
         set ::clock_tree_built 1
         read_sdc $::env(GRADE_TIMING_SDC)
+    } elseif {$stage in {placed tree}} {
+        source $::env(RC_TCL)
+        set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+        set ::clock_tree_built [expr {$stage eq "tree"}]
+        read_sdc $::env(GRADE_TIMING_SDC)
+        estimate_parasitics -placement
     } else {
         read_sdc $::env(GRADE_TIMING_SDC)
         set unrepaired [sta::worst_slack -max]
@@ -232,7 +247,12 @@ if {$cones ne ""} {
         return $found
     }
     set handle [open $cones]
-    set requests [split [string trim [read $handle]] "\n"]
+    set requests {}
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {[string trim $line] ne "" && ![string match "#*" $line]} {
+            lappend requests $line
+        }
+    }
     close $handle
     if {![llength $requests]} {
         give_up "no request in $cones"
@@ -271,7 +291,7 @@ if {$cones ne ""} {
 # Ideal clocks arrive at zero. Their pin arrivals are not read, because with two clocks of no common
 # period a pin can read the arrival of a later edge.
 foreach cell [dict keys $start_cells] {
-    if {$stage eq "synth"} {
+    if {$stage in {synth placed}} {
         puts $dump [join [list clock $cell 0.000] "\t"]
         continue
     }
