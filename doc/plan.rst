@@ -910,6 +910,9 @@ early and late. The SRAM models are typical only, so their timing carries 10%.
    * - ``core_clk`` setup
      - 970 ps, a nominal path of 924 ps
      - 1,000 ps less 30 ps uncertainty, then 970 / 1.05
+   * - ``core_clk`` setup, 1.1 GHz grade
+     - 879 ps, a nominal path of 837 ps
+     - 909 ps less 30 ps uncertainty, then 879 / 1.05
    * - ``l2_clk`` setup
      - 808 ps, a nominal path of 770 ps
      - 833 ps less 25 ps uncertainty, then 808 / 1.05
@@ -933,36 +936,43 @@ ps of the 970 ps for clock skew and routing after the tree.
 
 Port budgets are the period less the uncertainty, the external delay and the
 30 ps that a port register may sit off the mean clock arrival. The 5% variation
-applies to what remains.
+applies to what remains. The external delays stay in picoseconds at the 1.1
+GHz grade, so the block's own share of each ``core_clk`` port shrinks by the
+91 ps of the shorter period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 15 30
+   :widths: 22 10 12 14 21 21
 
    * - Interface
      - Edge
      - Clock
      - External delay
-     - Inside the block
+     - Inside the block, 1,000 ps
+     - Inside the block, 909 ps
    * - requests and configuration (``req_``)
      - west
      - ``core_clk``
      - 400 ps
      - 540 ps
+     - 449 ps
    * - responses (``rsp_``)
      - east
      - ``core_clk``
      - 450 ps
      - 490 ps
+     - 399 ps
    * - MMU link (``mmu_``)
      - north
      - ``core_clk``
      - 550 ps
      - 390 ps
+     - 299 ps
    * - L2 link (``l2_``)
      - north
      - ``l2_clk``
      - 420 ps
+     - 358 ps
      - 358 ps
 
 Every port is registered next to its pin, so each budget covers one buffer
