@@ -17,21 +17,3 @@ tl1_slice,setup_slack_ns,0.05689
 tl1_slice,synth_cells,51831
 tl1_slice,timed_endpoints,61394
 tl1_slice,wire_length_um,867119
-tl1_slice_eco,bench_bank_duty,0.995
-tl1_slice_eco,bench_fill_beats_per_l2_cycle,0.982
-tl1_slice_eco,bench_hit_gbps,128
-tl1_slice_eco,bench_hit_latency_cycles,4
-tl1_slice_eco,bench_l2_requests_per_ns,0.309
-tl1_slice_eco,cell_area_um2,9999.82
-tl1_slice_eco,core_area_um2,45416.8
-tl1_slice_eco,die_area_um2,47303.6
-tl1_slice_eco,excepted_endpoints,12796
-tl1_slice_eco,exceptions,16
-tl1_slice_eco,hold_slack_ns,0.006905
-tl1_slice_eco,max_delays_ns,2.333
-tl1_slice_eco,period_ns,1
-tl1_slice_eco,power_mw,116.631
-tl1_slice_eco,setup_slack_ns,0.056906
-tl1_slice_eco,synth_cells,51476
-tl1_slice_eco,timed_endpoints,61394
-tl1_slice_eco,wire_length_um,867153
