@@ -47,6 +47,10 @@ module tl1_retire
   logic               head_take;
   logic               head_from_probe;
   logic [COUNT_W-1:0] entry_count;
+  logic [COUNT_W-1:0] count_kept;
+  logic [COUNT_W-1:0] count_taken;
+  logic               space_kept;
+  logic               space_taken;
 
   // Issue status queue
   logic [RQ_DEPTH-1:0] status_mem;
@@ -70,8 +74,20 @@ module tl1_retire
   logic [1:0]       candidate_way;
   logic [5:0]       candidate_set;
   logic [7:0]       candidate_line;
-  logic [3:0]       candidate_poison;
-  logic             candidate_poisoned;
+
+  // Queue head and probe entry, decoded apart
+  logic             head_miss;
+  logic [3:0]       head_mask;
+  logic [7:0]       head_line;
+  logic             head_poisoned;
+  logic [3:0]       head_bank_select;
+  logic             head_error;
+  logic             probe_miss;
+  logic [3:0]       probe_mask;
+  logic [7:0]       probe_line;
+  logic             probe_poisoned;
+  logic [3:0]       probe_bank_select;
+  logic             probe_error;
 
   // Retire operation
   logic stage_open;
@@ -118,9 +134,23 @@ module tl1_retire
   assign candidate_set = candidate[5:0];
   assign candidate_line = {candidate_set, candidate_way};
 
-  // Look up poison for a hit
-  assign candidate_poison = poison[candidate_line];
-  assign candidate_poisoned = |(candidate_poison & candidate_mask);
+  // Decode the response of each candidate
+  // The head and the probe entry each look up their own poison, so that head_valid selects after the
+  // lookup and not ahead of it. A miss retires only with a valid issue status, so its error is that
+  // status's error bit.
+  assign head_miss = head_entry[12];
+  assign head_mask = head_entry[11:8];
+  assign head_line = {head_entry[5:0], head_entry[7:6]};
+  assign head_poisoned = |(poison[head_line] & head_mask);
+  assign head_bank_select = (head_miss || head_poisoned) ? 4'b0000 : head_mask;
+  assign head_error = head_miss ? status_head_error : head_poisoned;
+
+  assign probe_miss = rq_entry[12];
+  assign probe_mask = rq_entry[11:8];
+  assign probe_line = {rq_entry[5:0], rq_entry[7:6]};
+  assign probe_poisoned = |(poison[probe_line] & probe_mask);
+  assign probe_bank_select = (probe_miss || probe_poisoned) ? 4'b0000 : probe_mask;
+  assign probe_error = probe_miss ? status_head_error : probe_poisoned;
 
   // Detect a deferred fill whose line left the fill FIFO
   // Only an L2 link drop empties the FIFO under a line that is still owned by the response stage.
@@ -157,6 +187,12 @@ module tl1_retire
   assign head_from_probe = rq_push && queue_empty && (head_valid ? head_take : !fire);
   assign queue_empty = queue_write_ptr == queue_read_ptr;
 
+  // Count the entries for either outcome of fire, so that fire selects last
+  assign count_kept = entry_count + COUNT_W'(rq_push);
+  assign count_taken = count_kept - 1'b1;
+  assign space_kept = count_kept <= COUNT_W'(RQ_DEPTH - 4);
+  assign space_taken = count_taken <= COUNT_W'(RQ_DEPTH - 4);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write_ptr <= '0;
@@ -172,8 +208,8 @@ module tl1_retire
         queue_read_ptr <= queue_read_ptr + 1'b1;
       end
       head_valid <= queue_pop || head_from_probe || (head_valid && !head_take);
-      entry_count <= entry_count + COUNT_W'(rq_push) - COUNT_W'(fire);
-      rq_space <= entry_count + COUNT_W'(rq_push) - COUNT_W'(fire) <= COUNT_W'(RQ_DEPTH - 4);
+      entry_count <= fire ? count_taken : count_kept;
+      rq_space <= fire ? space_taken : space_kept;
     end
   end
 
@@ -329,9 +365,9 @@ module tl1_retire
       stage_line <= '0;
     end else if (fire) begin
       stage_valid <= 1'b1;
-      stage_error <= fire_error || (fire_hit && candidate_poisoned);
+      stage_error <= head_valid ? head_error : probe_error;
       stage_mask <= candidate_mask;
-      stage_bank_select <= (fire_hit && !candidate_poisoned) ? candidate_mask : 4'b0000;
+      stage_bank_select <= head_valid ? head_bank_select : probe_bank_select;
       stage_prev_select <= (fire_fill && fill_safe) ? candidate_mask : 4'b0000;
       stage_head_select <= (fire_fill && !fill_safe) ? candidate_mask : 4'b0000;
       stage_deferred <= fire_fill && !fill_safe;

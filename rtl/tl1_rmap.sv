@@ -3,6 +3,7 @@
 module tl1_rmap (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        rm_valid,
   input  logic [5:0]  rm_set,
   input  logic [1:0]  rm_way,
@@ -18,14 +19,13 @@ module tl1_rmap (
   output logic [5:0]  link_rd_b_set,
   output logic [1:0]  link_rd_b_way,
   input  logic [3:0]  link_rd_b,
-  output logic        kill_valid,
+  output logic [3:0]  kill_ways,
   output logic [5:0]  kill_set,
-  output logic [1:0]  kill_way,
   output logic        link_set_valid,
-  output logic [5:0]  link_set_set,
   output logic [1:0]  link_set_way,
   output logic        link_set_macro,
-  output logic [1:0]  link_set_va1413
+  output logic [1:0]  link_set_va1413,
+  output logic [63:0] rmap_set_select
 );
 
   // Lookup arbitration
@@ -43,6 +43,9 @@ module tl1_rmap (
   logic [1:0]  compare_way;
   logic [1:0]  compare_index_hi;
   logic [24:0] compare_tag;
+  logic [63:0] compare_select;
+  logic        select_load;
+  logic        select_clk;
 
   // Macro pins
   logic        ram_ce [2];
@@ -57,10 +60,9 @@ module tl1_rmap (
   logic        match [2];
   logic        linked [2];
   logic        owned [2];
+  logic [3:0]  owned_way [2];
+  logic [3:0]  other_way;
   logic        target;
-  logic        synonym;
-  logic        evict;
-  logic        inv_kill;
 
   // Alternate between a waiting miss and a waiting invalidation
   assign write_cycle = compare_valid && compare_miss;
@@ -101,6 +103,31 @@ module tl1_rmap (
       compare_tag <= inv_line[32:8];
     end
   end
+
+  // Hold a one-hot copy of the compare set
+  // The tag probe reads the compare set's links and decodes its kills and link sets from this
+  // copy, so that no 6-to-64 decode lies behind the macro compare. The copy is zero while no
+  // compare is in progress, so it is loaded at each lookup and cleared after each compare.
+  assign select_load = rst || lookup || compare_valid;
+
+  tl1_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (select_load),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (rst) begin
+      compare_select <= '0;
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        compare_select[s] <= lookup && lookup_index[5:0] == s[5:0];
+      end
+    end
+  end
+
+  assign rmap_set_select = compare_select;
 
   // Read both macros in the lookup cycle, write one in the next
   assign ram_addr = write_cycle ? {compare_index_hi, compare_set} : lookup_index;
@@ -154,16 +181,31 @@ module tl1_rmap (
   end
 
   // Clear a synonym, an evicted line or an invalidated line
-  assign synonym = match[target] && owned[target] && entry_way[target] != compare_way;
-  assign evict = !match[0] && !match[1] && owned[0] && owned[1];
-  assign inv_kill = (match[0] && owned[0]) || (match[1] && owned[1]);
-  assign kill_valid = compare_valid && (compare_miss ? synonym || evict : inv_kill);
+  // A miss clears the line that its matching entry owns unless that is the missing way, or macro
+  // 0's line when it matches neither entry and both own their lines. An invalidation clears the
+  // line of the entry that matches and owns it, macro 0 first. Each way is decided on its own, with
+  // the tag matches outermost, because they settle after the links.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      owned_way[0][w] = owned[0] && entry_way[0] == w[1:0];
+      owned_way[1][w] = owned[1] && entry_way[1] == w[1:0];
+      other_way[w] = !compare_miss || compare_way != w[1:0];
+      if (!compare_valid) begin
+        kill_ways[w] = 1'b0;
+      end else if (match[0] && (compare_miss || owned[0])) begin
+        kill_ways[w] = owned_way[0][w] && other_way[w];
+      end else if (match[1]) begin
+        kill_ways[w] = owned_way[1][w] && other_way[w];
+      end else begin
+        kill_ways[w] = compare_miss && owned_way[0][w] && owned[1];
+      end
+    end
+  end
+
   assign kill_set = compare_set;
-  assign kill_way = (compare_miss || (match[0] && owned[0])) ? entry_way[target] : entry_way[1];
 
   // Link the missing line to the entry written
   assign link_set_valid = write_cycle;
-  assign link_set_set = compare_set;
   assign link_set_way = compare_way;
   assign link_set_macro = target;
   assign link_set_va1413 = compare_index_hi;

@@ -133,14 +133,13 @@ module tl1_slice
   logic         mq_push;
   logic [56:0]  mq_word;
   logic         mq_space;
-  logic         kill_valid;
+  logic [3:0]   kill_ways;
   logic [5:0]   kill_set;
-  logic [1:0]   kill_way;
   logic         link_set_valid;
-  logic [5:0]   link_set_set;
   logic [1:0]   link_set_way;
   logic         link_set_macro;
   logic [1:0]   link_set_va1413;
+  logic [63:0]  rmap_set_select;
   logic         rt_kill_valid;
   logic [5:0]   rt_kill_set;
   logic [1:0]   rt_kill_way;
@@ -170,14 +169,13 @@ module tl1_slice
     .rq_entry       (rq_entry),
     .mq_push        (mq_push),
     .mq_word        (mq_word),
-    .kill_valid     (kill_valid),
+    .kill_ways      (kill_ways),
     .kill_set       (kill_set),
-    .kill_way       (kill_way),
     .link_set_valid (link_set_valid),
-    .link_set_set   (link_set_set),
     .link_set_way   (link_set_way),
     .link_set_macro (link_set_macro),
     .link_set_va1413(link_set_va1413),
+    .rmap_set_select(rmap_set_select),
     .rt_kill_valid  (rt_kill_valid),
     .rt_kill_set    (rt_kill_set),
     .rt_kill_way    (rt_kill_way),
@@ -297,6 +295,7 @@ module tl1_slice
   tl1_rmap u_rmap (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .rm_valid       (rm_valid),
     .rm_set         (rm_set),
     .rm_way         (rm_way),
@@ -312,14 +311,13 @@ module tl1_slice
     .link_rd_b_set  (link_rd_b_set),
     .link_rd_b_way  (link_rd_b_way),
     .link_rd_b      (link_rd_b),
-    .kill_valid     (kill_valid),
+    .kill_ways      (kill_ways),
     .kill_set       (kill_set),
-    .kill_way       (kill_way),
     .link_set_valid (link_set_valid),
-    .link_set_set   (link_set_set),
     .link_set_way   (link_set_way),
     .link_set_macro (link_set_macro),
-    .link_set_va1413(link_set_va1413)
+    .link_set_va1413(link_set_va1413),
+    .rmap_set_select(rmap_set_select)
   );
 
   // Retire, banks and response

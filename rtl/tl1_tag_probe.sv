@@ -20,14 +20,13 @@ module tl1_tag_probe
   output logic [13:0] rq_entry,
   output logic        mq_push,
   output logic [56:0] mq_word,
-  input  logic        kill_valid,
+  input  logic [3:0]  kill_ways,
   input  logic [5:0]  kill_set,
-  input  logic [1:0]  kill_way,
   input  logic        link_set_valid,
-  input  logic [5:0]  link_set_set,
   input  logic [1:0]  link_set_way,
   input  logic        link_set_macro,
   input  logic [1:0]  link_set_va1413,
+  input  logic [63:0] rmap_set_select,
   input  logic        rt_kill_valid,
   input  logic [5:0]  rt_kill_set,
   input  logic [1:0]  rt_kill_way,
@@ -200,7 +199,7 @@ module tl1_tag_probe
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       head_pending[w] = p2_set == head_set && p2_way == w[1:0];
-      head_clear[w] = flush_all || l2_drop || (kill_valid && kill_set == head_set && kill_way == w[1:0]) || (rt_kill_valid && rt_kill_set == head_set && rt_kill_way == w[1:0]);
+      head_clear[w] = flush_all || l2_drop || (kill_ways[w] && kill_set == head_set) || (rt_kill_valid && rt_kill_set == head_set && rt_kill_way == w[1:0]);
       head_state[w] = probed_valid(sector_valid[head_set][w], p2_new_line && head_pending[w], p2_sector_fill && head_pending[w], p2_mask);
       if (head_clear[w]) begin
         head_state[w] = 4'b0000;
@@ -494,30 +493,33 @@ module tl1_tag_probe
       logic       link_load;
       logic       valid_clear;
       logic       link_clear;
-      logic [3:0] link_probed;
+      logic [3:0] valid_kept;
+      logic [3:0] link_kept;
 
       assign pending_here = p2_set == s && p2_way == w;
       assign pending_new = p2_new_line && pending_here;
       assign pending_sector = p2_sector_fill && pending_here;
-      assign kill_here = kill_valid && kill_set == s && kill_way == w;
+      assign kill_here = kill_ways[w] && rmap_set_select[s];
       assign rt_kill_here = rt_kill_valid && rt_kill_set == s && rt_kill_way == w;
       assign walk_here = walk_clear && walk_clear_ways[w] && walk_clear_set == s;
-      assign link_load = link_set_valid && link_set_set == s && link_set_way == w;
-      assign valid_clear = flush_all || l2_drop || kill_here || rt_kill_here || walk_here;
-      assign link_clear = flush_all || kill_here || walk_here;
+      assign link_load = link_set_valid && rmap_set_select[s] && link_set_way == w;
+      assign valid_clear = flush_all || l2_drop || rt_kill_here || walk_here;
+      assign link_clear = flush_all || walk_here || pending_new;
 
-      assign link_probed = pending_new ? 4'b0000 : line_link[s][w];
-      assign sector_valid_next[s][w] = valid_clear ? 4'b0000 : probed_valid(sector_valid[s][w], pending_new, pending_sector, p2_mask);
+      // Apply the reverse map's kill last, because it settles last
+      assign valid_kept = valid_clear ? 4'b0000 : probed_valid(sector_valid[s][w], pending_new, pending_sector, p2_mask);
+      assign link_kept = link_clear ? 4'b0000 : line_link[s][w];
+      assign sector_valid_next[s][w] = kill_here ? 4'b0000 : valid_kept;
 
       always_comb begin
         if (link_load) begin
           line_link_next[s][w] = {1'b1, link_set_macro, link_set_va1413};
         end
-        else if (link_clear) begin
+        else if (kill_here) begin
           line_link_next[s][w] = 4'b0000;
         end
         else begin
-          line_link_next[s][w] = link_probed;
+          line_link_next[s][w] = link_kept;
         end
       end
     end
@@ -526,6 +528,8 @@ module tl1_tag_probe
   // Clock each set's state only when an update can reach it
   // The valid bits and the LRU of a set share one gate, and its link bits take another. Each enable
   // covers every case in which the next state of a way differs from the present one, and reset.
+  // A reverse-map compare opens both gates of its set whether or not it kills or links, so that no
+  // enable waits for the macro compare.
   for (genvar s = 0; s < 64; s++) begin : g_set_state
     logic            valid_enable;
     logic            link_enable;
@@ -538,10 +542,9 @@ module tl1_tag_probe
 
     assign lru_load = p2_valid && p2_alloc && p2_set == s;
     assign valid_enable = rst || flush_all || l2_drop || lru_load
-                       || (kill_valid && kill_set == s) || (rt_kill_valid && rt_kill_set == s)
+                       || rmap_set_select[s] || (rt_kill_valid && rt_kill_set == s)
                        || (walk_clear && walk_clear_set == s) || ((p2_new_line || p2_sector_fill) && p2_set == s);
-    assign link_enable = rst || flush_all || (link_set_valid && link_set_set == s)
-                      || (kill_valid && kill_set == s) || (walk_clear && walk_clear_set == s)
+    assign link_enable = rst || flush_all || rmap_set_select[s] || (walk_clear && walk_clear_set == s)
                       || (p2_new_line && p2_set == s);
 
     tl1_clock_gate u_valid_gate (
@@ -586,11 +589,18 @@ module tl1_tag_probe
   end
 
   // Serve the reverse-map read ports
-  // Each port selects the set first and the way last, because the way
-  // usually comes from a reverse-map macro output late in the cycle. A new
+  // Both ports read the compare set, which rmap_set_select names one-hot,
+  // and select the way last, because it comes from a reverse-map macro
+  // output late in the cycle. Their binary sets only serve the bypass. A new
   // line in P2 has already lost its link, so the read shows zero.
-  assign link_rd_a_row = line_link[link_rd_a_set];
-  assign link_rd_b_row = line_link[link_rd_b_set];
+  always_comb begin
+    link_rd_a_row = '0;
+    for (int s = 0; s < 64; s++) begin
+      link_rd_a_row = link_rd_a_row | (line_link[s] & {16{rmap_set_select[s]}});
+    end
+  end
+
+  assign link_rd_b_row = link_rd_a_row;
 
   always_comb begin
     link_rd_a = link_rd_a_row[link_rd_a_way];
