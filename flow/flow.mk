@@ -69,6 +69,12 @@ SCAN_ENABLE_SPAN  = 30
 # At 28 um the 4 um gap between data banks 1 and 2 stays within 25 um of the groups in the channels.
 SPARE_PITCH = 28
 
+# Cells kept out of the north-west corner, where release 1.2's IR hot points lay at the 1.1 GHz grade
+# (run 25: the miss FIFO macro, its clock leaves and the MMU link registers, x 5 to 43 um and y 216
+# to 254 um): the reverse map's one-hot set copy and its clock gate, box x0 y0 x1 y1 in um
+KEEP_OUT_BOX   = 0 205 60 257.04
+KEEP_OUT_CELLS = u_rmap.compare_select* u_rmap.u_select_gate*
+
 # Clock trees: cells, aims in ps, and the layer that estimates clock wires
 # The slew aim is 10 ps under the 60 ps that sign-off allows at the typical corner, because the routed
 # leaf wires came out slower than their estimate (59.6 ps against an aim of 60).
@@ -224,10 +230,10 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
 
 # Global placement, scan stitching, repair and legalization
 PLACE_SETTINGS = $(SCAN_CORE_CHAINS) $(PLACE_DENSITY) $(PLACE_KEEP_REPAIRS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYOUT_DONT_USE) $(SPARE_PITCH) \
-    $(SCAN_ENABLE_SINKS) $(SCAN_ENABLE_SPAN)
+    $(SCAN_ENABLE_SINKS) $(SCAN_ENABLE_SPAN) $(KEEP_OUT_BOX) $(KEEP_OUT_CELLS)
 
 $(STAMP_DIR)/place.sha: FORCE | $(FLOORPLAN_ODB)
-	$(call stamp,$@,$(STAMP_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl $(FUNC_SDC),$(PLACE_SETTINGS))
+	$(call stamp,$@,$(STAMP_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl flow/keep_out.tcl $(FUNC_SDC),$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	@cmp -s $(WORK_DIR)/power_sources.toml $(POWER_SOURCES) \
@@ -237,6 +243,7 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
 	    SCAN_STITCH_TCL=flow/scan_stitch.tcl SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) SPARES_TCL=flow/spares.tcl SPARE_PITCH=$(SPARE_PITCH) \
 	    SCAN_ENABLE_TREE_TCL=flow/scan_enable_tree.tcl SCAN_ENABLE_SINKS=$(SCAN_ENABLE_SINKS) SCAN_ENABLE_SPAN=$(SCAN_ENABLE_SPAN) \
+	    KEEP_OUT_TCL=flow/keep_out.tcl KEEP_OUT_BOX='$(KEEP_OUT_BOX)' KEEP_OUT_CELLS='$(KEEP_OUT_CELLS)' \
 	    STAGE_REPORTS=$(REPORT_DIR)/place STAGE_WORK=$(WORK_DIR) \
 	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/place.tcl,$(LOG_DIR)/3_place.log) \

@@ -37,6 +37,10 @@ source $::env(SCAN_STITCH_TCL)
 global_placement -timing_driven -density $density -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIRS)
 puts "place: timing-driven placement done"
 
+# Move the cells that the IR rule keeps out of the north-west corner
+set ::keep_out_mode move
+source $::env(KEEP_OUT_TCL)
+
 # Buffer the scan enable as a tree of its own
 # The tree goes in after the timing-driven placement, which would otherwise pull its buffers away
 # from their pins. The buffers that placement's repair put on the net are taken out first.
@@ -53,6 +57,8 @@ source $::env(SPARES_TCL)
 # Legalize around the fixed spares
 detailed_placement
 check_placement -verbose
+set ::keep_out_mode check
+source $::env(KEEP_OUT_TCL)
 estimate_parasitics -placement
 puts "place: repaired and legalized"
 
