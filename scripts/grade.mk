@@ -86,7 +86,7 @@ grade-synth-timing: $(GRADE_ROUTED_DUMP) $(GRADE_CHECK_DUMP) $(GRADE_SYNTH_DUMP)
 
 # Each cone's worst path at placement with ideal clocks, after the tree with propagated clocks, and
 # routed, for the grade's freeze
-GRADE_STAGE_CONES ?= runs/25_grade_cones.txt
+GRADE_STAGE_CONES ?= runs/29_grade_cones.txt
 GRADE_STAGE_DIR    = $(GRADE_DIR)/stages
 GRADE_STAGE_DUMPS  = $(addprefix $(GRADE_STAGE_DIR)/,placed.tsv tree.tsv routed.tsv)
 GRADE_PLACED_DEF  ?= $(PLACE_ODB:.odb=.def)
