@@ -175,6 +175,56 @@ set clocks {core_clk l2_clk}
 write_clock_report $reports/clock_tree_built.txt $clocks {slow fast}
 puts "cts: arrivals of the built trees in clock_tree_built.txt"
 
+# Lift the latest leaves one level up their tree
+# The plan's insertion target is met on the mean but not at the latest sinks: the data-bank SRAMs,
+# hung on a copy of a leaf, and the registers at the end of the deepest gated branches. A leaf cell
+# (or an SRAM's copy of one) whose latest sink arrives after the aim at the slow corner is moved
+# from its parent's output to the parent's input, which takes one buffer out of its path. Only a
+# buffer is moved, and only onto a buffer's input net, so that no sink crosses a clock gate.
+# CLOCK_LIFT_AIM gives each clock its aim in ps.
+set lift_aims $::env(CLOCK_LIFT_AIM)
+set lifted {}
+foreach clock $clocks {
+    if {![dict exists $lift_aims $clock]} {
+        error "cts: CLOCK_LIFT_AIM gives no aim for $clock"
+    }
+    set lift_aim [dict get $lift_aims $clock]
+    set leaf_latest [dict create]
+    foreach arrival [clock_arrivals $clock slow] {
+        lassign $arrival pin latency macro
+        set sta_pin [get_pins $pin]
+        if {[get_property [get_cells -of_objects $sta_pin] ref_name] in $::env(EARLY_SRAMS)} continue
+        set driver [[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        set name [$leaf getName]
+        if {![dict exists $leaf_latest $name] || $latency > [lindex [dict get $leaf_latest $name] 0]} {
+            dict set leaf_latest $name [list $latency $leaf]
+        }
+    }
+    dict for {name entry} $leaf_latest {
+        lassign $entry latency leaf
+        if {$latency <= $lift_aim || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        set input [$leaf findITerm A]
+        set parent [[$input getNet] getFirstOutput]
+        if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} continue
+        set up [[[$parent getInst] findITerm A] getNet]
+        if {$up eq "NULL"} continue
+        $input disconnect
+        $input connect $up
+        lappend lifted [format "%s %s %.1f ps, from %s to %s" $clock $name $latency [[$parent getNet] getName] [$up getName]]
+    }
+}
+estimate_parasitics -placement
+set lift_report [open $reports/clock_lift.txt w]
+puts $lift_report "aims $lift_aims (ps at the slow corner), [llength $lifted] leaves lifted one level"
+foreach line $lifted {
+    puts $lift_report $line
+}
+close $lift_report
+write_clock_report $reports/clock_tree_lifted.txt $clocks {slow fast}
+puts "cts: [llength $lifted] leaves later than their aim ($lift_aims) lifted one level, arrivals in clock_tree_lifted.txt"
+
 # Repair setup and hold at both corners, and legalize
 repair_clock_nets
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)

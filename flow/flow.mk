@@ -89,6 +89,12 @@ CLOCK_LEAF_SPAN   = 20
 # SRAMs clocked from the level above a leaf: the tag macro, the miss FIFO and the reverse maps
 EARLY_SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
 
+# Leaves whose latest sink arrives after their clock's aim in ps at the slow corner, estimated once
+# the tree is built, are lifted one level up their tree. The aims are the plan's insertion target. An
+# aim under the clock's mean arrival lifts most of its leaves: at 236 ps for l2_clk, 204 of them, and
+# its skew rose to 90 ps routed (run 29).
+CLOCK_LIFT_AIM = core_clk 250 l2_clk 250
+
 # Timing repair margins in ps
 # Just under zero, hold repair on estimated wires stops padding the ends that meet narrowly. The
 # ECO on the extracted routed design repairs what then misses. The 10 ps hold uncertainty of the
@@ -251,7 +257,7 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 
 # Clock trees, setup and hold repair at both corners, and legalization
 CTS_SETTINGS = $(PLACE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(CLOCK_MAX_SKEW) \
-    $(CLOCK_MAX_SLEW) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(EARLY_SRAMS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS)
+    $(CLOCK_MAX_SLEW) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(EARLY_SRAMS) $(CLOCK_LIFT_AIM) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS)
 
 $(STAMP_DIR)/cts.sha: FORCE | $(PLACE_ODB)
 	$(call stamp,$@,$(STAMP_DIR)/place.sha flow/cts.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
@@ -262,7 +268,7 @@ $(CTS_ODB): $(STAMP_DIR)/cts.sha
 	    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
 	    CLOCK_BUFFERS='$(CLOCK_BUFFERS)' CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
-	    CLOCK_LEAF_SINKS=$(CLOCK_LEAF_SINKS) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) EARLY_SRAMS='$(EARLY_SRAMS)' \
+	    CLOCK_LEAF_SINKS=$(CLOCK_LEAF_SINKS) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) EARLY_SRAMS='$(EARLY_SRAMS)' CLOCK_LIFT_AIM='$(CLOCK_LIFT_AIM)' \
 	    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	    STAGE_REPORTS=$(REPORT_DIR)/cts STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/cts.tcl,$(LOG_DIR)/4_cts.log) \
