@@ -20,7 +20,10 @@ to 37 come from a review, by a reviewer with no part in it, of the plan for
 release 1.2 (the bench on release 1.1, and the allocation enable's reset value
 changed by a metal-only ECO) against the requirements, release 1.1 and the
 bench. Finding 38 comes from a trial of the bench at the core period of the
-1.1 GHz speed grade.
+1.1 GHz speed grade. Findings 39 to 42 come from a review, by a reviewer with
+no part in it, of the plan's section Speed grade at 1.1 GHz, the baseline
+runs of release 1.2 at 0.909 ns and the release 2.0 job against the
+requirements and the grade's limits.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -441,3 +444,48 @@ pipeline cycle by cycle).
        bench's other waits, windows and watchdogs follow the periods. At the
        specification's clocks the request sequence is unchanged.
      - the power virus run of the 1.1 GHz configuration (run 24)
+   * - 39
+     - At 909 ps the port budgets were not derived again, and ``rsp_data``
+       passed release 1.2's layout by 5.6 ps only because its register was
+       clocked about 5 ps early, so a new tree that clocks it 15 ps late fails
+       the port check.
+     - high
+     - The plan's budget table has a 909 ps column (449 ps for ``req_``, 399
+       ps for ``rsp_``, 299 ps for ``mmu_``, 358 ps for ``l2_``, each with the
+       30 ps port-register window), and the response register and its gate
+       stay at the east edge. The clock-tree record gives each port
+       register's arrival against the mean and its port slack at the grade.
+     - the grade's port checks on the release 2.0 layout (``rsp_data`` +73.2
+       ps, ``rsp_ready`` +55.4 ps, port registers -19.4 to +9.0 ps from the
+       mean; runs 29 and 31)
+   * - 40
+     - The IR fallback, a wider VSS strap, is already at the deck's widest,
+       and placement, where it was to be decided, holds none of the clock
+       cells that make five of the ten worst VSS points; the one-hot copy
+       would add ungated flops and leaf buffers in that corner.
+     - high
+     - The copy's 64 flops are clocked through the gate wrapper and kept out
+       of the north-west corner by a placement rule that the place stage
+       checks after legalization. IR is judged after the tree and hold repair
+       at both bump phases, with the hot spots before and after.
+     - IR at both phases on the first layout and on the release layout, and
+       the sign-off IR checks under both configurations (runs 29 and 31)
+   * - 41
+     - The freeze gate "placed timing within 5%" is met by release 1.2's RTL
+       unchanged (-34.1 ps), and placed timing has no skew, which costs run
+       25's cones 30 to 81 ps.
+     - medium
+     - The grade's RTL freeze is declared on timing after the tree, with
+       propagated clocks at 0.909 ns at SS, and each cone's slack is given at
+       placement, after the tree and routed.
+     - the cone table by stage (``make grade-stages``) in the record that
+       declares the freeze (run 29)
+   * - 42
+     - Removing the translation sequencer's dead arm leaves ``cover_149`` and
+       ``never_149`` unreached under a free link, so the sequencer proof
+       reports 18 of 20 and fails.
+     - low
+     - The expected table changes in the same commit as the removal; the
+       assertions under the slice's link stay as the rule's check.
+     - ``make formal-tlb`` in CI: 20 of 20 as expected, and 18 of 20 with a
+       mismatch on the old RTL (commit 3278e2a)
