@@ -10,10 +10,13 @@ PICTURE_SMALL_WIDTH  = 420
 DENSITY_DEF         ?= $(FLOW_DIR)/3_place.def
 DENSITY_PNG          = runs/tl1_slice_density.png
 DENSITY_BIN          = 4
+ROUTED_PICTURE      ?= $(FLOW_DIR)/6_final.png
+ROUTED_PNG           = runs/tl1_slice_routed.png
+ROUTED_WIDTH         = 640
 MAP_PYTHON          ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: pictures picture density-picture
-pictures: picture density-picture
+.PHONY: pictures picture density-picture routed-picture
+pictures: picture density-picture routed-picture
 
 # Macros by role, supply straps and pin markers, drawn in the GUI offscreen
 picture:
@@ -32,3 +35,11 @@ density-picture:
 	@test -f $(DENSITY_DEF) || { echo "density: $(DENSITY_DEF) is missing, run make place"; exit 1; }
 	@$(MAP_PYTHON) scripts/layout_maps.py density $(DENSITY_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --bin $(DENSITY_BIN) --halo $(MACRO_HALO) --png $(DENSITY_PNG)
+
+# The finish stage's picture of the routed layout, cells and wires, scaled down to commit
+routed-picture:
+	@test -f $(ROUTED_PICTURE) || { echo "routed picture: $(ROUTED_PICTURE) is missing, run make final"; exit 1; }
+	@$(MAP_PYTHON) -c "import sys; from PIL import Image; image = Image.open(sys.argv[1]).convert('RGB'); \
+	    image.thumbnail((int(sys.argv[3]), 4 * int(sys.argv[3]))); \
+	    image.quantize(colors=64).save(sys.argv[2], optimize=True)" $(ROUTED_PICTURE) $(ROUTED_PNG) $(ROUTED_WIDTH)
+	@echo "routed picture: $(ROUTED_PNG) from $(ROUTED_PICTURE)"
