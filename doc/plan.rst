@@ -1460,22 +1460,27 @@ registers out of synthesis, the scan chains follow the clock gates, the SRAMs
 whose inputs come from registers beside them are clocked one level early, a
 tree of its own carries the scan enable, the placer keeps no repair of its
 own, and an ECO on the extracted routed design repairs the last hold misses.
-The planned size is corrected again to the routed count, 60,873 placed
-instances against 70,986 in release 1.0.1, and the project's size check holds
-the count to it within 1,500.
+The planned size was corrected again to its routed count, 60,873 placed
+instances against 70,986 in release 1.0.1.
 
-The table is written by ``scripts/size_breakdown.py`` from the placement and
-the routed layout of release 1.1 (run 17, trial 8, which run 18 rebuilt byte
-for byte). Of the 60,873 instances, 6,186 are inverters behind QN-only flops.
-The kit's inverting complex gates come in fractional sizes only, and three
-attempts to let synthesis fold the inverters into them added more repair
-buffers than they removed (run 17), so they stay. The layout has 1,302 hold
-buffers, 1,287 clock-tree cells, 2,235 placement repair buffers and 2,066
-buffers of setup repair after the trees. The 560 spare cells (70 groups of a NAND2, a
-NOR2, an inverter, a buffer, an AO22, an XOR2, a scan flop and a tie cell)
-are left out of the count by name. Utilization at placement is held under
-53% in the frozen outline and is 51.8%, against 52.5% in release 1.0.1. The
-routed figure is reported beside it without a judgement.
+Release 1.1's layout had 1,302 hold buffers, 1,287 clock-tree cells, 2,235
+placement repair buffers and 2,066 buffers of setup repair after the trees
+(run 17, trial 8). Of its instances, 6,186 were inverters behind QN-only
+flops. The kit's inverting complex gates come in fractional sizes only, and
+three attempts to let synthesis fold the inverters into them added more repair
+buffers than they removed (run 17), so they stay.
+
+Release 2.0 adds the reverse map's 64-flop set copy and its clock gate, and
+takes the translation sequencer's dead arm out. Its first synthesis gave
+51,459 cells (51,831 in release 1.1, run 29), and the planned size is corrected
+again to its routed count, **59,603** placed instances, which the project's
+size check holds within 1,500. The table is written by
+``scripts/size_breakdown.py`` from release 2.0's placement and routed layout
+(run 31). The 560 spare cells (70 groups of a NAND2, a NOR2, an inverter, a
+buffer, an AO22, an XOR2, a scan flop and a tie cell) are left out of the
+count by name. Utilization at placement is held under 53% in the frozen
+outline and is 52.0%, against 52.5% in release 1.0.1. The routed figure is
+reported beside it without a judgement.
 
 .. list-table::
    :header-rows: 1
@@ -1485,41 +1490,41 @@ routed figure is reported beside it without a judgement.
      - Placement
      - Routed
    * - flops (``SDFH``)
-     - 13,875
-     - 13,875
+     - 13,939
+     - 13,939
    * - inverters driven by a flop's QN
-     - 6,221
-     - 6,186
+     - 6,209
+     - 6,177
    * - clock gates (``ICG``)
-     - 382
-     - 382
+     - 383
+     - 383
    * - input and output port buffers
      - 1,533
      - 1,533
    * - buffers and inverters of placement repair
-     - 3,017
-     - 2,235
+     - 2,943
+     - 2,145
    * - buffers of the scan enable tree
-     - 425
-     - 425
+     - 403
+     - 403
    * - clock-tree buffers and inverters
      - none
-     - 1,287
+     - 1,255
    * - hold buffers
      - none
-     - 1,302
+     - 1,082
    * - buffers of timing repair after the trees
      - none
-     - 2,066
+     - 1,637
    * - other logic
-     - 31,496
-     - 31,570
+     - 31,059
+     - 31,037
    * - macros
      - 12
      - 12
    * - **placed instances**
-     - **56,961**
-     - **60,873**
+     - **56,481**
+     - **59,603**
    * - spare cells, not counted
      - 560
      - 560
@@ -1528,10 +1533,10 @@ routed figure is reported beside it without a judgement.
      - 7,991
    * - fill and decap, not counted
      - none
-     - 103,344
+     - 103,928
    * - utilization
-     - 51.8%
-     - 52.9%
+     - 52.0%
+     - 52.8%
 
 Verification
 ============

@@ -17,11 +17,11 @@ UTILIZATION_TOLERANCE = 1.0
 # utilization is held only under the target's upper bound and reported beside release 1.0.1's.
 FROZEN_CORE_UM2 = 179.712 * 252.72
 RELEASE_1_0_1_UTILIZATION = 52.5
-# The planned count is that of the routed release 1.1 layout (run 17, trial 8), after the clock
-# gates, the hold and repair changes and the scan enable tree. Release 1.0.1 placed 70,986. The
+# The planned count is that of the routed release 2.0 layout (run 31), with the reverse map's set
+# copy; release 1.1 placed 60,873 (run 17, trial 8) and release 1.0.1 70,986. The
 # first estimate of 48,000 left out the inverters behind QN-only flops and the cells that placement,
 # the clock trees and hold repair add, and nothing is added or removed to meet it.
-PLACED_TARGET = 60873
+PLACED_TARGET = 59603
 # Two routed runs of the same RTL, with different clock slew aims, differed by 1,400 instances
 PLACED_TOLERANCE = 1500
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
