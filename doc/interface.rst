@@ -68,7 +68,8 @@ Clocks and resets
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.1 GHz in the speed grade that release 2.0
+       adds (section Speed grade)
    * - ``l2_clk``
      - in
      - 1
@@ -247,9 +248,10 @@ Reads
 
 A read is a hit when its line (VA[47:7] and ASID) is present and every
 requested sector is valid. A hit returns the data of those sectors. Hits
-sustain one line a cycle, 128 GB/s. With nothing ahead of it, a hit taken on
-edge *n* sets ``rsp_valid`` on edge *n* + 4 (the plan, section Hit path), so
-it can be handed over on edge *n* + 5.
+sustain one line a cycle, 128 GB/s at 1.0 GHz and 140.8 GB/s at 1.1 GHz. With
+nothing ahead of it, a hit taken on edge *n* sets ``rsp_valid`` on edge *n* + 4
+(the plan, section Hit path), so it can be handed over on edge *n* + 5. The
+latency in cycles is the same at both clocks.
 
 Any other read is a miss and sends one L2 request for the physical line with
 the read's own mask, unless its translation faults.
@@ -342,7 +344,9 @@ request that it has taken, with ``mmu_req_credit`` high for one cycle per
 credit, and answers every request exactly once, in request order, with
 ``mmu_rsp_valid`` high for one cycle. There is no ready on responses.
 
-``mmu_link_up`` falls only for a core reset (section Resets).
+``mmu_link_up`` falls only for a core reset (section Resets). From release 2.0
+on, the translation sequencer relies on this: a request that waits for its
+answer is ended by the core reset, not by the link alone.
 
 L2 link
 =======
@@ -698,3 +702,13 @@ Both resets
 
 When both resets overlap, each domain behaves as above, and each link comes
 up ``LINK_HOLD`` cycles after the later of the resets that holds it down.
+
+Speed grade
+===========
+
+Release 2.0 is signed off at a core clock of 1.0 GHz and, as the 1.1 GHz
+grade, at 1.1 GHz (0.909 ns at SS). The L2 clock stays at 1.2 GHz and the scan
+shift at 100 MHz. The ports, their protocols, the parameters and the latencies
+in cycles are the same at both clocks. The external delays of the port budgets
+stay in picoseconds, so the slice's own share of each ``core_clk`` port path is
+91 ps shorter at the grade (the integration guide, section Port budgets).
