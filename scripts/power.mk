@@ -3,12 +3,13 @@
 # The target takes the routed layout as it stands and never starts the flow. Set a variable to judge
 # other files, and POWER_SAIFS to NAME=FILE pairs to take a workload's activity without simulating.
 # The power-virus figure is compared with the sign-off run in POWER_SIGNOFF_RUN, which must exist
-# unless the variable is set empty.
+# unless the variable is set empty. The workloads run at the slice's 1.0 GHz, with its constraints and
+# design file, and so does that sign-off run.
 POWER_DIR          = $(BUILD)/power
 POWER_NETLIST     ?= $(FINAL_ODB:.odb=.v)
 POWER_ODB         ?= $(FINAL_ODB)
 POWER_SPEF        ?= $(FINAL_ODB:.odb=.spef)
-POWER_SDC         ?= $(FUNC_SDC)
+POWER_SDC         ?= $(SLICE_SDC)
 POWER_LIBS         = $(call cell_libs,TT,$(VT_FLAVOURS)) $(MACRO_LIBS)
 POWER_TESTS        = power_virus workload
 POWER_IDLE_BENCH   = tests/idle/idle_tb.sv
