@@ -80,3 +80,12 @@ check-recovery:
 # Rows for the pending list under the project's own keys
 check-pending:
 	@$(PYTHON) scripts/pending_check.py $(CHECK_DIR) $(if $(wildcard signoff/pending),--pending signoff/pending)
+
+# Port registers by bus: clock offsets from the clock check and port slack at SS from sign-off runs
+PORT_RUNS ?= 1.0GHz=$(BUILD)/signoff/$(TOP) 1.1GHz=$(BUILD)/signoff/$(TOP)_1100mhz
+
+.PHONY: port-registers
+port-registers:
+	@$(PYTHON) scripts/port_registers.py --offsets $(CHECK_DIR)/clock_tree_ports.tsv \
+	    $(foreach run,$(PORT_RUNS),--run $(run)) --rst $(CHECK_DIR)/port_registers.rst --csv $(CHECK_DIR)/port_registers.csv
+

@@ -103,6 +103,7 @@ foreach clock [all_clocks] {
     }
 }
 set port_registers [dict create]
+set register_ports [dict create]
 foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -123,6 +124,7 @@ foreach port [get_ports *] {
         if {$inst eq "NULL"} continue
         foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
             dict set port_registers [get_full_name $clock_pin] $clock_pin
+            dict lappend register_ports [get_full_name $clock_pin] $name
         }
     }
 }
@@ -309,9 +311,13 @@ foreach clock $clock_names {
 }
 
 # Compare each port register with its clock's mean arrival
+# Each register's offset and its ports go to a table beside the result file, for the port report.
 puts ""
 set offsets [dict create]
 set outliers {}
+set ports_file [file rootname $result_file]_ports.tsv
+set ports_table [open $ports_file w]
+puts $ports_table [join {register clock offset_ps ports} "\t"]
 dict for {name pin} $port_registers {
     set clocks [get_property $pin clocks]
     set time [arrival $pin]
@@ -320,11 +326,13 @@ dict for {name pin} $port_registers {
     }
     set clock [get_name [lindex $clocks 0]]
     set offset [expr {$time - [dict get $means $clock]}]
+    puts $ports_table [join [list $name $clock [format %.2f $offset] [join [lsort -unique [dict get $register_ports $name]] " "]] "\t"]
     dict lappend offsets $clock $offset
     if {abs($offset) > [dict get $caps port_skew]} {
         lappend outliers [list $offset $name $clock]
     }
 }
+close $ports_table
 puts [format "%-10s %9s %12s %12s %8s  %s" clock registers "earliest ps" "latest ps" outside verdict]
 foreach clock $clock_names {
     if {![dict exists $offsets $clock]} continue
