@@ -26,7 +26,7 @@ XPROP_SOURCES  = $(RTL_SOURCES) $(sort $(wildcard tb/models/*.v)) tests/xprop/xp
 # stop the others.
 checks:
 	@status=0; \
-	for check in check-clock-tree check-slvt check-scan check-xprop check-recovery; do \
+	for check in check-clock-tree check-slvt check-scan check-xprop check-recovery port-registers; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pending || status=1; \
