@@ -1,7 +1,8 @@
 # Dolly-TL1 build
 
 BUILD   ?= build
-THREADS ?= 4
+# The layout repeats exactly only at a fixed thread count, and release 2.0 was built at 8
+THREADS ?= 8
 
 .PHONY: all help
 all: place
