@@ -248,3 +248,27 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as runs 18 and 22, the same layouts
+   * - ``29_grade_rtl``
+     - 3278e2a (trial t0), 288a3d2 (t1)
+     - release 2.0's RTL (one-hot set copy, parallel retire decode) and its first layout at 0.909 ns, routed; ``--only timing`` and ``--only power,ir`` at both phases under the grade; RTL frozen on timing after the tree (+10.7 ps)
+     - +55.4 / 0 (func at 909 ps), +149.7 / 0 (shift); t0 +46.2 / 0
+     - +6.1; t0 +1.4
+     - 0
+     - 0 router
+     - 23,608, 52% placed; 24,044, 53% routed
+   * - ``30_clock_lift``
+     - bc353d9
+     - the clock leaves later than 250 ps at the tree stage lifted one level: taken; an aim of 236 ps on ``l2_clk`` lifted 204 leaves and was dropped (skew 89.6 ps)
+     - +70.0 / 0 (flow extraction, func at 909 ps)
+     - +6.4 (flow extraction)
+     - 0
+     - 0 router
+     - 23,972, 53% routed
+   * - ``31_signoff_2_0``
+     - e737ae8 (``tl1_slice``), f8220eb with the recorded rows (``tl1_slice_1100mhz``), f8220eb (CI)
+     - whole sign-off runs of the release 2.0 layout with ``--record``: SIGNOFF PASS under each (29 passed); swapped-phase IR, own checks, power of three workloads, wire by class, port registers; CI 8 of 8 in 615 s
+     - +128.2 / 0 (func and shift at 1.0 GHz), +84.4 / 0 (func at 1.1 GHz)
+     - +6.3 (func and shift)
+     - 0
+     - 0 router, 0 deck
+     - 23,608, 52.0% placed; 23,972, 52.8% routed
