@@ -2043,8 +2043,10 @@ Release 1.2's layout, timed at the grade's period, misses setup by 34.1 ps at
 SS in ``func``, with 472 failing endpoints and a TNS of -4.39 ns (run 25).
 Hold is unchanged. The bench already reaches the grade's figures on release
 1.2's RTL: 140.81 GB/s at a hit latency of 4 cycles, and a power virus with a
-bank duty of 0.997 (run 24). The figures below are estimates from run 25, and
-nothing here has been built.
+bank duty of 0.997 (run 24). The figures in the next sections up to
+Translation cache were estimates from run 25, made before anything was
+built, and stay as the reasons for the changes. Section Release 2.0 as built
+gives what was built and measured.
 
 Failing cones
 -------------
@@ -2143,3 +2145,70 @@ of the state register. Release 2.0 removes them. Synthesis of the unit alone
 saves about five word-level cells, and the two branch arms stop counting as
 misses in coverage. The unit then relies on the MMU link falling only in a
 core reset, which the proof's assumption states.
+
+Release 2.0 as built
+--------------------
+
+The RTL took the two changes that the cones asked for and no other: the
+reverse map's one-hot copy of its compare set (64 flops behind one clock
+gate, loaded at each lookup and cleared after each compare) and the retire
+stage's parallel decode of its two candidates, with the translation
+sequencer's dead arm removed. No pipeline table, stall or bypass changed, so
+the pipeline model was not rerun, and the hit latency stays 4 cycles.
+Synthesis at 909 ps gave 51,459 cells, and the planned size follows the
+routed count (section Size). The request skid's cone and the set state's
+link-bit cones met after the tree without an RTL change, so the placement
+and useful-skew steps proposed for them were not needed.
+
+**RTL freeze of the grade.** The grade's RTL is frozen at commit 9ae522b on
+timing after the clock tree with propagated clocks at 0.909 ns at SS, with
+the scan enable free, the clock gates, the 5% OCV derates and the 30 ps
+uncertainty in: +10.7 ps and no failing endpoint on the first layout (run 29,
+``make grade-stages``). Each cone's slack at placement, after the tree and
+routed is in that run's record. A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test.
+
+The layout was built at 0.909 ns on the frozen outline. A placement rule
+keeps the set copy and its gate out of the north-west corner where run 25's
+IR hot points lie (two flops moved, none inside after legalization), and the
+tree stage lifts the leaves whose sinks arrive after 250 ps one level up their
+tree (run 30).
+
+.. list-table:: Release 2.0 against the grade's estimates
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Estimate (run 25)
+     - Built (runs 29 to 31)
+   * - setup at SS, ``func`` at 909 ps
+     - -34.1 ps on release 1.2's layout; the set copy estimated at 40 to
+       60 ps on its cones
+     - +84.4 ps signed off; after the tree +10.7 ps on the first layout
+       (the freeze) and +26.2 ps on the release layout
+   * - set copy's cones after the tree
+     - 3 levels fewer, 40 to 60 ps
+     - +85.2 ps (link bits), +119.3 ps (valid bits), against +33.9 to
+       +42.3 ps in trial t0 without the copy
+   * - retire head's cones after the tree
+     - -22.4 ps routed on release 1.2's layout, met once decoded in parallel
+     - +109.7 ps (bank select), +110.3 ps (error)
+   * - ``rsp_data`` port slack at the grade
+     - 5.6 ps, the register clocked early
+     - +91.5 ps, the register within 9 ps of the mean
+   * - power at the power virus, 1.1 GHz
+     - 126.3 mW
+     - 127.05 mW
+   * - worst static drop, 1.1 GHz, table's / swapped phase
+     - 16.1 / 15.0 mV, 0.7 mV left
+     - 16.1 / 15.0 mV
+   * - hold at FF
+     - +6.9 ps
+     - +6.3 ps
+   * - SLVT share
+     - 4.4%
+     - 8.3%
+   * - leakage at TT
+     - 1.6 mW
+     - 1.66 mW, of it 1.55 mW in the macros
+
