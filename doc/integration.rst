@@ -10,37 +10,36 @@ need to place, connect, clock, test and power the slice. The ports and their
 protocols are specified in the Dolly-TL1 interface, and the design behind
 them in the Dolly-TL1 plan.
 
-Release 1.2 is release 1.1 with one change made in metal alone: the
-allocation enable resets to 0, so each slice must be enabled after every core
-reset (section Bring-up). One spare cell was taken into use and five nets were
-rerouted. No cell was added, removed or moved, so the outline, pins, power
-grid, clock trees and scan chains are those of release 1.1, and so is the
-timing: setup slack at SS is +56.9 ps in the functional mode and +89.2 ps in
-the shift mode, and hold slack at FF is +6.9 ps. The rule deck found no marker
-outside the 13 rules that stock ASAP7 blocks also break, on the 99 of the
-die's 494 windows that it checked. LVS is clean, traced from the GDS's metal
-and vias to the cells' pins, because the kit has no LVS deck. The ECO's
-configuration passed its first whole sign-off run in run 22 (SIGNOFF PASS, 30
-checks passed). The README names the commit of release 1.2 and the run that
-signed it off from a fresh clone with the release bars, and the views'
-manifest gives the fingerprint of the layout that they were built from. Release 1.1 (commit ``82cef02``) gated the
-clock of every register group that loads under an enable, cut the hold and
-repair buffers at their causes and added the spare cells. A figure in this
-guide comes from runs 22 and 23 unless it names another run. The port budget
-table still gives release 1.0.1's slow model (run 10).
+Release 2.0 is the slice closed for two core clocks in one new layout on the
+frozen outline: it is signed off at 1.0 GHz under the specification's limits
+(``tl1_slice``) and at 1.1 GHz under the speed grade's (``tl1_slice_1100mhz``,
+0.909 ns at SS). The L2 clock stays at 1.2 GHz and scan shift at 100 MHz. The
+outline, pins, ports, protocols, power grid and bump sites are those of
+release 1.1 and 1.2, and the hit latency stays 4 cycles. Inside, the reverse
+map holds a one-hot copy of its compare set and the retire stage decodes its
+two candidates in parallel, the translation sequencer's unreachable arm is
+gone, the allocation enable resets to 0 in the RTL (as release 1.2 made it in
+metal), and the clock trees, scan chains, spare cells and every placed cell
+are new. Setup slack at SS is +128.2 ps at 1.0 GHz and +84.4 ps at
+1.1 GHz in the functional mode, and hold slack at FF is +6.3 ps. The rule
+deck found no marker beyond the stock blocks' rules, and LVS is clean, traced
+from the GDS's metal and vias to the cells' pins, because the kit has no LVS
+deck. The README names the commit of release 2.0 and the runs that signed it
+off, and the views' manifest gives the fingerprint of the layout that they were
+built from. A figure in this guide comes from run 31 (the whole sign-off runs
+of release 2.0 at both clocks) unless it names another run. The port budget
+table's model columns still give release 1.0.1's slow model (run 10).
 
 Hand-off views
 ==============
 
-``make eco-views`` writes the views of release 1.2 into ``build/eco/views/``,
-and ``make signoff`` builds them after the ECO's sign-off run. ``make views``
-writes those of release 1.1 into ``build/views/``. Each text view starts with a
-header that names the commit it was built from and the fingerprint of the
-layout, and ``tl1_slice.manifest`` lists every view with its SHA-256. In run
-23 the manifest lists 20 views of the layout whose fingerprint begins
-``0f72e3fc``. They were built from commit ``22a65eb``, except the IR report
-and the manifest, which were built again from ``8973a6e`` after the first
-call stopped at the IR report (run 23).
+``make views`` writes the views of release 2.0 into ``build/views/``, and
+``make signoff`` builds them after the two sign-off runs. Each text view starts
+with a header that names the commit it was built from and the fingerprint of
+the layout, and ``tl1_slice.manifest`` lists every view with its SHA-256. The
+constraints come for three modes: ``func`` at 1.0 GHz, ``func_1100mhz`` at the
+grade's 0.909 ns, and ``shift``. The activity and the IR report are those of
+the grade, the higher power.
 
 .. list-table::
    :header-rows: 1
@@ -64,21 +63,23 @@ call stopped at the IR report (run 23).
    * - ``tl1_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics of the routed netlist. The kit has one set of extraction
        rules, so the three files carry the same extraction.
-   * - ``tl1_slice_func.sdc``, ``tl1_slice_shift.sdc``
-     - constraints of each mode, with the port budgets resolved against the
-       layout's mean clock arrival
+   * - ``tl1_slice_func.sdc``, ``tl1_slice_func_1100mhz.sdc``,
+       ``tl1_slice_shift.sdc``
+     - constraints of each mode, the functional one at each core clock, with
+       the port budgets resolved against the layout's mean clock arrival
    * - ``tl1_slice_power_virus.saif``
      - switching activity of the bench run ``+test=power_virus`` on the
-       routed netlist, under the scope ``tl1_tb/dut``
+       routed netlist at the grade's 1.1 GHz core clock, under the scope
+       ``tl1_tb/dut``
    * - ``tl1_slice_power.rpt``
      - power at the typical corner with that activity (an estimate, section
        Power and IR drop)
    * - ``tl1_slice_ir.rst``, ``tl1_slice_ir.csv``,
        ``tl1_slice_drop_vdd.png``, ``tl1_slice_drop_vss.png``,
        ``tl1_slice_drop_swapped_vdd.png``, ``tl1_slice_drop_swapped_vss.png``
-     - worst drop of each rail at the workload's power and at 1.25 times,
-       the ten worst hot spots of each rail and the drop maps, for both
-       phases of the bump checkerboard. The table's phase comes from a
+     - worst drop of each rail at the grade's power-virus power and at 1.25
+       times, the ten worst hot spots of each rail and the drop maps, for
+       both phases of the bump checkerboard. The table's phase comes from a
        sign-off run that is newer than the layout (without one the IR views
        are left out and the manifest says so), and the swapped phase from
        the power and IR checks that ``make views`` runs with
@@ -112,8 +113,8 @@ Outline and pins
      - 1,542 signal pins, 0.024 um wide and 0.084 um deep, on M4 (east and
        west edges) and M5 (north and south edges)
    * - placed instances
-     - 60,873 standard cells and macros, without 560 spare cells, 7,991
-       taps and 103,344 fill and decap cells
+     - 59,603 standard cells and macros, without 560 spare cells, 7,991
+       taps and 103,928 fill and decap cells
 
 Route nothing of your own over the slice. The abstract blocks M1 to M8, and
 M9 carries the slice's supply straps, which the bumps contact.
@@ -251,7 +252,7 @@ change. The eight placements therefore come down to two feed patterns, the
 phase of the table and the swapped phase, and both have been analysed with
 the sign-off command's power and IR checks.
 
-.. list-table:: Placements and their static drop at the power-virus power
+.. list-table:: Placements and their static drop at the power-virus power, 1.0 GHz / 1.1 GHz
    :header-rows: 1
    :widths: 28 22 25 25
 
@@ -262,20 +263,21 @@ the sign-off command's power and IR checks.
    * - phase of the table
      - R0 and MX with a VDD bump at the placed copy's south-west site, MY
        and R180 with a VSS bump there
-     - 6.8 mV, 0.97% (1.21%)
-     - 14.6 mV, 2.09% (2.62%)
+     - 9.1 mV, 1.30% (1.62%) / 9.2 mV, 1.32% (1.65%)
+     - 14.7 mV, 2.10% (2.63%) / 16.1 mV, 2.31% (2.88%)
    * - swapped phase
      - R0 and MX with a VSS bump at the placed copy's south-west site, MY
        and R180 with a VDD bump there
-     - 13.7 mV, 1.95% (2.44%)
-     - 6.5 mV, 0.93% (1.16%)
+     - 13.7 mV, 1.95% (2.44%) / 15.0 mV, 2.14% (2.68%)
+     - 9.4 mV, 1.34% (1.67%) / 10.3 mV, 1.47% (1.84%)
 
-The first row is run 18, the whole sign-off run of release 1.1. The second
-is the power and IR checks with ``signoff/power_sources_swapped.toml`` in
-runs 19 (release 1.1) and 23 (release 1.2), which gave the same drop.
-The limit is 2.4% at the workload's power and 3% at 1.25 times, so each
-placement keeps at least 2.2 mV of margin. Release 1.0.1 gave 15.0 and
-14.0 mV at the worst points (runs 10 and 12). ``make feed-placements`` writes the feed points of all
+The first row is the whole sign-off runs of run 31 at each clock. The second
+is the power and IR checks with ``signoff/power_sources_swapped.toml`` on the
+same layout in run 31. The limit is 2.4% (16.8 mV) at the workload's power
+and 3% at 1.25 times, so each placement keeps at least 0.7 mV of margin
+at 1.1 GHz and 2.1 mV at 1.0 GHz. Release 1.2 gave 14.6 and 13.7 mV at the
+worst points at 1.0 GHz (runs 22 and 23), and 16.1 and 15.0 mV at 1.1 GHz
+(run 25). ``make feed-placements`` writes the feed points of all
 eight placements and shows that each equals one of the two files that the
 analysis reads.
 
@@ -293,7 +295,7 @@ inside the slice. The tree's targets are 250 ps insertion and 50 ps skew,
 against caps of 350 ps and 80 ps that let you balance the slice with the
 address unit and the filter, which share ``core_clk``.
 
-.. list-table:: Clock trees in run 18 (insertion from the clock pin)
+.. list-table:: Clock trees in run 31 (insertion from the clock pin)
    :header-rows: 1
    :widths: 22 12 17 17 16 16
 
@@ -305,43 +307,43 @@ address unit and the filter, which share ``core_clk``.
      - Port registers from the mean
    * - ``core_clk``
      - SS
-     - 230.4 ps
-     - 212.8 to 267.1 ps
-     - 54.3 ps
-     - -17.3 to +8.8 ps
+     - 237.3 ps
+     - 217.3 to 251.8 ps
+     - 34.5 ps
+     - -19.4 to +9.0 ps
    * - ``core_clk``
      - FF
-     - 157.5 ps
+     - 160.4 ps
      - not measured
-     - 48.8 ps
-     - worst 10.5 ps
+     - 38.9 ps
+     - worst 10.2 ps
    * - ``l2_clk``
      - SS
-     - 249.0 ps
-     - 223.2 to 263.3 ps
-     - 40.1 ps
-     - -25.9 to +2.6 ps
+     - 236.1 ps
+     - 213.9 to 252.6 ps
+     - 38.8 ps
+     - -22.3 to +3.4 ps
    * - ``l2_clk``
      - FF
-     - 164.0 ps
+     - 161.6 ps
      - not measured
-     - 31.8 ps
-     - worst 20.4 ps
+     - 30.1 ps
+     - worst 17.8 ps
 
 The SS rows come from the project's clock check, which judges the plan's
-targets, and the FF rows from the flow's finish report. The sign-off
-command's clock check measures differently and passed with 252 ps of
-latency, 40 ps of skew, 36.1 ps of clock slew at TT against 60 ps, and every
-port register within 25.6 ps of its clock's mean arrival. The tag macro, the
-miss FIFO and the two reverse maps hang on the level above a leaf of the
-``core_clk`` tree, 27 to 45 ps before the mean at SS, on purpose, and the
-clock check keeps them out of the skew.
+targets, and the FF rows from the flow's finish report. The trees are the
+same at both core clocks. The sign-off command's clock check measures differently and passed with 238.9 ps of latency, 36.9 ps of skew, 36.1 ps of clock slew at TT against 60 ps, and every port register within 21.1 ps of its clock's mean arrival. The tag macro, the miss FIFO and the two
+reverse maps hang on the level above a leaf of the ``core_clk`` tree, 25 to
+41 ps before the mean at SS, on purpose, and the clock check keeps them out
+of the skew. Once the trees are built, the tree stage moves each leaf whose
+latest sink arrives after 250 ps one level up its tree (run 30): the eight
+data-bank SRAMs and two register leaves.
 
-Clock gates are ``ICG`` cells in the RTL, 382 of them, each with its ``SE``
-on ``scan_en``. They gate 12,562 of the 13,875 flops: the fill slots, the
+Clock gates are ``ICG`` cells in the RTL, 383 of them, each with its ``SE``
+on ``scan_en``. They gate 12,626 of the 13,939 flops: the fill slots, the
 response entries, each set's valid, LRU and link bits, the bypass rows, the
-retire queue entries, the poison bits, the translation-cache entries and the
-L2 request and invalidation slots. A gate drives at most one leaf of the
+retire queue entries, the poison bits, the translation-cache entries, the
+L2 request and invalidation slots and the reverse map's one-hot set copy. A gate drives at most one leaf of the
 tree, except the fill slots' and the response entries' gates, which drive a
 subtree. In the functional mode the sign-off timing checks each gate's
 enable. In shift every gate is open.
@@ -351,11 +353,11 @@ keep them, clock the port registers of the address unit, the filter and the
 MMU at the slice's mean ``core_clk`` insertion, and those of L2 at its mean
 ``l2_clk`` insertion. Any difference comes out of the external delay of
 that interface (section Port budgets). At SS the largest ``core_clk``
-insertion, 267 ps, leaves 83 ps to the 350 ps cap, and the skew of 54 ps
-leaves 26 ps to the 80 ps cap. For ``l2_clk`` the latest register, 263 ps,
-leaves 87 ps, and the skew 40 ps. The latest registers of both clocks miss
-the plan's 250 ps target, and ``core_clk``'s skew misses its 50 ps (section
-Open items). The timing models carry the insertion as the clock pin's
+insertion, 251.8 ps, leaves 98 ps to the 350 ps cap, and the skew of 34.5 ps
+leaves 45 ps to the 80 ps cap. For ``l2_clk`` the latest register, 252.6 ps,
+leaves 97 ps, and the skew 38.8 ps. The latest registers of both clocks miss
+the plan's 250 ps target by 1.8 and 2.6 ps (section Open items); the skew
+target of 50 ps is met. The timing models carry the insertion as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and count every
 port arc from the edge at the clock pin.
 
@@ -496,13 +498,55 @@ the netlist and the SPEF. No port path starts or ends at an SRAM macro, so no
 port figure rests on the macros' typical-only views. At SS and FF any other
 figure through a macro is an estimate.
 
+At the 1.1 GHz grade the external delays stay in picoseconds, so the budget
+inside the slice of each ``core_clk`` interface is 91 ps shorter, and the
+``l2_`` budget does not change. The sign-off slack check of each
+configuration times every port path against these budgets on the routed
+layout:
+
+.. list-table:: Budgets inside the slice and the worst port slack at SS in run 31
+   :header-rows: 1
+   :widths: 16 17 17 25 25
+
+   * - Ports
+     - Inside, 1,000 ps
+     - Inside, 909 ps
+     - Worst slack at 1.0 GHz
+     - Worst slack at 1.1 GHz
+   * - ``req_``
+     - 540 ps
+     - 449 ps
+     - +263.9 ps (``req_ready``)
+     - +172.9 ps (``req_ready``)
+   * - ``rsp_``
+     - 490 ps
+     - 399 ps
+     - +175.4 ps (``rsp_ready``); ``rsp_data`` +182.5 ps
+     - +84.4 ps (``rsp_ready``); ``rsp_data`` +91.5 ps
+   * - ``mmu_``
+     - 390 ps
+     - 299 ps
+     - +207.3 ps (``mmu_rsp_ppn``)
+     - +116.3 ps (``mmu_rsp_ppn``)
+   * - ``l2_``
+     - 358 ps
+     - 358 ps
+     - +158.3 ps (``l2_fill_data``)
+     - +158.3 ps (``l2_fill_data``)
+
+The response register and its clock gate stay at the east edge, and the
+register is clocked within 9 ps of the mean ``core_clk`` arrival, inside the
+30 ps that the budgets allow a port register (review finding 39).
+The record of run 31 lists every port bus with its registers' clock offsets
+from the mean and its worst slack at both clocks (``make port-registers``).
+
 Scan
 ====
 
 The slice has 20 scan chains. Each holds the flops of one clock, and its
 ports lie on the edge of that clock's pin.
 
-.. list-table:: Chains in run 18
+.. list-table:: Chains in run 31
    :header-rows: 1
    :widths: 11 13 28 10 24 14
 
@@ -516,8 +560,8 @@ ports lie on the edge of that clock's pin.
      - ``core_clk``
      - ``scan_in[12:0]``, ``scan_out[12:0]``
      - south
-     - 9,110, chains of 701 (0 to 9) and 700 (10 to 12)
-     - inverted (0 to 9), true (10 to 12)
+     - 9,174, chains of 706 (0 to 8) and 705 (9 to 12)
+     - true (0 to 8), inverted (9 to 12)
    * - 13 to 19
      - ``l2_clk``
      - ``scan_in[19:13]``, ``scan_out[19:13]``
@@ -533,9 +577,9 @@ output, so a chain may return its pattern inverted, as the last column gives.
 Every clock gate is an ``ICG`` cell whose ``SE`` pin is driven by
 ``scan_en``, so every gated clock runs while you shift, and in capture a gate
 follows its functional enable. Hold ``scan_en`` low in functional operation.
-In run 18 the project's scan shift check shifted a pattern through each chain
+In run 31 the project's scan shift check shifted a pattern through each chain
 of the routed netlist, got it back with the length and polarity above, and
-saw all 382 clock gates open. Within each half of a chain the flops of one
+saw all 383 clock gates open. Within each half of a chain the flops of one
 clock gate follow each other. The 70 spare flops are on no chain, and their
 clock and inputs are tied low (section Spare cells). The shift mode's port
 budgets are 3,000 ps on each side of a 10 ns cycle, counted like the
@@ -558,29 +602,22 @@ and the project's floorplan check measures their reach. To use a spare flop,
 connect its clock to a leaf net of the right clock and check hold, because
 the tree was not balanced for it.
 
-Release 1.2 takes one spare cell into use, ``spare_28_ao``, the ``AO22x1`` of
-group 28 at (11.2, 115.8) um, 7.0 um and 5.7 um from the allocation enable's
-register. Its ``A1`` and ``A2`` pins take the enable's old next state and the
-inverse of the core reset, and its output drives the register's ``D`` pin, so
-it works as a two-input AND. ``B1`` and ``B2`` stay on the group's low tie.
-The other 559 spare cells, the rest of group 28 among them, are free.
+Release 2.0 places the same 70 groups by the same rule in its new layout,
+and every spare cell is free: release 1.2's change, the one that took
+``spare_28_ao`` into use, is now in the RTL.
 
-.. list-table:: Nets that release 1.2 rerouted
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Net
-     - Change
-   * - ``eco_u_cfg_alloc_enable_next``
-     - new, from ``spare_28_ao/Y`` to the enable register's ``D``
-   * - ``_051563_``
-     - the old next state, now to ``spare_28_ao/A1`` in place of the register
-   * - ``net37654``
-     - a buffered inverse of the core reset, which gained ``spare_28_ao/A2``
-   * - ``spare_28_low``
-     - group 28's low tie, which lost ``A1`` and ``A2``
-   * - ``_011096_``
-     - no change of pins; the router moved it beside the patch
+The next change in metal alone runs as the ECO stage in ``eco/``. Give it
+the change as patches to the RTL, the reference model and the testbench
+(``ECO_PATCHES``), and the change's own sign-off configuration, design file
+and limits (``ECO_CONFIG``, ``ECO_DESIGN``, ``ECO_LIMITS``); without patches
+it stops. ``make eco-final`` patches a copy of the sources in the build
+folder, synthesizes it, maps the difference onto the nearest free spare
+cells, reroutes only the touched nets of the released routed database and
+writes the GDS. ``make eco-signoff``, ``make eco-checks`` and ``make
+eco-views`` then sign it off, check that no cell was added, removed or moved,
+and write its views. The committed sources keep building the released
+layout. Release 1.2 was made this way from release 1.1 (commit ``8973a6e``):
+one spare cell and five nets.
 
 Power and IR drop
 =================
@@ -592,44 +629,52 @@ Power and IR drop
    * - Figure
      - Value
      - Source
-   * - power at the power-virus workload, typical corner
+   * - power at the power-virus workload, typical corner, 1.0 GHz
+     - 117.0 mW
+     - sign-off power check of run 31 under ``tl1_slice``: 1.66 mW leakage,
+       of it 1.55 mW in the macros
+   * - the same at 1.1 GHz
+     - 127.05 mW
+     - sign-off power check of run 31 under ``tl1_slice_1100mhz``, with the
+       macros at 5.5 and 3.3 mW
+   * - release 1.2 at 1.0 GHz
      - 116.6 mW
-     - sign-off power check of run 18: 90.0 mW in macros, 4.09 mW clock,
-       1.62 mW leakage
-   * - the same in release 1.0.1
-     - 124.3 mW
-     - run 10
-   * - power density
-     - 2.57 W/mm2
-     - over the 0.0454 mm2 core, from the first row
-   * - power of 96 slices at the power-virus workload
-     - 11.2 W
-     - the first row, times 96
-   * - standard cells at the power virus, sustained hits and idle
-     - 27.2, 22.3 and 4.7 mW
-     - ``make power-workloads`` in run 18, typical corner (34.9, 30.1 and
-       14.2 mW in release 1.0.1)
-   * - static IR drop, VDD and VSS, at the power-virus power
-     - 6.77 mV (0.97%) and 14.6 mV (2.09%), limit 2.4%
-     - sign-off IR check of run 18
+     - run 22 (the layout of release 1.1, run 18)
+   * - power density at 1.1 GHz
+     - 2.80 W/mm2
+     - over the 0.0454 mm2 core
+   * - power of 96 slices at the power-virus workload at 1.1 GHz
+     - 12.2 W
+     - the second row, times 96
+   * - standard cells at the power virus, sustained hits and idle, 1.0 GHz
+     - 27.9, 22.7 and 4.7 mW
+     - ``make power-workloads`` in run 31, typical corner (27.2, 22.3 and
+       4.7 mW in release 1.1)
+   * - static IR drop, VDD and VSS, at the power-virus power, phase of the
+       table, 1.0 / 1.1 GHz
+     - 9.1 mV (1.30%) and 14.7 mV (2.10%) / 9.2 mV (1.32%) and 16.1 mV (2.31%); limit 2.4%
+     - sign-off IR checks of run 31
    * - the same at 1.25 times that power
-     - 1.21% and 2.62%, limit 3%
-     - run 18, scaled linearly
-   * - static IR drop with the swapped bump phase
-     - 13.7 mV (1.95%) and 6.5 mV (0.93%); 2.44% and 1.16% at 1.25 times
-     - power and IR checks of runs 19 and 23
+     - 1.62% and 2.63% / 1.65% and 2.88%; limit 3%
+     - run 31, scaled linearly
+   * - static IR drop with the swapped bump phase, 1.0 / 1.1 GHz
+     - 13.7 mV (1.95%) and 9.4 mV (1.34%) / 15.0 mV (2.14%) and 10.3 mV
+       (1.47%); at 1.25 times 2.44% and 1.67% / 2.68% and 1.84%
+     - power and IR checks of run 31 with the swapped feed points
 
 At idle, with both clocks running, both links up and no traffic, the clock
 gates hold nearly every register, and the standard cells draw 4.7 mW. The
 macros' views charge each clock edge whatever the enables, so the macros'
 34.97 mW at idle is an upper bound that the real memories may undercut.
 
-The IR report views hold the hot spots and drop maps of both bump phases,
-from the ECO's sign-off run in run 23 and from the power and IR checks that
-its views step ran with the swapped phase. The macros' share of power and
+The IR report views hold the hot spots and drop maps of both bump phases at
+the grade's power, from the grade's sign-off run and from the power and IR
+checks that the views step runs with the swapped phase. The worst points of
+both phases lie in the north-west corner, at the miss FIFO macro, its clock
+leaf and the MMU link's request register, where they lay in release 1.2. The macros' share of power and
 drop is an estimate, because their views are typical-only abstracts. The
-activity file ``tl1_slice_power_virus.saif`` came from the bench run on the
-routed ECO netlist in run 23, and ``tl1_slice_power.rpt`` gives the power of
+activity file ``tl1_slice_power_virus.saif`` comes from the bench run on the
+routed netlist at 1.1 GHz, and ``tl1_slice_power.rpt`` gives the power of
 that activity with the macros' Liberty power alone, while sign-off also
 counts the plan's figure for each macro.
 
@@ -652,7 +697,8 @@ brought the testbench to every limit of the interface and analysed the drop
 at every allowed bump placement (runs 12, 13 and 15). Release 1.1 met each of
 its recovery targets (run 18). Release 1.2's bench kills every mutant of the
 sign-off draw and overlaps core and L2 resets (runs 20 and 22), and the ECO
-met each of its own targets (run 22). The project's clock check reports three of the
+met each of its own targets (run 22). Release 2.0 closes the 1.1 GHz grade in
+a new layout (runs 29 to 31). The project's clock check reports two of the
 plan's targets missed, and the verification and the IR analysis have the
 limits below.
 
@@ -664,21 +710,16 @@ limits below.
      - State
      - Effect on integration
    * - ``core_clk`` insertion
-     - 267 ps at the latest register against the 250 ps target. The mean is
-       230 ps and the 350 ps cap is met.
-     - You have 83 ps to the cap to balance the slice with the address unit
+     - 251.8 ps at the latest register, behind the response skid buffer's
+       clock gate, against the 250 ps target. The mean is 237.3 ps and the
+       350 ps cap is met.
+     - You have 98 ps to the cap to balance the slice with the address unit
        and the filter. The port budgets count from the mean and are not
        affected.
-   * - ``core_clk`` skew
-     - 54 ps against the 50 ps target, with the 80 ps cap met. The trees are
-       built from leaf clusters of at most 20 registers, which took the
-       large clock buffers off the worst IR points and cost this skew.
-     - none, because the slack of run 18 includes it and the port registers
-       lie within -17.3 to +8.8 ps of the mean
    * - ``l2_clk`` insertion
-     - 263 ps at the latest register, behind a fill beat gate, against the
-       250 ps target. The mean is 249 ps and the cap is met.
-     - You have 87 ps to the cap. The port budgets count from the mean.
+     - 252.6 ps at the latest register, behind a fill beat gate, against the
+       250 ps target. The mean is 236.1 ps and the cap is met.
+     - You have 97 ps to the cap. The port budgets count from the mean.
    * - allocation enable after a core reset
      - A slice that is not sent ``SET_ENABLE`` 1 after a core reset answers
        every read as a no-allocate miss, about 40 GB/s, and nothing at its
@@ -686,20 +727,20 @@ limits below.
      - Send ``FLUSH_ALL`` and ``SET_ENABLE`` 1 after every core reset
        (section Bring-up).
    * - drop margin
-     - 14.6 mV on VSS (phase of the table, run 18) and 13.7 mV on VDD
-       (swapped phase, runs 19 and 23) against 16.8 mV, with the 20 um pad
-       assumed
+     - 16.1 mV on VSS (phase of the table) and 15.0 mV on VDD (swapped
+       phase) at 1.1 GHz against 16.8 mV, with the 20 um pad assumed (run
+       31)
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.
    * - finding 17
      - The finding-17 case sends its sector miss at 12 offsets from the
        error retire, and only the fault run shows that one offset meets it.
      - none
-   * - translation-cache lines
-     - Four lines of the translation cache are not reached by the bench.
-       Reading the RTL shows that no input reaches them; no proof was run
-       (run 20).
-     - none
+   * - hold margin
+     - +6.3 ps at FF, the narrowest of the slice's own paths, after the
+       routed-design ECO repaired hold on its own extraction
+     - Leave 4 to 6 ps of your own margin where flat timing at your level
+       reads the slice's paths.
    * - scan capture
      - The scan shift simulation covers the cells on the chains (about
        17,000 of 69,000 instances), not capture.
