@@ -455,9 +455,10 @@ pipeline cycle by cycle).
        30 ps port-register window), and the response register and its gate
        stay at the east edge. The clock-tree record gives each port
        register's arrival against the mean and its port slack at the grade.
-     - the grade's port checks on the release 2.0 layout (``rsp_data`` +73.2
-       ps, ``rsp_ready`` +55.4 ps, port registers -19.4 to +9.0 ps from the
-       mean; runs 29 and 31)
+     - the grade's port checks on the release 2.0 layout (``rsp_data`` +91.5
+       ps, ``rsp_ready`` +84.4 ps, ``rsp_data``'s registers -6.3 to +9.0 ps
+       from the mean; the first layout +73.2 and +55.4 ps; runs 29 and 31,
+       ``make port-registers``)
    * - 40
      - The IR fallback, a wider VSS strap, is already at the deck's widest,
        and placement, where it was to be decided, holds none of the clock
