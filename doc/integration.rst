@@ -630,7 +630,7 @@ Power and IR drop
      - Value
      - Source
    * - power at the power-virus workload, typical corner, 1.0 GHz
-     - 117.0 mW
+     - 117.3 mW
      - sign-off power check of run 31 under ``tl1_slice``: 1.66 mW leakage,
        of it 1.55 mW in the macros
    * - the same at 1.1 GHz

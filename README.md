@@ -71,7 +71,7 @@ Release 2.0 against release 1.2, at both clocks (runs 22, 25 and 31):
 | setup slack at SS, `func` / `shift` | +56.9 / +89.2 ps | **-34.1 ps**, 472 endpoints / not run | +128.2 / +128.2 ps | +84.4 / +128.2 ps |
 | hold slack at FF | +6.9 ps | +6.9 ps | +6.3 ps | +6.3 ps |
 | narrowest port path | | `rsp_data` +5.6 ps | `rsp_ready` +175.4 ps | `rsp_ready` +84.4 ps, `rsp_data` +91.5 ps |
-| power at the power virus (sign-off) | 116.6 mW | 126.3 mW | 117.0 mW | 127.05 mW |
+| power at the power virus (sign-off) | 116.6 mW | 126.3 mW | 117.3 mW | 127.05 mW |
 | static drop VDD / VSS, table's phase | 6.77 / 14.6 mV | 7.3 / 16.1 mV | 9.1 / 14.7 mV | 9.2 / 16.1 mV |
 | static drop VDD / VSS, swapped phase | 13.7 / 6.5 mV | 15.0 / 6.8 mV | 13.7 / 9.4 mV | 15.0 / 10.3 mV |
 | bench hits, latency | 128 GB/s, 4 cycles | 140.81 GB/s, 4 cycles | 128 GB/s, 4 cycles | 140.81 GB/s, 4 cycles |
@@ -108,6 +108,12 @@ Known weaknesses, each with its record:
   the RTL change against release 1.2's RTL was run. The set copy's kill
   decision was compared with release 1.2's over all 16,384 input combinations
   of that function alone (run 29).
+- One mutant of the sign-off draw survives under both configurations (96.7%
+  of all caught, against a bar of 85%): `link_set_valid` held at 1 in the
+  link load of set 58, way 2. Catching it takes a line in that way, an L2
+  invalidation of another line of set 58, then an invalidation or synonym of
+  the first line and a read of it that must miss; the locked bench has no such
+  sequence and cannot change until the lock lifts (run 31).
 - The translation sequencer now relies on the MMU link falling only in a
   core reset, as the interface states (proof, run 27).
 - Around a reset the scoreboard accepts an error only where the interface
@@ -151,7 +157,7 @@ clocks, and by `make checks` on that layout, unless the row says otherwise.
 | SRAMs clocked early on purpose | within the skew cap of the mean | 25 to 41 ps before the mean | the same |
 | port registers from the mean arrival | within 30 ps | -19.4 to +9.0 / -22.3 to +3.4 ps | the same |
 | SLVT share | at most 35% | 8.3% of 59,591 cells (`make checks`) | the same |
-| static IR drop, VDD / VSS, table's bump phase | at most 2.4% | 1.30% / 2.10% (9.1 / 14.7 mV) at 117.0 mW | 1.32% / 2.31% (9.2 / 16.1 mV) at 127.05 mW |
+| static IR drop, VDD / VSS, table's bump phase | at most 2.4% | 1.30% / 2.10% (9.1 / 14.7 mV) at 117.3 mW | 1.32% / 2.31% (9.2 / 16.1 mV) at 127.05 mW |
 | the same, swapped bump phase | at most 2.4% | 1.95% / 1.34% (13.7 / 9.4 mV) | 2.14% / 1.47% (15.0 / 10.3 mV) at 127.0 mW |
 | the same at 1.25 times the power | at most 3% | 1.62% / 2.63%; swapped 2.44% / 1.67% | 1.65% / 2.88%; swapped 2.68% / 1.84% |
 | DRC, LVS | no marker beyond a stock block's; clean | 0 markers beyond the 13 stock rules; clean | the same layout |
