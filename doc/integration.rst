@@ -86,11 +86,12 @@ the grade, the higher power.
        ``signoff/power_sources_swapped.toml``.
 
 Before a timing model is handed off, it is compared with the routed design's
-own port paths at the same corner. In run 23 every one of the 5,964 setup,
-hold and clock-to-output figures of 1,491 ports agreed within 0.65 ps at SS
-and 0.35 ps at FF. The check fails, as it must, when the slow model is
-compared with the fast corner's paths (5,732 figures differ by more than 3 ps
-or 1%).
+own port paths at the same corner. On the release 2.0 layout (``make views``
+in run 31) every one of the 5,964 setup, hold and clock-to-output figures of
+1,491 ports agreed within 0.67 ps at SS, 0.41 ps at TT and 0.31 ps at FF, and
+the manifest listed 21 views. The check fails, as it must, when the slow
+model is compared with the fast corner's paths (5,769 figures differ by more
+than 3 ps or 1%).
 
 Outline and pins
 ================

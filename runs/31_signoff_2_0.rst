@@ -280,6 +280,16 @@ far from the limit. Setup at 0.909 ns is +84.4 ps after the lift against
 reads +26.2 ps after the tree and +84.4 ps routed, against +10.7 and +55.4 ps
 on run 29's layout before the lift.
 
+Views
+=====
+
+``make views`` on the layout (commit a28bf66) wrote the 21 views of the
+manifest, with the IR report of the grade's whole run and of a swapped-phase
+run of its own. Each corner's timing model agreed with the flat design's
+5,964 port figures within 0.67 ps at SS, 0.41 ps at TT and 0.31 ps at FF, and
+the slow model against the fast corner's paths failed, as it must (5,769
+figures off).
+
 Not run
 =======
 
