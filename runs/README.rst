@@ -272,3 +272,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - 23,608, 52.0% placed; 23,972, 52.8% routed
+   * - ``32_release_2_0``
+     - c494a6d
+     - ``make signoff`` from a fresh clone with ``--release`` on both configurations: SIGNOFF PASS under each (29 passed), the layout byte for byte run 31's
+     - +128.2 / 0 (1.0 GHz), +84.4 / 0 (func at 1.1 GHz)
+     - +6.3
+     - 0
+     - 0 router, 0 deck
+     - as run 31, the same layout

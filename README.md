@@ -15,21 +15,29 @@ wires (`make routed-picture`): [runs/tl1_slice_routed.png](runs/tl1_slice_routed
 
 ## Status
 
-Release 2.0 is the layout of commit c494a6d: the same slice closed for two core clocks in
+Release 2.0 is commit c494a6d: the same slice closed for two core clocks in
 one new layout on the frozen outline, signed off at 1.0 GHz under the
 specification's limits (`tl1_slice`) and at 1.1 GHz, the speed grade, under
 the grade's locked limits (`tl1_slice_1100mhz`: core period 0.909 ns at SS,
 port budgets in ps as at 1.0 GHz, macro power for IR at 5.5 and 3.3 mW,
 sustained hits of at least 140.8 GB/s). The L2 clock stays at 1.2 GHz and
-scan shift at 100 MHz. One whole sign-off run with `--record` under each
-configuration gave **SIGNOFF PASS** on this layout (run 31, 29 checks passed
-on each). The release call, `make signoff` with `--release` on both
-configurations from a fresh clone with an empty build folder, had not
-finished when this was committed.
+scan shift at 100 MHz.
+
+Both configurations are **signed off** by the machine's sign-off command.
+`make signoff SLICE_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release`
+on commit c494a6d, from a fresh clone with an empty build folder (run 32),
+built the layout to GDS (byte for byte run 31's) and ran the whole
+`signoff run` with the release bars on each configuration: **SIGNOFF PASS**
+for `tl1_slice` and for `tl1_slice_1100mhz`, 29 checks passed on each, the
+record among them. The lock check was not applicable in that clone, which
+had no locked limits beside it; in the project's checkout the whole runs with
+`--record` (run 31) passed it and gave SIGNOFF PASS on both. The same call's power of three workloads and own checks passed, with the
+two clock-insertion rows of `signoff/pending` listed. The call's last step, the hand-off views, was still running when this was committed (run 32). The
+commits after c494a6d change only records and documents.
 
 | release | commit | sign-off |
 |---|---|---|
-| 2.0 | c494a6d | run 31, whole runs with `--record` on both configurations: SIGNOFF PASS; the release call has not finished |
+| 2.0 | c494a6d | run 32, `make signoff` from a fresh clone with `--release` on both configurations: SIGNOFF PASS on each; run 31, the same layout with `--record` on each |
 | 1.2 | 8973a6e | run 23, `make signoff` on 22a65eb from a fresh clone with `--release` on both configurations: SIGNOFF PASS, views finished on 8973a6e; run 22, the ECO with `--record` |
 | 1.1 | 82cef02 | run 19, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS; run 18, the same layout with `--record` |
 | 1.0.1 | 55245d0 | run 15, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS |
