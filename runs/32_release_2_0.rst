@@ -45,4 +45,10 @@ SLVT 8.3% and 59,603 placed instances (the plan's count), 20 of 20 scan
 chains, no unknown output in the four-state simulation, release 1.1's
 recovery targets, and the port-register report, equal to run 31's.
 
-The call's last step, the hand-off views, was still running when this record was committed.
+The views step (1,380 s) wrote the 21 views of the manifest, built from
+commit c494a6d, layout fingerprint ``9e4f73f5`` (the same as run 31's), with
+the grade's IR report at both bump phases. Each corner's timing model agreed
+with the flat design's 5,964 port figures within 0.67 ps at SS, 0.41 ps at TT
+and 0.31 ps at FF, and the slow model against the fast corner's paths failed,
+as it must (5,769 figures off). The call ended with exit status 0 after 10,351
+s in all.
