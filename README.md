@@ -32,7 +32,7 @@ for `tl1_slice` and for `tl1_slice_1100mhz`, 29 checks passed on each, the
 record among them. The lock check was not applicable in that clone, which
 had no locked limits beside it; in the project's checkout the whole runs with
 `--record` (run 31) passed it and gave SIGNOFF PASS on both. The same call's power of three workloads and own checks passed, with the
-two clock-insertion rows of `signoff/pending` listed. Its views step wrote the 21 hand-off views of the layout, whose manifest gives the layout's fingerprint (`9e4f73f5`), with every timing model within 0.67 ps of the flat design; the whole call ran 2 hours 51 minutes. The
+two clock-insertion rows of `signoff/pending` listed. Its views step wrote the 21 hand-off views of the layout, whose manifest gives the layout's fingerprint (`9e4f73f5`), with every timing model within 0.67 ps of the flat design; the whole call ran 10,351 s (2 hours 53 minutes). The
 commits after c494a6d change only records and documents.
 
 | release | commit | sign-off |
