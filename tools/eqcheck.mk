@@ -11,6 +11,9 @@ EQ_DIR     ?= $(BUILD)/eqcheck
 EQ_THREADS ?= $(THREADS)
 EQ_BUDGET  ?= 900
 
+# Further settings of the job, such as the mode
+EQ_JOB_FLAGS ?=
+
 # Clocks, and the scan ports that the RTL leaves idle
 # scan_en is held low, and the chains' outputs are taken off both designs because the RTL ties them low.
 EQ_CLOCKS        = core_clk l2_clk
@@ -32,12 +35,12 @@ equivalence:
 	    --ignore-assertions --threads $(EQ_THREADS) --findings $(EQ_DIR)/inputs/findings.txt \
 	    -o $(EQ_DIR)/inputs/reference.v $(RTL_SOURCES) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
-	@$(PYTHON) tools/eqcheck_job.py strip $(EQ_NETLIST) $(EQ_DIR)/inputs/netlist.v --top $(TOP) \
-	    $(addprefix --port ,$(EQ_REMOVED_PORTS))
+	@$(if $(EQ_REMOVED_PORTS),$(PYTHON) tools/eqcheck_job.py strip $(EQ_NETLIST) $(EQ_DIR)/inputs/netlist.v --top $(TOP) \
+	    $(addprefix --port ,$(EQ_REMOVED_PORTS)),cp $(EQ_NETLIST) $(EQ_DIR)/inputs/netlist.v)
 	@$(PYTHON) tools/eqcheck_job.py job $(EQ_DIR)/job.yaml --top $(TOP) --golden inputs/reference.v \
 	    --candidate inputs/netlist.v --boxes inputs/reference.v.boxes --lib $(SLOW_LIBS) \
 	    $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --constant ,$(EQ_CONSTANTS)) \
-	    --hints inputs/stages --budget $(EQ_BUDGET) --threads $(EQ_THREADS)
+	    --hints inputs/stages --budget $(EQ_BUDGET) --threads $(EQ_THREADS) $(EQ_JOB_FLAGS)
 	@echo "equivalence: $(EQCHECK) at $(EQ_THREADS) threads, log in $(EQ_DIR)/eqcheck.out"
 	@cd "$$(realpath $(EQ_DIR))" \
 	    && { $(EQCHECK) --config job.yaml; echo $$? > exit_status; } 2>&1 | tee eqcheck.out \

@@ -51,8 +51,8 @@ def write_job(args):
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
-        "golden_x: dont_care",
+        f"mode: {args.mode}",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
         f"constants: {{{constants}}}",
@@ -62,10 +62,15 @@ def write_job(args):
         f"report_json: '{args.report}'",
         f"log_file: '{args.log}'",
     ]
+    if args.reset:
+        resets = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset))
+        lines += [f"reset: {{{resets}}}", f"reset_cycles: {args.reset_cycles}"]
+    if args.unset_registers:
+        lines.append(f"unset_registers: {args.unset_registers}")
     if args.hints:
         lines.append(f"hints: {quoted(args.hints)}")
     Path(args.job).write_text("\n".join(lines) + "\n")
-    print(f"eqcheck job: {Path(args.job).name} written for clocks {' '.join(args.clock)}, "
+    print(f"eqcheck job: {Path(args.job).name} written in mode {args.mode} for clocks {' '.join(args.clock)}, "
           f"held {' '.join(args.constant) or 'nothing'}, {len(args.hints)} hint folders, budget {args.budget} s")
 
 
@@ -91,6 +96,11 @@ def main():
     job.add_argument("--budget", type=int, required=True, help="wall time in seconds")
     job.add_argument("--threads", type=int, required=True)
     job.add_argument("--hints", action="append", default=[], help="folder of the synthesis stages")
+    job.add_argument("--mode", default="replace", choices=["replace", "reset", "twoway", "strict", "settled"])
+    job.add_argument("--golden-x", default="dont_care", choices=["dont_care", "free"])
+    job.add_argument("--reset", action="append", default=[], help="NAME=LEVEL, held for the first ticks")
+    job.add_argument("--reset-cycles", type=int, default=1)
+    job.add_argument("--unset-registers", choices=["fixed", "chosen_after_reset", "coupled", "unseen"])
     job.add_argument("--report", default="report.json")
     job.add_argument("--log", default="eqcheck.log")
 
