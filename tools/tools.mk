@@ -59,6 +59,7 @@ tool-versions:
 
 # Equivalence check
 include tools/eqcheck.mk
+include tools/retire_proof.mk
 
 # Prerequisites of the long targets
 # Each long target checks its commands and Python packages first, so that a missing one stops it in
