@@ -110,12 +110,15 @@ Known weaknesses, each with its record:
   the fill rate, about 40 GB/s, and nothing at its ports shows it (review
   finding 37). The interface and the integration guide ask for `FLUSH_ALL`
   and `SET_ENABLE` 1 after every core reset.
-- The retire stage's parallel decode was read against the old expression for
-  each kind of fire and is checked by the bench, coverage, mutants and the
-  sign-off equivalence check of the layout with its own synthesis; no proof of
-  the RTL change against release 1.2's RTL was run. The set copy's kill
-  decision was compared with release 1.2's over all 16,384 input combinations
-  of that function alone (run 29).
+- The reverse map and tag probe change has no proof against release 1.2. The
+  set copy's kill decision was compared with release 1.2's over all 16,384
+  input combinations of that function alone (run 29). With both units of each
+  release in one wrapper, the equivalence checker found no relation for the
+  64 registers of the set copy and gave no answer within 900 s. The
+  retire stage's parallel decode is proven equal to release 1.2's stage by
+  `make retire-proof`: one synthesis of the current stage passed against both
+  RTL versions in about 14 s each, with equivalence claimed both ways from a
+  reset tick, and a copy with a wrong error select fails the proof.
 - One mutant of the sign-off draw survives under both configurations (96.7%
   of all caught, against a bar of 85%): `link_set_valid` held at 1 in the
   link load of set 58, way 2. Catching it takes a line in that way, an L2
@@ -241,6 +244,7 @@ minutes 21 seconds (6eb243f, run 28).
 | `make grade-stages` | each cone's worst path at placement, after the tree and routed, at 909 ps (run 29) |
 | `make wire-classes` | routed wire length by net class, of one layout or of two side by side, in `build/wire/` (run 26) |
 | `make formal-tlb` | the proof of the translation sequencer's four uncovered lines (run 27) |
+| `make retire-proof` | the proof that the retire stage equals release 1.2's, and its failure on a faulty copy, in `build/retire_proof/` |
 | `make model` | the Murphi protocol models (outside CI, about ten minutes) |
 
 Each stage is redone only when the content of its inputs changes. A layout
