@@ -19,7 +19,7 @@ baseline: $(BASELINE_TRACE) $(BASELINE_TABLES)
 	@$(PYTHON) scripts/baseline_cells.py report --work $(BASELINE_WORK) --out $(BASELINE_DIR) --sdc $(FUNC_SDC)
 
 # Trace the netlist, and write what the timing runs are to measure
-$(BASELINE_TRACE): $(BASELINE_NETLIST) $(BASELINE_PLACED) scripts/baseline_cells.py scripts/gate_netlist.py
+$(BASELINE_TRACE): $(BASELINE_NETLIST) $(BASELINE_PLACED) scripts/baseline_cells.py scripts/gate_netlist.py scripts/size_breakdown.py
 	@mkdir -p $(BASELINE_WORK)
 	@$(PYTHON) scripts/baseline_cells.py trace --netlist $(BASELINE_NETLIST) --placement $(BASELINE_PLACED) \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter-out $(MACRO_LIBS),$(SLOW_LIBS)) --rc $(RC_TCL) \

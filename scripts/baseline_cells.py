@@ -11,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_netlist import bare, read_verilog  # noqa: E402
-from size_breakdown import Unreadable, read_def, read_lefs, shown  # noqa: E402
+from size_breakdown import SPARE, Unreadable, read_def, read_lefs, shown  # noqa: E402
 
 # Instance names that the flow gives the cells it adds
 HOLD = re.compile(r"^hold\d+$")
@@ -63,6 +63,11 @@ def kind_of(master):
     if name.startswith(("TAPCELL", "FILLER", "DECAP", "TIE")):
         return "other"
     return "logic"
+
+
+def design_flops(netlist):
+    """Flops of the design in netlist order; the spare flops have no function and are counted apart"""
+    return [name for name, master in netlist.masters.items() if kind_of(master) == "flop" and not SPARE.match(name)]
 
 
 def is_buffer(master):
@@ -198,7 +203,7 @@ def hold_requests(netlist, tails, work):
 
 def qn_inverters(netlist):
     say("following the inverters behind QN")
-    flops = [name for name, master in netlist.masters.items() if kind_of(master) == "flop"]
+    flops = design_flops(netlist)
     rows = []
     for flop in flops:
         net = netlist.pins[flop].get("QN")
@@ -250,7 +255,7 @@ def qn_inverters(netlist):
 
 def register_groups(netlist):
     say("grouping the registers")
-    flops = sorted(name for name, master in netlist.masters.items() if kind_of(master) == "flop")
+    flops = sorted(design_flops(netlist))
     groups = defaultdict(list)
     leaves = {}
     for flop in flops:
@@ -321,6 +326,11 @@ def register_groups(netlist):
         enables = {net for net, bits in positions.items() if len(bits) > 1}
         signatures = {frozenset(nets & enables) for nets in controls.values() if nets & enables}
         leaf_buffers = {flop: leaves[flop][0] for flop in members}
+
+        # Stop here on a leaf with no input A, which the slow-corner run would reach only after the hold runs
+        for flop, buffer in leaf_buffers.items():
+            if buffer and buffer[0] != "PORT" and "A" not in netlist.pins[buffer[0]]:
+                raise Unreadable(f"register {flop}: its clock leaf {buffer[0]} has no input A")
         result[group] = {
             "flops": len(members), "kinds": dict(kinds), "gated": gated,
             "enable_kind": sum(count for kind, count in kinds.items() if kind in ENABLE_KINDS),
@@ -572,6 +582,8 @@ def trace(arguments):
     # Take the bits of a macro's output bus as loads, which leaves those nets undriven in the trace
     netlist = read_verilog(arguments.netlist, masters, bus_bits=False)
     say(f"{len(netlist.masters)} instances, {len(netlist.ports)} port bits")
+    spares = [name for name in netlist.masters if SPARE.match(name)]
+    say(f"{len(spares)} spare cells, counted apart and left out of the registers and the placed count")
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -590,20 +602,22 @@ def trace(arguments):
     repair_requests(repairs, work)
     ports = port_buffers(design, places)
 
+    # Count the flow's cells by name, and the spare cells apart from the placed ones
     counts = Counter()
     for name in netlist.masters:
         for label, pattern in (("hold", HOLD), ("rebuffer", REBUFFER), ("load_slew", LOAD_SLEW),
                                ("input", INPUT_BUFFER), ("output", OUTPUT_BUFFER)):
             if pattern.match(name):
                 counts[label] += 1
-    placed = sum(1 for master in netlist.masters.values()
-                 if not master.name.startswith(("TAPCELL", "FILLER", "DECAP")))
+    counts["spares"] = len(spares)
+    counts["spare_flops"] = sum(1 for name in spares if kind_of(netlist.masters[name]) == "flop")
+    placed = sum(1 for name, master in netlist.masters.items()
+                 if not master.name.startswith(("TAPCELL", "FILLER", "DECAP")) and not SPARE.match(name))
     trace_file = work / "trace.json"
     trace_file.write_text(json.dumps({"netlist": shown(arguments.netlist), "placement": shown(arguments.placement),
                                       "placed": placed, "counts": counts, "hold": holds, "slew_limit": liberty[2],
                                       "wire_capacitance": wire_capacitance(arguments.rc),
-                                      "flop_clocks": {name: netlist.pins[name].get("CLK") for name, master
-                                                      in netlist.masters.items() if kind_of(master) == "flop"},
+                                      "flop_clocks": {name: netlist.pins[name].get("CLK") for name in design_flops(netlist)},
                                       "macros": sorted(name for name, master in netlist.masters.items() if master.is_macro),
                                       "ports": netlist.ports, "qn_inverters": inverters,
                                       "groups": groups, "repair": repairs, "port_buffers": ports}))
@@ -849,6 +863,8 @@ def report(arguments):
                     if item["enable_flops"] and not item["gated"])
     out.append(f"Flops {total:,}, behind a clock gate {gated:,} ({100.0 * gated / total:.1f}%), "
                f"enable kind {enable_total:,}, of them ungated {enable_ungated:,} with {mux_total:,} hold-mux cells.\n")
+    out.append(f"Placed instances {data['placed']:,}. Spare cells {data['counts']['spares']:,}, "
+               f"{data['counts']['spare_flops']:,} of them flops, are counted in neither.\n")
     summary["registers"] = {"flops": total, "gated": gated, "gated_share": gated / total, "enable_flops": enable_total,
                             "enable_ungated": enable_ungated, "hold_mux_cells": mux_total, "groups": group_summary}
 
