@@ -325,12 +325,18 @@ def register_groups(netlist):
                 positions[net].add(bit[-1] if bit else flop)
         enables = {net for net, bits in positions.items() if len(bits) > 1}
         signatures = {frozenset(nets & enables) for nets in controls.values() if nets & enables}
-        leaf_buffers = {flop: leaves[flop][0] for flop in members}
 
-        # Stop here on a leaf with no input A, which the slow-corner run would reach only after the hold runs
-        for flop, buffer in leaf_buffers.items():
-            if buffer and buffer[0] != "PORT" and "A" not in netlist.pins[buffer[0]]:
-                raise Unreadable(f"register {flop}: its clock leaf {buffer[0]} has no input A")
+        # Time each leaf from its clock input, which is CLK where a clock gate drives the registers itself.
+        # A leaf without that pin stops the trace here rather than the slow-corner run after both hold runs.
+        leaf_inputs = {}
+        for flop in members:
+            leaf = leaves[flop][0]
+            if not leaf or leaf[0] == "PORT":
+                continue
+            pin = "CLK" if kind_of(netlist.masters[leaf[0]]) == "gate" else "A"
+            if pin not in netlist.pins[leaf[0]]:
+                raise Unreadable(f"register {flop}: its clock leaf {leaf[0]} has no input {pin}")
+            leaf_inputs[flop] = f"{leaf[0]}/{pin}"
         result[group] = {
             "flops": len(members), "kinds": dict(kinds), "gated": gated,
             "enable_kind": sum(count for kind, count in kinds.items() if kind in ENABLE_KINDS),
@@ -338,8 +344,7 @@ def register_groups(netlist):
             "flops_with_mux": sum(1 for cells in mux_cells.values() if cells),
             "shared_controls": len(enables), "control_sets": len(signatures),
             "members": members,
-            "leaf_inputs": {flop: f"{buffer[0]}/A" for flop, buffer in leaf_buffers.items()
-                            if buffer and buffer[0] != "PORT"},
+            "leaf_inputs": leaf_inputs,
         }
     return result
 
