@@ -8,6 +8,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from size_breakdown import named_path  # noqa: E402
+
 SUFFIX = re.compile(r"\$_[A-Za-z0-9_]*$")
 INDEX = re.compile(r"\[\d+\]")
 TRAILING_INDEX = re.compile(r"(\[\d+\])+$")
@@ -489,12 +492,7 @@ def report(args):
 
 
 def stages(args):
-    dumps = []
-    for given in args.dump:
-        if "=" not in given:
-            fail(f"--dump {given}: give NAME=PATH")
-        name, path = given.split("=", 1)
-        dumps.append((name, Dump(path)))
+    dumps = [(name, Dump(path)) for name, path in args.dump]
     keys = [line.split("\t")[0] for line in Path(args.cones).read_text().splitlines()
             if line.strip() and not line.startswith("#")]
     if not keys:
@@ -553,7 +551,8 @@ def main():
     tables.add_argument("--tolerance-ps", type=float, default=3.0)
     tables.add_argument("--out", required=True)
     by_stage = commands.add_parser("stages", help="write each cone's slack at each stage")
-    by_stage.add_argument("--dump", nargs="+", required=True, help="NAME=PATH of each stage's dump, in order")
+    by_stage.add_argument("--dump", nargs="+", required=True, type=named_path,
+                          help="NAME=PATH of each stage's dump, in order")
     by_stage.add_argument("--cones", required=True, help="the cone requests that the dumps timed")
     by_stage.add_argument("--out", required=True)
     args = parser.parse_args()

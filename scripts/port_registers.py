@@ -13,6 +13,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from size_breakdown import named_path  # noqa: E402
+
 BIT = re.compile(r"\[\d+\]$")
 
 
@@ -82,19 +85,14 @@ def read_slack(run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--offsets", required=True, help="the clock check's *_ports.tsv")
-    parser.add_argument("--run", action="append", default=[], required=True,
+    parser.add_argument("--run", action="append", default=[], required=True, type=named_path,
                         help="NAME=FOLDER of a sign-off run, repeatable")
     parser.add_argument("--rst", required=True)
     parser.add_argument("--csv", required=True)
     args = parser.parse_args()
 
     buses = read_offsets(Path(args.offsets))
-    runs = []
-    for given in args.run:
-        if "=" not in given:
-            fail(f"--run {given}: give NAME=FOLDER")
-        name, folder = given.split("=", 1)
-        runs.append((name, read_slack(folder)))
+    runs = [(name, read_slack(folder)) for name, folder in args.run]
 
     rows = []
     for bus in sorted(buses):

@@ -62,6 +62,14 @@ def shown(path):
         return path.name
 
 
+def named_path(text):
+    """An argument NAME=PATH, as the pair of its name and path"""
+    name, equals, path = text.partition("=")
+    if not (name and equals and path):
+        raise argparse.ArgumentTypeError(f"{text}: give NAME=PATH")
+    return name, path
+
+
 class Master:
     __slots__ = ("name", "kind", "width", "height", "outputs", "clock_pins")
 
