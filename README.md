@@ -141,9 +141,10 @@ Known weaknesses, each with its record:
   that one does.
 - The scan shift simulation covers the cells on the chains (16,776 of 68,154
   instances), not capture.
-- `make baseline` (run 16's cells-without-function report) stops on the
-  spare flops, whose clock pins are tied low, since release 1.1 added them;
-  it was not run on release 2.0.
+- `make baseline` (run 16's cells-without-function report) now counts the
+  spare cells apart from the registers and the placed instances, and times a
+  clock gate that drives registers directly from its clock input. It runs
+  through on release 2.0, but no run under `runs/` records its figures.
 - The scan chains' clock-gate order costs wire against a y order (54,836 um
   in release 1.1, run 26), kept for the hold buffers that it saves.
 - Two of the clock attempts that the job named, the set state's clock gates at
