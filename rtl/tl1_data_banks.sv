@@ -57,8 +57,18 @@ module tl1_data_banks
 
   assign bank_rdata = line_rdata;
 
-  // Place two macros a bank
+  // Place one 256-bit macro a bank in the wide-bank derivative, and two 128-bit macros in release 2.0
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+`ifdef TL1_WIDE_BANKS
+    tl1_sram_data u_wide (
+      .clk   (clk),
+      .ce    (macro_ce[bank]),
+      .we    (bank_we),
+      .addr  (bank_row),
+      .wdata (macro_wdata[bank]),
+      .rdata (macro_rdata[bank])
+    );
+`else
     tl1_sram_data u_low (
       .clk   (clk),
       .ce    (macro_ce[bank]),
@@ -76,6 +86,7 @@ module tl1_data_banks
       .wdata (macro_wdata[bank][255:128]),
       .rdata (macro_rdata[bank][255:128])
     );
+`endif
   end
 
 endmodule
