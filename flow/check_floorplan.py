@@ -186,12 +186,13 @@ def check_utilization(check, floorplan, placed, masters, core):
           f"(release 1.0.1: {100 * RELEASE_1_0_1_UTILIZATION:.1f}%)")
 
 
-def check_macros(check, design, masters, core, halo):
+def check_macros(check, design, masters, core, halo, wide):
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"].startswith("BLOCK")}
     kinds = Counter(component["master"] for component in macros.values())
-    check(kinds == Counter({"fakeram_256x128": 8, "fakeram7_64x256": 1, "fakeregfile_128x64": 1, "fakeram7_256x32": 2}),
-          f"12 macros of the four masters ({dict(kinds)})")
+    data_master, data_count = ("fakeram7_256x256", 4) if wide else ("fakeram_256x128", 8)
+    check(kinds == Counter({data_master: data_count, "fakeram7_64x256": 1, "fakeregfile_128x64": 1, "fakeram7_256x32": 2}),
+          f"{data_count + 4} macros of the four masters ({dict(kinds)})")
     boxes = {name: macro_box(component, masters) for name, component in macros.items()}
     middle_x, middle_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
 
@@ -211,7 +212,47 @@ def check_macros(check, design, masters, core, halo):
         west = masters[macros[name]["master"]]["west_pins"] > 0
         return "west" if west == (macros[name]["orient"] == "R0") else "east"
 
-    # Data array: banks in columns from west to east, low halves south, pairs facing one channel
+    if wide:
+        check_wide_array(check, macros, boxes, pins_face, middle_x)
+    else:
+        check_array(check, macros, boxes, pins_face, middle_x)
+    tag = [name for name, component in macros.items() if component["master"] == "fakeram7_64x256"]
+    if tag:
+        box = boxes[tag[0]]
+        check((box[0] + box[2]) / 2 < middle_x and pins_face(tag[0]) == "west",
+              "tag macro west of centre, pins west toward the probe logic and request port")
+    cluster = [name for name, component in macros.items() if component["master"] in ("fakeregfile_128x64", "fakeram7_256x32")]
+    check(all((boxes[name][0] + boxes[name][2]) / 2 < middle_x and (boxes[name][1] + boxes[name][3]) / 2 > middle_y
+              for name in cluster), "miss FIFO and reverse-map macros in the north-west")
+    return boxes
+
+
+def check_wide_array(check, macros, boxes, pins_face, middle_x):
+    """Four 256-bit banks in two rows, each row's pair facing the one pin channel."""
+    banks = {}
+    for name, component in macros.items():
+        bank = re.search(r"\\?\[(\d+)\\?\]", name)
+        if component["master"] == "fakeram7_256x256" and bank:
+            banks[int(bank.group(1))] = name
+    complete = sorted(banks) == [0, 1, 2, 3]
+    check(complete, "data macros found as four banks of one macro")
+    if not complete:
+        return
+    array = [boxes[name] for name in banks.values()]
+    west_edge = min(box[0] for box in array)
+    others = [name for name, box in boxes.items() if macros[name]["master"] != "fakeram7_256x256" and box[2] > west_edge]
+    check((west_edge + max(box[2] for box in array)) / 2 > middle_x and not others,
+          "data array centred in the east half, with no other macro east of its west edge")
+    check(all(boxes[banks[bank]][3] <= boxes[banks[bank + 2]][1] and abs(boxes[banks[bank]][0] - boxes[banks[bank + 2]][0]) < 1e-3
+              for bank in (0, 1)), "banks 0 and 1 south of banks 2 and 3, in two columns")
+    check(all(boxes[banks[bank]][2] < boxes[banks[bank + 1]][0] and abs(boxes[banks[bank]][1] - boxes[banks[bank + 1]][1]) < 1e-3
+              for bank in (0, 2)), "even banks west of odd banks in each row")
+    faces = [pins_face(banks[bank]) for bank in range(4)]
+    check(faces == ["east", "west", "east", "west"], f"each row's pair faces the pin channel (pins {faces})")
+
+
+def check_array(check, macros, boxes, pins_face, middle_x):
+    """Four banks of two 128-bit macros in columns, pairs of columns facing a pin channel."""
     banks = defaultdict(dict)
     for name, component in macros.items():
         if component["master"] != "fakeram_256x128":
@@ -237,15 +278,6 @@ def check_macros(check, design, masters, core, halo):
         faces = [pins_face(name) for name in columns]
         check(faces == ["east", "west", "east", "west"] and all(pins_face(banks[bank]["high"]) == faces[bank] for bank in range(4)),
               f"bank pairs face one shared pin channel (pins {faces})")
-    tag = [name for name, component in macros.items() if component["master"] == "fakeram7_64x256"]
-    if tag:
-        box = boxes[tag[0]]
-        check((box[0] + box[2]) / 2 < middle_x and pins_face(tag[0]) == "west",
-              "tag macro west of centre, pins west toward the probe logic and request port")
-    cluster = [name for name, component in macros.items() if component["master"] in ("fakeregfile_128x64", "fakeram7_256x32")]
-    check(all((boxes[name][0] + boxes[name][2]) / 2 < middle_x and (boxes[name][1] + boxes[name][3]) / 2 > middle_y
-              for name in cluster), "miss FIFO and reverse-map macros in the north-west")
-    return boxes
 
 
 def check_keepouts(check, design, masters, boxes, halo):
@@ -534,6 +566,26 @@ def check_flavours(check, design, masters):
           f"SLVT {slvt} of {len(cells)} cells, {100 * slvt / max(len(cells), 1):.1f}% (at most {100 * SLVT_SHARE_MAX:.0f}%)")
 
 
+def pin_entries(path):
+    """Each pin's DEF entry, with spacing made uniform."""
+    text = Path(path).read_text()
+    match = re.search(r"^PINS\s+\d+\s*;(.*?)^END\s+PINS", text, re.S | re.M)
+    if not match:
+        raise Unreadable(f"{path}: no PINS section")
+    entries = [" ".join(entry.split()) for entry in match.group(1).split(";") if entry.strip().startswith("-")]
+    return {entry.split()[1]: entry for entry in entries}
+
+
+def check_same_pins(check, floorplan_path, base_path):
+    own, base = pin_entries(floorplan_path), pin_entries(base_path)
+    missing = sorted(set(base) - set(own))
+    extra = sorted(set(own) - set(base))
+    moved = sorted(name for name in set(own) & set(base) if own[name] != base[name])
+    check(not missing and not extra and not moved and base,
+          f"{len(own)} pins equal to release 2.0's in name, layer, shape and place"
+          f"{f' (missing {missing[:3]}, extra {extra[:3]}, changed {moved[:3]} of {len(moved)})' if missing or extra or moved else ''}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before placement")
@@ -544,6 +596,8 @@ def main():
     parser.add_argument("--signal-layers", required=True)
     parser.add_argument("--clock-layers", required=True)
     parser.add_argument("--config", help="sign-off configuration whose crossing entry names the L2 chain ends")
+    parser.add_argument("--wide-banks", action="store_true", help="data banks of one 256-bit macro each")
+    parser.add_argument("--base-floorplan", help="DEF of release 2.0's floorplan, whose pins the design must keep")
     parser.add_argument("--spare-reach", type=float, default=SPARE_REACH_MAX,
                         help="largest distance in um from a core point to a spare group")
     args = parser.parse_args()
@@ -557,10 +611,12 @@ def main():
         print(f"check: read {len(placed['components'])} instances and {len(placed['nets'])} nets")
         core = check_outline(check, placed, args.core)
         check_utilization(check, floorplan, placed, masters, core)
-        boxes = check_macros(check, placed, masters, core, args.halo)
+        boxes = check_macros(check, placed, masters, core, args.halo, args.wide_banks)
         check_keepouts(check, placed, masters, boxes, args.halo)
         check_spares(check, placed, masters, core, boxes, args.spare_reach)
         check_pins(check, placed)
+        if args.base_floorplan:
+            check_same_pins(check, args.floorplan, args.base_floorplan)
         check_layers(check, placed, args.signal_layers, args.clock_layers)
         check_scan(check, placed, masters, crossing_ends(args.config) if args.config else None)
         check_flavours(check, placed, masters)

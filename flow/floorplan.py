@@ -11,6 +11,7 @@ import pins  # noqa: E402
 
 # Macro sizes from the platform LEF (width, height)
 DATA = (16.72, 84.0)
+WIDE_DATA = (33.25, 84.0)
 TAG = (33.25, 46.8)
 MISS = (8.36, 33.6)
 RMAP = (8.36, 42.0)
@@ -38,6 +39,8 @@ def main():
     parser.add_argument("--probe-strip", type=float, required=True, help="probe logic west of the tag macro")
     parser.add_argument("--miss-channel", type=float, required=True, help="miss-issue channel in the north-west")
     parser.add_argument("--core-chains", type=int, required=True, help="scan chains on core_clk, numbered first")
+    parser.add_argument("--wide-channel", type=float,
+                        help="pin channel between the two columns of 256-bit data macros, which replace the 128-bit pairs")
     args = parser.parse_args()
     width, height = args.core
     margin, halo = args.margin, args.halo
@@ -60,10 +63,24 @@ def main():
     south_row = north_row - 2 * halo - data_h
     if columns[0] < args.probe_strip + TAG[0] + 2 * halo or south_row < halo:
         sys.exit("floorplan: the data array does not fit the core")
-    for bank, x in columns.items():
-        orientation = "MY" if bank % 2 == 0 else "R0"
-        put(f"data_{bank}_low", x, south_row, orientation)
-        put(f"data_{bank}_high", x, north_row, orientation)
+    if args.wide_channel is None:
+        for bank, x in columns.items():
+            orientation = "MY" if bank % 2 == 0 else "R0"
+            put(f"data_{bank}_low", x, south_row, orientation)
+            put(f"data_{bank}_high", x, north_row, orientation)
+    else:
+        # Place two rows of two wide macros, each row's pair facing one pin channel, banks 0 and 1
+        # south and 2 and 3 north, with the array's east edge and rows where the 128-bit array has
+        # them. The pins keep the plan of the 128-bit array.
+        wide_w, wide_h = WIDE_DATA
+        wide_columns = {1: east - wide_w}
+        wide_columns[0] = wide_columns[1] - args.wide_channel - wide_w
+        if wide_columns[0] < args.probe_strip + TAG[0] + 2 * halo or wide_h != data_h:
+            sys.exit("floorplan: the wide data array does not fit the core")
+        for bank in range(4):
+            column = bank % 2
+            orientation = "MY" if column == 0 else "R0"
+            put(f"data_{bank}", wide_columns[column], south_row if bank < 2 else north_row, orientation)
 
     # North-west cluster: miss FIFO facing the two reverse-map macros across the miss-issue channel
     miss_w, miss_h = MISS
@@ -86,7 +103,8 @@ def main():
         out.write("# Macro sites in microns: x y orientation\n")
         for role, (x, y, orientation) in sites.items():
             out.write(f"dict set macro_site {role} {{{x:.4f} {y:.4f} {orientation}}}\n")
-    print(f"floorplan: {len(sites)} macro sites, data array from x {columns[0] + margin:.1f} "
+    west = columns[0] if args.wide_channel is None else wide_columns[0]
+    print(f"floorplan: {len(sites)} macro sites, data array from x {west + margin:.1f} "
           f"to {east + margin:.1f} um, tag at y {tag_y + margin:.1f} um")
 
     # Pins follow the macros

@@ -36,13 +36,17 @@ proc macros_of {master} {
 }
 
 # Name each macro by its role
-# A data macro's bank is the first index in its name, and its high half has "hi" in the name of
-# its own level.
+# A data macro's bank is the first index in its name. A bank of two macros has "hi" in the name of
+# its high half's own level, and a bank of one 256-bit macro takes the bank's role alone.
 set roles {}
-foreach name [macros_of fakeram_256x128] {
+foreach name [macros_of $::env(DATA_MACRO)] {
     set plain [string map {\\ {}} $name]
     if {![regexp {\[(\d+)\]} $plain -> bank]} {
         error "floorplan: no bank index in $name"
+    }
+    if {$::env(DATA_MACRO) eq "fakeram7_256x256"} {
+        dict set roles data_$bank $name
+        continue
     }
     set half [expr {[regexp -nocase {hi[a-z]*$|\.[a-z_]*hi[a-z_]*\.} $plain] ? "high" : "low"}]
     dict set roles data_${bank}_$half $name

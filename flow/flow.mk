@@ -7,17 +7,18 @@ PYTHON  ?= python3
 RTL_SOURCES = rtl/tl1_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SHIFT_SDC   = constraints/shift.sdc
 
-# The layout is built at the 1.1 GHz grade's core period, and the functional mode at 1.0 GHz signs
-# off the same layout
-FUNC_SDC    = constraints/func_1100mhz.sdc
+# Release 2.0's layout is built at the 1.1 GHz grade's core period, and the functional mode at
+# 1.0 GHz signs off the same layout. The wide-bank derivative is built and signed off at 1.0 GHz.
+FUNC_SDC    = $(if $(WIDE_BANKS),constraints/func.sdc,constraints/func_1100mhz.sdc)
 SLICE_SDC   = constraints/func.sdc
 
 # The port budget helper beside the sign-off command, which the constraints source in other sessions
 SIGNOFF_HELPER ?= $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
 # Synthesis
-SYNTH_VT   = LVT RVT SLVT
-SYNTH_LIBS = $(call cell_libs,SS,$(SYNTH_VT)) $(MACRO_LIBS)
+SYNTH_VT    = LVT RVT SLVT
+MACRO_COUNT = $(if $(WIDE_BANKS),8,12)
+SYNTH_LIBS  = $(call cell_libs,SS,$(SYNTH_VT)) $(MACRO_LIBS)
 
 # Floorplan: outline, macro sites and keep-outs in um
 CORE_WIDTH   = 179.712
@@ -29,6 +30,10 @@ EAST_STRIP   = 16.0
 NORTH_STRIP  = 36.0
 PROBE_STRIP  = 14.0
 MISS_CHANNEL = 16.0
+
+# The wide-bank derivative's two macro columns stand 40 um apart, which keeps the data array within
+# release 2.0's box, with the same area of channels
+WIDE_CHANNEL = $(if $(WIDE_BANKS),40.0)
 TAP_DISTANCE = 25
 
 # Scan chains on core_clk, numbered first with their ports on the south edge; the rest of the
@@ -167,14 +172,14 @@ $(LAYOUT_STAGES): .SHELLFLAGS := -o pipefail -c
 
 # Synthesis
 $(STAMP_DIR)/synth.sha: FORCE
-	$(call stamp,$@,$(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_LIBS))
+	$(call stamp,$@,$(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_LIBS) $(RTL_DEFINES))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	@echo "synth: $(words $(RTL_SOURCES)) sources, log in $(LOG_DIR)/1_synth.log"
 	@$(call synthesize,tools/synth.tcl,$@ $(REPORT_DIR)/synth $(FUNC_SDC) $(RTL_SOURCES),$(LOG_DIR)/1_synth.log) \
 	    || { tail -n 20 $(LOG_DIR)/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOG_DIR)/1_synth.log
-	@$(PYTHON) flow/outline.py $(REPORT_DIR)/synth --core $(CORE_WIDTH) $(CORE_HEIGHT) | tee $(REPORT_DIR)/synth/outline.txt
+	@$(PYTHON) flow/outline.py $(REPORT_DIR)/synth --core $(CORE_WIDTH) $(CORE_HEIGHT) --macros $(MACRO_COUNT) | tee $(REPORT_DIR)/synth/outline.txt
 
 # Bump list and the supplies' feed points under the pads, generated files that are kept with the flow
 bumps:
@@ -211,7 +216,7 @@ feed-placements: feed-files
 
 # Floorplan, pins, taps, power grid and scan flops
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(EAST_STRIP) \
-    $(NORTH_STRIP) $(PROBE_STRIP) $(MISS_CHANNEL) $(TAP_DISTANCE) $(SCAN_CORE_CHAINS) $(M5_PITCH) $(M5_STRAP_WIDTH) $(BUMP_PITCH) \
+    $(NORTH_STRIP) $(PROBE_STRIP) $(MISS_CHANNEL) $(WIDE_CHANNEL) $(TAP_DISTANCE) $(SCAN_CORE_CHAINS) $(M5_PITCH) $(M5_STRAP_WIDTH) $(BUMP_PITCH) \
     $(TOP_STRAP_WIDTH) $(TOP_STRAP_SPACING) $(STACK_ROWS) $(MACRO_M5_PITCH) $(PAD_SIZE) $(SOURCE_STEP) $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_NETLIST)
@@ -224,7 +229,8 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.sha
 	@$(PYTHON) flow/floorplan.py $(SYNTH_NETLIST) $(WORK_DIR)/macro_sites.tcl $(WORK_DIR)/pins.tcl \
 	    --core $(CORE_WIDTH) $(CORE_HEIGHT) --margin $(CORE_MARGIN) --halo $(MACRO_HALO) \
 	    --bank-channel $(BANK_CHANNEL) --east-strip $(EAST_STRIP) --north-strip $(NORTH_STRIP) \
-	    --probe-strip $(PROBE_STRIP) --miss-channel $(MISS_CHANNEL) --core-chains $(SCAN_CORE_CHAINS)
+	    --probe-strip $(PROBE_STRIP) --miss-channel $(MISS_CHANNEL) --core-chains $(SCAN_CORE_CHAINS) \
+	    $(addprefix --wide-channel ,$(WIDE_CHANNEL))
 	@echo "floorplan: router log in $(LOG_DIR)/2_floorplan.log"
 	@NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PLAN_TCL=$(WORK_DIR)/macro_sites.tcl PINS_TCL=$(WORK_DIR)/pins.tcl \
 	    CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) \
@@ -328,10 +334,19 @@ $(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
 	@grep "^merge:" $(LOG_DIR)/6_gds.log
 
 # Floorplan and scan targets of the placed design
-floorplan-check: $(PLACE_ODB)
+# The wide-bank derivative keeps release 2.0's pins, so its check reads the base's floorplan too.
+BASE_FLOW_DIR     ?= $(BASE_BUILD)/flow
+BASE_FLOORPLAN_DEF = $(BASE_FLOW_DIR)/2_floorplan.def
+
+floorplan-check: $(PLACE_ODB) $(if $(WIDE_BANKS),base-floorplan)
 	$(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN_ODB:.odb=.def) --placed $(PLACE_ODB:.odb=.def) \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --core $(CORE_WIDTH) $(CORE_HEIGHT) --halo $(MACRO_HALO) \
-	    --signal-layers $(SIGNAL_LAYERS) --clock-layers $(CLOCK_LAYERS) --config signoff/$(TOP).toml
+	    --signal-layers $(SIGNAL_LAYERS) --clock-layers $(CLOCK_LAYERS) --config signoff/$(PRODUCT).toml \
+	    $(if $(WIDE_BANKS),--wide-banks --base-floorplan $(BASE_FLOORPLAN_DEF))
+
+.PHONY: base-floorplan
+base-floorplan:
+	@$(MAKE) --no-print-directory PRODUCT=tl1_slice BUILD=$(BASE_BUILD) FLOW_DIR=$(BASE_FLOW_DIR) floorplan
 
 FORCE:
 

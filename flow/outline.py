@@ -10,6 +10,7 @@ from pathlib import Path
 # Macro footprints from the platform LEF, in um2
 MACRO_AREA = {
     "fakeram_256x128": 16.72 * 84.0,
+    "fakeram7_256x256": 33.25 * 84.0,
     "fakeram7_64x256": 33.25 * 46.8,
     "fakeregfile_128x64": 8.36 * 33.6,
     "fakeram7_256x32": 8.36 * 42.0,
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("reports", type=Path, help="synthesis reports folder")
     parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="the outline in use, to report its utilization")
+    parser.add_argument("--macros", type=int, default=12, help="macros expected, of four kinds")
     args = parser.parse_args()
     cells = read_cells(args.reports / "cells.txt")
 
@@ -72,8 +74,8 @@ def main():
         used_width, used_height = args.core
         print(f"outline: the core in use, {used_width:.3f} x {used_height:.3f} um, is at "
               f"{100.0 * total / (used_width * used_height):.1f}%")
-    if len(macros) != len(MACRO_AREA) or sum(macros.values()) != 12:
-        sys.exit(f"outline: expected 12 macros of 4 kinds, found {macros}")
+    if len(macros) != 4 or sum(macros.values()) != args.macros:
+        sys.exit(f"outline: expected {args.macros} macros of 4 kinds, found {macros}")
 
 
 if __name__ == "__main__":

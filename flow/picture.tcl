@@ -13,6 +13,9 @@ proc macro_role {name} {
     if {[regexp {^u_data_banks\.g_bank\[(\d+)\]\.u_(low|high)\.} $name -> bank half]} {
         return [list "bank $bank" $half 2]
     }
+    if {[regexp {^u_data_banks\.g_bank\[(\d+)\]\.u_wide\.} $name -> bank]} {
+        return [list "bank $bank" "256 bits" 2]
+    }
     if {[regexp {^u_rmap\.g_macro\[(\d+)\]\.} $name -> index]} {
         return [list "reverse" "map $index" 0]
     }

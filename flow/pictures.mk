@@ -3,15 +3,15 @@
 # The pictures draw the layout that is already built and never start a flow stage. Set PICTURE_DEF
 # or DENSITY_DEF to draw another one.
 PICTURE_DEF         ?= $(FLOW_DIR)/6_final.def
-PICTURE_PNG          = runs/tl1_slice_layout.png
+PICTURE_PNG          = runs/$(PRODUCT)_layout.png
 PICTURE_WIDTH        = 700
-PICTURE_SMALL_PNG    = runs/tl1_slice_layout_small.png
+PICTURE_SMALL_PNG    = runs/$(PRODUCT)_layout_small.png
 PICTURE_SMALL_WIDTH  = 420
 DENSITY_DEF         ?= $(FLOW_DIR)/3_place.def
-DENSITY_PNG          = runs/tl1_slice_density.png
+DENSITY_PNG          = runs/$(PRODUCT)_density.png
 DENSITY_BIN          = 4
 ROUTED_PICTURE      ?= $(FLOW_DIR)/6_final.png
-ROUTED_PNG           = runs/tl1_slice_routed.png
+ROUTED_PNG           = runs/$(PRODUCT)_routed.png
 ROUTED_WIDTH         = 640
 MAP_PYTHON          ?= $(or $(PYTHON_EXE),$(PYTHON))
 

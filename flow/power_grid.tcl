@@ -53,7 +53,7 @@ pdngen
 # of the two macro rows.
 set array {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {[[$inst getMaster] getName] ne $::env(DATA_MACRO)} continue
     set box [$inst getBBox]
     set edges [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $dbu}]
     if {$array eq ""} {

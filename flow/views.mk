@@ -3,7 +3,7 @@
 include tools/activity.mk
 
 VIEW_CORNERS = slow typical fast
-VIEW_MODES   = func func_1100mhz shift
+VIEW_MODES   = func $(if $(WIDE_BANKS),,func_1100mhz) shift
 VIEW_WORK   ?= $(VIEW_DIR)/work
 VIEW_RECORD  = $(PYTHON) scripts/view_record.py
 VIEW_LAYOUT  = $(VIEW_ODB) $(VIEW_ODB:.odb=.v) $(VIEW_ODB:.odb=.spef) $(VIEW_GDS)
@@ -25,17 +25,18 @@ ACTIVITY_CELLS     = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFO
 ACTIVITY_MACROS    = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
 # IR report: hot spots and drop maps of a sign-off run with the power and ir checks, at the 1.1 GHz
-# grade's power
+# grade's power for release 2.0 and at 1.0 GHz for the wide-bank derivative
 # It joins the views once that run exists, and the run must be newer than the layout, or its drop
 # would belong to another grid.
-VIEW_IR_RUN ?= $(BUILD)/signoff/$(TOP)_1100mhz
+VIEW_SIGNOFF = $(if $(WIDE_BANKS),$(PRODUCT),$(TOP)_1100mhz)
+VIEW_IR_RUN ?= $(BASE_BUILD)/signoff/$(VIEW_SIGNOFF)
 
 # Layout, sign-off configuration and design file, which an ECO replaces with its own
 VIEW_ODB    ?= $(FINAL_ODB)
 VIEW_GDS    ?= $(FINAL_GDS)
-VIEW_CONFIG ?= signoff/$(TOP)_1100mhz.toml
-VIEW_LIMITS ?= signoff/$(TOP)_1100mhz.limits.toml
-VIEW_DESIGN ?= design_1100mhz.json
+VIEW_CONFIG ?= signoff/$(VIEW_SIGNOFF).toml
+VIEW_LIMITS ?= signoff/$(VIEW_SIGNOFF).limits.toml
+VIEW_DESIGN ?= $(if $(WIDE_BANKS),$(DESIGN_FILE),design_1100mhz.json)
 VIEW_IR      = $(if $(wildcard $(VIEW_IR_RUN)/ir),$(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png \
     drop_swapped_vdd.png drop_swapped_vss.png))
 

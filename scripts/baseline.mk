@@ -6,8 +6,8 @@ OPENROAD ?= openroad
 BASELINE_NETLIST   ?= $(FLOW_DIR)/6_final.v
 BASELINE_ROUTED    ?= $(FLOW_DIR)/6_final.def
 BASELINE_PLACED    ?= $(FLOW_DIR)/3_place.def
-BASELINE_FAST_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
-BASELINE_SLOW_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+BASELINE_FAST_SPEF ?= $(BASE_BUILD)/signoff/$(PRODUCT)/parasitics/FF.spef
+BASELINE_SLOW_SPEF ?= $(BASE_BUILD)/signoff/$(PRODUCT)/parasitics/SS.spef
 BASELINE_DIR        = $(BUILD)/baseline
 BASELINE_WORK       = $(BASELINE_DIR)/work
 

@@ -69,7 +69,7 @@ check-xprop:
 # Power and area recovery targets of release 1.1 on the routed layout
 # The figures come from the power at three workloads and from the whole sign-off run, so both must
 # have run on this layout first. Release 1.0.1's figures are those of run 16.
-RECOVERY_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+RECOVERY_SIGNOFF_REPORT ?= $(BASE_BUILD)/signoff/$(PRODUCT)/report.json
 
 check-recovery:
 	@mkdir -p $(CHECK_DIR)
@@ -82,7 +82,7 @@ check-pending:
 	@$(PYTHON) scripts/pending_check.py $(CHECK_DIR) $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 # Port registers by bus: clock offsets from the clock check and port slack at SS from sign-off runs
-PORT_RUNS ?= 1.0GHz=$(BUILD)/signoff/$(TOP) 1.1GHz=$(BUILD)/signoff/$(TOP)_1100mhz
+PORT_RUNS ?= 1.0GHz=$(BASE_BUILD)/signoff/$(PRODUCT) $(if $(WIDE_BANKS),,1.1GHz=$(BASE_BUILD)/signoff/$(TOP)_1100mhz)
 
 .PHONY: port-registers
 port-registers:

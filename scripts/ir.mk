@@ -1,10 +1,10 @@
 # Static IR drop of a sign-off run: hot-spot tables and drop maps
 
 # A run of the power and ir checks, by default the last whole sign-off
-IR_RUN     ?= $(BUILD)/signoff/$(TOP)
+IR_RUN     ?= $(BASE_BUILD)/signoff/$(PRODUCT)
 IR_DIR      = $(BUILD)/ir
-IR_LIMITS   = signoff/$(TOP).limits.toml
-IR_MAP_PNG  = runs/$(TOP)_drop_{net}.png
+IR_LIMITS   = signoff/$(PRODUCT).limits.toml
+IR_MAP_PNG  = runs/$(PRODUCT)_drop_{net}.png
 MAP_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 .PHONY: ir ir-hotspots ir-maps

@@ -10,6 +10,7 @@ PHYSICAL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 MACRO_ROLES = (
     (re.compile(r"^u_data_banks\.g_bank\[(\d+)\]\.u_low\."), "bank {0} low"),
     (re.compile(r"^u_data_banks\.g_bank\[(\d+)\]\.u_high\."), "bank {0} high"),
+    (re.compile(r"^u_data_banks\.g_bank\[(\d+)\]\.u_wide\."), "bank {0}"),
     (re.compile(r"^u_tag_probe\.u_tag\."), "tag"),
     (re.compile(r"^u_miss_fifo\."), "miss FIFO"),
     (re.compile(r"^u_rmap\.g_macro\[(\d+)\]\."), "reverse map {0}"),

@@ -17,7 +17,7 @@ POWER_IDLE_CYCLES ?= 4000
 POWER_IDLE_ARGS   ?=
 POWER_SAIFS       ?=
 POWER_SEED        ?= 1
-POWER_SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_SIGNOFF_RUN ?= $(BASE_BUILD)/signoff/$(PRODUCT)
 
 # At least this share of the pins must take its activity from the simulation, as sign-off asks
 POWER_MIN_ANNOTATED = 95
@@ -29,9 +29,9 @@ power-workloads: export POWER_TIMER = $(call route,{script},{log})
 power-workloads:
 	@mkdir -p $(POWER_DIR)
 	@$(PYTHON) scripts/power_workloads.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) --spef $(POWER_SPEF) \
-	    --sdc $(POWER_SDC) --libs $(POWER_LIBS) --design design.json --cell-models $(ACTIVITY_CELLS) \
+	    --sdc $(POWER_SDC) --libs $(POWER_LIBS) --design $(DESIGN_FILE) --cell-models $(ACTIVITY_CELLS) \
 	    --macro-models $(ACTIVITY_MACROS) --tests $(POWER_TESTS) --idle-bench $(POWER_IDLE_BENCH) \
 	    --idle-cycles $(POWER_IDLE_CYCLES) $(if $(POWER_IDLE_ARGS),--idle-plusargs $(POWER_IDLE_ARGS)) \
 	    $(if $(POWER_SAIFS),--saif $(POWER_SAIFS)) --seed $(POWER_SEED) --threads $(THREADS) \
 	    --memory-gb $(ACTIVITY_MEMORY_GB) --min-annotated $(POWER_MIN_ANNOTATED) \
-	    $(if $(POWER_SIGNOFF_RUN),--signoff-run $(POWER_SIGNOFF_RUN)) --limits signoff/$(TOP).limits.toml --out $(POWER_DIR)
+	    $(if $(POWER_SIGNOFF_RUN),--signoff-run $(POWER_SIGNOFF_RUN)) --limits signoff/$(PRODUCT).limits.toml --out $(POWER_DIR)

@@ -8,7 +8,7 @@ WIRE_NAME    ?= build
 WIRE_ROUTED  ?= $(FLOW_DIR)/6_final.def
 WIRE_NETLIST ?= $(WIRE_ROUTED:.def=.v)
 WIRE_PLACED  ?= $(dir $(WIRE_ROUTED))3_place.def
-WIRE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
+WIRE_SIGNOFF ?= $(BASE_BUILD)/signoff/$(PRODUCT)/report.json
 
 WIRE_BASE_NAME    ?= base
 WIRE_BASE_ROUTED  ?=
