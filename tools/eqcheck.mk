@@ -32,7 +32,7 @@ equivalence:
 	@cp -r $(EQ_HINTS) $(EQ_DIR)/inputs/stages
 	@echo "equivalence: reference from $(words $(RTL_SOURCES)) sources, log in $(EQ_DIR)/reference.log"
 	@$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
-	    --ignore-assertions --threads $(EQ_THREADS) --findings $(EQ_DIR)/inputs/findings.txt \
+	    --ignore-assertions $(addprefix -D ,$(RTL_DEFINES)) --threads $(EQ_THREADS) --findings $(EQ_DIR)/inputs/findings.txt \
 	    -o $(EQ_DIR)/inputs/reference.v $(RTL_SOURCES) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
 	@$(if $(EQ_REMOVED_PORTS),$(PYTHON) tools/eqcheck_job.py strip $(EQ_NETLIST) $(EQ_DIR)/inputs/netlist.v --top $(TOP) \

@@ -29,7 +29,11 @@ set_tie_cells -per_port
 
 # Read the design
 set_reset_inputs {core_rst_n l2_rst_n}
-read_rtl -top tl1_slice -ignore_assertions {*}$sources
+set defines {}
+foreach name $::env(RTL_DEFINES) {
+    lappend defines -define $name
+}
+read_rtl -top tl1_slice -ignore_assertions {*}$defines {*}$sources
 read_sdc -read_dir [file dirname $::env(SIGNOFF_HELPER)] $sdc
 
 # Keep every instantiated clock gate, the always-enabled ones too

@@ -35,7 +35,7 @@ cell_libs = $(foreach vt,$(2),\
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
 # The macros have one typical view each, which every corner reads last
-MACROS     = fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
+MACROS     = $(DATA_MACRO) fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SLOW_LIBS  = $(call cell_libs,SS,$(VT_FLAVOURS)) $(MACRO_LIBS)
 FAST_LIBS  = $(call cell_libs,FF,$(VT_FLAVOURS)) $(MACRO_LIBS)
@@ -49,7 +49,7 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
 
-export THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACROS TRACKS_TCL RC_TCL
+export THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACROS TRACKS_TCL RC_TCL RTL_DEFINES DATA_MACRO
 
 # Tool versions
 .PHONY: tool-versions
