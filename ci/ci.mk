@@ -20,7 +20,8 @@ CI_EARLY_THREADS  ?= 4
 CI_JOBS           ?= 4
 CI_EQ_BUDGET      ?= 600
 
-CI_STEPS   = model-tests formal signoff-bench place-gates equivalence signoff-early floorplan-check grade-bench
+CI_STEPS   = model-tests formal signoff-bench place-gates equivalence signoff-early floorplan-check grade-bench \
+    wide-signoff-bench wide-place-gates wide-equivalence wide-signoff-early wide-floorplan-check
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 
 # Gates on the placed design: constraints of both modes, macros and supplies
@@ -79,8 +80,44 @@ ci-grade-bench: CI_COMMAND = \
 ci_need_placement = \
     [ -f $(CI_PLACED) ] || { echo "no placed design, because the flow failed"; exit 1; };
 
+# The wide-bank derivative's steps, in a build folder of its own
+# Its floorplan check reads release 2.0's floorplan from the step above, whose pins it must keep.
+WIDE_CI_MAKE     = $(MAKE) --no-print-directory PRODUCT=tl1_slice_wide BUILD=$(BUILD)/wide
+WIDE_CI_FLOW_DIR = $(CI_DIR)/wide_flow
+WIDE_CI_PLACED   = $(CI_DIR)/wide_placed
+
+ci-wide-signoff-bench: CI_COMMAND = \
+    signoff run signoff/tl1_slice_wide.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/wide_signoff_bench -j $(CI_BENCH_THREADS)
+
+ci-wide-place-gates: CI_COMMAND = \
+    $(WIDE_CI_MAKE) place FLOW_DIR=$(WIDE_CI_FLOW_DIR) THREADS=$(CI_FLOW_THREADS) \
+    && touch $(WIDE_CI_PLACED) \
+    && $(WIDE_CI_MAKE) gates FLOW_DIR=$(WIDE_CI_FLOW_DIR) THREADS=$(CI_FLOW_THREADS)
+
+ci-wide-equivalence: CI_COMMAND = \
+    $(wide_need_placement) \
+    $(WIDE_CI_MAKE) equivalence FLOW_DIR=$(WIDE_CI_FLOW_DIR) EQ_DIR=$(CI_DIR)/wide_equivalence \
+        EQ_THREADS=$(CI_EQ_THREADS) EQ_BUDGET=$(CI_EQ_BUDGET)
+
+ci-wide-signoff-early: CI_COMMAND = \
+    $(wide_need_placement) \
+    signoff run signoff/tl1_slice_wide.toml --early $(WIDE_CI_FLOW_DIR)/3_place.def --out $(CI_DIR)/wide_signoff_early \
+        -j $(CI_EARLY_THREADS)
+
+ci-wide-floorplan-check: CI_COMMAND = \
+    $(ci_need_placement) $(wide_need_placement) \
+    $(WIDE_CI_MAKE) floorplan-check FLOW_DIR=$(WIDE_CI_FLOW_DIR) BASE_FLOW_DIR=$(CI_FLOW_DIR)
+
+wide_need_placement = \
+    [ -f $(WIDE_CI_PLACED) ] || { echo "no placed wide-bank design, because its flow failed"; exit 1; };
+
 # Order of the steps
-ci-equivalence ci-signoff-early ci-floorplan-check: ci-place-gates
+# Each product's flow takes 8 threads, so the derivative's flow follows the base's, and each bench
+# step with its mutant check follows the other.
+ci-equivalence ci-signoff-early ci-floorplan-check ci-wide-place-gates: ci-place-gates
+ci-wide-equivalence ci-wide-signoff-early ci-wide-floorplan-check: ci-wide-place-gates
+ci-wide-floorplan-check: ci-place-gates
+ci-wide-signoff-bench: ci-signoff-bench
 
 # The grade's bench waits for the early sign-off, so that no more than the machine's cores are asked for
 ci-grade-bench: ci-signoff-early
@@ -113,7 +150,7 @@ $(CI_TARGETS):
 # Run every step, then count the verdicts
 ci:
 	@$(call prereqs,ci)
-	@rm -rf $(CI_VERDICT_DIR) $(CI_PLACED)
+	@rm -rf $(CI_VERDICT_DIR) $(CI_PLACED) $(WIDE_CI_PLACED)
 	@echo "ci: $(words $(CI_STEPS)) steps, up to $(CI_JOBS) side by side"
 	@start=$$(date +%s); \
 	    $(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_TARGETS); \
