@@ -8,7 +8,9 @@ Design
 Dolly-TL1 is the texture L1 cache slice of a desktop GPU. The GPU has 96 of
 them, one per shader multiprocessor. The slice is built as one flat block,
 ``tl1_slice``, on ASAP7 with a 1.0 GHz core clock and 12 SRAM macros. Its
-planned instance count is given in section Size.
+planned instance count is given in section Size. A derivative with the same
+ports builds each data bank from one macro (section Derivative with wide data
+banks).
 
 The slice holds 32 KB in 128-byte lines of four 32-byte sectors, organized as
 64 sets of 4 ways with virtual tags. Each cycle you can send it one coalesced
@@ -2212,3 +2214,259 @@ tree (run 30).
      - 1.6 mW
      - 1.66 mW, of it 1.55 mW in the macros
 
+
+Derivative with wide data banks
+===============================
+
+The derivative ``tl1_slice_wide`` builds each of the four data banks from one
+``fakeram7_256x256`` macro, the GPU's wider SRAM, in place of release 2.0's
+two ``fakeram_256x128`` macros (``u_low`` with bits 127:0 and ``u_high`` with
+bits 255:128). A bank row is still one 256-bit sector, so the sector rotation,
+the crossbars and the pipeline do not change. The function, the top module
+``tl1_slice``, the ports and their pin positions, the outline, the clocks, the
+modes (``func`` and ``shift``), the port budgets, the hit latency and the
+bandwidth are those of release 2.0. The derivative is signed off at 1.0 GHz
+only, and the grade of section Speed grade at 1.1 GHz does not apply to it.
+
+The kit's views of the two macros have the same timing and power tables and
+the same leakage, 128.9 uW a macro. Four fewer macros therefore save 4 x 128.9
+uW = 0.52 mW of release 2.0's 1.66 mW of leakage at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Derivative
+   * - data macros
+     - 8 x ``fakeram_256x128``, 16.72 x 84.0 um
+     - 4 x ``fakeram7_256x256``, 33.25 x 84.0 um
+   * - macros in all
+     - 12
+     - 8
+   * - macro area
+     - 13,775 um2
+     - 13,711 um2
+   * - leakage of the data macros at TT
+     - 1.03 mW
+     - 0.52 mW
+   * - core clock signed off
+     - 1.0 and 1.1 GHz
+     - 1.0 GHz
+   * - sign-off configuration
+     - ``tl1_slice``, ``tl1_slice_1100mhz``
+     - ``tl1_slice_wide``
+
+Choice of the product
+---------------------
+
+One define, ``TL1_WIDE_BANKS``, chooses the product, and only two files read
+it. In ``rtl/tl1_data_banks.sv`` it puts one 256-bit wrapper, ``u_wide``, in
+each bank in place of ``u_low`` and ``u_high``. In ``rtl/tl1_sram_data.sv`` it
+widens the wrapper's data ports to 256 bits and puts ``fakeram7_256x256``
+inside. The choice cannot sit in the wrapper alone, because the bank module
+would still instantiate two wrappers a bank. The define selects the instances
+inside the existing ``g_bank`` loop, with no generate branch, because a branch
+adds a scope to the name of every data macro. Without the define, release
+2.0's source after preprocessing and its instance names
+(``u_data_banks.g_bank[0].u_low.u_ram``) are unchanged, so release 2.0 still
+builds from the same commit.
+
+A parameter cannot choose the product, because the design file of the
+sign-off command sets defines and never parameters. With a parameter, every
+RTL check of the derivative would judge release 2.0's banks. The derivative's
+design file, ``design_wide.json``, sets the define for the RTL and for the
+bench, and the flow passes it to synthesis and to the equivalence checker. The
+bench runs the project's behavioural model of ``fakeram7_256x256``, which
+behaves as the other macros' models do (section Units and memories).
+
+You build any target of the derivative with ``make PRODUCT=tl1_slice_wide
+<target>``, in a build folder of its own, ``build/wide``. ``make
+signoff-wide`` is the derivative's whole sign-off call. Without ``PRODUCT``
+the build is release 2.0's.
+
+Data array
+----------
+
+The data flow sets the array. The write data come down from the L2 strip in
+the north, and the read data go east to the crossbar and the response strip
+beside the ``rsp_`` pins. A macro's signal pins all lie on M4 along one long
+edge:
+
+* ``rd_out`` in a band of about 37 um at the south end, from y 0.05 to 36.8 um
+  in the macro
+* ``wd_in`` from y 39.7 to 76.5 um
+* the address, write enable, chip enable and clock at the north end
+
+The macros block M1 to M4, so over a macro M5 and M7 (vertical) and M6
+(horizontal) carry signals, and M6 is the only east-west layer there.
+
+The four macros stand in two rows of two at release 2.0's row heights, banks
+0 and 1 in the south row and banks 2 and 3 in the north row. The even banks
+form the west column in orientation MY, with their pins east, and the odd banks
+form the east column in R0, with their pins west. The two banks of each row
+therefore face one pin channel, which holds their address and write-data
+registers, their hold buffers and their clock pins. The floorplan's
+``--wide-channel`` setting of 40 um puts the columns 40 um apart macro to
+macro, 36 um between the 2 um halos. This keeps the array inside release 2.0's
+array box, which holds four columns of 16.72 um, two channels of 18 um (between
+banks 0 and 1 and between banks 2 and 3) and a gap of 4 um between banks 1 and
+2, which stand back to back. Both arrays have 40 um of channel width in all,
+and their macros take 66.5 um and 66.88 um of the width.
+
+.. list-table:: Data macros of the derivative (origins in die coordinates)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Bank
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pins
+   * - 0
+     - 59.184
+     - 45.36
+     - MY
+     - east
+   * - 1
+     - 132.192
+     - 45.36
+     - R0
+     - west
+   * - 2
+     - 59.184
+     - 133.92
+     - MY
+     - east
+   * - 3
+     - 132.192
+     - 133.92
+     - R0
+     - west
+
+The origins lie on the macro grid of 0.432 by 2.16 um, which leaves 39.76 um
+between the columns. The east edge of the array is at x 165.44 um, 16.4 um from
+the core's east edge, so the crossbar and response strip keeps its 16 um.
+The tag, miss FIFO and reverse-map macros, the strips (east 16 um, north 36 um,
+probe 14 um, miss channel 16 um) and the pins are those of release 2.0. The
+pins are taken from release 2.0's pin plan, and the floorplan check compares
+each pin's name, layer, shape and position with release 2.0's floorplan.
+
+Each row's two banks put 512 read wires into the channel, and these must cross
+the east macro eastward on M6 to reach the crossbar and response strip. The M6
+pitch in the kit's technology LEF is 0.064 um. The power grid's M5-to-M8
+stacks land on M6 with 0.60 um across the layer. Over the array and the strip
+they stand on every second own-rail M8 strap only (section Straps and stacks),
+so two rows of landings, one for each rail, cross each 12 um of height, and
+each row takes about 12 tracks with its spacing.
+
+.. list-table:: M6 tracks over the east macro of one row
+   :header-rows: 1
+   :widths: 18 12 12 14 18 26
+
+   * - Span
+     - Height
+     - Tracks
+     - Landing rows
+     - Tracks free of landings
+     - 512 wires take
+   * - read band
+     - 36.7 um
+     - 574
+     - 6
+     - about 502
+     - 89% of the tracks, 102% of the free ones
+   * - whole macro
+     - 84.0 um
+     - 1,313
+     - 14
+     - about 1,145
+     - 39% of the tracks, 45% of the free ones
+
+The read band alone therefore cannot carry the 512 wires once the landings
+are counted. The read data spread north in the channel over the full height of
+the macro before they cross it, where they need less than half of the free
+tracks. The write data come down the same channel from the L2 strip, and a
+write gate that placement puts east of a macro adds wires over it on M6 as
+well. Release 2.0 carries the same 512 wires over bank 3's macro in each row,
+across a macro half as wide.
+
+The other arrangement puts both columns in MY, with the pins east. The east
+column's read data then go straight into the strip, and only the west bank's
+256 wires cross each east macro, which halves the M6 load over the east
+macros. The write rotation and the read crossbar would then be split between
+the channel and the east strip, and the fill data would fan out to both, much
+as in the earlier trial that held each bank's write gates in its own channel
+and lost 218 ps of setup at placement (section Straps and stacks). The facing
+pair was chosen, as the reviewed plan has it, because it keeps release 2.0's
+crossbar placement and one channel for both banks' pins. The alternative was
+not built.
+
+Standard cells
+--------------
+
+The placer is free within the core, so the logic is expected in these places
+and not fenced into them:
+
+* the read crossbar and the write rotation in the channel, beside both banks'
+  pins, and in the east strip with the response buffer, as in release 2.0
+* the L2 fill storage and the other ``l2_clk`` halves of the crossings in the
+  north strip, under the ``l2_`` pins, from which the fill data come down into
+  the channel
+* the probe logic west of the tag macro, in the probe strip beside the request
+  pins
+* the retire queue and bank scheduling in the south strip, and the miss path
+  in the north-west, as in release 2.0
+
+Release 2.0's placement density map (``runs/tl1_slice_density.png``) leaves
+the south-west of the core, below the tag macro, nearly empty, while its IR hot
+spots lie in the dense north-west corner at the miss FIFO. The derivative
+keeps release 2.0's keep-out box in that corner (x 0 to 60 um, y 205 to 257.04
+um on the die), and the place stage keeps the reverse map's set copy and its
+clock gate out of it. The derivative's density map is drawn with ``make
+PRODUCT=tl1_slice_wide density-picture`` and committed as
+``runs/tl1_slice_wide_density.png``, beside release 2.0's.
+
+IR drop
+-------
+
+The limit is the specification's 2.4% static drop per rail at the power
+virus, which is 3% at 1.25 times its power. The bumps, their pads and the feed
+points are those of release 2.0, because the floorplan writes the same
+feed-point file for both products, and the drop is judged at both phases of
+the checkerboard.
+
+The analysis adds a fixed power to each macro on top of its Liberty power
+(section Power grid and IR drop), and each bank must keep the current that
+release 2.0 gives it. In release 2.0 a bank is two macros, each at 5 mW on top
+of about 2.8 mW of Liberty power at the power virus, 2 x (5 + 2.8) = 15.6 mW.
+The wide macro has the tables of one 128-bit macro, so its Liberty power is
+that of one macro, about 2.8 mW. It must therefore carry 10 + 2.8 = 12.8 mW on
+top of it, the two base macros' 10 mW and the Liberty power of the second
+macro, which is rounded up to 13 mW. Each bank then carries 15.8 mW, 8.1
+uA/um2 over its macro against 7.9 uA/um2 over release 2.0's, and the shares of
+section Drop budget hold. The tag, miss FIFO and reverse-map macros carry 3 mW
+each, as in release 2.0. The analysis then carries about 91 mW of macros,
+against about 90 mW in release 2.0.
+
+Clocks, scan and size
+---------------------
+
+The clocks are those of release 2.0. ``core_clk`` and ``l2_clk`` each have
+their own tree, with targets of 250 ps insertion and 50 ps skew against caps
+of 350 ps and 80 ps, and the tree stage lifts each leaf whose latest sink
+arrives after 250 ps one level up its tree. The data macros hang on the leaf nearest
+their clock pins, all four of which stand in the channel. The derivative's
+layout is built at the 1.0 GHz core period, while release 2.0's was built at
+the grade's 0.909 ns.
+
+Scan is that of release 2.0, full scan with 20 chains, 13 of them on
+``core_clk``, and the longest chain at most 1.10 times the shortest. The 560
+spare cells are placed by release 1.1's rule.
+
+The RTL is release 2.0's apart from the banks. Synthesis of the derivative at
+1.0 ns gave 52,645 cells, 13,939 of them registers, against 51,459 cells for
+release 2.0 at 909 ps (section Size). The project's size check holds the
+derivative's routed count to release 2.0's planned count within 1,500
+instances.
