@@ -712,3 +712,14 @@ shift at 100 MHz. The ports, their protocols, the parameters and the latencies
 in cycles are the same at both clocks. The external delays of the port budgets
 stay in picoseconds, so the slice's own share of each ``core_clk`` port path is
 91 ps shorter at the grade (the integration guide, section Port budgets).
+
+Derivative with wide data banks
+===============================
+
+The derivative ``tl1_slice_wide`` changes nothing at the ports. Its top
+module is ``tl1_slice``, with the same ports, parameters, protocols, pin
+timing, behaviour, latencies in cycles and bandwidth as release 2.0 at
+1.0 GHz, so this specification applies to it as it stands. Only the data
+macros inside differ, one 256-bit macro a bank in place of two 128-bit ones.
+The derivative is signed off at 1.0 GHz only, and section Speed grade does
+not apply to it.
