@@ -30,6 +30,10 @@ built from. A figure in this guide comes from run 31 (the whole sign-off runs
 of release 2.0 at both clocks) unless it names another run. The port budget
 table's model columns still give release 1.0.1's slow model (run 10).
 
+The derivative ``tl1_slice_wide`` builds each data bank from one 256-bit macro
+and is otherwise placed, connected, clocked, tested and powered as release
+2.0 at 1.0 GHz. Section Derivative with wide data banks gives its views.
+
 Hand-off views
 ==============
 
@@ -689,6 +693,75 @@ own grid, and the shares add up to 3%. Each level is then judged with ideal
 sources at the pins of the level above it. Should you put a top-level grid or
 redistribution layer between the bumps and the slice, give the slice a share
 and check it against its M9 pins.
+
+Derivative with wide data banks
+===============================
+
+``tl1_slice_wide`` builds each of the four data banks from one
+``fakeram7_256x256`` macro in place of two ``fakeram_256x128`` macros, eight
+macros in all against twelve. Its top module, ports, pins and their
+positions, outline, abstract size, M9 straps, clocks, modes, port budgets and
+scan ports are those of release 2.0, and its clock trees, scan chains and
+spare cells are built by release 2.0's rules. This guide applies to it as it
+does to release 2.0 at 1.0 GHz, except that the figures of run 31 belong to
+release 2.0's layout. It is signed off at 1.0 GHz only, under the
+specification's limits, so the 1.1 GHz grade, its constraints and its 909 ps
+budgets do not apply. The kit gives the wide macro the timing and power tables
+and the leakage of one 128-bit macro, so the derivative draws 0.52 mW less
+leakage than release 2.0's 1.66 mW at TT.
+
+``make PRODUCT=tl1_slice_wide views`` writes the derivative's views into its
+own build folder, ``build/wide/views/``, and ``make signoff-wide`` builds the
+layout, signs it off and writes the views in one call. The files have the
+names of release 2.0's views, because the top module is the same, so keep the
+two products' views in their own folders. As for release 2.0, each text view
+names the commit and the layout's fingerprint, ``tl1_slice.manifest`` lists
+every view with its SHA-256, and each timing model is compared with the
+routed design's own port paths at its corner before it is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``tl1_slice.gds``
+     - merged layout, with the SRAM macros as empty cells
+   * - ``tl1_slice.lef``, ``tl1_slice_pins.csv``
+     - abstract and pin list, with release 2.0's size, pins and M9 straps
+   * - ``tl1_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of each corner (SS, TT and FF)
+   * - ``tl1_slice.v``
+     - routed netlist, fill and decap cells left out
+   * - ``tl1_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed netlist
+   * - ``tl1_slice_func.sdc``, ``tl1_slice_shift.sdc``
+     - constraints of ``func`` at 1.0 GHz and of ``shift``. There is no
+       ``func_1100mhz`` mode.
+   * - ``tl1_slice_power_virus.saif``
+     - switching activity of the bench run ``+test=power_virus`` on the
+       routed netlist at the 1.0 GHz core clock, under the scope
+       ``tl1_tb/dut``
+   * - ``tl1_slice_power.rpt``
+     - power at the typical corner with that activity
+   * - ``tl1_slice_ir.rst``, ``tl1_slice_ir.csv`` and the four drop maps
+     - worst drop of each rail at the power-virus power and at 1.25 times,
+       the hot spots and the drop maps, for both phases of the bump
+       checkerboard. The table's phase comes from the derivative's sign-off
+       run, if that run is newer than the layout, and the swapped phase from
+       the power and IR checks that ``make views`` runs with
+       ``signoff/power_sources_swapped.toml``.
+
+The port budgets are the 1,000 ps column of section Port budgets. The bump
+sites, the pad size and the feed points are release 2.0's, because the
+floorplan writes the same feed-point file for both products. The same eight
+placements are allowed, and they come down to the same two feed patterns
+(section Power bumps and the M9 grid), which the derivative's IR views cover.
+Its drop analysis carries 13 mW for each wide macro on top of its Liberty
+power, so that each bank draws the current of a bank of release 2.0, and the
+limit is the same 2.4% at the power-virus power and 3% at 1.25 times. The
+derivative's drop, timing and power figures come from its sign-off run and
+stand in its views.
 
 Open items
 ==========
