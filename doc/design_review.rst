@@ -23,7 +23,10 @@ bench. Finding 38 comes from a trial of the bench at the core period of the
 1.1 GHz speed grade. Findings 39 to 42 come from a review, by a reviewer with
 no part in it, of the plan's section Speed grade at 1.1 GHz, the baseline
 runs of release 1.2 at 0.909 ns and the release 2.0 job against the
-requirements and the grade's limits.
+requirements and the grade's limits. Findings 43 to 47 come from a review of
+the plan and limits of the derivative with wide data banks (the plan, section
+Derivative with wide data banks). Their checks have not yet run, and the
+table marks them open.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -490,3 +493,53 @@ pipeline cycle by cycle).
        assertions under the slice's link stay as the rule's check.
      - ``make formal-tlb`` in CI: 20 of 20 as expected, and 18 of 20 with a
        mismatch on the old RTL (commit 3278e2a)
+   * - 43
+     - A parameter cannot choose the product under the sign-off command,
+       whose design file sets defines and never parameters. Every RTL check
+       of the derivative would then build release 2.0's banks and judge the
+       base.
+     - high
+     - One define, ``TL1_WIDE_BANKS``, chooses the product. The derivative's
+       design file sets it for the RTL and the bench, and the flow passes it
+       to synthesis and to the equivalence checker.
+     - the derivative's design and bench checks, running the model of
+       ``fakeram7_256x256``, and its equivalence check (open)
+   * - 44
+     - The choice cannot sit in the data SRAM wrapper alone, because the bank
+       module instantiates two wrappers a bank. A generate branch in the bank
+       module adds a scope to the name of every data macro of release 2.0, so
+       release 2.0 rebuilt from the derivative's commit would no longer equal
+       the released layout and views.
+     - high
+     - The define is read in the bank module and the wrapper, inside the
+       existing loop and with no generate branch, so that without it release
+       2.0's preprocessed source and instance names are unchanged.
+     - release 2.0 rebuilt from the derivative's commit, with ``6_final.def``
+       and the views' fingerprint equal to release 2.0's (open)
+   * - 45
+     - The bench already has the sign-off command's maximum of twelve runs,
+       so a new run for the sequence that catches mutant 20 cannot be added.
+     - medium
+     - Mutant 20's sequence goes into the existing ``inv_race`` run.
+     - the mutant check catching mutant 20 under ``tl1_slice`` and
+       ``tl1_slice_1100mhz`` (open)
+   * - 46
+     - With 10 mW for each wide macro, a bank carries 10 + 2.8 = 12.8 mW in
+       the IR analysis against release 2.0's 2 x (5 + 2.8) = 15.6 mW. The
+       derivative's banks would draw less current than the base's for no
+       physical reason, and its drop would read low.
+     - medium
+     - 13 mW for each ``fakeram7_256x256``, derived in the plan from the two
+       base macros' 10 mW and the Liberty power of the second macro, about
+       2.8 mW, rounded up, so that a bank carries 15.8 mW.
+     - the derivative's IR checks at both bump phases, with its power-virus
+       power beside release 2.0's (open)
+   * - 47
+     - The derivative's CI left out its early sign-off run, its coverage and
+       its mutants, so a change that breaks the derivative only in those
+       checks would pass CI.
+     - medium
+     - CI runs the derivative's bench step with coverage and mutants, its
+       flow through placement, its equivalence check, its early sign-off run
+       and its floorplan check.
+     - CI on a fresh clone, timed (open)
