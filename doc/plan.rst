@@ -2396,10 +2396,8 @@ The other arrangement puts both columns in MY, with the pins east. The east
 column's read data then go straight into the strip, and only the west bank's
 256 wires cross each east macro, which halves the M6 load over the east
 macros. The write rotation and the read crossbar would then be split between
-the channel and the east strip, and the fill data would fan out to both, much
-as in the earlier trial that held each bank's write gates in its own channel
-and lost 218 ps of setup at placement (section Straps and stacks). The facing
-pair was chosen, as the reviewed plan has it, because it keeps release 2.0's
+the channel and the east strip, and the fill data would fan out to both. The
+facing pair was chosen, as the reviewed plan has it, because it keeps release 2.0's
 crossbar placement and one channel for both banks' pins. The alternative was
 not built.
 
