@@ -92,7 +92,9 @@ CLOCK_LEAF_SINKS  = 20
 CLOCK_LEAF_SPAN   = 20
 
 # SRAMs clocked from the level above a leaf: the tag macro, the miss FIFO and the reverse maps
-EARLY_SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32
+# The wide-bank derivative's data macros join them. Hung on a copy of the nearest leaf, their clock
+# pins at the channel's ends came out 261 and 262 ps late, the latest sinks but one.
+EARLY_SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32 $(if $(WIDE_BANKS),fakeram7_256x256)
 
 # Leaves whose latest sink arrives after their clock's aim in ps at the slow corner, estimated once
 # the tree is built, are lifted one level up their tree. The aims are the plan's insertion target. An
@@ -295,6 +297,13 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.sha
 	    STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/route.tcl,$(LOG_DIR)/5_route.log) \
 	    || { tail -n 20 $(LOG_DIR)/5_route.log; exit 1; }
+
+# Fullest windows of the routed wires over the data array, by layer
+.PHONY: array-usage
+array-usage:
+	@test -f $(ROUTE_ODB:.odb=.def) || { echo "array usage: no $(ROUTE_ODB:.odb=.def), run make route"; exit 1; }
+	@$(PYTHON) scripts/array_usage.py $(ROUTE_ODB:.odb=.def) --tech-lef $(TECH_LEF) --height 84.0 \
+	    --out $(REPORT_DIR)/route/array_usage.txt
 
 # Timing ECO on the extracted routed design
 ECO_SETTINGS = $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_HOLD_MARGIN)
