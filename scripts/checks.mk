@@ -64,7 +64,7 @@ check-scan:
 check-xprop:
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) scripts/xprop.py $(XPROP_SOURCES) --top xprop_tb --seed $(XPROP_SEED) --work $(CHECK_DIR)/xprop \
-	    --json $(CHECK_DIR)/xprop.json
+	    --json $(CHECK_DIR)/xprop.json $(addprefix --define ,$(RTL_DEFINES))
 
 # Power and area recovery targets of release 1.1 on the routed layout
 # The figures come from the power at three workloads and from the whole sign-off run, so both must
@@ -78,8 +78,10 @@ check-recovery:
 	    --baseline runs/16_baseline.json --json $(CHECK_DIR)/recovery.json
 
 # Rows for the pending list under the project's own keys
+# The wide-bank derivative's rows start with its configuration's name and a dot.
 check-pending:
-	@$(PYTHON) scripts/pending_check.py $(CHECK_DIR) $(if $(wildcard signoff/pending),--pending signoff/pending)
+	@$(PYTHON) scripts/pending_check.py $(CHECK_DIR) $(if $(wildcard signoff/pending),--pending signoff/pending) \
+	    $(if $(WIDE_BANKS),--prefix $(PRODUCT).)
 
 # Port registers by bus: clock offsets from the clock check and port slack at SS from sign-off runs
 PORT_RUNS ?= 1.0GHz=$(BASE_BUILD)/signoff/$(PRODUCT) $(if $(WIDE_BANKS),,1.1GHz=$(BASE_BUILD)/signoff/$(TOP)_1100mhz)

@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("results", help="folder of the checks' result files")
     parser.add_argument("--pending", help="a pending list whose own rows must match")
+    parser.add_argument("--prefix", default="", help="start of the rows of one product, such as tl1_slice_wide.")
     args = parser.parse_args()
 
     # Gather the rows of every check
@@ -54,6 +55,7 @@ def main():
         readable &= ok
         print(f"pending: {name}: {len(found)} rows", file=sys.stderr)
         rows += found
+    rows = [(args.prefix + key, text) for key, text in rows]
     width = max((len(key) for key, _ in rows), default=0) + 3
     for key, text in rows:
         print(f"{key:<{width}}{text}")
@@ -62,7 +64,8 @@ def main():
     matched = True
     if args.pending:
         try:
-            listed = {key for key in own_keys(args.pending) if key.startswith(KEY_PREFIXES)}
+            listed = {key for key in own_keys(args.pending)
+                      if key.startswith(args.prefix) and key[len(args.prefix):].startswith(KEY_PREFIXES)}
         except OSError as error:
             print(f"pending: cannot read {args.pending}: {error}", file=sys.stderr)
             return 1

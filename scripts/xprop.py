@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--json", required=True, help="result file")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for the simulation")
+    parser.add_argument("--define", action="append", default=[], help="a macro for the RTL, such as TL1_WIDE_BANKS")
     args = parser.parse_args()
 
     result = {"check": "xprop", "status": "error", "source": " ".join(args.sources),
@@ -49,7 +50,8 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     files = work / "files.f"
-    files.write_text("".join(f"{Path(source).resolve()}\n" for source in args.sources))
+    files.write_text("".join(f"+define+{name}\n" for name in args.define)
+                     + "".join(f"{Path(source).resolve()}\n" for source in args.sources))
     try:
         command = [word.format(files=files, top=args.top, seed=args.seed) for word in shlex.split(template)]
     except (KeyError, IndexError, ValueError) as error:
