@@ -184,6 +184,7 @@ puts "cts: arrivals of the built trees in clock_tree_built.txt"
 # CLOCK_LIFT_AIM gives each clock its aim in ps.
 set lift_aims $::env(CLOCK_LIFT_AIM)
 set lifted {}
+set parents [dict create]
 foreach clock $clocks {
     if {![dict exists $lift_aims $clock]} {
         error "cts: CLOCK_LIFT_AIM gives no aim for $clock"
@@ -213,6 +214,40 @@ foreach clock $clocks {
         $input disconnect
         $input connect $up
         lappend lifted [format "%s %s %.1f ps, from %s to %s" $clock $name $latency [[$parent getNet] getName] [$up getName]]
+        dict set parents [[$parent getInst] getName] [list $clock $parent $up]
+    }
+}
+
+# Lift a leaf left alone behind its parent too, and remove the parent
+# CLOCK_LIFT_LONE set to 1 does so. Once its siblings are lifted, the last leaf still has the
+# parent's extra stage: in the wide-bank derivative a translation-cache entry's leaf estimated just
+# under the aim arrived 15 ps after it routed, when its five siblings had been lifted.
+if {$::env(CLOCK_LIFT_LONE)} {
+    dict for {name entry} $parents {
+        lassign $entry clock parent up
+        set loads {}
+        foreach iterm [[$parent getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} continue
+        set input [lindex $loads 0]
+        set leaf [$input getInst]
+        if {![regexp {^BUF} [[$leaf getMaster] getName]] || [[$input getMTerm] getName] ne "A"} continue
+        set sinks 0
+        foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
+                incr sinks
+            }
+        }
+        if {!$sinks} continue
+        set old_net [$parent getNet]
+        $input disconnect
+        $input connect $up
+        lappend lifted [format "%s %s alone behind %s, from %s to %s" $clock [$leaf getName] $name [$old_net getName] [$up getName]]
+        odb::dbInst_destroy [$parent getInst]
+        odb::dbNet_destroy $old_net
     }
 }
 estimate_parasitics -placement

@@ -102,6 +102,10 @@ EARLY_SRAMS = fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32 $(if $(WIDE_BAN
 # its skew rose to 90 ps routed (run 29).
 CLOCK_LIFT_AIM = core_clk 250 l2_clk 250
 
+# Lift the last leaf behind a parent whose other leaves were lifted, and remove the parent. Release
+# 2.0 was built and signed off without this, and keeps its layout.
+CLOCK_LIFT_LONE = $(if $(WIDE_BANKS),1,0)
+
 # Timing repair margins in ps
 # Just under zero, hold repair on estimated wires stops padding the ends that meet narrowly. The
 # ECO on the extracted routed design repairs what then misses. The 10 ps hold uncertainty of the
@@ -265,7 +269,7 @@ $(PLACE_ODB): $(STAMP_DIR)/place.sha
 
 # Clock trees, setup and hold repair at both corners, and legalization
 CTS_SETTINGS = $(PLACE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(CLOCK_MAX_SKEW) \
-    $(CLOCK_MAX_SLEW) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(EARLY_SRAMS) $(CLOCK_LIFT_AIM) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS)
+    $(CLOCK_MAX_SLEW) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(EARLY_SRAMS) $(CLOCK_LIFT_AIM) $(CLOCK_LIFT_LONE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS)
 
 $(STAMP_DIR)/cts.sha: FORCE | $(PLACE_ODB)
 	$(call stamp,$@,$(STAMP_DIR)/place.sha flow/cts.tcl flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
@@ -277,6 +281,7 @@ $(CTS_ODB): $(STAMP_DIR)/cts.sha
 	    CLOCK_BUFFERS='$(CLOCK_BUFFERS)' CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
 	    CLOCK_LEAF_SINKS=$(CLOCK_LEAF_SINKS) CLOCK_LEAF_SPAN=$(CLOCK_LEAF_SPAN) EARLY_SRAMS='$(EARLY_SRAMS)' CLOCK_LIFT_AIM='$(CLOCK_LIFT_AIM)' \
+	    CLOCK_LIFT_LONE=$(CLOCK_LIFT_LONE) \
 	    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	    STAGE_REPORTS=$(REPORT_DIR)/cts STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) \
 	    $(call route,flow/cts.tcl,$(LOG_DIR)/4_cts.log) \
