@@ -308,6 +308,7 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.sha
 array-usage:
 	@test -f $(ROUTE_ODB:.odb=.def) || { echo "array usage: no $(ROUTE_ODB:.odb=.def), run make route"; exit 1; }
 	@$(PYTHON) scripts/array_usage.py $(ROUTE_ODB:.odb=.def) --tech-lef $(TECH_LEF) --height 84.0 \
+	    --macro-lef $(LEF_DIR)/$(DATA_MACRO).lef \
 	    --out $(REPORT_DIR)/route/array_usage.txt
 
 # Timing ECO on the extracted routed design

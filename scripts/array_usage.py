@@ -46,7 +46,7 @@ def read_design(path, height):
         raise Unreadable(f"{path}: no data macros")
     box = (min(x for x, _ in corners), min(y for _, y in corners), int(die.group(3)) / scale,
            max(y for _, y in corners) + height)
-    return scale, box, nets.group(1)
+    return scale, box, corners, nets.group(1)
 
 
 def segments(nets, scale):
@@ -86,6 +86,7 @@ def main():
     parser.add_argument("design", help="routed DEF")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--height", type=float, required=True, help="height of a data macro in um")
+    parser.add_argument("--macro-lef", required=True, help="LEF of the data macro, for its width")
     parser.add_argument("--window", type=float, default=5.4, help="side of a window in um")
     parser.add_argument("--count", type=int, default=10, help="windows listed per layer")
     parser.add_argument("--out", required=True, help="report file")
@@ -93,11 +94,12 @@ def main():
 
     try:
         pitches = read_pitches(args.tech_lef)
-        scale, (west, south, east, north), nets = read_design(args.design, args.height)
+        scale, (west, south, east, north), corners, nets = read_design(args.design, args.height)
+        width = float(re.search(r"SIZE\s+([\d.]+)\s+BY", Path(args.macro_lef).read_text()).group(1))
         missing = [layer for layer in REPORTED_LAYERS if layer not in pitches]
         if missing:
             raise Unreadable(f"no routing layer {', '.join(missing)} in the technology LEF")
-    except (OSError, ValueError, Unreadable) as error:
+    except (OSError, ValueError, AttributeError, Unreadable) as error:
         print(f"array usage: ERROR: {error}")
         return 1
     print(f"array usage: array {west:.1f} {south:.1f} to {east:.1f} {north:.1f} um, windows of {args.window} um")
@@ -128,12 +130,16 @@ def main():
              f"({west:.1f}, {south:.1f}) to ({east:.1f}, {north:.1f}) um, from {Path(args.design).name}",
              "Usage is the wire length on a layer's own direction against its tracks through the window; the",
              "power grid's straps and landings are counted as free tracks, so the figures are low by their share.", ""]
+    def over_macro(x, y):
+        return any(left <= x <= left + width and bottom <= y <= bottom + args.height for left, bottom in corners)
+
     for layer in REPORTED_LAYERS:
         horizontal, pitch = pitches[layer]
         capacity = window * window / pitch
         inside = sorted(((length / capacity, cell) for cell, length in used[layer].items()
                          if west <= (cell[0] + 0.5) * window <= east and south <= (cell[1] + 0.5) * window <= north),
                         reverse=True)
+        macros = [(share, cell) for share, cell in inside if over_macro((cell[0] + 0.5) * window, (cell[1] + 0.5) * window)]
         lines.append(f"{layer} ({'horizontal' if horizontal else 'vertical'}, pitch {pitch:.3f} um, "
                      f"{window / pitch:.0f} tracks a window)")
         lines.append(f"  {'x um':>8} {'y um':>8} {'usage':>6}")
@@ -141,10 +147,13 @@ def main():
             lines.append(f"  {column * window:8.1f} {row * window:8.1f} {100 * share:5.0f}%")
         if not inside:
             lines.append("  no wires over the array")
+        for share, (column, row) in macros[:3]:
+            lines.append(f"  {column * window:8.1f} {row * window:8.1f} {100 * share:5.0f}%  over a data macro")
         lines.append("")
         top = f"{100 * inside[0][0]:.0f}% at ({inside[0][1][0] * window:.1f}, {inside[0][1][1] * window:.1f}) um" \
             if inside else "none"
-        print(f"array usage: {layer} fullest window over the array {top}")
+        over = f"{100 * macros[0][0]:.0f}%" if macros else "none"
+        print(f"array usage: {layer} fullest window over the array {top}, over a data macro {over}")
     Path(args.out).write_text("\n".join(lines))
     print(f"array usage: written {args.out}")
     return 0
