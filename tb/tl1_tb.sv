@@ -1636,6 +1636,77 @@ module tl1_tb;
                       $sformatf("inv_race: new line in set %0d after the old line's invalidation", set));
   endtask
 
+  // An invalidation's compare must leave the links of the other lines in its set alone. Each round
+  // fills every way of every set in order after a flush, so the line of sub k takes way k, and the
+  // four lines of a set own four different reverse-map indexes. Another line of the set is then
+  // invalidated, and the round's line is killed by its own invalidation or by a synonym's miss. A
+  // wrong link would hide the line from that kill, so its next read must miss.
+  task automatic kill_after_other_invalidation();
+    int     prior[64][4];
+    int     target;
+    int     other;
+    bit     by_synonym;
+    string  kill;
+    int     kills = 0;
+    int     kept = 0;
+    pline_t p;
+
+    note("inv_race: invalidation of another line of the set, then a kill, in every way of every set");
+    mmu_map(6, 32'h6c, 'h9800);
+    mmu_map(7, 32'h7c, 'h9800);
+    for (int round = 0; round < 2 * ways; round++) begin
+      target     = round % ways;
+      other      = (target + 1) % ways;
+      by_synonym = round >= ways;
+      kill       = "invalidation";
+      if (by_synonym) kill = "synonym";
+      note($sformatf("inv_race: way %0d killed by its %s after an invalidation of way %0d", target, kill, other));
+
+      // fill the four ways of every set
+      cfg(OP_FLUSH);
+      for (int way = 0; way < ways; way++)
+        for (int set = 0; set < set_count; set++) rd(6, make_va(32'h6c, way, set));
+      settle("inv_race other line fill");
+      foreach (prior[set, way]) prior[set][way] = req_count(make_pline('h9800, way, set));
+
+      // invalidate another line of each set
+      for (int set = 0; set < set_count; set++) void'(l2_change(make_pline('h9800, other, set)));
+      settle("inv_race other line invalidation");
+
+      // kill the round's line
+      // The synonym's miss takes the way that the invalidation freed, so it replaces no line.
+      for (int set = 0; set < set_count; set++) begin
+        if (by_synonym) rd(7, make_va(32'h7c, target, set));
+        else void'(l2_change(make_pline('h9800, target, set)));
+      end
+      settle("inv_race other line kill");
+
+      // read the killed line and the two lines left alone
+      for (int set = 0; set < set_count; set++) begin
+        p = make_pline('h9800, target, set);
+        rd_expect(0, 6, make_va(32'h6c, target, set), 4'hf, 0, 1, version_now(p));
+        for (int way = 0; way < ways; way++)
+          if (way != target && way != other) rd(6, make_va(32'h6c, way, set));
+      end
+      settle("inv_race other line re-read");
+
+      // require a miss of the killed line and hits of the others
+      for (int set = 0; set < set_count; set++) begin
+        expect_requests(make_pline('h9800, target, set), prior[set][target], by_synonym ? 2 : 1,
+                        $sformatf("inv_race: line in set %0d way %0d after an invalidation of way %0d and its %s",
+                                  set, target, other, kill));
+        kills++;
+        for (int way = 0; way < ways; way++)
+          if (way != target && way != other) begin
+            expect_requests(make_pline('h9800, way, set), prior[set][way], 0,
+                            $sformatf("inv_race: line in set %0d way %0d beside a kill of way %0d", set, way, target));
+            kept++;
+          end
+      end
+    end
+    note($sformatf("inv_race: %0d killed lines missed, %0d lines beside them hit", kills, kept));
+  endtask
+
   // invalidations racing fills, reverse-map sequences and synonyms
   task automatic test_inv_race();
     pline_t      p;
@@ -1860,6 +1931,7 @@ module tl1_tb;
     for (int line = 0; line < 256; line++)
       expect_requests(make_pline('h9400, line % 4, line / 4), prior[line], line % 4 < 2 ? 2 : 1,
                       $sformatf("inv_race: sector misses in the other ways of set %0d, way %0d", line / 4, line % 4));
+    kill_after_other_invalidation();
     younger_line_every_set();
     inv_queue_full();
     check_no_dups("inv_race");
