@@ -6,7 +6,7 @@ FORMAL_TLB_RTL ?= rtl/tl1_tlb.sv
 FORMAL_RMAP_RTL ?= rtl/tl1_rmap.sv
 FORMAL_TIMEOUT ?= 900
 
-.PHONY: formal-tlb formal-rmap-link
+.PHONY: formal-tlb formal-rmap-link formal-rmap-link-fault
 
 # Decide the translation sequencer lines that simulation never reaches
 # The source paths of the sby file are relative to its folder, so sby runs there. sby exits
@@ -43,3 +43,10 @@ formal-rmap-link:
 	    || true; } 2>&1 | tee $(FORMAL_DIR)/tl1_rmap_link.log | { grep --line-buffered -E '\] (DONE|ERROR)' || true; }
 	@$(PYTHON) formal/sby_results.py formal/tl1_rmap_link.expect $(FORMAL_DIR)/tl1_rmap_link \
 	    --report $(FORMAL_DIR)/tl1_rmap_link_results.txt
+
+# Run the proof on a copy with a deliberate bug
+# The bug lets an invalidation compare ask for a link load, so this target must fail.
+formal-rmap-link-fault:
+	@mkdir -p $(FORMAL_DIR)/fault
+	@patch -s -o - rtl/tl1_rmap.sv tests/faults/rmap_inv_way.patch > $(FORMAL_DIR)/fault/tl1_rmap.sv
+	@$(MAKE) --no-print-directory formal-rmap-link FORMAL_RMAP_RTL=$(FORMAL_DIR)/fault/tl1_rmap.sv
