@@ -46,8 +46,15 @@ ci-model-tests: CI_COMMAND = \
     python3 -m pytest -q -p no:cacheprovider model; status=$$?; \
     [ $$status -eq 5 ] && exit 77; exit $$status
 
+# Run the proofs one after the other, and fail the step if either fails
+# A single make call with both targets would run them side by side under the jobs of make ci, with
+# twice the step's threads.
 ci-formal: CI_COMMAND = \
-    $(MAKE) --no-print-directory formal-tlb THREADS=$(CI_EARLY_THREADS)
+    status=0; \
+    for proof in formal-tlb formal-rmap-link; do \
+        $(MAKE) --no-print-directory $$proof THREADS=$(CI_EARLY_THREADS) || status=1; \
+    done; \
+    exit $$status
 
 ci-signoff-bench: CI_COMMAND = \
     signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/signoff_bench -j $(CI_BENCH_THREADS)
