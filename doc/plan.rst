@@ -2426,6 +2426,13 @@ clock gate out of it. The derivative's density map is drawn with ``make
 PRODUCT=tl1_slice_wide density-picture`` and committed as
 ``runs/tl1_slice_wide_density.png``, beside release 2.0's.
 
+The derivative's placement (run 34) follows these places. The channel holds
+cells over its whole height, at about 30 to 60% of its free area in 4 um
+bins, densest beside the macro edges, and the east strip, the north strip,
+the probe strip and the north-west corner are fuller, as in release 2.0. The
+south-west third of the core stays nearly empty, because no port and no macro
+pin lies there and placement draws nothing to it.
+
 IR drop
 -------
 
@@ -2454,10 +2461,16 @@ Clocks, scan and size
 The clocks are those of release 2.0. ``core_clk`` and ``l2_clk`` each have
 their own tree, with targets of 250 ps insertion and 50 ps skew against caps
 of 350 ps and 80 ps, and the tree stage lifts each leaf whose latest sink
-arrives after 250 ps one level up its tree. The data macros hang on the leaf nearest
-their clock pins, all four of which stand in the channel. The derivative's
-layout is built at the 1.0 GHz core period, while release 2.0's was built at
-the grade's 0.909 ns.
+arrives after 250 ps one level up its tree. The four data macros' clock pins
+stand in the channel. Hung on a copy of the nearest leaf, as release 2.0's
+data macros are, they arrived at 261 and 262 ps, among the latest sinks, so
+the derivative clocks them from the level above a leaf, as the tag, miss FIFO
+and reverse-map macros are clocked, 0 to 23 ps before the mean arrival. The
+derivative also lifts a leaf that is left alone behind a parent whose other
+leaves were lifted, and removes the parent. Both rules are settings of the
+tree stage that release 2.0 leaves off, so its layout does not change. The
+derivative's layout is built at the 1.0 GHz core period, while release 2.0's
+was built at the grade's 0.909 ns.
 
 Scan is that of release 2.0, full scan with 20 chains, 13 of them on
 ``core_clk``, and the longest chain at most 1.10 times the shortest. The 560
@@ -2465,6 +2478,7 @@ spare cells are placed by release 1.1's rule.
 
 The RTL is release 2.0's apart from the banks. Synthesis of the derivative at
 1.0 ns gave 52,645 cells, 13,939 of them registers, against 51,459 cells for
-release 2.0 at 909 ps (section Size). The project's size check holds the
-derivative's routed count to release 2.0's planned count within 1,500
-instances.
+release 2.0 at 909 ps (section Size). The routed layout holds 59,642 placed
+instances (run 34), 39 more than release 2.0's 59,603, so the planned count
+of section Size serves both products, and the project's size check holds each
+within 1,500 of it.
