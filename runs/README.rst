@@ -280,3 +280,35 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck
      - as run 31, the same layout
+   * - ``33_release_call_lock``
+     - c494a6d
+     - release 2.0's ``make signoff`` from a fresh clone beside the locked limits: layout byte for byte run 32's, lock and 14 more checks passed, then the session ended the run; not finished
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - as run 31
+   * - ``34_wide_layout``
+     - 9123423
+     - the wide-bank derivative's layouts w1 to w4 to GDS, w4 kept (data macros from the level above a leaf, lone leaves lifted)
+     - +72.4 / 0 (w4, flow)
+     - +3.2 (w4, flow)
+     - 0
+     - 0 router
+     - 23,947 (w4)
+   * - ``35_base_and_bench``
+     - 8fcbbf6
+     - release 2.0 rebuilt byte for byte from the derivative's commits; lock, design, bench, coverage and mutants on the new bench under all three configurations
+     - as run 31
+     - as run 31
+     - 0
+     - as run 31
+     - as run 31
+   * - ``36_wide_record``
+     - 9123423
+     - the derivative's whole ``signoff run`` with ``--record`` beside the locked limits: SIGNOFF PASS under ``tl1_slice_wide`` (29 passed, lock among them)
+     - +92.7 / 0 (func at SS), +133.0 / 0 (shift)
+     - +2.6
+     - 0
+     - 0 router, 0 deck beyond the 13 stock rules
+     - 10,031 cells, 45,417 core

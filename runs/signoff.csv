@@ -35,3 +35,21 @@ tl1_slice_1100mhz,setup_slack_ns,0.084395
 tl1_slice_1100mhz,synth_cells,51447
 tl1_slice_1100mhz,timed_endpoints,61652
 tl1_slice_1100mhz,wire_length_um,847324
+tl1_slice_wide,bench_bank_duty,0.995
+tl1_slice_wide,bench_fill_beats_per_l2_cycle,0.982
+tl1_slice_wide,bench_hit_gbps,128
+tl1_slice_wide,bench_hit_latency_cycles,4
+tl1_slice_wide,bench_l2_requests_per_ns,0.309
+tl1_slice_wide,cell_area_um2,10031.5
+tl1_slice_wide,core_area_um2,45416.8
+tl1_slice_wide,die_area_um2,47303.6
+tl1_slice_wide,excepted_endpoints,13052
+tl1_slice_wide,exceptions,16
+tl1_slice_wide,hold_slack_ns,0.00258
+tl1_slice_wide,max_delays_ns,2.333
+tl1_slice_wide,period_ns,1
+tl1_slice_wide,power_mw,119.091
+tl1_slice_wide,setup_slack_ns,0.092652
+tl1_slice_wide,synth_cells,52637
+tl1_slice_wide,timed_endpoints,61572
+tl1_slice_wide,wire_length_um,849026
