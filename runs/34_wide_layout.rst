@@ -129,3 +129,61 @@ The fullest windows lie in the pin channel, beside the macros' read-data
 pins, where the read wires rise from M4 and spread north before they cross
 the east macro. Over the macros M6 takes at most 67% of its tracks in any
 window, so the read data did not crowd into the read band.
+
+Wire by net class
+=================
+
+``make PRODUCT=tl1_slice_wide wire-classes`` compared w4's routed wire with
+release 2.0's layout (rebuilt in run 35), net class by net class. Both totals
+equal their sign-off figures.
+
+.. list-table:: Routed wire (um)
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0
+     - Derivative
+     - Change
+   * - data
+     - 501,290
+     - 518,948
+     - +17,658
+   * - of it ``u_data_banks``
+     - 163,746
+     - 188,014
+     - +24,267
+   * - of it ``u_l2_link``
+     - 61,746
+     - 47,681
+     - -14,064
+   * - placement and timing repair
+     - 261,689
+     - 259,150
+     - -2,539
+   * - clock trees
+     - 42,799
+     - 40,323
+     - -2,476
+   * - scan chains
+     - 17,179
+     - 5,448
+     - -11,730
+   * - scan enable tree
+     - 18,698
+     - 18,685
+     - -13
+   * - clock-gate enables
+     - 5,131
+     - 5,940
+     - +809
+   * - total
+     - 847,324
+     - 849,026
+     - +1,702
+
+The banks' own nets grew by 15%: each row's read and write data now run to
+and over a macro twice as wide, where release 2.0's two columns of each
+pair met their own channel. The L2 link's nets shrank, and the scan chains
+are shorter (13,919 hops, 66,353 um from each flop's output to the next
+flop's scan input against 96,455 um), so the total stays within 0.2% of
+release 2.0's.

@@ -16,6 +16,9 @@ WIRE_BASE_NETLIST ?= $(WIRE_BASE_ROUTED:.def=.v)
 WIRE_BASE_PLACED  ?= $(dir $(WIRE_BASE_ROUTED))3_place.def
 WIRE_BASE_SIGNOFF ?= none
 
+# Both products' data macros, so that either layout can be compared with the other
+WIRE_MACRO_LEFS = $(sort $(MACRO_LEFS) $(foreach macro,fakeram_256x128 fakeram7_256x256,$(LEF_DIR)/$(macro).lef))
+
 WIRE_CLOCKS      = core_clk l2_clk
 WIRE_SCAN_ENABLE = scan_en
 WIRE_SCAN_PORTS  = scan_in scan_out
@@ -28,5 +31,5 @@ wire-classes:
 	@$(PYTHON) scripts/wire_classes.py \
 	    $(if $(WIRE_BASE_ROUTED),$(call wire_layout,$(WIRE_BASE_NAME),$(WIRE_BASE_ROUTED),$(WIRE_BASE_NETLIST),$(WIRE_BASE_PLACED),$(WIRE_BASE_SIGNOFF))) \
 	    $(call wire_layout,$(WIRE_NAME),$(WIRE_ROUTED),$(WIRE_NETLIST),$(WIRE_PLACED),$(WIRE_SIGNOFF)) \
-	    --lef $(CELL_LEFS) $(MACRO_LEFS) --clocks $(WIRE_CLOCKS) --scan-enable $(WIRE_SCAN_ENABLE) \
+	    --lef $(CELL_LEFS) $(WIRE_MACRO_LEFS) --clocks $(WIRE_CLOCKS) --scan-enable $(WIRE_SCAN_ENABLE) \
 	    --scan-ports $(WIRE_SCAN_PORTS) --out $(WIRE_DIR)
