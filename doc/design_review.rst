@@ -25,8 +25,7 @@ no part in it, of the plan's section Speed grade at 1.1 GHz, the baseline
 runs of release 1.2 at 0.909 ns and the release 2.0 job against the
 requirements and the grade's limits. Findings 43 to 47 come from a review of
 the plan and limits of the derivative with wide data banks (the plan, section
-Derivative with wide data banks). Their checks have not yet run, and the
-table marks them open.
+Derivative with wide data banks), and each row names the run of its check.
 
 The bench runs are named as in the plan, section Verification. The two models
 are ``model/link.m`` (messages and links) and ``model/pipeline.m`` (the
@@ -502,8 +501,10 @@ pipeline cycle by cycle).
      - One define, ``TL1_WIDE_BANKS``, chooses the product. The derivative's
        design file sets it for the RTL and the bench, and the flow passes it
        to synthesis and to the equivalence checker.
-     - the derivative's design and bench checks, running the model of
-       ``fakeram7_256x256``, and its equivalence check (open)
+     - the derivative's design and bench checks, with four lines of the
+       ``fakeram7_256x256`` model in each of the twelve bench logs and none
+       under release 2.0's configurations (run 35), and the command's
+       equivalence check of the derivative, 6 of 6 items (run 36)
    * - 44
      - The choice cannot sit in the data SRAM wrapper alone, because the bank
        module instantiates two wrappers a bank. A generate branch in the bank
@@ -514,15 +515,19 @@ pipeline cycle by cycle).
      - The define is read in the bank module and the wrapper, inside the
        existing loop and with no generate branch, so that without it release
        2.0's preprocessed source and instance names are unchanged.
-     - release 2.0 rebuilt from the derivative's commit, with ``6_final.def``
-       and the views' fingerprint equal to release 2.0's (open)
+     - release 2.0 rebuilt from the derivative's commits 5ad7fa0 and
+       8fcbbf6, with ``6_final.def`` equal and the database's fingerprint
+       ``9e4f73f5``, release 2.0's (run 35)
    * - 45
      - The bench already has the sign-off command's maximum of twelve runs,
        so a new run for the sequence that catches mutant 20 cannot be added.
      - medium
      - Mutant 20's sequence goes into the existing ``inv_race`` run.
-     - the mutant check catching mutant 20 under ``tl1_slice`` and
-       ``tl1_slice_1100mhz`` (open)
+     - the mutant check under ``tl1_slice`` and ``tl1_slice_1100mhz`` with
+       the sequence in ``inv_race``: 29 of 30 caught, with mutant 20 still
+       surviving, because it changes nothing, which ``make
+       formal-rmap-link`` proves; the sequence catches the same stuck bit in
+       way 0 (run 35)
    * - 46
      - With 10 mW for each wide macro, a bank carries 10 + 2.8 = 12.8 mW in
        the IR analysis against release 2.0's 2 x (5 + 2.8) = 15.6 mW. The

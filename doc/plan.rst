@@ -2465,7 +2465,7 @@ arrives after 250 ps one level up its tree. The four data macros' clock pins
 stand in the channel. Hung on a copy of the nearest leaf, as release 2.0's
 data macros are, they arrived at 261 and 262 ps, among the latest sinks, so
 the derivative clocks them from the level above a leaf, as the tag, miss FIFO
-and reverse-map macros are clocked, 0 to 23 ps before the mean arrival. The
+and reverse-map macros are clocked, from 23 ps before to 2 ps after the mean arrival. The
 derivative also lifts a leaf that is left alone behind a parent whose other
 leaves were lifted, and removes the parent. Both rules are settings of the
 tree stage that release 2.0 leaves off, so its layout does not change. The

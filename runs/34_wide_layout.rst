@@ -79,7 +79,7 @@ entry 4 at 267.6 ps and the clock pins of banks 0 and 1 at 261 and 262 ps.
 The data macros were hung by the tree stage on a copy of the nearest leaf,
 driven from that leaf's parent net, whose driver stood 72 um west of the
 channel. Clocked from the level above a leaf, as the tag, miss FIFO and
-reverse-map macros are, the four macros arrive 0 to 23 ps before the mean in
+reverse-map macros are, the four macros arrive from 23 ps before to 2 ps after the mean in
 w3 and w4 (commit 7d29c42). A lower ``core_clk`` lift aim, tried in w2, lifted
 67 leaves, and some of them landed on parents far from their sinks, so that
 the latest sink moved to 296 ps and the skew passed its cap. The aim stays at
