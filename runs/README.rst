@@ -312,3 +312,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck beyond the 13 stock rules
      - 10,031 cells, 45,417 core
+   * - ``37_release_2_1``
+     - c6601e5
+     - ``make signoff-wide`` from a fresh clone beside the locked limits with ``--release``: SIGNOFF PASS under ``tl1_slice_wide`` (30 passed), the layout byte for byte run 36's, power, own checks and 20 views passed
+     - +92.7 / 0 (func at SS), +133.0 / 0 (shift)
+     - +2.6
+     - 0
+     - 0 router, 0 deck beyond the 13 stock rules
+     - as run 36, the same layout
