@@ -537,8 +537,9 @@ pipeline cycle by cycle).
      - 13 mW for each ``fakeram7_256x256``, derived in the plan from the two
        base macros' 10 mW and the Liberty power of the second macro, about
        2.8 mW, rounded up, so that a bank carries 15.8 mW.
-     - the derivative's IR checks at both bump phases, with its power-virus
-       power beside release 2.0's (open)
+     - the derivative's IR checks at both bump phases at 119.09 mW against
+       release 2.0's 117.29 mW: 1.08% / 2.10% and 1.95% / 1.09% for VDD /
+       VSS, within 2.4% (runs 36 and 37)
    * - 47
      - The derivative's CI left out its early sign-off run, its coverage and
        its mutants, so a change that breaks the derivative only in those

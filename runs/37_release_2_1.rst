@@ -150,5 +150,7 @@ phase, 13.6 mV on VDD in the swapped one), then the SRAM clock leaf beside
 it. The other rail's worst places lie in the east strip and the channel, at
 a BUFx24 of a gated branch and at the leaf ``clkbuf_leaf_0_core_clk``. The
 ten worst places of each rail and phase stand in the views' IR report,
-``tl1_slice_ir.rst``. The grid and the clock buffers are release 2.0's, so
+``tl1_slice_ir.rst``, and in ``37_ir_hotspots_table_phase.csv`` and
+``37_ir_hotspots_swapped_phase.csv`` (written by ``scripts/ir_hotspots.py``
+in the views step, generated). The grid and the clock buffers are release 2.0's, so
 no before-and-after record of the grid applies.
