@@ -515,8 +515,8 @@ pipeline cycle by cycle).
      - The define is read in the bank module and the wrapper, inside the
        existing loop and with no generate branch, so that without it release
        2.0's preprocessed source and instance names are unchanged.
-     - release 2.0 rebuilt from the derivative's commits 5ad7fa0 and
-       8fcbbf6, with ``6_final.def`` equal and the database's fingerprint
+     - release 2.0 rebuilt from the derivative's commits 5ad7fa0, 8fcbbf6
+       and c6601e5, with ``6_final.def`` equal and the database's fingerprint
        ``9e4f73f5``, release 2.0's (run 35)
    * - 45
      - The bench already has the sign-off command's maximum of twelve runs,

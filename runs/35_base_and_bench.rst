@@ -11,9 +11,10 @@ Layout rebuilt
 ==============
 
 A fresh clone, with an empty build folder of its own, ran ``make final`` at 8
-threads, once on commit 5ad7fa0 (the define, the product switch and the
-derivative's floorplan) and once on commit 8fcbbf6 (with the derivative's
-clock-tree changes, which release 2.0's settings leave off). Both times the
+threads, on commit 5ad7fa0 (the define, the product switch and the
+derivative's floorplan), on commit 8fcbbf6 (with the derivative's clock-tree
+changes, which release 2.0's settings leave off) and on commit c6601e5, the
+commit of the derivative's release call (run 37). Each time the
 synthesized netlist, ``2_floorplan.def``, ``3_place.def``, ``6_final.def``,
 ``6_final.v``, ``6_final.spef`` and ``6_final.sdc`` equal those of run 32's
 build byte for byte, and ``6_final.odb`` has the SHA-256 that starts with

@@ -297,7 +297,7 @@ its code stands in commit 34d052e.
      - 0 router
      - 23,947 (w4)
    * - ``35_base_and_bench``
-     - 8fcbbf6
+     - 8fcbbf6, c6601e5
      - release 2.0 rebuilt byte for byte from the derivative's commits; lock, design, bench, coverage and mutants on the new bench under all three configurations
      - as run 31
      - as run 31

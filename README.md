@@ -6,14 +6,65 @@ core clock, and from release 2.0 on also at 1.1 GHz as a speed grade. It holds 3
 128-byte line request a cycle, returns hits on a 1,024-bit port four cycles
 later, and sends misses in order through an 8-entry translation cache and a
 reverse map to L2, whose fills cross from the 1.2 GHz L2 clock. Twelve SRAM
-macros hold the tags, the miss FIFO, the reverse map and the data.
+macros hold the tags, the miss FIFO, the reverse map and the data. Release
+2.1 adds a derivative, `tl1_slice_wide`, for a GPU that takes the kit's wider
+SRAM: each data bank is one 256-bit macro, eight macros in all, with the same
+function, ports, pins and outline, signed off at 1.0 GHz.
 
 ![Routed layout: macros by role, pins and power grid](runs/tl1_slice_layout_small.png)
 
 The routed layout of release 2.0 as the finish stage draws it, cells and
 wires (`make routed-picture`): [runs/tl1_slice_routed.png](runs/tl1_slice_routed.png).
+The derivative's layout: [runs/tl1_slice_wide_layout_small.png](runs/tl1_slice_wide_layout_small.png),
+routed [runs/tl1_slice_wide_routed.png](runs/tl1_slice_wide_routed.png), and
+its placement density [runs/tl1_slice_wide_density.png](runs/tl1_slice_wide_density.png).
 
 ## Status
+
+| product | configuration | commit | sign-off |
+|---|---|---|---|
+| release 2.1, the wide-bank derivative | `tl1_slice_wide`, 1.0 GHz | c6601e5 | run 37, `make signoff-wide WIDE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: SIGNOFF PASS, 30 checks passed with the lock and the record among them; power, own checks and 20 views passed; run 36, the same layout with `--record`: SIGNOFF PASS |
+| release 2.0 | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | c494a6d | run 32, SIGNOFF PASS on both; rebuilt byte for byte from c6601e5 (run 35) |
+
+### Release 2.1: the wide-bank derivative
+
+The derivative builds each of the four data banks from one
+`fakeram7_256x256` macro in place of two `fakeram_256x128`, so it has eight
+macros against twelve and saves 0.52 mW of leakage at TT. The define
+`TL1_WIDE_BANKS`, read only in the bank module and the data macro wrapper,
+chooses it. The derivative's design file sets it for the RTL and the bench,
+and the flow passes it to synthesis and to the equivalence check. `make
+PRODUCT=tl1_slice_wide TARGET` builds any target of the derivative in its own
+folder, `build/wide/`, and `make signoff-wide` is its whole sign-off call. Its
+layout keeps release 2.0's outline and its 1,544 pins, name for name and
+place for place, which the floorplan check compares with release 2.0's
+floorplan. The four macros stand in two rows of two, each row's pair facing
+one 40 um pin channel, inside release 2.0's array box (plan, section
+Derivative with wide data banks). It is built at 1.0 ns. Its data macros are
+clocked from the level above a leaf, and a leaf left alone behind a lifted
+parent is lifted too (run 34).
+
+The derivative is **signed off** by the machine's sign-off command. `make
+signoff-wide WIDE_SIGNOFF_FLAGS=--release` on commit c6601e5, from a fresh
+clone beside the locked limits with an empty build folder (run 37), built the
+layout to GDS (byte for byte run 36's) and ran the whole `signoff run` with
+the release bars: **SIGNOFF PASS** for `tl1_slice_wide`, 30 checks passed,
+the lock and the record among them. The same call's power of three
+workloads, own checks and views passed, with the derivative's clock-insertion
+row of `signoff/pending` listed, and wrote the 20 hand-off views of the
+layout, whose fingerprint is `e4ece0ff`; the call ran 5,722 s (1 hour 35
+minutes). The commits after c6601e5 change only records, documents and CI.
+
+Release 2.0 stays as it was signed off: a fresh clone of c6601e5, the
+derivative's release commit, rebuilt its layout byte for byte at 8 threads,
+with `6_final.def` equal and the views' fingerprint `9e4f73f5`, and both of its configurations passed the
+command's lock, design, bench, coverage and mutant checks on the new bench
+(run 35). The bench's `inv_race` run gained the sequence that the last
+surviving mutant was thought to need. Mutant 20 still survives, because it
+changes nothing: `make formal-rmap-link` proves that the load it alters
+equals the design's in every cycle after reset (run 35).
+
+### Release 2.0
 
 Release 2.0 is commit c494a6d: the same slice closed for two core clocks in
 one new layout on the frozen outline, signed off at 1.0 GHz under the
@@ -31,12 +82,16 @@ built the layout to GDS (byte for byte run 31's) and ran the whole
 for `tl1_slice` and for `tl1_slice_1100mhz`, 29 checks passed on each, the
 record among them. The lock check was not applicable in that clone, which
 had no locked limits beside it; in the project's checkout the whole runs with
-`--record` (run 31) passed it and gave SIGNOFF PASS on both. The same call's power of three workloads and own checks passed, with the
+`--record` (run 31) passed it and gave SIGNOFF PASS on both. Run 33 made
+the same call from a clone beside the locked limits: the lock check passed,
+3 of 3 items, with 14 more checks, before the session's end stopped the run
+without a verdict. The same call's power of three workloads and own checks passed, with the
 two clock-insertion rows of `signoff/pending` listed. Its views step wrote the 21 hand-off views of the layout, whose manifest gives the layout's fingerprint (`9e4f73f5`), with every timing model within 0.67 ps of the flat design; the whole call ran 10,351 s (2 hours 53 minutes). The
 commits after c494a6d change only records and documents.
 
 | release | commit | sign-off |
 |---|---|---|
+| 2.1 (`tl1_slice_wide`) | c6601e5 | run 37, `make signoff-wide` from a fresh clone with `--release`: SIGNOFF PASS; run 36, the same layout with `--record` |
 | 2.0 | c494a6d | run 32, `make signoff` from a fresh clone with `--release` on both configurations: SIGNOFF PASS on each; run 31, the same layout with `--record` on each |
 | 1.2 | 8973a6e | run 23, `make signoff` on 22a65eb from a fresh clone with `--release` on both configurations: SIGNOFF PASS, views finished on 8973a6e; run 22, the ECO with `--record` |
 | 1.1 | 82cef02 | run 19, `make signoff` from a fresh clone with `--release`: SIGNOFF PASS; run 18, the same layout with `--record` |
@@ -87,13 +142,19 @@ Release 2.0 against release 1.2, at both clocks (runs 22, 25 and 31):
 | placed instances, routed | 60,873 | | 59,603 | 59,603 |
 | utilization at placement / routed | 51.8% / 52.9% | | 52.0% / 52.8% | |
 | SLVT share | 4.4% | | 8.3% | |
-| leakage at TT (sign-off power) | 1.62 mW | | 1.66 mW | |
+| leakage at TT (sign-off power) | 1.62 mW | | 1.66 mW (derivative 1.11 mW, run 37) | |
 | `core_clk` latest / skew (own check) | 267 / 54 ps | | 251.8 / 34.5 ps | |
 | `l2_clk` latest / skew (own check) | 263 / 40 ps | | 252.6 / 38.8 ps | |
 | wire length | 867,153 um | | 847,320 um | |
 | mutants, all / control (sign-off) | 100% / 100% | 100% / 100% | 96.7% / 100% (29 of 30, 20 of 20) | 96.7% / 100% |
 
 Open, each with its figure in `signoff/pending` or below:
+
+- **Clock-tree insertion of the derivative**: its latest `core_clk` register
+  is clocked at 253.3 ps, the link registers of sets 61 and 63 behind their
+  gates, against the plan's 250 ps target. The caps hold, and the skew target
+  is met at 43.3 ps (run 34). Its row in `signoff/pending` starts with
+  `tl1_slice_wide.`.
 
 - **Clock-tree insertion**: the latest `core_clk` register is clocked at
   251.8 ps, behind the response skid buffer's clock gate, and the latest
@@ -119,12 +180,14 @@ Known weaknesses, each with its record:
   `make retire-proof`: one synthesis of the current stage passed against both
   RTL versions in about 14 s each, with equivalence claimed both ways from a
   reset tick, and a copy with a wrong error select fails the proof.
-- One mutant of the sign-off draw survives under both configurations (96.7%
-  of all caught, against a bar of 85%): `link_set_valid` held at 1 in the
-  link load of set 58, way 2. Catching it takes a line in that way, an L2
-  invalidation of another line of set 58, then an invalidation or synonym of
-  the first line and a read of it that must miss; the locked bench has no such
-  sequence and cannot change until the lock lifts (run 31).
+- One mutant of the sign-off draw survives under all three configurations
+  (96.7% of all caught, against a bar of 85%): `link_set_valid` held at 1 in
+  the link load of set 58, way 2. It changes nothing, because a compare that
+  selects way 2 is always a miss's write, in which `link_set_valid` is
+  already 1. `make formal-rmap-link` proves this on the reverse map, and a
+  copy with a deliberate bug fails it. The command's own proof gives no answer
+  on the whole design, so it counts the mutant as a survivor (run 35). The
+  `inv_race` sequence written for it catches the same stuck bit in way 0.
 - The translation sequencer now relies on the MMU link falling only in a
   core reset, as the interface states (proof, run 27).
 - Around a reset the scoreboard accepts an error only where the interface
@@ -147,43 +210,52 @@ Known weaknesses, each with its record:
   through on release 2.0, but no run under `runs/` records its figures.
 - The scan chains' clock-gate order costs wire against a y order (54,836 um
   in release 1.1, run 26), kept for the hold buffers that it saves.
-- Two of the clock attempts that the job named, the set state's clock gates at
-  the leaf level of their registers and a gate tree built before the leaves,
-  were not tried (run 30).
+- Two of the clock attempts planned for release 2.0, the set state's clock
+  gates at the leaf level of their registers and a gate tree built before the
+  leaves, were not tried (run 30).
+- The derivative keeps +2.6 ps of hold at FF, on the `l2_fill_data` input
+  path to its first register, after the routed ECO's hold repair to 3 ps on
+  its own extraction (run 36).
+- The derivative's array report (`make array-usage`) measures the routed
+  wires in 5.4 um windows and counts the power grid's straps as free tracks.
+  The global router's own tightest area is taken from its log (run 34).
 
 ## Targets and results
 
 Measured in run 31, the whole sign-off runs of the release 2.0 layout at both
 clocks, and by `make checks` on that layout, unless the row says otherwise.
+The derivative's column comes from its whole sign-off runs (runs 36 and 37,
+the same figures) and from the release call's `make checks` (run 37).
 
-| target | limit | measured at 1.0 GHz | measured at 1.1 GHz |
-|---|---|---|---|
-| hit bandwidth | at least 128 / 140.8 GB/s | 128 GB/s (bench `workload`) | 140.81 GB/s |
-| hit latency | at most 6 cycles | 4 cycles | 4 cycles |
-| power-virus bank duty, fill rate | every bank every cycle, one beat per L2 cycle | 0.995, 0.982 beats per L2 cycle | 0.997, 0.983 |
-| setup slack at SS, func / shift | at least 0; own target +20 ps at 1.1 GHz | +128.2 / +128.2 ps, TNS 0 | +84.4 / +128.2 ps, TNS 0 |
-| hold slack at FF, func and shift | at least 0 | +6.3 ps | +6.3 ps |
-| port budgets | external delays in ps at both clocks | all met, `rsp_ready` +175.4 ps the narrowest | all met, `rsp_ready` +84.4 ps and `rsp_data` +91.5 ps the narrowest (`make port-registers`) |
-| clock insertion, `core_clk` / `l2_clk` | target 250 ps, cap 350 ps | 237.3 / 236.1 ps mean, **251.8** / **252.6** ps latest (`make checks`) | the same trees |
-| clock skew, `core_clk` / `l2_clk` | target 50 ps, cap 80 ps | 34.5 / 38.8 ps (`make checks`) | the same |
-| SRAMs clocked early on purpose | within the skew cap of the mean | 25 to 41 ps before the mean | the same |
-| port registers from the mean arrival | within 30 ps | -19.4 to +9.0 / -22.3 to +3.4 ps | the same |
-| SLVT share | at most 35% | 8.3% of 59,591 cells (`make checks`) | the same |
-| static IR drop, VDD / VSS, table's bump phase | at most 2.4% | 1.30% / 2.10% (9.1 / 14.7 mV) at 117.3 mW | 1.32% / 2.31% (9.2 / 16.1 mV) at 127.05 mW |
-| the same, swapped bump phase | at most 2.4% | 1.95% / 1.34% (13.7 / 9.4 mV) | 2.14% / 1.47% (15.0 / 10.3 mV) at 127.0 mW |
-| the same at 1.25 times the power | at most 3% | 1.62% / 2.63%; swapped 2.44% / 1.67% | 1.65% / 2.88%; swapped 2.68% / 1.84% |
-| DRC, LVS | no marker beyond a stock block's; clean | 0 markers beyond the 13 stock rules; clean | the same layout |
-| placed instances | about 48,000 (requirements' estimate); the plan's count, corrected to each release's routed layout | 59,603 (plan 59,603 within 1,500) | the same |
-| utilization | at placement at most 53% in the frozen outline | 52.0% at placement; 52.8% routed (reported only) | the same |
-| die area | 47,303.6 um2 (frozen outline) | 47,303.6 um2 | the same |
-| routing layers | signals on M1 to M7, M8 and M9 power only | M2 to M7 used, M8 and M9 power only | the same |
-| scan | chains balanced within each domain, longest at most 1.10 times the shortest | 13 x 706 or 705 (`core_clk`) and 7 x 681 or 680 (`l2_clk`), 1.038 | the same |
-| scan shift simulation | every chain shifts its pattern | 20 of 20 chains, 383 clock gates open (`make checks`) | the same |
-| four-state simulation | no control output unknown after reset | 0 unknown outputs in 127 core and 152 L2 cycles (`make checks`) | |
-| mutants (sign-off) | 85% of all, 70% of control | 96.7% / 100% (29 of 30, 20 of 20) | 96.7% / 100% |
-| coverage | the command's bars | passed | passed |
-| spare cells | 560 by release 1.1's rule | 560 in 70 groups, no core point more than 24.2 um from one | the same |
-| translation sequencer proof | expected table | 20 of 20 as expected (`make formal-tlb`, CI) | |
+| target | limit | release 2.0 at 1.0 GHz | release 2.0 at 1.1 GHz | derivative at 1.0 GHz (runs 36, 37) |
+|---|---|---|---|---|
+| hit bandwidth | at least 128 / 140.8 GB/s | 128 GB/s (bench `workload`) | 140.81 GB/s | 128 GB/s |
+| hit latency | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles |
+| power-virus bank duty, fill rate | every bank every cycle, one beat per L2 cycle | 0.995, 0.982 beats per L2 cycle | 0.997, 0.983 | 0.995, 0.982 |
+| setup slack at SS, func / shift | at least 0; own target +20 ps at 1.1 GHz and in the derivative | +128.2 / +128.2 ps, TNS 0 | +84.4 / +128.2 ps, TNS 0 | +92.7 / +133.0 ps, TNS 0 |
+| hold slack at FF, func and shift | at least 0 | +6.3 ps | +6.3 ps | +2.6 ps |
+| port budgets | external delays in ps at both clocks | all met, `rsp_ready` +175.4 ps the narrowest | all met, `rsp_ready` +84.4 ps and `rsp_data` +91.5 ps the narrowest (`make port-registers`) | all met, `rsp_ready` +107.8 ps the narrowest |
+| clock insertion, `core_clk` / `l2_clk` | target 250 ps, cap 350 ps | 237.3 / 236.1 ps mean, **251.8** / **252.6** ps latest (`make checks`) | the same trees | 235.8 / 228.0 ps mean, **253.3** / 246.5 ps latest |
+| clock skew, `core_clk` / `l2_clk` | target 50 ps, cap 80 ps | 34.5 / 38.8 ps (`make checks`) | the same | 43.3 / 41.9 ps |
+| SRAMs clocked early on purpose | within the skew cap of the mean | 25 to 41 ps before the mean | the same | 36.3 ps before to 1.5 ps after the mean, the data macros among them |
+| port registers from the mean arrival | within 30 ps | -19.4 to +9.0 / -22.3 to +3.4 ps | the same | -20.0 to +7.2 / -23.3 to +18.5 ps |
+| SLVT share | at most 35% | 8.3% of 59,591 cells (`make checks`) | the same | 4.1% of 59,634 cells |
+| static IR drop, VDD / VSS, table's bump phase | at most 2.4% | 1.30% / 2.10% (9.1 / 14.7 mV) at 117.3 mW | 1.32% / 2.31% (9.2 / 16.1 mV) at 127.05 mW | 1.08% / 2.10% (7.5 / 14.7 mV) at 119.1 mW |
+| the same, swapped bump phase | at most 2.4% | 1.95% / 1.34% (13.7 / 9.4 mV) | 2.14% / 1.47% (15.0 / 10.3 mV) at 127.0 mW | 1.95% / 1.09% (13.6 / 7.6 mV) |
+| the same at 1.25 times the power | at most 3% | 1.62% / 2.63%; swapped 2.44% / 1.67% | 1.65% / 2.88%; swapped 2.68% / 1.84% | 1.35% / 2.62%; swapped 2.43% / 1.36% |
+| leakage at TT | against release 2.0 | 1.66 mW | the same | 1.11 mW, 0.55 mW less (power workloads, run 37) |
+| DRC, LVS | no marker beyond a stock block's; clean | 0 markers beyond the 13 stock rules; clean | the same layout | 0 markers beyond the 13 stock rules; clean |
+| placed instances | about 48,000 (requirements' estimate); the plan's count, corrected to each release's routed layout | 59,603 (plan 59,603 within 1,500) | the same | 59,642 (plan 59,603 within 1,500) |
+| utilization | at placement at most 53% in the frozen outline | 52.0% at placement; 52.8% routed (reported only) | the same | 51.7% at placement; 52.7% routed |
+| die area | 47,303.6 um2 (frozen outline) | 47,303.6 um2 | the same | 47,303.6 um2 |
+| routing layers | signals on M1 to M7, M8 and M9 power only | M2 to M7 used, M8 and M9 power only | the same | M2 to M7 used, M8 and M9 power only |
+| scan | chains balanced within each domain, longest at most 1.10 times the shortest | 13 x 706 or 705 (`core_clk`) and 7 x 681 or 680 (`l2_clk`), 1.038 | the same | 13 x 706 or 705 and 7 x 681 or 680, 1.038 |
+| scan shift simulation | every chain shifts its pattern | 20 of 20 chains, 383 clock gates open (`make checks`) | the same | 20 of 20 chains, 383 clock gates open |
+| four-state simulation | no control output unknown after reset | 0 unknown outputs in 127 core and 152 L2 cycles (`make checks`) | | 0 unknown outputs in 127 core and 152 L2 cycles |
+| mutants (sign-off) | 85% of all, 70% of control | 96.7% / 100% (29 of 30, 20 of 20) | 96.7% / 100% | 96.7% / 100% (29 of 30, 20 of 20) |
+| coverage | the command's bars | passed | passed | passed |
+| spare cells | 560 by release 1.1's rule | 560 in 70 groups, no core point more than 24.2 um from one | the same | 560 in 70 groups, no core point more than 21.6 um from one |
+| translation sequencer proof | expected table | 20 of 20 as expected (`make formal-tlb`, CI) | | the same RTL and proof |
 
 ## Hand-off
 
@@ -204,8 +276,14 @@ rest on the SRAMs' typical-only views are estimates. The integration guide in
 clock figures at both core clocks and the ECO stage for the next metal-only
 change.
 
+`make PRODUCT=tl1_slice_wide views` writes the derivative's views into
+`build/wide/views/`, and `make signoff-wide` builds them after its sign-off
+run: the same files and names, with `func` at 1.0 GHz and `shift` as its
+only constraints, and the IR report at 1.0 GHz for both bump phases (the
+integration guide, section Derivative with wide data banks).
+
 The locked limits give drivers and loads only to the interface ports in the
-functional mode, so both sign-off configurations add the same driver and
+functional mode, so every sign-off configuration adds the same driver and
 load for the clock, reset and scan ports.
 
 ## Using the repository
@@ -239,12 +317,16 @@ minutes 21 seconds (6eb243f, run 28).
 | `make ir`, `make ir-layers` | hot spots, drop maps and the drop of each layer group, from a sign-off run |
 | `make pictures` | the layout and placement density pictures and the routed layout's own picture in `runs/` |
 | `make signoff` | everything from a clean checkout: the layout at 0.909 ns to GDS, the whole sign-off run of `tl1_slice` (1.0 GHz) and of `tl1_slice_1100mhz` (1.1 GHz), power at three workloads, the own checks and the hand-off views; the time of each step goes into `build/signoff_times.txt`. `SLICE_SIGNOFF_FLAGS` and `GRADE_SIGNOFF_FLAGS` pass `--release` or `--record` to each run |
+| `make PRODUCT=tl1_slice_wide TARGET` | any target for the wide-bank derivative, in `build/wide/` |
+| `make signoff-wide` | the derivative's whole call: its layout to GDS, the whole sign-off run of `tl1_slice_wide`, power at three workloads, the own checks and the views; `WIDE_SIGNOFF_FLAGS` passes `--release` or `--record` |
+| `make PRODUCT=tl1_slice_wide array-usage` | the fullest windows of the routed wires over the data array and over its macros, by layer (run 34) |
 | `make eco-final`, `make eco-signoff`, `make eco-checks`, `make eco-views` | the next metal-only change, given as patches with `ECO_PATCHES`, `ECO_CONFIG`, `ECO_DESIGN` and `ECO_LIMITS`: the patched sources, their synthesis, the spare-cell plan and the ECO on the routed layout in `build/eco/`, its sign-off run, own targets and views (the integration guide, section Spare cells) |
 | `make grade-constraints` | the 1.1 GHz grade's functional constraints, written from `constraints/func.sdc` (`make grade-constraints-check` compares) |
 | `make grade-timing`, `make grade-synth-timing` | the grade's failing endpoints of a routed layout, grouped by cone, and the same cones in a synthesis at 909 ps, in `build/grade/` (run 25) |
 | `make grade-stages` | each cone's worst path at placement, after the tree and routed, at 909 ps (run 29) |
 | `make wire-classes` | routed wire length by net class, of one layout or of two side by side, in `build/wire/` (run 26) |
 | `make formal-tlb` | the proof of the translation sequencer's four uncovered lines (run 27) |
+| `make formal-rmap-link` | the proof that the reverse map never selects a way other than 0 for a compare without its write, so that mutant 20 of the sign-off draw changes nothing (run 35); `make formal-rmap-link-fault` runs it on a copy with a deliberate bug, which must fail |
 | `make retire-proof` | the proof that the retire stage equals release 1.2's, and its failure on a faulty copy, in `build/retire_proof/` |
 | `make model` | the Murphi protocol models (outside CI, about ten minutes) |
 
@@ -285,8 +367,8 @@ beyond the machine's tools.
 | `flow/` | the layout stages and the floorplan, power grid, pin, scan and gate scripts |
 | `scripts/`, `tests/` | the project's own checks and analyses, and their test benches |
 | `eco/` | the metal-only ECO stage for the next functional change: make rules, spare-cell plan, routing script and own checks (release 1.2 used it) |
-| `formal/` | the translation sequencer's proof and its expected results |
-| `signoff/` | the sign-off configurations at 1.0 GHz (`tl1_slice`) and at the 1.1 GHz grade (`tl1_slice_1100mhz`), the locked limits, the feed points and the pending list |
+| `formal/` | the translation sequencer's and the reverse map link's proofs and their expected results |
+| `signoff/` | the sign-off configurations at 1.0 GHz (`tl1_slice`), at the 1.1 GHz grade (`tl1_slice_1100mhz`) and of the wide-bank derivative (`tl1_slice_wide`), the locked limits, the feed points and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, pictures and the sign-off record |
 | `tools/` | everything that names the team tools |
 | `ci/`, `.ci/` | the CI steps |
