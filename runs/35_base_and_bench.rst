@@ -65,7 +65,7 @@ are unchanged. The twelve runs take 10.7 s together in the simulator, against
 10.3 s before.
 
 The sign-off command's checks ``--only lock,design,bench,coverage,mutants``,
-at 4 threads, in a checkout beside the locked limits on commit 01a505b, whose
+at 4 threads, in a checkout beside the locked limits with the content of commit 53916c6, whose
 ``rtl/``, ``tb/`` and release 2.0 design and configuration files equal those
 of c6601e5, gave the same result under each configuration:
 
