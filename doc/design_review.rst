@@ -548,4 +548,6 @@ pipeline cycle by cycle).
      - CI runs the derivative's bench step with coverage and mutants, its
        flow through placement, its equivalence check, its early sign-off run
        and its floorplan check.
-     - CI on a fresh clone, timed (open)
+     - CI on a fresh clone with an empty build folder and ``HOME``: 13 of
+       13 steps passed, five of them the derivative's, in 954 s against the
+       20-minute aim (run 38)

@@ -320,3 +320,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck beyond the 13 stock rules
      - as run 36, the same layout
+   * - ``38_ci_wide``
+     - 01ebb1c
+     - CI from a fresh clone with an empty build folder and ``HOME``: 13 of 13 steps passed, five of them the derivative's, in 954 s
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached

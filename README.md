@@ -293,14 +293,19 @@ The test command is
     make ci
 
 which checks its prerequisites and then runs the reference-model tests, the
-translation sequencer's proof, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow through placement at 0.909 ns with its
-gates, the equivalence of the placed netlist with the RTL, the early sign-off
-on the placed design, the floorplan and scan check, and the design and bench
-checks of the 1.1 GHz grade's configuration. It ends with a line `N passed, N
-failed`. `.ci/run` installs what it needs and calls it. A fresh clone of
-commit f8220eb (release 2.0's flow and RTL) with an empty build folder and an
-empty `HOME` passed all eight steps in 10 minutes 15 seconds on 15 cores
+translation sequencer's and the reverse map link's proofs, the sign-off
+command's lock, design, bench, coverage and mutant checks, the flow through
+placement at 0.909 ns with its gates, the equivalence of the placed netlist
+with the RTL, the early sign-off on the placed design, the floorplan and scan
+check, and the design and bench checks of the 1.1 GHz grade's configuration,
+and for the wide-bank derivative its lock, design, bench, coverage and
+mutant checks, its flow through placement at 1.0 ns with the gates, the
+equivalence of its placed netlist, its early sign-off run and its floorplan
+check against release 2.0's pins. It ends with a line `N passed, N failed`.
+`.ci/run` installs what it needs and calls it. A fresh clone of commit
+01ebb1c (release 2.1's flow and RTL) with an empty build folder and an empty
+`HOME` passed all 13 steps in 15 minutes 54 seconds on 15 cores (run 38).
+Release 2.0's eight steps alone took 10 minutes 15 seconds on commit f8220eb
 (run 31). Earlier clones: six steps in 8 minutes 9 seconds (commit 9f99eaa,
 run 14), seven in 10 minutes 27 seconds (ce53326, run 23) and eight in 14
 minutes 21 seconds (6eb243f, run 28).
