@@ -761,7 +761,32 @@ Its drop analysis carries 13 mW for each wide macro on top of its Liberty
 power, so that each bank draws the current of a bank of release 2.0, and the
 limit is the same 2.4% at the power-virus power and 3% at 1.25 times. The
 derivative's drop, timing and power figures come from its sign-off run and
-stand in its views.
+stand in its views. Its release call (run 37) gave these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Derivative at 1.0 GHz
+   * - setup slack at SS, ``func`` / ``shift``
+     - +92.7 / +133.0 ps
+   * - hold slack at FF
+     - +2.6 ps, at the ``l2_fill_data`` inputs
+   * - narrowest port paths at SS
+     - ``rsp_ready`` +107.8 ps, ``rsp_valid`` +131.5 ps, ``rsp_data`` +154.3 ps
+   * - ``core_clk`` / ``l2_clk`` insertion, mean and latest register
+     - 235.8 / 253.3 ps and 228.0 / 246.5 ps
+   * - port registers from the mean arrival
+     - -20.0 to +7.2 ps (``core_clk``), -23.3 to +18.5 ps (``l2_clk``)
+   * - power at the power virus, TT, with the macros' stated power
+     - 119.09 mW (release 2.0 at 1.0 GHz: 117.29 mW)
+   * - leakage at TT
+     - 1.11 mW (release 2.0: 1.66 mW)
+   * - worst static drop VDD / VSS, the guide's bump phase
+     - 7.5 / 14.7 mV (1.08 / 2.10%)
+   * - the same, swapped phase
+     - 13.6 / 7.6 mV (1.95 / 1.09%)
 
 Open items
 ==========
