@@ -52,7 +52,7 @@ the release bars: **SIGNOFF PASS** for `tl1_slice_wide`, 30 checks passed,
 the lock and the record among them. The same call's power of three
 workloads, own checks and views passed, with the derivative's clock-insertion
 row of `signoff/pending` listed, and wrote the 20 hand-off views of the
-layout, whose fingerprint is `e4ece0ff`; the call ran 5,722 s (1 hour 35
+layout, whose fingerprint is `e4ece0ff`. The call ran 5,722 s (1 hour 35
 minutes). The commits after c6601e5 change only records and documents, and
 let the wire-length report read both products' data macros, which neither
 the layout nor the sign-off reads.
