@@ -394,7 +394,8 @@ and in either order.
      - not affected
    * - ``l2_link_up``
      - low within four ``l2_clk`` cycles of the core domain entering reset,
-       until 16 L2 cycles after the L2 side sees it end
+       until 16 L2 cycles after the L2 side sees ``mmu_link_up`` high
+       through a two-flop synchronizer
      - low, and for 16 L2 cycles after
    * - ``l2_req_valid``, ``l2_fill_credit``, ``l2_inv_credit``
      - low while ``l2_link_up`` is low

@@ -282,8 +282,9 @@ A read gets ``rsp_error`` with zero data in these cases:
 * it hit a requested sector that an earlier miss was to fill and that miss
   retired with an error, and no later fill of that sector came between them.
 
-An allocating miss that retires with an error also invalidates its line, so
-later reads of the line miss and fetch it again.
+An allocating miss that retires with an error also invalidates its line, no
+later than the edge that first offers its response, so later reads of the line
+miss and fetch it again.
 
 MMU link
 ========
@@ -584,7 +585,9 @@ Where requests meet
      - At most two lines that share {PA[14:13], set} own an entry at a time.
        A third takes an unused or stale entry where there is one, and
        otherwise evicts the line that owns macro 0's entry, whose next read
-       misses.
+       misses. Which of the two lines owns macro 0's entry depends on
+       reverse-map contents that no reset clears, so which one is evicted is
+       free.
    * - synonym, two virtual lines of one physical line
      - When the newer line's miss is sent to L2, the older line is
        invalidated and its next read misses. Until then both can hit and
@@ -651,7 +654,8 @@ its inbound signals (section Link drop).
      - not affected
    * - ``l2_link_up``
      - low from at most four ``l2_clk`` cycles after the core domain enters
-       reset until ``LINK_HOLD`` L2 cycles after the L2 side sees it end
+       reset until ``LINK_HOLD`` L2 cycles after the L2 side sees
+       ``mmu_link_up`` high through a two-flop synchronizer
      - low, and for ``LINK_HOLD`` L2 cycles after
    * - ``l2_req_valid``, ``l2_fill_credit``, ``l2_inv_credit``
      - low while ``l2_link_up`` is low
@@ -691,11 +695,14 @@ allocation enable are not touched. When the core side sees the link drop, on one
 The core side sees the drop a few cycles after ``l2_link_up`` falls at the
 pin (a two-flop synchronizer, then one edge for the clear). A read accepted
 before that edge is ordered before the reset: it may hit a line whose
-invalidation was lost, and it returns that line's data. Reads that hit before
-the drop return their data. Misses that had not been
-sent to L2, and every read after the drop, wait until the L2 link is up again
-and then complete normally. A miss that waits for its translation during the
-reset completes when the translation arrives.
+invalidation was lost, and it returns that line's data. The two reads taken
+last before that edge can fall on either side of it. A read still in the
+request skid buffer is ordered after the reset, and a read probed on the edge
+before looks up the cache as before the reset, while the sectors that its miss
+marks valid stay valid. Reads that hit before the drop return their data.
+Misses that had not been sent to L2, and every read after the drop, wait until
+the L2 link is up again and then complete normally. A miss that waits for its
+translation during the reset completes when the translation arrives.
 
 Both resets
 -----------

@@ -300,7 +300,8 @@ PA[14:7]. Either macro can hold an entry for any way.
      - PA[39:15]
    * - 27
      - valid
-     - the entry was written since reset
+     - the entry has been written. The bit is random after power-up and kept
+       by a core reset.
    * - 31:28
      -
      - zero
@@ -530,13 +531,13 @@ section Verification).
 6. **Updates of one line in the same cycle.** The reverse map reads the link
    bits and applies its clear on the same edge, so a line that a probe
    replaces on that edge is never cleared. When a probe and a clear (from the
-   reverse map or from an error retire) update the same line on one edge, the
-   bits that the probe writes take the probe's value and the other bits take
-   the clear. A new-line probe writes all valid bits and the link, so it wins
-   whole. A sector miss writes only the valid bits of its mask, so the line
-   keeps exactly its mask sectors and loses its link, and its miss then
-   re-links it at issue. A hit writes neither, so the clear applies in full. A
-   link set is applied after any clear on the same edge.
+   reverse map, from an error retire or from an L2 link drop) update the same
+   line on one edge, the bits that the probe writes take the probe's value and
+   the other bits take the clear. A new-line probe writes all valid bits and the
+   link, so it wins whole. A sector miss writes only the valid bits of its
+   mask, so the line keeps exactly its mask sectors and loses its link, and its
+   miss then re-links it at issue. A hit writes neither, so the clear applies
+   in full. A link set is applied after any clear on the same edge.
 
 Configuration packets, resets and the link rules are ordered as sections
 Configuration and flushes and Resets give.
@@ -754,11 +755,12 @@ sees the link down.
 A core reset clears the whole core domain: the skid buffer, the tag pipeline
 and bypass rows, every valid, link, LRU and poison bit, the miss FIFO
 pointers, the retire queue, the translation cache, the credit counters and the
-response buffer. Allocation returns to enabled. The MMU link is held down
+response buffer. The allocation enable is cleared. The MMU link is held down
 during the reset and for ``LINK_HOLD`` core cycles after it. The L2 side sees
 the core link drop, resets its halves of the crossings, and holds the L2 link
-down until ``LINK_HOLD`` L2 cycles after it sees the core side back. Old
-reverse-map contents need no clearing, because no link points at them.
+down until ``LINK_HOLD`` L2 cycles after the L2 side sees ``mmu_link_up`` high
+through a two-flop synchronizer. Old reverse-map contents need no clearing,
+because no link points at them.
 
 An L2 reset clears the L2 domain and holds the L2 link down during the reset
 and for ``LINK_HOLD`` L2 cycles after it. When the core side sees the L2 link
