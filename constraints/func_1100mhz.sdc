@@ -96,9 +96,12 @@ set_max_delay 454 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Clock domain crossings
-# Gray pointers, link states and fill slots cross through two-flop synchronizers. The bound of
-# one L2 period keeps pointer bits from skewing by a whole cycle, and hold has no meaning here.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks l2_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks l2_clk] -to [get_clocks core_clk]
+# Gray pointers cross through three-flop synchronizers and link states through two; fill, request
+# and invalidation slots are read only after their pointer has crossed. The bound of 800 ps from
+# the plan, section Clock crossings, 33 ps below the l2_clk period, lets the bits of a pointer that
+# steps on two consecutive l2_clk edges arrive in the order of their steps, and lets slot data
+# settle before their pointer. Clock latency is left out of the bound, and hold has no meaning here.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks l2_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks l2_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks l2_clk]
 set_false_path -hold -from [get_clocks l2_clk] -to [get_clocks core_clk]
