@@ -22,19 +22,19 @@ tl1_slice_1100mhz,bench_fill_beats_per_l2_cycle,0.983
 tl1_slice_1100mhz,bench_hit_gbps,140.81
 tl1_slice_1100mhz,bench_hit_latency_cycles,4
 tl1_slice_1100mhz,bench_l2_requests_per_ns,0.304
-tl1_slice_1100mhz,cell_area_um2,9963.72
+tl1_slice_1100mhz,cell_area_um2,10057.5
 tl1_slice_1100mhz,core_area_um2,45416.8
 tl1_slice_1100mhz,die_area_um2,47303.6
 tl1_slice_1100mhz,excepted_endpoints,13052
 tl1_slice_1100mhz,exceptions,16
-tl1_slice_1100mhz,hold_slack_ns,0.006259
-tl1_slice_1100mhz,max_delays_ns,2.696
+tl1_slice_1100mhz,hold_slack_ns,0.00012
+tl1_slice_1100mhz,max_delays_ns,2.663
 tl1_slice_1100mhz,period_ns,0.909
-tl1_slice_1100mhz,power_mw,127.047
-tl1_slice_1100mhz,setup_slack_ns,0.084395
-tl1_slice_1100mhz,synth_cells,51447
+tl1_slice_1100mhz,power_mw,126.98
+tl1_slice_1100mhz,setup_slack_ns,0.065929
+tl1_slice_1100mhz,synth_cells,52391
 tl1_slice_1100mhz,timed_endpoints,61652
-tl1_slice_1100mhz,wire_length_um,847324
+tl1_slice_1100mhz,wire_length_um,827152
 tl1_slice_wide,bench_bank_duty,0.995
 tl1_slice_wide,bench_fill_beats_per_l2_cycle,0.982
 tl1_slice_wide,bench_hit_gbps,128
