@@ -4,19 +4,19 @@ tl1_slice,bench_fill_beats_per_l2_cycle,0.982
 tl1_slice,bench_hit_gbps,128
 tl1_slice,bench_hit_latency_cycles,4
 tl1_slice,bench_l2_requests_per_ns,0.309
-tl1_slice,cell_area_um2,9963.72
+tl1_slice,cell_area_um2,10057.5
 tl1_slice,core_area_um2,45416.8
 tl1_slice,die_area_um2,47303.6
 tl1_slice,excepted_endpoints,13052
 tl1_slice,exceptions,16
-tl1_slice,hold_slack_ns,0.006259
-tl1_slice,max_delays_ns,2.333
+tl1_slice,hold_slack_ns,0.00012
+tl1_slice,max_delays_ns,2.3
 tl1_slice,period_ns,1
-tl1_slice,power_mw,117.294
-tl1_slice,setup_slack_ns,0.128152
-tl1_slice,synth_cells,51447
+tl1_slice,power_mw,117.086
+tl1_slice,setup_slack_ns,0.087046
+tl1_slice,synth_cells,52391
 tl1_slice,timed_endpoints,61652
-tl1_slice,wire_length_um,847324
+tl1_slice,wire_length_um,827152
 tl1_slice_1100mhz,bench_bank_duty,0.997
 tl1_slice_1100mhz,bench_fill_beats_per_l2_cycle,0.983
 tl1_slice_1100mhz,bench_hit_gbps,140.81
@@ -40,16 +40,16 @@ tl1_slice_wide,bench_fill_beats_per_l2_cycle,0.982
 tl1_slice_wide,bench_hit_gbps,128
 tl1_slice_wide,bench_hit_latency_cycles,4
 tl1_slice_wide,bench_l2_requests_per_ns,0.309
-tl1_slice_wide,cell_area_um2,10031.5
+tl1_slice_wide,cell_area_um2,10019.7
 tl1_slice_wide,core_area_um2,45416.8
 tl1_slice_wide,die_area_um2,47303.6
 tl1_slice_wide,excepted_endpoints,13052
 tl1_slice_wide,exceptions,16
-tl1_slice_wide,hold_slack_ns,0.00258
-tl1_slice_wide,max_delays_ns,2.333
+tl1_slice_wide,hold_slack_ns,0.003868
+tl1_slice_wide,max_delays_ns,2.3
 tl1_slice_wide,period_ns,1
-tl1_slice_wide,power_mw,119.091
-tl1_slice_wide,setup_slack_ns,0.092652
-tl1_slice_wide,synth_cells,52637
+tl1_slice_wide,power_mw,119.779
+tl1_slice_wide,setup_slack_ns,0.077789
+tl1_slice_wide,synth_cells,52544
 tl1_slice_wide,timed_endpoints,61572
-tl1_slice_wide,wire_length_um,849026
+tl1_slice_wide,wire_length_um,851990

@@ -75,10 +75,10 @@ reason = "link state through two flops, Gray-coded FIFO pointers through three"
 
 [[crossing]]
 scheme = "other"
-from = ["u_l2_link.g_beat[*].beat_data", "u_l2_link.fill_data_in", "u_l2_link.inv_line_in"]
+from = ["u_l2_link.g_beat[*].beat_data", "u_l2_link.fill_data_in", "u_l2_link.inv_line_in", "u_l2_link.l2_fill_credit"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "in functional mode scan_out only shows the last flop of each L2 chain (fill beat, fill input and invalidation input registers, where the stitcher ends them in this layout), which no receiver samples; the shift mode times each chain on its own clock"
+reason = "in functional mode scan_out only shows the last flop of each L2 chain (fill beat, fill input, invalidation input and fill credit registers, where the stitcher ends them in this layout), which no receiver samples; the shift mode times each chain on its own clock"
 
 [[crossing]]
 scheme = "qualified"
