@@ -328,3 +328,11 @@ its code stands in commit 34d052e.
      - not reached
      - not reached
      - not reached
+   * - ``39_crossing_bound``
+     - 9030467, d927c76, 4a78c6a
+     - layouts of both products rebuilt under the 800 ps crossing bound; whole ``signoff run`` with ``--record`` beside the locked limits: SIGNOFF PASS under ``tl1_slice``, ``tl1_slice_1100mhz`` and ``tl1_slice_wide`` (29 passed each; the derivative's first run failed its crossing check, mended in 4a78c6a); base views, power and own checks passed; the derivative's views stopped at its slow timing model
+     - +87.0 / 0 (1.0 GHz), +65.9 / 0 (1.1 GHz), +77.8 / 0 (derivative)
+     - +0.12 (base), +3.9 (derivative)
+     - 0
+     - 0 router; sign-off's DRC check passed in all three runs
+     - 10,057 (base), 10,020 (derivative)

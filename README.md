@@ -23,8 +23,46 @@ its placement density [runs/tl1_slice_wide_density.png](runs/tl1_slice_wide_dens
 
 | product | configuration | commit | sign-off |
 |---|---|---|---|
+| release 2.0 layout rebuilt under the 800 ps crossing bound | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | 9030467 (layout), d927c76 | run 39, whole `signoff run --record` beside the locked limits: SIGNOFF PASS on both (29 passed each); views, power and own checks passed; no `--release` call |
+| release 2.1 layout rebuilt under the 800 ps crossing bound | `tl1_slice_wide`, 1.0 GHz | 9030467 (layout), 4a78c6a | run 39, whole `signoff run --record` beside the locked limits: SIGNOFF PASS (29 passed); views not finished (open), own checks not run; no `--release` call |
 | release 2.1, the wide-bank derivative | `tl1_slice_wide`, 1.0 GHz | c6601e5 | run 37, `make signoff-wide WIDE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: SIGNOFF PASS, 30 checks passed with the lock and the record among them; power, own checks and 20 views passed; run 36, the same layout with `--record`: SIGNOFF PASS |
 | release 2.0 | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | c494a6d | run 32, SIGNOFF PASS on both; rebuilt byte for byte from c6601e5 (run 35) |
+
+### Crossing bound of 800 ps (run 39)
+
+The constraints bound every path between `core_clk` and `l2_clk` at 800 ps,
+the plan's bound (section Clock crossings), in the functional and shift modes
+and in the 1.1 GHz grade's constraints written from them. Releases 2.0 and
+2.1 below were laid out and signed off under a bound of 833 ps. Synthesis
+reads the constraints, so both products' layouts were built again from
+commit 9030467 with no flow change (base layout fingerprint `3f268b86`,
+derivative `55d23c16`), and the whole sign-off runs on them gave **SIGNOFF
+PASS** for `tl1_slice`, `tl1_slice_1100mhz` and `tl1_slice_wide` (run 39).
+The worst crossing path is +87.0 ps against 800 ps in the base layout and
++116.3 ps in the derivative. The figures of the tables below are those of
+the 833 ps layouts unless run 39 is named; run 39's record gives the new
+ones, and the integration guide's figures are still those of runs 31 and
+37. Open from run 39:
+
+- Hold at FF is +0.12 ps in the base layout, on `scan_in[9]` to the first
+  flop of its chain: the flow's extraction read +6.7 ps there, so the routed
+  ECO's 3 ps margin did not reach it. The derivative keeps +3.9 ps.
+- The static drop at 1.1 GHz is 16.6 mV on VSS (2.38% against 2.4%, 0.2 mV
+  left) in the table's bump phase, and 2.97% at 1.25 times the power
+  (limit 3%); the swapped phase gives 14.9 mV on VDD.
+- The derivative's views stop at its slow timing model: `req_valid` hold
+  fall is 116.5 ps in the model against 110.7 ps in the flat design, over
+  the check's 3 ps. Its own checks (`make PRODUCT=tl1_slice_wide checks`)
+  were not run on the new layout, so its clock-insertion row in
+  `signoff/pending` still gives the figure of the 833 ps layout.
+- No `--release` call was made on the new layouts, and CI was not run on
+  these commits in this session.
+- The integration guide's timing, clock, port, IR and view figures are those
+  of the 833 ps layouts (runs 31 and 37).
+
+Release 2.0's two clock-insertion rows left `signoff/pending`: the new base
+layout's latest registers arrive at 241.0 ps (`core_clk`) and 242.7 ps
+(`l2_clk`) against the 250 ps target (`make checks`, run 39).
 
 ### Release 2.1: the wide-bank derivative
 
@@ -158,12 +196,10 @@ Open, each with its figure in `signoff/pending` or below:
   is met at 43.3 ps (run 34). Its row in `signoff/pending` starts with
   `tl1_slice_wide.`.
 
-- **Clock-tree insertion**: the latest `core_clk` register is clocked at
-  251.8 ps, behind the response skid buffer's clock gate, and the latest
-  `l2_clk` register at 252.6 ps, behind a fill beat gate, against the plan's
-  250 ps target (run 30). The caps of 350 ps and 80 ps hold, and the skew
-  target of 50 ps is now met on both clocks. The project's own rows stand in
-  `signoff/pending`.
+- **Clock-tree insertion** (closed in run 39): in the 833 ps layout the
+  latest registers were clocked at 251.8 ps (`core_clk`) and 252.6 ps
+  (`l2_clk`) against the plan's 250 ps target (run 30). The layout under the
+  800 ps bound gives 241.0 and 242.7 ps, and the rows left `signoff/pending`.
 
 Known weaknesses, each with its record:
 
