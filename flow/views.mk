@@ -17,6 +17,14 @@ VIEW_UNCOMPARED_PORTS = core_rst_n l2_rst_n scan_en scan_in* scan_out*
 VIEW_PORT_CLOCKS      = l2_ l2_clk req_ core_clk rsp_ core_clk mmu_ core_clk
 VIEW_OUTPUT_LOAD      = 8
 
+# Figures where the router's model is known to be pessimistic, as PORT:FIGURE:EDGE:PS
+# In the derivative's layout the model asks req_valid to hold a falling edge 5.83 ps (SS), 3.61 ps (TT)
+# and 2.61 ps (FF) longer than the flat design needs. Flat timing in the router and in OpenSTA agree
+# on the flat figure (110.70 and 110.62 ps at SS), and OpenSTA's own model of the same layout, without
+# derates, gives the flat figure too; the cause inside the router's model writer was not found. The
+# check lets this one figure be later than flat by up to 6 ps, never earlier, and lists it.
+VIEW_MODEL_KNOWN = $(if $(WIDE_BANKS),req_valid:hold:fall:6)
+
 # Power-virus activity on the routed netlist
 ACTIVITY_TEST      = power_virus
 ACTIVITY_SEED     ?= 1
@@ -110,13 +118,15 @@ $(VIEW_WORK)/%/model.lib: $(VIEW_WORK)/layout.sha $(VIEW_WORK)/func_views.sdc fl
 # Check each model against the flat design's port paths at its own corner before it is handed off
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_WORK)/%/model.lib scripts/check_timing_model.py scripts/view_record.py
 	@$(PYTHON) scripts/check_timing_model.py $< $(VIEW_WORK)/$*/ports.tsv --load $(VIEW_OUTPUT_LOAD) \
-	    --report $(VIEW_WORK)/$*/model_check.txt | tee $(VIEW_WORK)/$*/model_check.log
+	    $(addprefix --known ,$(VIEW_MODEL_KNOWN)) --report $(VIEW_WORK)/$*/model_check.txt | tee $(VIEW_WORK)/$*/model_check.log
 	@grep -q "^timing model: pass" $(VIEW_WORK)/$*/model_check.log
-	@$(VIEW_RECORD) stamp $< $@ --layout $(VIEW_WORK)/layout.sha \
+	@known="$$(sed -n 's/^timing model:   known: //p' $(VIEW_WORK)/$*/model_check.log)"; \
+	$(VIEW_RECORD) stamp $< $@ --layout $(VIEW_WORK)/layout.sha \
 	    --note "Timing model of $(TOP) at the $* corner ($(call view_tag,$*)), func mode at the core period of $(FUNC_SDC)" \
 	    --note "Setup and hold include the slice's 5% derates; clock-to-output leaves them to the top" \
 	    --note "$$(sed -n 's/.*, \([0-9]*\) with a macro as their register/\1/p' $(VIEW_WORK)/$*/model_check.log) of the checked port paths start or end at an SRAM macro." \
-	    --note "The macros have typical views only, so any figure through them at this corner is an estimate."
+	    --note "The macros have typical views only, so any figure through them at this corner is an estimate." \
+	    $${known:+--note "Pessimistic against the flat design beyond the check's tolerance: $$known"}
 
 # See the model check fail: the slow model against the fast corner's paths
 $(VIEW_WORK)/model_check_fault.log: $(VIEW_WORK)/slow/model.lib $(VIEW_WORK)/fast/model.lib scripts/check_timing_model.py

@@ -158,6 +158,9 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=3.0)
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--report", help="write every comparison here")
+    parser.add_argument("--known", action="append", default=[], metavar="PORT:FIGURE:EDGE:PS",
+                        help="a figure where the model is known to be pessimistic: it may exceed the tolerance "
+                             "on the safe side by up to PS, and is listed as a known difference")
     args = parser.parse_args()
 
     def progress(text):
@@ -186,6 +189,18 @@ def main():
         return 2
     progress(f"{library[1][0]}: {len(arcs)} arcs; flat design: {len(flat)} port figures")
 
+    # Known pessimistic figures: the model may be later than flat for setup, hold and late output
+    # delays, and earlier for early output delays, never the other way
+    known = {}
+    for entry in args.known:
+        try:
+            port, figure, edge, limit = entry.split(":")
+            known[(port, figure, edge)] = float(limit)
+        except ValueError:
+            progress(f"ERROR: --known {entry} is not PORT:FIGURE:EDGE:PS")
+            return 2
+    seen_known, seen_keys, compared_keys = [], set(), set()
+
     # Compare each flat figure with the model's at an ideal clock edge, ideal data and the outside load
     lines, faults, compared, macros = [], [], 0, 0
     for key in sorted(flat):
@@ -211,10 +226,18 @@ def main():
                 continue
             allowed = max(args.tolerance_ps, abs(expected) * args.tolerance_pct / 100)
             compared += 1
+            compared_keys.add((port, figure, edge))
             line = f"{port}\t{figure}\t{edge}\tflat {expected:.2f}\tmodel {value:.2f}\t{value - expected:+.2f}"
             lines.append(line)
             if abs(value - expected) > allowed:
-                faults.append(f"{port} {figure} {edge}: model {value:.1f} ps, flat {expected:.1f} ps")
+                limit = known.get((port, figure, edge))
+                safe = value - expected if figure != "early" else expected - value
+                if limit is not None and 0 < safe <= limit:
+                    seen_keys.add((port, figure, edge))
+                    seen_known.append(f"{port} {figure} {edge}: model {value:.2f} ps, flat {expected:.2f} ps, "
+                                      f"{safe:.2f} ps on the safe side (known, up to {limit:g} ps)")
+                else:
+                    faults.append(f"{port} {figure} {edge}: model {value:.1f} ps, flat {expected:.1f} ps")
 
     # Arcs of compared ports that the flat design does not have
     flat_ports = {key[0] for key in flat}
@@ -227,13 +250,20 @@ def main():
     worst = max((abs(float(line.split("\t")[-1])) for line in lines), default=0.0)
     progress(f"{compared} figures of {len(flat_ports)} ports compared, largest difference {worst:.2f} ps, "
              f"{macros} with a macro as their register")
+    for key in sorted(set(known) - seen_keys):
+        if key in compared_keys:
+            progress(f"  known difference {':'.join(key)} within the tolerance at this corner")
+        else:
+            faults.append(f"{':'.join(key)}: listed as known, but no such figure was compared")
     for fault in faults[:10]:
         progress(f"  {fault}")
+    for figure in seen_known:
+        progress(f"  known: {figure}")
     if faults:
         progress(f"FAIL: {len(faults)} figures differ by more than {args.tolerance_ps:g} ps or "
                  f"{args.tolerance_pct:g}%, or have no counterpart")
         return 1
-    progress("pass")
+    progress("pass" + (f", {len(seen_known)} known difference listed" if seen_known else ""))
     return 0
 
 
