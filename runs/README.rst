@@ -336,3 +336,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router; sign-off's DRC check passed in all three runs
      - 10,057 (base), 10,020 (derivative)
+   * - ``40_wide_views``
+     - 9544aae, becee66, 4d842be
+     - both layouts built again on a new machine (``3f268b86``, ``55d23c16``, run 39's); the derivative's slow and typical models found 5.83 and 3.61 ps pessimistic on ``req_valid`` hold fall against flat timing in the router and in OpenSTA, cause in the model writer not found; the model check lists that figure on the safe side (becee66); the derivative's clock-tree, SLVT and scan checks passed, its pending row removed (4d842be)
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 39
