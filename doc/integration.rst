@@ -10,34 +10,38 @@ need to place, connect, clock, test and power the slice. The ports and their
 protocols are specified in the Dolly-TL1 interface, and the design behind
 them in the Dolly-TL1 plan.
 
-Release 2.0 is the slice closed for two core clocks in one new layout on the
-frozen outline: it is signed off at 1.0 GHz under the specification's limits
+Release 2.2 is the slice closed for two core clocks in one layout on the
+frozen outline, with every path between the two clock domains bounded at the
+plan's 800 ps: it is signed off at 1.0 GHz under the specification's limits
 (``tl1_slice``) and at 1.1 GHz under the speed grade's (``tl1_slice_1100mhz``,
 0.909 ns at SS). The L2 clock stays at 1.2 GHz and scan shift at 100 MHz. The
 outline, pins, ports, protocols, power grid and bump sites are those of
-release 1.1 and 1.2, and the hit latency stays 4 cycles. Inside, the reverse
-map holds a one-hot copy of its compare set and the retire stage decodes its
-two candidates in parallel, the translation sequencer's unreachable arm is
-gone, the allocation enable resets to 0 in the RTL (as release 1.2 made it in
-metal), and the clock trees, scan chains, spare cells and every placed cell
-are new. Setup slack at SS is +128.2 ps at 1.0 GHz and +84.4 ps at
-1.1 GHz in the functional mode, and hold slack at FF is +6.3 ps. The rule
+release 1.1 and 1.2, and the hit latency stays 4 cycles. Its RTL is release
+2.0's: against release 1.2 the reverse map holds a one-hot copy of its
+compare set and the retire stage decodes its two candidates in parallel, the
+translation sequencer's unreachable arm is gone, and the allocation enable
+resets to 0 in the RTL (as release 1.2 made it in metal). Release 2.0 was
+laid out under a crossing bound of 833 ps; release 2.2's constraints bound
+the crossings at 800 ps, and its clock trees, scan chains, spare cells and
+every placed cell are new. Setup slack at SS is +87.0 ps at 1.0 GHz, where
+the worst path is a crossing against its 800 ps bound, and +65.9 ps at
+1.1 GHz in the functional mode, and hold slack at FF is +0.12 ps. The rule
 deck found no marker beyond the stock blocks' rules, and LVS is clean, traced
 from the GDS's metal and vias to the cells' pins, because the kit has no LVS
-deck. The README names the commit of release 2.0 and the runs that signed it
+deck. The README names the commit of release 2.2 and the runs that signed it
 off, and the views' manifest gives the fingerprint of the layout that they were
-built from. A figure in this guide comes from run 31 (the whole sign-off runs
-of release 2.0 at both clocks) unless it names another run. The port budget
+built from. A figure in this guide comes from run 41 (release 2.2's release
+call at both clocks) unless it names another run. The port budget
 table's model columns still give release 1.0.1's slow model (run 10).
 
 The derivative ``tl1_slice_wide`` builds each data bank from one 256-bit macro
 and is otherwise placed, connected, clocked, tested and powered as release
-2.0 at 1.0 GHz. Section Derivative with wide data banks gives its views.
+2.2 at 1.0 GHz; release 2.2 holds both products. Section Derivative with wide data banks gives its views.
 
 Hand-off views
 ==============
 
-``make views`` writes the views of release 2.0 into ``build/views/``, and
+``make views`` writes the views of release 2.2 into ``build/views/``, and
 ``make signoff`` builds them after the two sign-off runs. Each text view starts
 with a header that names the commit it was built from and the fingerprint of
 the layout, and ``tl1_slice.manifest`` lists every view with its SHA-256. The
@@ -90,11 +94,11 @@ the grade, the higher power.
        ``signoff/power_sources_swapped.toml``.
 
 Before a timing model is handed off, it is compared with the routed design's
-own port paths at the same corner. On the release 2.0 layout (``make views``
-in run 31) every one of the 5,964 setup, hold and clock-to-output figures of
-1,491 ports agreed within 0.67 ps at SS, 0.41 ps at TT and 0.31 ps at FF, and
+own port paths at the same corner. On the release 2.2 layout (``make views``
+in run 41) every one of the 5,964 setup, hold and clock-to-output figures of
+1,491 ports agreed within 0.60 ps at SS, 0.40 ps at TT and 0.30 ps at FF, and
 the manifest listed 21 views. The check fails, as it must, when the slow
-model is compared with the fast corner's paths (5,769 figures differ by more
+model is compared with the fast corner's paths (5,811 figures differ by more
 than 3 ps or 1%).
 
 Outline and pins
@@ -268,21 +272,23 @@ the sign-off command's power and IR checks.
    * - phase of the table
      - R0 and MX with a VDD bump at the placed copy's south-west site, MY
        and R180 with a VSS bump there
-     - 9.1 mV, 1.30% (1.62%) / 9.2 mV, 1.32% (1.65%)
-     - 14.7 mV, 2.10% (2.63%) / 16.1 mV, 2.31% (2.88%)
+     - 7.9 mV, 1.12% (1.41%) / 8.0 mV, 1.14% (1.42%)
+     - 15.2 mV, 2.17% (2.71%) / 16.6 mV, 2.38% (2.97%)
    * - swapped phase
      - R0 and MX with a VSS bump at the placed copy's south-west site, MY
        and R180 with a VDD bump there
-     - 13.7 mV, 1.95% (2.44%) / 15.0 mV, 2.14% (2.68%)
-     - 9.4 mV, 1.34% (1.67%) / 10.3 mV, 1.47% (1.84%)
+     - 13.6 mV, 1.94% (2.43%) / 14.9 mV, 2.13% (2.67%)
+     - 7.5 mV, 1.07% (1.34%) / 7.6 mV, 1.09% (1.36%)
 
-The first row is the whole sign-off runs of run 31 at each clock. The second
+The first row is the whole sign-off runs of run 41 at each clock. The second
 is the power and IR checks with ``signoff/power_sources_swapped.toml`` on the
-same layout in run 31. The limit is 2.4% (16.8 mV) at the workload's power
-and 3% at 1.25 times, so each placement keeps at least 0.7 mV of margin
-at 1.1 GHz and 2.1 mV at 1.0 GHz. Release 1.2 gave 14.6 and 13.7 mV at the
-worst points at 1.0 GHz (runs 22 and 23), and 16.1 and 15.0 mV at 1.1 GHz
-(run 25). ``make feed-placements`` writes the feed points of all
+same layout: at 1.1 GHz those of the views step in run 41, at 1.0 GHz a run
+of the two checks alone on the same layout (run 41's record). The limit is
+2.4% (16.8 mV) at the workload's power and 3% at 1.25 times, so each
+placement keeps at least 0.2 mV of margin at 1.1 GHz (0.03% at 1.25 times)
+and 1.6 mV at 1.0 GHz. Release 2.0 gave 16.1 and 15.0 mV at the worst points
+at 1.1 GHz (run 31), and release 1.2 gave 14.6 and 13.7 mV at 1.0 GHz (runs
+22 and 23) and 16.1 and 15.0 mV at 1.1 GHz (run 25). ``make feed-placements`` writes the feed points of all
 eight placements and shows that each equals one of the two files that the
 analysis reads.
 
@@ -300,7 +306,7 @@ inside the slice. The tree's targets are 250 ps insertion and 50 ps skew,
 against caps of 350 ps and 80 ps that let you balance the slice with the
 address unit and the filter, which share ``core_clk``.
 
-.. list-table:: Clock trees in run 31 (insertion from the clock pin)
+.. list-table:: Clock trees in run 41 (insertion from the clock pin)
    :header-rows: 1
    :widths: 22 12 17 17 16 16
 
@@ -312,37 +318,40 @@ address unit and the filter, which share ``core_clk``.
      - Port registers from the mean
    * - ``core_clk``
      - SS
-     - 237.3 ps
-     - 217.3 to 251.8 ps
-     - 34.5 ps
-     - -19.4 to +9.0 ps
+     - 219.3 ps
+     - 205.4 to 241.0 ps
+     - 35.6 ps
+     - -11.3 to +8.7 ps
    * - ``core_clk``
      - FF
-     - 160.4 ps
+     - 147.8 ps
      - not measured
-     - 38.9 ps
-     - worst 10.2 ps
+     - 37.8 ps
+     - worst 10.9 ps
    * - ``l2_clk``
      - SS
-     - 236.1 ps
-     - 213.9 to 252.6 ps
-     - 38.8 ps
-     - -22.3 to +3.4 ps
+     - 228.2 ps
+     - 206.3 to 242.7 ps
+     - 36.4 ps
+     - -22.0 to -14.7 ps
    * - ``l2_clk``
      - FF
-     - 161.6 ps
+     - 155.1 ps
      - not measured
-     - 30.1 ps
-     - worst 17.8 ps
+     - 30.0 ps
+     - worst 20.9 ps
 
 The SS rows come from the project's clock check, which judges the plan's
 targets, and the FF rows from the flow's finish report. The trees are the
-same at both core clocks. The sign-off command's clock check measures differently and passed with 238.9 ps of latency, 36.9 ps of skew, 36.1 ps of clock slew at TT against 60 ps, and every port register within 21.1 ps of its clock's mean arrival. The tag macro, the miss FIFO and the two
-reverse maps hang on the level above a leaf of the ``core_clk`` tree, 25 to
-41 ps before the mean at SS, on purpose, and the clock check keeps them out
-of the skew. Once the trees are built, the tree stage moves each leaf whose
-latest sink arrives after 250 ps one level up its tree (run 30): the eight
-data-bank SRAMs and two register leaves.
+same at both core clocks. The sign-off command's clock check measures
+differently and passed with 230.4 ps of latency, 35.6 ps of skew, 34.4 ps of
+clock slew at TT against 60 ps, and every port register within 22.0 ps of
+its clock's mean arrival. The tag macro, the miss FIFO and the two reverse
+maps hang on the level above a leaf of the ``core_clk`` tree, 17 to 39 ps
+before the mean at SS, on purpose, and the clock check keeps them out of the
+skew. Once the trees are built, the tree stage moves each leaf whose latest
+sink arrives after 250 ps one level up its tree (run 30); in release 2.2's
+layout it moved seven.
 
 Clock gates are ``ICG`` cells in the RTL, 383 of them, each with its ``SE``
 on ``scan_en``. They gate 12,626 of the 13,939 flops: the fill slots, the
@@ -358,11 +367,10 @@ keep them, clock the port registers of the address unit, the filter and the
 MMU at the slice's mean ``core_clk`` insertion, and those of L2 at its mean
 ``l2_clk`` insertion. Any difference comes out of the external delay of
 that interface (section Port budgets). At SS the largest ``core_clk``
-insertion, 251.8 ps, leaves 98 ps to the 350 ps cap, and the skew of 34.5 ps
-leaves 45 ps to the 80 ps cap. For ``l2_clk`` the latest register, 252.6 ps,
-leaves 97 ps, and the skew 38.8 ps. The latest registers of both clocks miss
-the plan's 250 ps target by 1.8 and 2.6 ps (section Open items); the skew
-target of 50 ps is met. The timing models carry the insertion as the clock pin's
+insertion, 241.0 ps, leaves 109 ps to the 350 ps cap, and the skew of 35.6 ps
+leaves 44 ps to the 80 ps cap. For ``l2_clk`` the latest register, 242.7 ps,
+leaves 107 ps, and the skew 36.4 ps. The latest registers of both clocks meet
+the plan's 250 ps target, and the skew target of 50 ps is met. The timing models carry the insertion as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and count every
 port arc from the edge at the clock pin.
 
@@ -510,7 +518,7 @@ inside the slice of each ``core_clk`` interface is 91 ps shorter, and the
 configuration times every port path against these budgets on the routed
 layout:
 
-.. list-table:: Budgets inside the slice and the worst port slack at SS in run 31
+.. list-table:: Budgets inside the slice and the worst port slack at SS in run 41
    :header-rows: 1
    :widths: 16 17 17 25 25
 
@@ -522,28 +530,28 @@ layout:
    * - ``req_``
      - 540 ps
      - 449 ps
-     - +263.9 ps (``req_ready``)
-     - +172.9 ps (``req_ready``)
+     - +291.7 ps (``req_ready``)
+     - +200.7 ps (``req_ready``)
    * - ``rsp_``
      - 490 ps
      - 399 ps
-     - +175.4 ps (``rsp_ready``); ``rsp_data`` +182.5 ps
-     - +84.4 ps (``rsp_ready``); ``rsp_data`` +91.5 ps
+     - +172.3 ps (``rsp_data``); ``rsp_ready`` +176.5 ps
+     - +81.3 ps (``rsp_data``); ``rsp_ready`` +85.5 ps
    * - ``mmu_``
      - 390 ps
      - 299 ps
-     - +207.3 ps (``mmu_rsp_ppn``)
-     - +116.3 ps (``mmu_rsp_ppn``)
+     - +208.7 ps (``mmu_req_asid``)
+     - +117.7 ps (``mmu_req_asid``)
    * - ``l2_``
      - 358 ps
      - 358 ps
-     - +158.3 ps (``l2_fill_data``)
-     - +158.3 ps (``l2_fill_data``)
+     - +197.6 ps (``l2_inv_line``)
+     - +197.6 ps (``l2_inv_line``)
 
 The response register and its clock gate stay at the east edge, and the
-register is clocked within 9 ps of the mean ``core_clk`` arrival, inside the
+register is clocked within 8.7 ps of the mean ``core_clk`` arrival, inside the
 30 ps that the budgets allow a port register (review finding 39).
-The record of run 31 lists every port bus with its registers' clock offsets
+The record of run 41 lists every port bus with its registers' clock offsets
 from the mean and its worst slack at both clocks (``make port-registers``).
 
 Scan
@@ -552,7 +560,7 @@ Scan
 The slice has 20 scan chains. Each holds the flops of one clock, and its
 ports lie on the edge of that clock's pin.
 
-.. list-table:: Chains in run 31
+.. list-table:: Chains in run 41
    :header-rows: 1
    :widths: 11 13 28 10 24 14
 
@@ -583,7 +591,7 @@ output, so a chain may return its pattern inverted, as the last column gives.
 Every clock gate is an ``ICG`` cell whose ``SE`` pin is driven by
 ``scan_en``, so every gated clock runs while you shift, and in capture a gate
 follows its functional enable. Hold ``scan_en`` low in functional operation.
-In run 31 the project's scan shift check shifted a pattern through each chain
+In run 41 the project's scan shift check shifted a pattern through each chain
 of the routed netlist, got it back with the length and polarity above, and
 saw all 383 clock gates open. Within each half of a chain the flops of one
 clock gate follow each other. The 70 spare flops are on no chain, and their
@@ -608,8 +616,8 @@ and the project's floorplan check measures their reach. To use a spare flop,
 connect its clock to a leaf net of the right clock and check hold, because
 the tree was not balanced for it.
 
-Release 2.0 places the same 70 groups by the same rule in its new layout,
-and every spare cell is free: release 1.2's change, the one that took
+Releases 2.0 and 2.2 place the same 70 groups by the same rule in their
+layouts, and every spare cell is free: release 1.2's change, the one that took
 ``spare_28_ao`` into use, is now in the RTL.
 
 The next change in metal alone runs as the ECO stage in ``eco/``. Give it
@@ -636,12 +644,12 @@ Power and IR drop
      - Value
      - Source
    * - power at the power-virus workload, typical corner, 1.0 GHz
-     - 117.3 mW
-     - sign-off power check of run 31 under ``tl1_slice``: 1.66 mW leakage,
+     - 117.1 mW
+     - sign-off power check of run 41 under ``tl1_slice``: 1.64 mW leakage,
        of it 1.55 mW in the macros
    * - the same at 1.1 GHz
-     - 127.05 mW
-     - sign-off power check of run 31 under ``tl1_slice_1100mhz``, with the
+     - 126.98 mW
+     - sign-off power check of run 41 under ``tl1_slice_1100mhz``, with the
        macros at 5.5 and 3.3 mW
    * - release 1.2 at 1.0 GHz
      - 116.6 mW
@@ -653,31 +661,34 @@ Power and IR drop
      - 12.2 W
      - the second row, times 96
    * - standard cells at the power virus, sustained hits and idle, 1.0 GHz
-     - 27.9, 22.7 and 4.7 mW
-     - ``make power-workloads`` in run 31, typical corner (27.2, 22.3 and
-       4.7 mW in release 1.1)
+     - 27.3, 21.4 and 4.6 mW
+     - ``make power-workloads`` in run 41, typical corner (27.9, 22.7 and
+       4.7 mW in release 2.0, 27.2, 22.3 and 4.7 mW in release 1.1)
    * - static IR drop, VDD and VSS, at the power-virus power, phase of the
        table, 1.0 / 1.1 GHz
-     - 9.1 mV (1.30%) and 14.7 mV (2.10%) / 9.2 mV (1.32%) and 16.1 mV (2.31%); limit 2.4%
-     - sign-off IR checks of run 31
+     - 7.9 mV (1.12%) and 15.2 mV (2.17%) / 8.0 mV (1.14%) and 16.6 mV (2.38%); limit 2.4%
+     - sign-off IR checks of run 41
    * - the same at 1.25 times that power
-     - 1.62% and 2.63% / 1.65% and 2.88%; limit 3%
-     - run 31, scaled linearly
+     - 1.41% and 2.71% / 1.42% and 2.97%; limit 3%
+     - run 41, scaled linearly
    * - static IR drop with the swapped bump phase, 1.0 / 1.1 GHz
-     - 13.7 mV (1.95%) and 9.4 mV (1.34%) / 15.0 mV (2.14%) and 10.3 mV
-       (1.47%); at 1.25 times 2.44% and 1.67% / 2.68% and 1.84%
-     - power and IR checks of run 31 with the swapped feed points
+     - 13.6 mV (1.94%) and 7.5 mV (1.07%) / 14.9 mV (2.13%) and 7.6 mV
+       (1.09%); at 1.25 times 2.43% and 1.34% / 2.67% and 1.36%
+     - power and IR checks of run 41 with the swapped feed points
 
 At idle, with both clocks running, both links up and no traffic, the clock
-gates hold nearly every register, and the standard cells draw 4.7 mW. The
+gates hold nearly every register, and the standard cells draw 4.6 mW. The
 macros' views charge each clock edge whatever the enables, so the macros'
 34.97 mW at idle is an upper bound that the real memories may undercut.
 
 The IR report views hold the hot spots and drop maps of both bump phases at
 the grade's power, from the grade's sign-off run and from the power and IR
-checks that the views step runs with the swapped phase. The worst points of
-both phases lie in the north-west corner, at the miss FIFO macro, its clock
-leaf and the MMU link's request register, where they lay in release 1.2. The macros' share of power and
+checks that the views step runs with the swapped phase. The worst point of
+each phase, on VSS in the table's phase and on VDD in the swapped one, lies
+in the north-west corner at the miss FIFO macro and its clock leaf, where it
+lay in release 1.2; the other rail's worst point lies at a leaf buffer of
+the ``l2_clk`` tree in the middle of the core, at under 1.2%. The macros'
+share of power and
 drop is an estimate, because their views are typical-only abstracts. The
 activity file ``tl1_slice_power_virus.saif`` comes from the bench run on the
 routed netlist at 1.1 GHz, and ``tl1_slice_power.rpt`` gives the power of
@@ -702,23 +713,29 @@ Derivative with wide data banks
 ``fakeram7_256x256`` macro in place of two ``fakeram_256x128`` macros, eight
 macros in all against twelve. Its top module, ports, pins and their
 positions, outline, abstract size, M9 straps, clocks, modes, port budgets and
-scan ports are those of release 2.0, and its clock trees, scan chains and
-spare cells are built by release 2.0's rules. This guide applies to it as it
-does to release 2.0 at 1.0 GHz, except that the figures of run 31 belong to
-release 2.0's layout. It is signed off at 1.0 GHz only, under the
+scan ports are those of ``tl1_slice``, and its clock trees, scan chains and
+spare cells are built by the same rules. This guide applies to it as it
+does to ``tl1_slice`` at 1.0 GHz, except that the figures of run 41 belong to
+``tl1_slice``'s layout. It is signed off at 1.0 GHz only, under the
 specification's limits, so the 1.1 GHz grade, its constraints and its 909 ps
 budgets do not apply. The kit gives the wide macro the timing and power tables
 and the leakage of one 128-bit macro, so the derivative draws 0.52 mW less
-leakage than release 2.0's 1.66 mW at TT.
+leakage than ``tl1_slice``'s 1.64 mW at TT.
 
 ``make PRODUCT=tl1_slice_wide views`` writes the derivative's views into its
 own build folder, ``build/wide/views/``, and ``make signoff-wide`` builds the
 layout, signs it off and writes the views in one call. The files have the
-names of release 2.0's views, because the top module is the same, so keep the
-two products' views in their own folders. As for release 2.0, each text view
+names of ``tl1_slice``'s views, because the top module is the same, so keep the
+two products' views in their own folders. As for ``tl1_slice``, each text view
 names the commit and the layout's fingerprint, ``tl1_slice.manifest`` lists
 every view with its SHA-256, and each timing model is compared with the
-routed design's own port paths at its corner before it is written.
+routed design's own port paths at its corner before it is written. In the
+derivative's slow and typical models one figure lies beyond the check's 3 ps:
+they ask ``req_valid`` to hold a falling edge 5.83 ps (SS) and 3.61 ps (TT)
+longer than the routed design needs, 116.53 against 110.70 ps at SS (run 40).
+The check lets that one figure stand because it errs on the safe side, and
+the model's header names it; flat timing with the netlist and the SPEF gives
+the figure that the design needs.
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +746,7 @@ routed design's own port paths at its corner before it is written.
    * - ``tl1_slice.gds``
      - merged layout, with the SRAM macros as empty cells
    * - ``tl1_slice.lef``, ``tl1_slice_pins.csv``
-     - abstract and pin list, with release 2.0's size, pins and M9 straps
+     - abstract and pin list, with ``tl1_slice``'s size, pins and M9 straps
    * - ``tl1_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of each corner (SS, TT and FF)
    * - ``tl1_slice.v``
@@ -754,12 +771,12 @@ routed design's own port paths at its corner before it is written.
        ``signoff/power_sources_swapped.toml``.
 
 The port budgets are the 1,000 ps column of section Port budgets. The bump
-sites, the pad size and the feed points are release 2.0's, because the
+sites, the pad size and the feed points are ``tl1_slice``'s, because the
 floorplan writes the same feed-point file for both products. The same eight
 placements are allowed, and they come down to the same two feed patterns
 (section Power bumps and the M9 grid), which the derivative's IR views cover.
 Its drop analysis carries 13 mW for each wide macro on top of its Liberty
-power, so that each bank draws the current of a bank of release 2.0, and the
+power, so that each bank draws the current of a bank of ``tl1_slice``, and the
 limit is the same 2.4% at the power-virus power and 3% at 1.25 times. The
 derivative's drop, timing and power figures come from its sign-off run and
 stand in its views. Its release call (run 37) gave these:
@@ -798,9 +815,10 @@ at every allowed bump placement (runs 12, 13 and 15). Release 1.1 met each of
 its recovery targets (run 18). Release 1.2's bench kills every mutant of the
 sign-off draw and overlaps core and L2 resets (runs 20 and 22), and the ECO
 met each of its own targets (run 22). Release 2.0 closes the 1.1 GHz grade in
-a new layout (runs 29 to 31). The project's clock check reports two of the
-plan's targets missed, and the verification and the IR analysis have the
-limits below.
+a new layout (runs 29 to 31), and release 2.2 lays it out again under the
+plan's 800 ps crossing bound and meets the plan's clock-insertion target
+(runs 39 and 41). The verification, the timing margins and the IR analysis
+have the limits below.
 
 .. list-table::
    :header-rows: 1
@@ -809,17 +827,6 @@ limits below.
    * - Item
      - State
      - Effect on integration
-   * - ``core_clk`` insertion
-     - 251.8 ps at the latest register, behind the response skid buffer's
-       clock gate, against the 250 ps target. The mean is 237.3 ps and the
-       350 ps cap is met.
-     - You have 98 ps to the cap to balance the slice with the address unit
-       and the filter. The port budgets count from the mean and are not
-       affected.
-   * - ``l2_clk`` insertion
-     - 252.6 ps at the latest register, behind a fill beat gate, against the
-       250 ps target. The mean is 236.1 ps and the cap is met.
-     - You have 97 ps to the cap. The port budgets count from the mean.
    * - allocation enable after a core reset
      - A slice that is not sent ``SET_ENABLE`` 1 after a core reset answers
        every read as a no-allocate miss, about 40 GB/s, and nothing at its
@@ -827,9 +834,9 @@ limits below.
      - Send ``FLUSH_ALL`` and ``SET_ENABLE`` 1 after every core reset
        (section Bring-up).
    * - drop margin
-     - 16.1 mV on VSS (phase of the table) and 15.0 mV on VDD (swapped
-       phase) at 1.1 GHz against 16.8 mV, with the 20 um pad assumed (run
-       31)
+     - 16.6 mV on VSS (phase of the table) and 14.9 mV on VDD (swapped
+       phase) at 1.1 GHz against 16.8 mV, and 2.97% at 1.25 times the power
+       against 3%, with the 20 um pad assumed (run 41)
      - Check the drop again with the package drawing's pad, and place each
        copy on the bump sites of section Power bumps and the M9 grid.
    * - finding 17
@@ -837,12 +844,21 @@ limits below.
        error retire, and only the fault run shows that one offset meets it.
      - none
    * - hold margin
-     - +6.3 ps at FF, the narrowest of the slice's own paths, after the
-       routed-design ECO repaired hold on its own extraction
+     - +0.12 ps at FF, on ``scan_in[9]`` to the first flop of its chain in
+       the shift and functional modes; the routed-design ECO repaired hold
+       to 3 ps on its own extraction, which read this path at +6.7 ps. The
+       derivative keeps +3.9 ps.
      - Leave 4 to 6 ps of your own margin where flat timing at your level
-       reads the slice's paths.
+       reads the slice's paths, and more on the scan inputs, whose budget
+       counts from the mean ``core_clk`` arrival.
    * - scan capture
-     - The scan shift simulation covers the cells on the chains (about
-       17,000 of 69,000 instances), not capture.
+     - The scan shift simulation covers the cells on the chains (16,828 of
+       69,264 instances), not capture.
      - Simulate your test patterns' capture on the routed netlist before
        you rely on them.
+   * - derivative's timing model
+     - The slow and typical models of ``tl1_slice_wide`` ask ``req_valid`` to
+       hold a falling edge 5.83 and 3.61 ps longer than the routed design
+       needs (run 40).
+     - Safe as it stands; time ``req_valid``'s hold flat with the netlist
+       and the SPEF if those picoseconds matter at your level.

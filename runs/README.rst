@@ -344,3 +344,11 @@ its code stands in commit 34d052e.
      - not run
      - not run
      - as run 39
+   * - ``41_release_2_2``
+     - 4d842be
+     - ``make signoff`` from a fresh clone beside the locked limits with ``--release`` on both configurations: SIGNOFF PASS under ``tl1_slice`` and ``tl1_slice_1100mhz`` (30 passed each, lock and record among them), the layout byte for byte run 39's; power, own checks and 21 views passed; the swapped phase at 1.0 GHz and the floorplan check in the checkout
+     - +87.0 / 0 (1.0 GHz), +65.9 / 0 (1.1 GHz), +87.0 / 0 (shift)
+     - +0.12
+     - 0
+     - 0 router, 0 deck beyond the 13 stock rules
+     - as run 39, the same layout
