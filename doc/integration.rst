@@ -719,7 +719,7 @@ does to ``tl1_slice`` at 1.0 GHz, except that the figures of run 41 belong to
 ``tl1_slice``'s layout. It is signed off at 1.0 GHz only, under the
 specification's limits, so the 1.1 GHz grade, its constraints and its 909 ps
 budgets do not apply. The kit gives the wide macro the timing and power tables
-and the leakage of one 128-bit macro, so the derivative draws 0.52 mW less
+and the leakage of one 128-bit macro, so the derivative draws 0.53 mW less
 leakage than ``tl1_slice``'s 1.64 mW at TT.
 
 ``make PRODUCT=tl1_slice_wide views`` writes the derivative's views into its
@@ -779,7 +779,7 @@ Its drop analysis carries 13 mW for each wide macro on top of its Liberty
 power, so that each bank draws the current of a bank of ``tl1_slice``, and the
 limit is the same 2.4% at the power-virus power and 3% at 1.25 times. The
 derivative's drop, timing and power figures come from its sign-off run and
-stand in its views. Its release call (run 37) gave these:
+stand in its views. Its release call (run 42) gave these:
 
 .. list-table::
    :header-rows: 1
@@ -788,23 +788,24 @@ stand in its views. Its release call (run 37) gave these:
    * - Figure
      - Derivative at 1.0 GHz
    * - setup slack at SS, ``func`` / ``shift``
-     - +92.7 / +133.0 ps
+     - +77.8 / +116.3 ps; the worst crossing path +116.3 ps against 800 ps
    * - hold slack at FF
-     - +2.6 ps, at the ``l2_fill_data`` inputs
+     - +3.9 ps, on a scan input of the tag probe's set state
    * - narrowest port paths at SS
-     - ``rsp_ready`` +107.8 ps, ``rsp_valid`` +131.5 ps, ``rsp_data`` +154.3 ps
+     - ``rsp_ready`` +118.4 ps, ``rsp_data`` +128.9 ps, ``l2_fill_data``
+       +151.4 ps
    * - ``core_clk`` / ``l2_clk`` insertion, mean and latest register
-     - 235.8 / 253.3 ps and 228.0 / 246.5 ps
+     - 229.3 / 243.3 ps and 227.1 / 238.2 ps
    * - port registers from the mean arrival
-     - -20.0 to +7.2 ps (``core_clk``), -23.3 to +18.5 ps (``l2_clk``)
+     - -13.6 to +9.2 ps (``core_clk``), -21.4 to +6.4 ps (``l2_clk``)
    * - power at the power virus, TT, with the macros' stated power
-     - 119.09 mW (release 2.0 at 1.0 GHz: 117.29 mW)
+     - 119.78 mW (``tl1_slice`` at 1.0 GHz: 117.09 mW)
    * - leakage at TT
-     - 1.11 mW (release 2.0: 1.66 mW)
+     - 1.11 mW (``tl1_slice``: 1.64 mW)
    * - worst static drop VDD / VSS, the guide's bump phase
-     - 7.5 / 14.7 mV (1.08 / 2.10%)
+     - 8.9 / 14.8 mV (1.27 / 2.11%)
    * - the same, swapped phase
-     - 13.6 / 7.6 mV (1.95 / 1.09%)
+     - 13.7 / 9.3 mV (1.96 / 1.33%)
 
 Open items
 ==========

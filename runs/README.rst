@@ -352,3 +352,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck beyond the 13 stock rules
      - as run 39, the same layout
+   * - ``42_release_2_2_wide``
+     - 80c6550
+     - ``make signoff-wide`` from a fresh clone beside the locked limits with ``--release``: SIGNOFF PASS under ``tl1_slice_wide`` (30 passed, lock and record among them), the layout byte for byte run 39's; power, own checks and 20 views passed, one model figure listed as known
+     - +77.8 / 0 (func at SS), +116.3 / 0 (shift)
+     - +3.9
+     - 0
+     - 0 router, 0 deck beyond the 13 stock rules
+     - as run 39, the same layout

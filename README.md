@@ -9,11 +9,13 @@ reverse map to L2, whose fills cross from the 1.2 GHz L2 clock. Twelve SRAM
 macros hold the tags, the miss FIFO, the reverse map and the data. Release
 2.1 adds a derivative, `tl1_slice_wide`, for a GPU that takes the kit's wider
 SRAM: each data bank is one 256-bit macro, eight macros in all, with the same
-function, ports, pins and outline, signed off at 1.0 GHz.
+function, ports, pins and outline, signed off at 1.0 GHz. Release 2.2 lays
+out both products again with every clock-domain crossing bounded at the
+plan's 800 ps, and is the release to integrate.
 
 ![Routed layout: macros by role, pins and power grid](runs/tl1_slice_layout_small.png)
 
-The routed layout of release 2.0 as the finish stage draws it, cells and
+The routed layout of release 2.2 as the finish stage draws it, cells and
 wires (`make routed-picture`): [runs/tl1_slice_routed.png](runs/tl1_slice_routed.png).
 The derivative's layout: [runs/tl1_slice_wide_layout_small.png](runs/tl1_slice_wide_layout_small.png),
 routed [runs/tl1_slice_wide_routed.png](runs/tl1_slice_wide_routed.png), and
@@ -23,48 +25,71 @@ its placement density [runs/tl1_slice_wide_density.png](runs/tl1_slice_wide_dens
 
 | product | configuration | commit | sign-off |
 |---|---|---|---|
-| release 2.0 layout rebuilt under the 800 ps crossing bound | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | 9030467 (layout), d927c76 | run 39, whole `signoff run --record` beside the locked limits: SIGNOFF PASS on both (29 passed each); views, power and own checks passed; no `--release` call |
-| release 2.1 layout rebuilt under the 800 ps crossing bound | `tl1_slice_wide`, 1.0 GHz | 9030467 (layout), 4a78c6a | run 39, whole `signoff run --record` beside the locked limits: SIGNOFF PASS (29 passed); views not finished (open), own checks not run; no `--release` call |
-| release 2.1, the wide-bank derivative | `tl1_slice_wide`, 1.0 GHz | c6601e5 | run 37, `make signoff-wide WIDE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: SIGNOFF PASS, 30 checks passed with the lock and the record among them; power, own checks and 20 views passed; run 36, the same layout with `--record`: SIGNOFF PASS |
-| release 2.0 | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | c494a6d | run 32, SIGNOFF PASS on both; rebuilt byte for byte from c6601e5 (run 35) |
+| **release 2.2** | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | 4d842be | run 41, `make signoff SLICE_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: **SIGNOFF PASS** on both, 30 checks passed on each with the lock and the record among them; power, own checks and 21 views passed; run 39, the same layout with `--record`: SIGNOFF PASS |
+| **release 2.2**, the wide-bank derivative | `tl1_slice_wide`, 1.0 GHz | 80c6550 | run 42, `make signoff-wide WIDE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: **SIGNOFF PASS**, 30 checks passed with the lock and the record among them; power, own checks and 20 views passed; run 39, the same layout with `--record`: SIGNOFF PASS |
+| release 2.1 | `tl1_slice_wide`, 1.0 GHz | c6601e5 | run 37, SIGNOFF PASS under an 833 ps crossing bound; superseded |
+| release 2.0 | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | c494a6d | run 32, SIGNOFF PASS on both under an 833 ps crossing bound; superseded |
 
-### Crossing bound of 800 ps (run 39)
+The figures below come from runs 41 and 42, the release calls on commits
+4d842be and 80c6550, unless they name another run; later commits change only
+records and documents.
+
+### Release 2.2: both products under the 800 ps crossing bound
 
 The constraints bound every path between `core_clk` and `l2_clk` at 800 ps,
-the plan's bound (section Clock crossings), in the functional and shift modes
-and in the 1.1 GHz grade's constraints written from them. Releases 2.0 and
-2.1 below were laid out and signed off under a bound of 833 ps. Synthesis
-reads the constraints, so both products' layouts were built again from
-commit 9030467 with no flow change (base layout fingerprint `3f268b86`,
-derivative `55d23c16`), and the whole sign-off runs on them gave **SIGNOFF
-PASS** for `tl1_slice`, `tl1_slice_1100mhz` and `tl1_slice_wide` (run 39).
-The worst crossing path is +87.0 ps against 800 ps in the base layout and
-+116.3 ps in the derivative. The figures of the tables below are those of
-the 833 ps layouts unless run 39 is named; run 39's record gives the new
-ones, and the integration guide's figures are still those of runs 31 and
-37. Open from run 39:
+without clock latency and without a hold check, the plan's bound (section
+Clock crossings), in the functional and shift modes and in the 1.1 GHz
+grade's constraints written from them. Releases 2.0 and 2.1 were laid out
+and signed off under a bound of 833 ps, and release 2.2 replaces them.
+Synthesis reads the constraints, so both products' layouts
+were built again from commit 9030467 with no flow change: `tl1_slice` has the
+layout fingerprint `3f268b86`, `tl1_slice_wide` `55d23c16` (run 39). The RTL,
+the bench, the outline, the pins and the bump sites are those of releases
+2.0 and 2.1.
 
-- Hold at FF is +0.12 ps in the base layout, on `scan_in[9]` to the first
-  flop of its chain: the flow's extraction read +6.7 ps there, so the routed
-  ECO's 3 ps margin did not reach it. The derivative keeps +3.9 ps.
+`tl1_slice` is **signed off** at both clocks: the release call on commit
+4d842be from a fresh clone beside the locked limits, with an empty build
+folder (run 41), built the layout to GDS (byte for byte run 39's) and gave
+**SIGNOFF PASS** for `tl1_slice` and `tl1_slice_1100mhz`, 30 checks passed on
+each, the lock and the record among them. The same call's power of three
+workloads, own checks and views passed, and wrote the 21 hand-off views; the
+call ran 3,929 s. The worst path at 1.0 GHz is a crossing, a fill beat into
+the response data, at +87.0 ps against the 800 ps bound, and the 1.1 GHz
+grade's worst functional path has +65.9 ps. Both clock trees now meet the
+plan's 250 ps insertion target (241.0 and 242.7 ps at the latest register),
+so release 2.0's two pending rows are closed and `signoff/pending` is empty.
+
+`tl1_slice_wide` is **signed off** at 1.0 GHz: the derivative's release call on
+commit 80c6550 (4d842be with run 40's record) from a fresh clone beside the
+locked limits, with an empty build folder (run 42), built its layout to GDS
+(byte for byte run 39's, `55d23c16`) and gave **SIGNOFF PASS** for
+`tl1_slice_wide`, 30 checks passed, the lock and the record among them. Its
+power of three workloads, own checks and views passed, and wrote its 20
+hand-off views; the call ran 3,250 s. Setup at SS is +77.8 ps in `func`, and
+its worst crossing path has +116.3 ps against 800 ps. Its latest `core_clk`
+register now arrives at 243.3 ps, under the plan's 250 ps target, so its
+pending row is closed (run 40).
+
+Open in release 2.2:
+
+- Hold at FF is +0.12 ps in `tl1_slice`, on `scan_in[9]` to the first flop
+  of its chain: the flow's extraction read +6.7 ps there, because it puts the
+  port budget's reference register's clock 4.2 ps later than sign-off does,
+  so the routed ECO's 3 ps hold margin did not reach it. The derivative
+  keeps +3.9 ps.
 - The static drop at 1.1 GHz is 16.6 mV on VSS (2.38% against 2.4%, 0.2 mV
-  left) in the table's bump phase, and 2.97% at 1.25 times the power
-  (limit 3%); the swapped phase gives 14.9 mV on VDD.
-- The derivative's views stop at its slow timing model: `req_valid` hold
-  fall is 116.5 ps in the model against 110.7 ps in the flat design, over
-  the check's 3 ps. Its own checks (`make PRODUCT=tl1_slice_wide checks`)
-  were not run on the new layout, so its clock-insertion row in
-  `signoff/pending` still gives the figure of the 833 ps layout.
-- No `--release` call was made on the new layouts, and CI was not run on
-  these commits in this session.
-- The integration guide's timing, clock, port, IR and view figures are those
-  of the 833 ps layouts (runs 31 and 37).
-
-Release 2.0's two clock-insertion rows left `signoff/pending`: the new base
-layout's latest registers arrive at 241.0 ps (`core_clk`) and 242.7 ps
-(`l2_clk`) against the 250 ps target (`make checks`, run 39).
+  left) in the table's bump phase, and 2.97% at 1.25 times the power (limit
+  3%); the swapped phase gives 14.9 mV on VDD.
+- The derivative's slow and typical timing models ask `req_valid` to hold a
+  falling edge 5.83 and 3.61 ps longer than the routed design needs. Flat
+  timing in the router and in OpenSTA agree on the design's figure, and the
+  cause inside the router's model writer was not found; the model check lets
+  this one figure stand on the safe side, bounded at 6 ps, and the model's
+  header names it (run 40).
 
 ### Release 2.1: the wide-bank derivative
+
+Superseded by release 2.2, whose constraints bound the crossings at 800 ps.
 
 The derivative builds each of the four data banks from one
 `fakeram7_256x256` macro in place of two `fakeram_256x128`, so it has eight
@@ -105,6 +130,8 @@ changes nothing: `make formal-rmap-link` proves that the load it alters
 equals the design's in every cycle after reset (run 35).
 
 ### Release 2.0
+
+Superseded by release 2.2, whose constraints bound the crossings at 800 ps.
 
 Release 2.0 is commit c494a6d: the same slice closed for two core clocks in
 one new layout on the frozen outline, signed off at 1.0 GHz under the
@@ -188,23 +215,10 @@ Release 2.0 against release 1.2, at both clocks (runs 22, 25 and 31):
 | wire length | 867,153 um | | 847,320 um | |
 | mutants, all / control (sign-off) | 100% / 100% | 100% / 100% | 96.7% / 100% (29 of 30, 20 of 20) | 96.7% / 100% |
 
-Open, each with its figure in `signoff/pending` or below:
+### Known weaknesses
 
-- **Clock-tree insertion of the derivative**: its latest `core_clk` register
-  is clocked at 253.3 ps, the link registers of sets 61 and 63 behind their
-  gates, against the plan's 250 ps target. The caps hold, and the skew target
-  is met at 43.3 ps (run 34). Its row in `signoff/pending` starts with
-  `tl1_slice_wide.`.
+Besides the open items of release 2.2 above, each with its record:
 
-- **Clock-tree insertion** (closed in run 39): in the 833 ps layout the
-  latest registers were clocked at 251.8 ps (`core_clk`) and 252.6 ps
-  (`l2_clk`) against the plan's 250 ps target (run 30). The layout under the
-  800 ps bound gives 241.0 and 242.7 ps, and the rows left `signoff/pending`.
-
-Known weaknesses, each with its record:
-
-- Hold at FF keeps +6.3 ps, after the routed ECO's hold repair on its own
-  extraction; the flow's extraction reads within 0.2 ps of sign-off's.
 - A slice left disabled after a core reset answers every read correctly at
   the fill rate, about 40 GB/s, and nothing at its ports shows it (review
   finding 37). The interface and the integration guide ask for `FLUSH_ALL`
@@ -233,15 +247,15 @@ Known weaknesses, each with its record:
 - The inverters behind QN stay: three attempts to fold them into the kit's
   fractional inverting gates added more repair buffers than they removed
   (run 17).
-- The worst drop at 1.1 GHz is 16.1 mV on VSS in the table's bump phase
-  and 15.0 mV on VDD in the swapped phase, against 16.8 mV, at the miss FIFO
-  corner. The 20 um bump pad is an assumption until the package drawing gives
+- The worst drop at 1.1 GHz is 16.6 mV on VSS in the table's bump phase
+  and 14.9 mV on VDD in the swapped phase, against 16.8 mV, at the miss FIFO
+  corner (run 41). The 20 um bump pad is an assumption until the package drawing gives
   it, and a placement off the bump sites needs its own IR run.
 - The finding-17 case sends its sector miss at 12 offsets, and nothing at
   the ports shows which offset met the error retire; only the fault run shows
   that one does.
-- The scan shift simulation covers the cells on the chains (16,776 of 68,154
-  instances), not capture.
+- The scan shift simulation covers the cells on the chains (16,828 of 69,264
+  instances in release 2.2's `tl1_slice`), not capture.
 - `make baseline` (run 16's cells-without-function report) now counts the
   spare cells apart from the registers and the placed instances, and times a
   clock gate that drives registers directly from its clock input. It runs
@@ -251,53 +265,52 @@ Known weaknesses, each with its record:
 - Two of the clock attempts planned for release 2.0, the set state's clock
   gates at the leaf level of their registers and a gate tree built before the
   leaves, were not tried (run 30).
-- The derivative keeps +2.6 ps of hold at FF, on the `l2_fill_data` input
-  path to its first register, after the routed ECO's hold repair to 3 ps on
-  its own extraction (run 36).
 - The derivative's array report (`make array-usage`) measures the routed
   wires in 5.4 um windows and counts the power grid's straps as free tracks.
   The global router's own tightest area is taken from its log (run 34).
 
 ## Targets and results
 
-Measured in run 31, the whole sign-off runs of the release 2.0 layout at both
-clocks, and by `make checks` on that layout, unless the row says otherwise.
-The derivative's column comes from its whole sign-off runs (runs 36 and 37,
-the same figures) and from the release call's `make checks` (run 37).
+Measured on release 2.2 in run 41, the release call of `tl1_slice` at both
+clocks (the whole sign-off runs, `make checks` and `make views`), unless the
+row says otherwise. The derivative's column comes from its release call (run
+42), whose figures equal its whole sign-off run of run 39.
 
-| target | limit | release 2.0 at 1.0 GHz | release 2.0 at 1.1 GHz | derivative at 1.0 GHz (runs 36, 37) |
+| target | limit | `tl1_slice` at 1.0 GHz | `tl1_slice_1100mhz` at 1.1 GHz | `tl1_slice_wide` at 1.0 GHz |
 |---|---|---|---|---|
 | hit bandwidth | at least 128 / 140.8 GB/s | 128 GB/s (bench `workload`) | 140.81 GB/s | 128 GB/s |
 | hit latency | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles |
 | power-virus bank duty, fill rate | every bank every cycle, one beat per L2 cycle | 0.995, 0.982 beats per L2 cycle | 0.997, 0.983 | 0.995, 0.982 |
-| setup slack at SS, func / shift | at least 0; own target +20 ps at 1.1 GHz and in the derivative | +128.2 / +128.2 ps, TNS 0 | +84.4 / +128.2 ps, TNS 0 | +92.7 / +133.0 ps, TNS 0 |
-| hold slack at FF, func and shift | at least 0 | +6.3 ps | +6.3 ps | +2.6 ps |
-| port budgets | external delays in ps at both clocks | all met, `rsp_ready` +175.4 ps the narrowest | all met, `rsp_ready` +84.4 ps and `rsp_data` +91.5 ps the narrowest (`make port-registers`) | all met, `rsp_ready` +107.8 ps the narrowest |
-| clock insertion, `core_clk` / `l2_clk` | target 250 ps, cap 350 ps | 237.3 / 236.1 ps mean, **251.8** / **252.6** ps latest (`make checks`) | the same trees | 235.8 / 228.0 ps mean, **253.3** / 246.5 ps latest |
-| clock skew, `core_clk` / `l2_clk` | target 50 ps, cap 80 ps | 34.5 / 38.8 ps (`make checks`) | the same | 43.3 / 41.9 ps |
-| SRAMs clocked early on purpose | within the skew cap of the mean | 25 to 41 ps before the mean | the same | 36.3 ps before to 1.5 ps after the mean, the data macros among them |
-| port registers from the mean arrival | within 30 ps | -19.4 to +9.0 / -22.3 to +3.4 ps | the same | -20.0 to +7.2 / -23.3 to +18.5 ps |
-| SLVT share | at most 35% | 8.3% of 59,591 cells (`make checks`) | the same | 4.1% of 59,634 cells |
-| static IR drop, VDD / VSS, table's bump phase | at most 2.4% | 1.30% / 2.10% (9.1 / 14.7 mV) at 117.3 mW | 1.32% / 2.31% (9.2 / 16.1 mV) at 127.05 mW | 1.08% / 2.10% (7.5 / 14.7 mV) at 119.1 mW |
-| the same, swapped bump phase | at most 2.4% | 1.95% / 1.34% (13.7 / 9.4 mV) | 2.14% / 1.47% (15.0 / 10.3 mV) at 127.0 mW | 1.95% / 1.09% (13.6 / 7.6 mV) |
-| the same at 1.25 times the power | at most 3% | 1.62% / 2.63%; swapped 2.44% / 1.67% | 1.65% / 2.88%; swapped 2.68% / 1.84% | 1.35% / 2.62%; swapped 2.43% / 1.36% |
-| leakage at TT | against release 2.0 | 1.66 mW | the same | 1.11 mW, 0.55 mW less (power workloads, run 37) |
+| crossing paths | at most 800 ps, no clock latency | worst +87.0 ps against 800 ps (a fill beat into the response data) | the same layout | worst +116.3 ps against 800 ps |
+| setup slack at SS, func / shift | at least 0; own target +20 ps at 1.1 GHz and in the derivative | +87.0 / +87.0 ps, TNS 0 | +65.9 / +87.0 ps, TNS 0 | +77.8 / +116.3 ps, TNS 0 |
+| hold slack at FF, func and shift | at least 0 | +0.12 ps | +0.12 ps | +3.9 ps |
+| port budgets | external delays in ps at both clocks | all met, `rsp_data` +172.3 ps the narrowest | all met, `rsp_data` +81.3 ps and `rsp_ready` +85.5 ps the narrowest (`make port-registers`) | all met, `rsp_ready` +118.4 ps the narrowest |
+| clock insertion, `core_clk` / `l2_clk` | target 250 ps, cap 350 ps | 219.3 / 228.2 ps mean, 241.0 / 242.7 ps latest (`make checks`) | the same trees | 229.3 / 227.1 ps mean, 243.3 / 238.2 ps latest |
+| clock skew, `core_clk` / `l2_clk` | target 50 ps, cap 80 ps | 35.6 / 36.4 ps (`make checks`) | the same | 30.0 / 32.6 ps |
+| SRAMs clocked early on purpose | within the skew cap of the mean | 17 to 39 ps before the mean | the same | 17 to 35 ps before the mean, the data macros among them |
+| port registers from the mean arrival | within 30 ps | -11.3 to +8.7 / -22.0 to -14.7 ps | the same | -13.6 to +9.2 / -21.4 to +6.4 ps |
+| SLVT share | at most 35% | 4.7% of 60,701 cells (`make checks`) | the same | 3.8% of 60,066 cells |
+| static IR drop, VDD / VSS, table's bump phase | at most 2.4% | 1.12% / 2.17% (7.9 / 15.2 mV) at 117.1 mW | 1.14% / 2.38% (8.0 / 16.6 mV) at 127.0 mW | 1.27% / 2.11% (8.9 / 14.8 mV) at 119.8 mW |
+| the same, swapped bump phase | at most 2.4% | 1.94% / 1.07% (13.6 / 7.5 mV; power and IR checks alone, run 41's record) | 2.13% / 1.09% (14.9 / 7.6 mV) | 1.96% / 1.33% (13.7 / 9.3 mV) |
+| the same at 1.25 times the power | at most 3% | 1.41% / 2.71%; swapped 2.43% / 1.34% | 1.42% / 2.97%; swapped 2.67% / 1.36% | 1.59% / 2.64%; swapped 2.45% / 1.66% |
+| leakage at TT | against `tl1_slice` | 1.64 mW | the same | 1.11 mW, 0.53 mW less (sign-off power check) |
 | DRC, LVS | no marker beyond a stock block's; clean | 0 markers beyond the 13 stock rules; clean | the same layout | 0 markers beyond the 13 stock rules; clean |
-| placed instances | about 48,000 (requirements' estimate); the plan's count, corrected to each release's routed layout | 59,603 (plan 59,603 within 1,500) | the same | 59,642 (plan 59,603 within 1,500) |
-| utilization | at placement at most 53% in the frozen outline | 52.0% at placement; 52.8% routed (reported only) | the same | 51.7% at placement; 52.7% routed |
+| placed instances | about 48,000 (requirements' estimate); the plan's count, corrected to each release's routed layout | 60,713 (plan 59,603 within 1,500) | the same | 60,074 (plan 59,603 within 1,500) |
+| utilization | at placement at most 53% in the frozen outline | 52.0% at placement; 53.0% routed (reported only) | the same | 51.7% at placement; 52.7% routed |
 | die area | 47,303.6 um2 (frozen outline) | 47,303.6 um2 | the same | 47,303.6 um2 |
 | routing layers | signals on M1 to M7, M8 and M9 power only | M2 to M7 used, M8 and M9 power only | the same | M2 to M7 used, M8 and M9 power only |
 | scan | chains balanced within each domain, longest at most 1.10 times the shortest | 13 x 706 or 705 (`core_clk`) and 7 x 681 or 680 (`l2_clk`), 1.038 | the same | 13 x 706 or 705 and 7 x 681 or 680, 1.038 |
 | scan shift simulation | every chain shifts its pattern | 20 of 20 chains, 383 clock gates open (`make checks`) | the same | 20 of 20 chains, 383 clock gates open |
 | four-state simulation | no control output unknown after reset | 0 unknown outputs in 127 core and 152 L2 cycles (`make checks`) | | 0 unknown outputs in 127 core and 152 L2 cycles |
 | mutants (sign-off) | 85% of all, 70% of control | 96.7% / 100% (29 of 30, 20 of 20) | 96.7% / 100% | 96.7% / 100% (29 of 30, 20 of 20) |
-| coverage | the command's bars | passed | passed | passed |
+| coverage | the command's bars | 100% of 720 lines and of 285 branches | passed | 100% of 720 lines and of 285 branches |
 | spare cells | 560 by release 1.1's rule | 560 in 70 groups, no core point more than 24.2 um from one | the same | 560 in 70 groups, no core point more than 21.6 um from one |
+| hand-off views | each timing model within 3 ps or 1% of the flat design | 21 views, models within 0.60 / 0.40 / 0.30 ps at SS / TT / FF | the same views | 20 views, models within 0.69 / 0.43 / 0.32 ps at SS / TT / FF but for `req_valid`'s hold fall, 5.83 / 3.61 / 2.61 ps pessimistic (listed, run 40) |
 | translation sequencer proof | expected table | 20 of 20 as expected (`make formal-tlb`, CI) | | the same RTL and proof |
 
 ## Hand-off
 
-`make views` writes the hand-off views of release 2.0 into `build/views/`,
+`make views` writes the hand-off views of release 2.2's `tl1_slice` into `build/views/`,
 and `make signoff` builds them after the two sign-off runs: the merged GDS,
 an abstract LEF with the VDD and VSS M9 straps as supply pins, Liberty timing
 models for the slow, typical and fast corners (each written in a session with
@@ -318,7 +331,9 @@ change.
 `build/wide/views/`, and `make signoff-wide` builds them after its sign-off
 run: the same files and names, with `func` at 1.0 GHz and `shift` as its
 only constraints, and the IR report at 1.0 GHz for both bump phases (the
-integration guide, section Derivative with wide data banks).
+integration guide, section Derivative with wide data banks). Its slow and
+typical models are pessimistic on one figure, `req_valid`'s hold for a
+falling edge, which their headers name (run 40).
 
 The locked limits give drivers and loads only to the interface ports in the
 functional mode, so every sign-off configuration adds the same driver and
@@ -375,7 +390,7 @@ minutes 21 seconds (6eb243f, run 28).
 
 Each stage is redone only when the content of its inputs changes. A layout
 repeats byte for byte only at the thread count it was built with: `THREADS`
-is 8 by default, the count of release 2.0 (releases 1.1 and 1.2 were built at
+is 8 by default, the count of releases 2.0 to 2.2 (releases 1.1 and 1.2 were built at
 4, their commits' default). Make
 `build/` a link to a cache folder if you want results to outlive the
 checkout.
