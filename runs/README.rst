@@ -360,3 +360,11 @@ its code stands in commit 34d052e.
      - 0
      - 0 router, 0 deck beyond the 13 stock rules
      - as run 39, the same layout
+   * - ``43_ci_release_2_2``
+     - f9b2a08
+     - CI from a fresh clone with an empty build folder and ``HOME``: 13 of 13 steps passed in 671 s
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached

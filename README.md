@@ -356,8 +356,10 @@ mutant checks, its flow through placement at 1.0 ns with the gates, the
 equivalence of its placed netlist, its early sign-off run and its floorplan
 check against release 2.0's pins. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it needs and calls it. A fresh clone of commit
-01ebb1c (release 2.1's flow and RTL) with an empty build folder and an empty
-`HOME` passed all 13 steps in 15 minutes 54 seconds on 15 cores (run 38).
+f9b2a08 (release 2.2's flow, constraints and RTL) with an empty build folder
+and an empty `HOME` passed all 13 steps in 11 minutes 11 seconds on 15 cores
+(run 43); commit 01ebb1c took 15 minutes 54 seconds on an earlier machine
+(run 38).
 Release 2.0's eight steps alone took 10 minutes 15 seconds on commit f8220eb
 (run 31). Earlier clones: six steps in 8 minutes 9 seconds (commit 9f99eaa,
 run 14), seven in 10 minutes 27 seconds (ce53326, run 23) and eight in 14
