@@ -30,6 +30,7 @@ help:
 	@echo "targets: synth, floorplan, place, cts, route, final, views, picture, pictures, density-picture, ir, ir-hotspots, ir-maps, checks, model, model-test, signoff, ci"
 
 include tools/tools.mk
+include scripts/maps_python.mk
 include tools/checks.mk
 include flow/flow.mk
 include ci/ci.mk

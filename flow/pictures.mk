@@ -13,7 +13,6 @@ DENSITY_BIN          = 4
 ROUTED_PICTURE      ?= $(FLOW_DIR)/6_final.png
 ROUTED_PNG           = runs/$(PRODUCT)_routed.png
 ROUTED_WIDTH         = 640
-MAP_PYTHON          ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 .PHONY: pictures picture density-picture routed-picture
 pictures: picture density-picture routed-picture
@@ -31,13 +30,13 @@ picture:
 	@test -s $(PICTURE_PNG) && test -s $(PICTURE_SMALL_PNG) || { echo "picture: no image written"; exit 1; }
 
 # Standard-cell area per bin, with the macros by role
-density-picture:
+density-picture: $(MAP_ENV_READY)
 	@test -f $(DENSITY_DEF) || { echo "density: $(DENSITY_DEF) is missing, run make place"; exit 1; }
 	@$(MAP_PYTHON) scripts/layout_maps.py density $(DENSITY_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --bin $(DENSITY_BIN) --halo $(MACRO_HALO) --png $(DENSITY_PNG)
 
 # The finish stage's picture of the routed layout, cells and wires, scaled down to commit
-routed-picture:
+routed-picture: $(MAP_ENV_READY)
 	@test -f $(ROUTED_PICTURE) || { echo "routed picture: $(ROUTED_PICTURE) is missing, run make final"; exit 1; }
 	@$(MAP_PYTHON) -c "import sys; from PIL import Image; image = Image.open(sys.argv[1]).convert('RGB'); \
 	    image.thumbnail((int(sys.argv[3]), 4 * int(sys.argv[3]))); \

@@ -192,7 +192,7 @@ $(IR_SWAPPED_RUN)/report.json: $(VIEW_WORK)/ir_swapped.sha
 	@grep -E "^(PASS|FAIL|SIGNOFF)" $(VIEW_WORK)/ir_swapped.log
 
 $(addprefix $(VIEW_DIR)/$(TOP)_,ir.rst ir.csv drop_vdd.png drop_vss.png drop_swapped_vdd.png drop_swapped_vss.png) &: \
-    $(VIEW_WORK)/layout.sha $(IR_SWAPPED_RUN)/report.json scripts/ir_hotspots.py scripts/layout_maps.py $(IR_HISTORY)
+    $(VIEW_WORK)/layout.sha $(IR_SWAPPED_RUN)/report.json scripts/ir_hotspots.py scripts/layout_maps.py $(IR_HISTORY) $(MAP_ENV_READY)
 	@test $(VIEW_IR_RUN)/ir -nt $(VIEW_ODB) || { echo "views: $(VIEW_IR_RUN) is older than the layout"; exit 1; }
 	@$(PYTHON) scripts/ir_hotspots.py $(VIEW_IR_RUN) --limits $(VIEW_LIMITS) --out $(VIEW_DIR)/$(TOP)_ir.rst \
 	    --title "Bump phase of the integration guide, sign-off run"

@@ -5,7 +5,6 @@ IR_RUN     ?= $(BASE_BUILD)/signoff/$(PRODUCT)
 IR_DIR      = $(BUILD)/ir
 IR_LIMITS   = signoff/$(PRODUCT).limits.toml
 IR_MAP_PNG  = runs/$(PRODUCT)_drop_{net}.png
-MAP_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 .PHONY: ir ir-hotspots ir-maps
 ir: ir-hotspots ir-maps
@@ -17,7 +16,7 @@ ir-hotspots:
 	    --rst $(IR_DIR)/$(TOP)_hotspots.rst --csv $(IR_DIR)/$(TOP)_hotspots.csv
 
 # Drop over the die, with the macros by role and the hot spots numbered
-ir-maps:
+ir-maps: $(MAP_ENV_READY)
 	@$(MAP_PYTHON) scripts/layout_maps.py drop $(IR_RUN) --lef $(CELL_LEFS) $(MACRO_LEFS) --png '$(IR_MAP_PNG)'
 
 # Share of each group of grid layers in the worst drop of each rail
