@@ -22,7 +22,14 @@ ROLES = {
 }
 
 # Package names where the module's name is not the one to install
-PACKAGES = {"tomllib": None}
+PACKAGES = {"PIL": "pillow"}
+
+# Modules of Python's standard library, with where to find them
+STANDARD = {
+    "tomllib": "which is in Python 3.11 and newer",
+    "venv": "which Debian gives its system Python in the package python3-venv",
+    "ensurepip": "which Debian gives its system Python in the package python3-venv",
+}
 
 
 def check_commands(names):
@@ -62,8 +69,8 @@ def check_modules(entries):
             if result.returncode == 0:
                 continue
             package = PACKAGES.get(module, module)
-            if package is None:
-                missing.append(f"{interpreter} has no {module}, which is in Python 3.11 and newer")
+            if module in STANDARD:
+                missing.append(f"{interpreter} has no {module}, {STANDARD[module]}")
             else:
                 missing.append(f"{interpreter} has no {module}: {install_line(interpreter, package)}")
     return missing

@@ -67,7 +67,11 @@ include tools/retire_proof.mk
 PREREQ_COMMANDS_ci      = signoff $(SYNTHESIS) $(ROUTER) eqcheck verilator yosys sby openroad
 PREREQ_COMMANDS_signoff = signoff $(SYNTHESIS) $(ROUTER) poppy verilator yosys openroad klayout
 PREREQ_MODULES_ci       = $(PYTHON):pytest $(PYTHON):tomllib
-PREREQ_MODULES_signoff  = $(PYTHON):tomllib $(GDS_PYTHON):klayout $(MAP_PYTHON):numpy $(MAP_PYTHON):matplotlib
+PREREQ_MODULES_signoff  = $(PYTHON):tomllib $(GDS_PYTHON):klayout $(PREREQ_MODULES_maps)
+# The maps' own environment is made from $(PYTHON) with venv; an interpreter given as MAP_PYTHON must
+# hold the maps' packages itself
+PREREQ_MODULES_maps     = $(if $(MAP_ENV_READY),$(PYTHON):venv $(PYTHON):ensurepip,\
+    $(MAP_PYTHON):numpy $(MAP_PYTHON):matplotlib $(MAP_PYTHON):PIL)
 PREREQ_FOLDERS          = $(PLATFORM_DIR)
 
 # Check the prerequisites of one target: $(call prereqs,TARGET)
