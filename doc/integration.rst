@@ -42,7 +42,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of release 2.2 into ``build/views/``, and
-``make signoff`` builds them after the two sign-off runs. Each text view starts
+``make signoff-slice`` builds them after the two sign-off runs (``make
+signoff`` makes that call and the derivative's). Each text view starts
 with a header that names the commit it was built from and the fingerprint of
 the layout, and ``tl1_slice.manifest`` lists every view with its SHA-256. The
 constraints come for three modes: ``func`` at 1.0 GHz, ``func_1100mhz`` at the

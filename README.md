@@ -376,9 +376,10 @@ minutes 21 seconds (6eb243f, run 28).
 | `make feed-placements` | the supplies' feed points of every bump placement that the integration guide allows, checked against the two that sign-off reads |
 | `make ir`, `make ir-layers` | hot spots, drop maps and the drop of each layer group, from a sign-off run |
 | `make pictures` | the layout and placement density pictures and the routed layout's own picture in `runs/` |
-| `make signoff` | everything from a clean checkout: the layout at 0.909 ns to GDS, the whole sign-off run of `tl1_slice` (1.0 GHz) and of `tl1_slice_1100mhz` (1.1 GHz), power at three workloads, the own checks and the hand-off views; the time of each step goes into `build/signoff_times.txt`. `SLICE_SIGNOFF_FLAGS` and `GRADE_SIGNOFF_FLAGS` pass `--release` or `--record` to each run |
+| `make signoff` | everything from a clean checkout, for all three configurations that `runs/signoff.csv` records, one after the other: `make signoff-slice`, then `make signoff-wide`, the second running even where the first failed; the step times of both come last. `SIGNOFF_FLAGS=--release` passes the option to all three runs |
+| `make signoff-slice` | the slice's whole call: the layout at 0.909 ns to GDS, the whole sign-off run of `tl1_slice` (1.0 GHz) and of `tl1_slice_1100mhz` (1.1 GHz), power at three workloads, the own checks and the hand-off views; the time of each step goes into `build/signoff_times.txt`. `SLICE_SIGNOFF_FLAGS` and `GRADE_SIGNOFF_FLAGS` pass `--release` or `--record` to each run |
 | `make PRODUCT=tl1_slice_wide TARGET` | any target for the wide-bank derivative, in `build/wide/` |
-| `make signoff-wide` | the derivative's whole call: its layout to GDS, the whole sign-off run of `tl1_slice_wide`, power at three workloads, the own checks and the views; `WIDE_SIGNOFF_FLAGS` passes `--release` or `--record` |
+| `make signoff-wide` | the derivative's whole call: its layout to GDS, the whole sign-off run of `tl1_slice_wide`, power at three workloads, the own checks and the views, with step times in `build/wide/signoff_times.txt`; `WIDE_SIGNOFF_FLAGS` passes `--release` or `--record` |
 | `make PRODUCT=tl1_slice_wide array-usage` | the fullest windows of the routed wires over the data array and over its macros, by layer (run 34) |
 | `make eco-final`, `make eco-signoff`, `make eco-checks`, `make eco-views` | the next metal-only change, given as patches with `ECO_PATCHES`, `ECO_CONFIG`, `ECO_DESIGN` and `ECO_LIMITS`: the patched sources, their synthesis, the spare-cell plan and the ECO on the routed layout in `build/eco/`, its sign-off run, own targets and views (the integration guide, section Spare cells) |
 | `make grade-constraints` | the 1.1 GHz grade's functional constraints, written from `constraints/func.sdc` (`make grade-constraints-check` compares) |
@@ -407,13 +408,18 @@ into the interpreter that uses them:
 
 | interpreter | packages | used by |
 |---|---|---|
-| `python3` (3.11 or newer) | pytest | the reference-model tests (CI) |
-| `$PYTHON_EXE`, or `python3` where it is unset | klayout, numpy, matplotlib (with Pillow, which it brings) | the GDS merge, the drop maps, the density picture and the routed picture |
+| `python3` (3.11 or newer, with venv) | pytest | the reference-model tests (CI), and the making of `build/python` below |
+| `$PYTHON_EXE`, or `python3` where it is unset | klayout | the GDS merge |
+| `build/python`, an environment that make makes from `python3` with venv | numpy, matplotlib and Pillow at the versions of `scripts/requirements-maps.txt`, which make installs from PyPI | the drop maps, the density picture and the routed picture |
 
 `make signoff` and `make ci` check these first and stop within seconds,
 naming each missing command or package with the install line for its
-interpreter. `.ci/run` installs pytest, the only package that CI needs
-beyond the machine's tools.
+interpreter. The sign-off calls then make the maps' environment, in about 15
+seconds, before the first layout stage (any target that draws makes it where
+it is missing), and make it again when the list's content changes; `MAP_PYTHON=INTERPRETER` names an interpreter of your own
+that holds those three packages instead, and then nothing is installed.
+`.ci/run` installs pytest, the only package that CI needs beyond the
+machine's tools.
 
 ## Where things are
 
