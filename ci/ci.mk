@@ -20,7 +20,7 @@ CI_EARLY_THREADS  ?= 4
 CI_JOBS           ?= 4
 CI_EQ_BUDGET      ?= 600
 
-CI_STEPS   = model-tests formal signoff-bench place-gates equivalence signoff-early floorplan-check grade-bench \
+CI_STEPS   = model-tests formal signoff-bench place-gates equivalence signoff-early floorplan-check signoff-start grade-bench \
     wide-signoff-bench wide-place-gates wide-equivalence wide-signoff-early wide-floorplan-check
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 
@@ -78,6 +78,15 @@ ci-floorplan-check: CI_COMMAND = \
     $(ci_need_placement) \
     $(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CI_FLOW_DIR)
 
+# The start of make signoff on a clean machine: its prerequisites, then the maps' environment made
+# from the pinned list, with the placed design's density drawn in it into the CI folder
+ci-signoff-start: CI_COMMAND = \
+    $(ci_need_placement) \
+    $(MAKE) --no-print-directory prereqs-signoff \
+    && $(MAKE) --no-print-directory density-picture DENSITY_DEF=$(CI_FLOW_DIR)/3_place.def \
+        DENSITY_PNG=$(CI_DIR)/density.png \
+    && test -s $(CI_DIR)/density.png
+
 # The 1.1 GHz grade's constraints and bench
 ci-grade-bench: CI_COMMAND = \
     $(MAKE) --no-print-directory grade-constraints-check \
@@ -121,7 +130,7 @@ wide_need_placement = \
 # Order of the steps
 # Each product's flow takes 8 threads, so the derivative's flow follows the base's, and each bench
 # step with its mutant check follows the other.
-ci-equivalence ci-signoff-early ci-floorplan-check ci-wide-place-gates: ci-place-gates
+ci-equivalence ci-signoff-early ci-floorplan-check ci-signoff-start ci-wide-place-gates: ci-place-gates
 ci-wide-equivalence ci-wide-signoff-early ci-wide-floorplan-check: ci-wide-place-gates
 ci-wide-floorplan-check: ci-place-gates
 ci-wide-signoff-bench: ci-signoff-bench

@@ -350,7 +350,9 @@ translation sequencer's and the reverse map link's proofs, the sign-off
 command's lock, design, bench, coverage and mutant checks, the flow through
 placement at 0.909 ns with its gates, the equivalence of the placed netlist
 with the RTL, the early sign-off on the placed design, the floorplan and scan
-check, and the design and bench checks of the 1.1 GHz grade's configuration,
+check, the start of `make signoff` (its prerequisites, then the maps' Python
+environment made from the pinned list, with the placed design's density drawn
+in it), and the design and bench checks of the 1.1 GHz grade's configuration,
 and for the wide-bank derivative its lock, design, bench, coverage and
 mutant checks, its flow through placement at 1.0 ns with the gates, the
 equivalence of its placed netlist, its early sign-off run and its floorplan
