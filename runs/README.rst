@@ -368,3 +368,19 @@ its code stands in commit 34d052e.
      - not reached
      - not reached
      - not reached
+   * - ``44_one_call``
+     - 33b5f53
+     - ``make signoff`` from a fresh clone beside the locked limits with ``--release`` on all three configurations, on a new machine whose ``$PYTHON_EXE`` has no matplotlib: the maps' environment made from the pinned list, SIGNOFF PASS under ``tl1_slice``, ``tl1_slice_1100mhz`` and ``tl1_slice_wide`` (30 passed each, lock and record among them), both layouts byte for byte run 39's; power, own checks and 21 + 20 views passed; 7,418 s
+     - +87.0 / 0 (1.0 GHz), +65.9 / 0 (1.1 GHz), +77.8 / 0 (derivative)
+     - +0.12 (slice), +3.9 (derivative)
+     - 0
+     - 0 router, 0 deck beyond the 13 stock rules
+     - as runs 41 and 42, the same layouts
+   * - ``45_ci_one_call``
+     - 89cf6cc
+     - CI from a fresh clone with an empty build folder and ``HOME``: 14 of 14 steps passed in 586 s, the new ``signoff-start`` step among them; that step fails on a list that pins a version PyPI lacks
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached

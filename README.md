@@ -25,14 +25,19 @@ its placement density [runs/tl1_slice_wide_density.png](runs/tl1_slice_wide_dens
 
 | product | configuration | commit | sign-off |
 |---|---|---|---|
-| **release 2.2** | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | 4d842be | run 41, `make signoff SLICE_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: **SIGNOFF PASS** on both, 30 checks passed on each with the lock and the record among them; power, own checks and 21 views passed; run 39, the same layout with `--record`: SIGNOFF PASS |
-| **release 2.2**, the wide-bank derivative | `tl1_slice_wide`, 1.0 GHz | 80c6550 | run 42, `make signoff-wide WIDE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: **SIGNOFF PASS**, 30 checks passed with the lock and the record among them; power, own checks and 20 views passed; run 39, the same layout with `--record`: SIGNOFF PASS |
+| **release 2.2** | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | 4d842be | run 41, `make signoff SLICE_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: **SIGNOFF PASS** on both, 30 checks passed on each with the lock and the record among them; power, own checks and 21 views passed; run 39, the same layout with `--record`: SIGNOFF PASS; run 44, below |
+| **release 2.2**, the wide-bank derivative | `tl1_slice_wide`, 1.0 GHz | 80c6550 | run 42, `make signoff-wide WIDE_SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits: **SIGNOFF PASS**, 30 checks passed with the lock and the record among them; power, own checks and 20 views passed; run 39, the same layout with `--record`: SIGNOFF PASS; run 44, below |
+| **release 2.2**, all three in one call | `tl1_slice`, `tl1_slice_1100mhz`, `tl1_slice_wide` | 33b5f53 | run 44, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits on a new machine without matplotlib: **SIGNOFF PASS** on all three, 30 checks passed on each with the lock and the record among them, both layouts byte for byte release 2.2's; power, own checks and 21 + 20 views passed |
 | release 2.1 | `tl1_slice_wide`, 1.0 GHz | c6601e5 | run 37, SIGNOFF PASS under an 833 ps crossing bound; superseded |
 | release 2.0 | `tl1_slice`, 1.0 GHz, and `tl1_slice_1100mhz`, 1.1 GHz | c494a6d | run 32, SIGNOFF PASS on both under an 833 ps crossing bound; superseded |
 
 The figures below come from runs 41 and 42, the release calls on commits
-4d842be and 80c6550, unless they name another run; later commits change only
-records and documents.
+4d842be and 80c6550, unless they name another run. Commit 33b5f53 changes
+how the call starts: `make signoff` installs the maps' Python packages into
+the build folder and signs off all three configurations in one call. Run 44,
+that call on 33b5f53 from a clean checkout, gave the same layouts and every
+figure of runs 41 and 42; later commits change only records, documents and
+CI.
 
 ### Release 2.2: both products under the 800 ps crossing bound
 
@@ -219,6 +224,12 @@ Release 2.0 against release 1.2, at both clocks (runs 22, 25 and 31):
 
 Besides the open items of release 2.2 above, each with its record:
 
+- The sign-off calls need PyPI, or `MAP_PYTHON` naming an interpreter with
+  numpy, matplotlib and Pillow, to make the maps' environment; a machine
+  without either stops within seconds, before the first layout stage, and no
+  call has been run on one. The drop maps and pictures of runs before 44 were
+  drawn by matplotlib versions that those runs did not record (run 44).
+
 - A slice left disabled after a core reset answers every read correctly at
   the fill rate, about 40 GB/s, and nothing at its ports shows it (review
   finding 37). The interface and the integration guide ask for `FLUSH_ALL`
@@ -358,9 +369,9 @@ mutant checks, its flow through placement at 1.0 ns with the gates, the
 equivalence of its placed netlist, its early sign-off run and its floorplan
 check against release 2.0's pins. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it needs and calls it. A fresh clone of commit
-f9b2a08 (release 2.2's flow, constraints and RTL) with an empty build folder
-and an empty `HOME` passed all 13 steps in 11 minutes 11 seconds on 15 cores
-(run 43); commit 01ebb1c took 15 minutes 54 seconds on an earlier machine
+89cf6cc with an empty build folder and an empty `HOME` passed all 14 steps in
+9 minutes 46 seconds on 15 cores (run 45). Release 2.2's 13 steps took 11
+minutes 11 seconds on commit f9b2a08 (run 43); commit 01ebb1c took 15 minutes 54 seconds on an earlier machine
 (run 38).
 Release 2.0's eight steps alone took 10 minutes 15 seconds on commit f8220eb
 (run 31). Earlier clones: six steps in 8 minutes 9 seconds (commit 9f99eaa,
