@@ -27,7 +27,7 @@ THREADS ?= 8
 all: place
 
 help:
-	@echo "targets: synth, floorplan, place, cts, route, final, views, picture, pictures, density-picture, ir, ir-hotspots, ir-maps, checks, model, model-test, signoff, ci"
+	@echo "targets: synth, floorplan, place, cts, route, final, views, picture, pictures, density-picture, ir, ir-hotspots, ir-maps, checks, model, model-test, signoff, signoff-slice, signoff-wide, maps-python, ci"
 
 include tools/tools.mk
 include scripts/maps_python.mk
