@@ -429,7 +429,8 @@ into the interpreter that uses them:
 naming each missing command or package with the install line for its
 interpreter. The sign-off calls then make the maps' environment, in about 15
 seconds, before the first layout stage (any target that draws makes it where
-it is missing), and make it again when the list's content changes; `MAP_PYTHON=INTERPRETER` names an interpreter of your own
+it is missing; `make maps-python` makes it alone), and make it again when the
+list's content changes; `MAP_PYTHON=INTERPRETER` names an interpreter of your own
 that holds those three packages instead, and then nothing is installed.
 `.ci/run` installs pytest, the only package that CI needs beyond the
 machine's tools.
